@@ -1,0 +1,208 @@
+=======================
+laiwu-l1d design review
+=======================
+
+1 Plan review
+=============
+
+The architecture plan was reviewed before design work by reviewers who had no part in it and had only the
+requirements and the plan. They worked concrete cases through it and reported only faults that they could show with
+a failing case. R1 to R11 are serious and R12 to R18 minor. Each fix is part of the specification at the section
+cited. The last column names the test or run that covers the case, and the run table holds its results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Reset of the block alone in mid-traffic. A fill's AR (ARID 0) and a store's AW are outstanding when
+       ``rst_n`` falls and the interconnect is not reset. After the tag walk a new miss reuses ARID 0 and installs
+       the old beats under the new tag with clean check bits, and the next store's W completes the old AW.
+     - serious
+     - ``rst_n`` is asserted together with both cores' and the AXI port's resets (specification, section 10,
+       interface, section 7).
+     - ``+test=reset``, a mid-traffic reset that resets the AXI model too, then an access in the first cycle
+       after the walk
+   * - R2
+     - A permanent correctable error loops. A stuck data or tag bit makes every access scrub, replay and see the
+       error again, in both lanes alike, so the error pair stays healthy and the set hangs.
+     - serious
+     - An access scrubs at most once, and its replay returns the corrected data and counts the event
+       (specification, section 7).
+     - ``+test=errors``, stuck-at faults in data and tag macros, with progress and counters checked
+   * - R3
+     - A scrub writes back a value read before a fill wrote the row. A load sees a 1-bit error in way 2's tag of
+       set s, a fill installs a new tag in way 2 the next cycle, and the scrub writes the corrected old tag over
+       it. A later load returns the new line's data under the old tag with clean syndromes.
+     - serious
+     - One engine performs every array write, each read-modify-write holds its rows until its write, and a scrub
+       reads the row again (specification, section 4).
+     - ``make model`` (pipeline model), ``+test=errors`` with a correctable tag error in the set and way that a
+       fill installs
+   * - R4
+     - Errors in ways that do not hit change the access. After reset only the tags are initialized, so the check
+       bytes of ways 1 to 3 keep power-up contents. Their data syndromes turn a clean hit on way 0 into a miss or a
+       scrub of garbage, and make control outputs unknown in four-state simulation.
+     - serious
+     - Every enabled way's tag syndrome counts, and only the hit way's data syndrome (specification, section 3.2).
+     - ``+test=random`` from random and all-ones start states, ``+test=reset`` in four states, ``+test=errors``
+       with garbage in the other ways
+   * - R5
+     - An upset in the shared reset synchronizer goes unseen. The master resets at t and the checker at t + 2,
+       identically, so no output differs, while buffered stores and fills are lost.
+     - serious
+     - The error pair shows the error code in every cycle in which either lane is in reset (specification,
+       section 8.4).
+     - ``+test=lockstep``, ``+test=reset``, both checking the pair during and after every reset
+   * - R6
+     - The two same-line wait rules deadlock or install a stale line. With ST A buffered, LD A+8 misses and its
+       fill waits for ST A's B while ST A waits for the fill. If only an issued AR counted as a fill, a younger
+       ST A+16 would drain first and the fill would install the line without it.
+     - serious
+     - Waits follow age. A load, and so its fill, waits for older stores of its line, and a store waits for older
+       loads and every fill of its line, issued or not (specification, sections 5.3 and 5.4).
+     - ``make model`` (message model), ``+test=ordering`` with ST A, ST A+16, LD A+8, LD A+16
+   * - R7
+     - Back-to-back misses to one line allocate two fill buffers. LD Z compares the fill buffers in its S1 before
+       LD X, one cycle older, allocates in its S3, so two ARs go out and the line can be installed in two ways.
+     - serious
+     - The miss decision is taken in S3 against the fill buffers of that cycle, and a buffer stays visible for two
+       cycles after its validate (specification, section 5.4, rule 6).
+     - ``make model`` (pipeline model), ``+test=ordering`` with back-to-back misses to one line and assertions
+       that no line is in two buffers or two ways
+   * - R8
+     - A replayed load returns a younger store's data. LD A hits with a correctable error and ST A follows one
+       cycle later. By the replay ST A has merged or drained, and the load returns its bytes.
+     - serious
+     - A load waits only for older stores and nothing forwards. A younger store waits for the older load and never
+       merges into an entry that a load waits on (specification, section 5.3).
+     - ``make model`` (both models), ``+test=ordering`` with LD A carrying a correctable error, then ST A
+   * - R9
+     - The power virus cannot run every path at full rate. Installing lines at the full AXI rate needs 16 check
+       macro cycles in 8, back-to-back loads need 8 more and each store 2, so the mix needs 150% of the two check
+       macros and no cycle enables all 14 macros.
+     - serious
+     - The array schedule is fixed (specification, section 4.1). R beats are accepted at the full rate and
+       installs take the engine's slots. The virus runs the highest legal mix and prints its rates, and the IR
+       analysis charges every macro its full power in every cycle (section 14).
+     - ``+test=virus`` (printed R-beat and macro access rates), static IR analysis
+   * - R10
+     - The AXI input delay stage had no legal place near its pins. The master fence spanned the whole north edge,
+       so the first delay stage of the 76 AXI inputs, which must sample the pins directly, sat 60 um or more
+       away.
+     - serious
+     - The master fence ends at x = W/2 - 6 um, a shared strip runs beside it from the north edge, and the AXI
+       inputs enter on the east half of the north edge (specification, sections 13.2 and 13.5).
+     - floorplan check
+   * - R11
+     - VSS had 5 usable bumps against 8 for VDD. With VSS shifted by 25 um in x and y, four VSS pads fell over the
+       neighbor, and each VSS bump carried 1.6 times a VDD bump's current, about 4.8% at 1.25 times the virus
+       power.
+     - serious
+     - VSS is shifted in x only, which gives 7 VSS and 8 VDD bumps on the 180 um box (specification, section 14).
+     - static IR analysis of each rail
+   * - R12
+     - The configuration read select was not compared. A stuck bit in the master's select returns the wrong counter
+       to both lanes, to the checker through the delay line, with no mismatch.
+     - minor
+     - ``cfg_rd_valid`` and ``cfg_rd_index`` are compared outputs (specification, section 8.3).
+     - ``+test=lockstep``, injection of every group
+   * - R13
+     - Address folding covers only faults common to a bank's macros. A decoder fault inside one data macro pairs a
+       wrong word with the right check byte, and three differing bits can be miscorrected.
+     - minor
+     - A bank's data and check macros take their row from one net, the coverage of both fault sites is stated
+       (specification, section 2.2), and the arrays are outside the lockstep claim (section 8.6).
+     - the coverage table printed by ``doc/gen_matrices.py``, ``+test=errors``
+   * - R14
+     - Software could not tell when a configuration store took effect. A posted injection store is still buffered
+       when the counter load reads the old count.
+     - minor
+     - A window load waits for every older window store (specification, section 5.4, rule 4).
+     - ``+test=ordering``
+   * - R15
+     - The error pair in scan shift was undefined.
+     - minor
+     - The pair is stated as not meaningful in shift (specification, section 8.4). No test is needed for a
+       statement.
+     - none
+   * - R16
+     - The macro rows and the corner cut were not counted. The check macros did not fit beside the data rows as
+       drawn, and about 1,400 signals cross the cut on horizontal layers only.
+     - minor
+     - The macro rows are fixed and the cut is counted (specification, sections 13.3 and 13.4). The count shows
+       that M4 is obstructed along most of the line as drawn, which stays open until the first global route.
+     - floorplan check, global route of the first placement run
+   * - R17
+     - The lane unit table added up to 18,000 cells.
+     - minor
+     - Corrected to 17,000 (specification, section 1.2). No test is needed for a sum.
+     - none
+   * - R18
+     - The clock pin was said to sit at the L's centroid.
+     - minor
+     - The centroid lies at (W/2.4, H/2.4), and the pin stays at the inner corner near it (specification,
+       section 11).
+     - floorplan check
+
+2 Second review
+===============
+
+A second review of the plan found the six cases below. Each is settled in the specification at the section cited.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A store accepted between a load and its fill's allocation is lost from the cache. With the line absent,
+       LD 0x1000 is followed by ST 0x1008. The fill ignores the store, which drains before the install and finds
+       the line absent, and the install then writes the line as read before the store.
+     - serious
+     - The store waits for the older in-flight load of its line, and that wait turns into a wait on the fill that
+       the load attaches to (specification, section 5.4, rule 2).
+     - ``make model`` (message model), ``+test=ordering`` with LD 0x1000, ST 0x1008, LD 0x1008
+   * - 2
+     - Merging into an older store entry deadlocks the store and the fill of its line. A load waits for the entry,
+       and a younger store merged into the entry makes the entry wait for the load.
+     - serious
+     - A store never merges into an entry that an in-flight load waits on, and a load does not look up while an
+       older matching store is buffered (specification, section 5.4, rule 3).
+     - ``make model`` (message model), ``+test=ordering``
+   * - 3
+     - A configuration load and a younger store to the same register wait for each other, because the load waits
+       for every buffered window store and the store waits for the older load.
+     - serious
+     - A window load waits only for older window stores (specification, section 5.4, rule 4).
+     - ``make model`` (message model), ``+test=ordering``
+   * - 4
+     - Uncached stores may merge and uncached loads may forward, so a device sees fewer writes than the program
+       made, or a read never reaches it.
+     - serious
+     - Uncached stores never merge, no load forwards, and an uncached load waits for the write responses of older
+       uncached stores (specification, section 5.4, rule 5).
+     - ``make model`` (message model), ``+test=ordering``
+   * - 5
+     - A fill in flight during a way disable installs a valid line in the disabled way, which a later re-enable
+       finds stale.
+     - serious
+     - On disable the way first stops being a victim, fills that target it install, then its lines are
+       invalidated, then the register takes the value (specification, section 9.2).
+     - ``+test=ordering`` with a way disable during misses, ``+test=random``
+   * - 6
+     - Bit-for-bit comparison of payload flops that are not reset flags a false fault after power-up, because the
+       two lanes hold different values while their valids are low.
+     - serious
+     - Every compared output comes from reset registers or is forced to zero while its valid or enable is low
+       (specification, section 8.3).
+     - ``+test=lockstep``, ``+test=random`` from random start states

@@ -1,0 +1,853 @@
+=======================
+laiwu-l1d specification
+=======================
+
+1 Design overview
+=================
+
+laiwu-l1d is the L1 data cache of one lockstep core pair. It holds 16 KB in four ways of 64 sets with 64-byte
+lines, is write-through with no write allocate, and runs at 800 MHz (1.25 ns) in ASAP7. One set of 14 single-port
+SRAM macros serves both cores. The cache logic is built twice, as the master lane ``u_master`` and the checker lane
+``u_checker``, both instances of ``l1d_lane``. The master lane serves the master core and drives the arrays and the
+AXI port. The checker lane serves the checker core, which runs exactly two cycles behind, and receives every shared
+input through the two-stage delay line ``u_delay``. The comparator ``u_compare`` delays the master lane's outputs by
+two cycles, compares them bit for bit with the checker lane's outputs and reports a difference on the dual-rail error
+pair ``fcu_err``. The ports and registers are specified in the interface specification.
+
+1.1 Main sizes
+--------------
+
+The sizes follow from the line and set counts, as derived below.
+
+=============  =============================  ========================
+Quantity       Derivation                     Value
+=============  =============================  ========================
+Capacity       4 ways x 64 sets x 64 B        16,384 B
+Tag            32 - 6 set bits - 6 line bits  20 bits
+Words per way  64 sets x 8 words of 64 bits   512, in 2 banks of 256
+Data macro     256 rows x 64 bits             one way and bank
+Check macro    256 rows x 4 check bytes       one bank, byte w = way w
+Tag macro      64 rows x (7 + 1 + 20) bits    one way
+=============  =============================  ========================
+
+The macros of the kit are listed below with their areas. The total of 6,671 um2 is carried as 6,700 um2 in the
+floorplan.
+
+========  =====  ===============  =============  ==========  =========
+Function  Count  Macro            Size (um)      Each (um2)  All (um2)
+========  =====  ===============  =============  ==========  =========
+Data      8      fakeram_256x64   16.72 x 42.00  702.24      5,617.92
+Check     2      fakeram7_256x32  8.36 x 42.00   351.12      702.24
+Tag       4      fakeram7_64x28   14.63 x 6.00   87.78       351.12
+Total     14                                                 6,671.28
+========  =====  ===============  =============  ==========  =========
+
+1.2 Blocks and cell budget
+--------------------------
+
+The design is one flat level, ``laiwu_l1d``. Its instances are listed below.
+
+==============================  ==================  ===================================================
+Instance                        Module              Content
+==============================  ==================  ===================================================
+``u_master``, ``u_checker``     ``l1d_lane``        one copy each of the cache logic
+``u_delay``                     ``l1d_delay``       two register stages for the checker's shared inputs
+``u_compare``                   ``l1d_compare``     master-side delay, comparison, two-rail tree
+``u_cfg``                       ``l1d_cfg``         injection register and the four error counters
+``u_tag0`` to ``u_tag3``        ``l1d_sram_tag``    tag macro of way 0 to 3
+``u_data_b0_w0`` and so on      ``l1d_sram_data``   data macro of bank b, way w (eight)
+``u_check_b0``, ``u_check_b1``  ``l1d_sram_check``  check macro of bank 0 and 1
+==============================  ==================  ===================================================
+
+The reset synchronizer ``l1d_reset_sync`` and the clock gate ``l1d_clock_gate`` are wrappers. Inside each SRAM
+wrapper the macro instance is ``u_macro``. The planned cell count is 48,000 placed cells, 17,000 for each lane and
+14,000 for the delay line, comparator and configuration. A lane's share is planned as follows.
+
+==================  ===================================================================  =========
+Unit                Content                                                              Cells
+==================  ===================================================================  =========
+Request, response   input queue, response register, id return, window decode             1,200
+Hit logic           4 tag and 4 data syndrome trees, tag compare, way select, corrector  2,200
+Pseudo-LRU          64 x 3-bit tree state, way disable applied                           600
+Store buffer        8 entries, merge, wait masks                                         1,700
+Fill buffers        ``NUM_FILL_BUFFERS`` = 2 buffers of one line each                    2 x 5,000
+Controller and AXI  array engine, tag walks, replay, AR, AW, W and B sequencing          1,300
+==================  ===================================================================  =========
+
+``NUM_FILL_BUFFERS`` may be 1 to 3. It is set after the first synthesis to the value whose placed cell count comes
+nearest 48,000 (see the run table).
+
+1.3 Throughput
+--------------
+
+A hitting load is accepted in every cycle and answered 4 cycles after its acceptance. A buffered store takes two
+array cycles, a read and a write three cycles later. A line install takes 13 cycles of the array engine, and R beats
+are accepted at the full AXI rate meanwhile. The number of outstanding misses is ``NUM_FILL_BUFFERS`` plus one
+uncached read.
+
+2 Address map and code words
+============================
+
+2.1 Address fields
+------------------
+
+A byte address is split as shown below.
+
+=====  =======  ==================================
+Field  Bits     Use
+=====  =======  ==================================
+Tag    [31:12]  stored in the tag macro of the way
+Set    [11:6]   tag macro row
+Word   [5:3]    word of the line, bank = word[0]
+Byte   [2:0]    byte lane of the 64-bit word
+=====  =======  ==================================
+
+The data and check row is {set, word[2:1]}, 8 bits. A bank's four data macros and its check macro take their row
+from one net, ``bank_addr[bank]``, so a fault on that shared path moves the data and the check bits together. All
+four tag macros share ``tag_addr``. Byte w of a check macro word (bits 8w+7 to 8w) is the check byte of way w's data
+word at that row and bank.
+
+2.2 Code words
+--------------
+
+Both codes are Hsiao SEC-DED codes whose check bits also cover address bits that are not stored. The data check byte
+is ``data_check(word, {way, bank, row})`` and the stored tag word is ``{check[6:0], valid, tag[19:0]}`` with the
+check bits computed by ``tag_check({valid, tag}, {way, set})``. Both functions, and the syndrome, flip and class
+functions, are in ``rtl/l1d_pkg.sv``.
+
+The columns are built as follows, with check bit 0 as the least significant bit of a column:
+
+* Data bits 0 to 63 take the 56 values of weight 3 of 8 bits in increasing order, then the first 8 values of
+  weight 5 in increasing order.
+* Data address bits 0 to 10 ({way, bank, row}, row in bits 7 to 0) take the first 11 values of weight 2.
+* Tag information bits 0 to 20 ({valid, tag}, valid in bit 20) take the first 21 values of weight 3 of 7 bits.
+* Tag address bits 0 to 7 ({way, set}, set in bits 5 to 0) take the first 8 values of weight 2 of 7 bits.
+* Check bit k has the column with only bit k set.
+
+The syndrome is the recomputed check XOR the stored check. A zero syndrome is clean. A syndrome that equals the column
+of one information bit or one check bit is correctable, and every other syndrome is uncorrectable. Because address
+columns have weight 2, a read whose address differs in one or two folded bits gives a nonzero even syndrome and is
+always uncorrectable.
+
+.. begin generated code tables
+
+.. This block is printed by doc/gen_matrices.py. Do not edit it by hand.
+
+The data code's columns for data bits 0 to 63 are listed below, eight to a row.
+
+========  ====  ====  ====  ====  ====  ====  ====  ====
+Bits      +0    +1    +2    +3    +4    +5    +6    +7
+========  ====  ====  ====  ====  ====  ====  ====  ====
+0 to 7    0x07  0x0B  0x0D  0x0E  0x13  0x15  0x16  0x19
+8 to 15   0x1A  0x1C  0x23  0x25  0x26  0x29  0x2A  0x2C
+16 to 23  0x31  0x32  0x34  0x38  0x43  0x45  0x46  0x49
+24 to 31  0x4A  0x4C  0x51  0x52  0x54  0x58  0x61  0x62
+32 to 39  0x64  0x68  0x70  0x83  0x85  0x86  0x89  0x8A
+40 to 47  0x8C  0x91  0x92  0x94  0x98  0xA1  0xA2  0xA4
+48 to 55  0xA8  0xB0  0xC1  0xC2  0xC4  0xC8  0xD0  0xE0
+56 to 63  0x1F  0x2F  0x37  0x3B  0x3D  0x3E  0x4F  0x57
+========  ====  ====  ====  ====  ====  ====  ====  ====
+
+The columns of the folded data address {way, bank, row} are listed below.
+
+======  ======  ======  ======  ======  ======  ======  ======  ====  ======  ======
+row[0]  row[1]  row[2]  row[3]  row[4]  row[5]  row[6]  row[7]  bank  way[0]  way[1]
+======  ======  ======  ======  ======  ======  ======  ======  ====  ======  ======
+0x03    0x05    0x06    0x09    0x0A    0x0C    0x11    0x12    0x14  0x18    0x21
+======  ======  ======  ======  ======  ======  ======  ======  ====  ======  ======
+
+The tag code's columns for the information bits {valid, tag} are listed below.
+
+=================  ====  ====  ====  ====  ====  ====  ====  ====
+Bits               +0    +1    +2    +3    +4    +5    +6    +7
+=================  ====  ====  ====  ====  ====  ====  ====  ====
+tag[0] to tag[7]   0x07  0x0B  0x0D  0x0E  0x13  0x15  0x16  0x19
+tag[8] to tag[15]  0x1A  0x1C  0x23  0x25  0x26  0x29  0x2A  0x2C
+tag[16] to valid   0x31  0x32  0x34  0x38  0x43
+=================  ====  ====  ====  ====  ====  ====  ====  ====
+
+The columns of the folded tag address {way, set} are listed below.
+
+======  ======  ======  ======  ======  ======  ======  ======
+set[0]  set[1]  set[2]  set[3]  set[4]  set[5]  way[0]  way[1]
+======  ======  ======  ======  ======  ======  ======  ======
+0x03    0x05    0x06    0x09    0x0A    0x0C    0x11    0x12
+======  ======  ======  ======  ======  ======  ======  ======
+
+The coverage of the two fault sites, counted over every difference listed, is given below.
+A correctable count inside a data macro is a miscorrection, except for 1-bit differences,
+where the correction restores the word of the addressed row.
+
+=====================  ============  =======  =============  ===========  ==============
+Fault site             Difference    Cases    Uncorrectable  Correctable  Clean (missed)
+=====================  ============  =======  =============  ===========  ==============
+Data bank row path     row, all      255      240            0            15
+Tag row path           set, all      63       56             0            7
+Inside one data macro  data, 1 bit   64       0              64           0
+Inside one data macro  data, 2 bits  2,016    2,016          0            0
+Inside one data macro  data, 3 bits  41,664   18,300         23,364       0
+Inside one data macro  data, 4 bits  635,376  630,243        0            5,133
+=====================  ============  =======  =============  ===========  ==============
+
+.. end generated code tables
+
+A row fault on a shared address path returns a complete code word of the wrong row. It is missed only when the row
+difference has a zero syndrome, which needs at least three differing bits. A tag macro stores its check bits beside
+the tag, so a decoder fault inside one tag macro behaves like the shared path. A decoder fault inside one data macro
+pairs a wrong word with the right check byte, and the syndrome then depends only on the data difference. For
+unrelated words the syndrome is evenly spread, so 183 of 256 such reads are uncorrectable, 72 are miscorrected and 1
+is missed. The arrays are outside the lockstep claim for this reason (section 8.6).
+
+3 Lane pipeline
+===============
+
+A load hit takes four cycles from the acceptance edge to the edge at which the core samples the response. The stages
+are listed below.
+
+=====  =====  =============================================================================================
+Cycle  Stage  Work
+=====  =====  =============================================================================================
+0      Port   ``req_valid`` and ``req_ready`` high, the request is written into the input queue at the edge
+1      S1     arbitration, SRAM enables and addresses driven, wait mask taken from the store buffer
+2      S2     macro read data, 4 tag syndromes and compares, 4 data syndromes of the bank, all registered
+3      S3     classification, response register loaded on a clean hit, otherwise park, scrub or miss
+4      Port   ``rsp_valid`` high, sampled by the core at the end of the cycle
+=====  =====  =============================================================================================
+
+The input queue holds 4 requests in order. ``req_ready`` is a register that is high when the queue will have a free
+entry in the next cycle. It is low in reset, during the tag walk after reset and while an answer other than a
+pipeline hit waits for the response register (section 3.3).
+
+3.1 Issue
+---------
+
+In S1 a replayed load has priority over the head of the queue, and the oldest parked load replays first. A load
+granted the arrays drives ``tag_ce`` for every enabled way and ``tag_addr`` = set, ``data_ce`` for the enabled ways
+of its bank, ``check_ce`` of its bank and ``bank_addr`` of its bank = row. A load gets the arrays only in a cycle in
+which the array engine uses neither the tag macros nor its bank's data and check macros, so a load on one bank may
+share a cycle with an engine write on the other bank. Otherwise it stalls in S1. A store at the head of the queue is
+written into the store buffer in S1 (section 5) without an array access, and stalls while the buffer is full.
+Uncached and window loads take no array access and go on to S3 for their wait mask.
+
+3.2 Classification in S3
+------------------------
+
+A load is classified in S3 in the following order:
+
+1. If its wait mask is not empty, it parks and replays when the mask is empty (section 5.3).
+2. Every enabled way's tag syndrome counts. Any correctable tag requests a tag scrub of the set and parks the load
+   until the scrub is written. Any uncorrectable tag requests an invalidate of that way's line and parks the load
+   until it is written.
+3. The hit way is the enabled way whose tag is valid, clean and equal. Only the hit way's data syndrome counts,
+   because the other ways' data and check bytes may hold power-up contents. A clean word goes to the response
+   register. A correctable word requests a data scrub and parks the load. An uncorrectable word invalidates the
+   line and parks the load, which then misses.
+4. A miss is decided against the fill buffers' state in this cycle (section 6).
+
+The pseudo-LRU state of the set is updated on every hit in S3. Uncached loads issue their AR and window loads their
+configuration read from S3 when their wait mask is empty.
+
+3.3 Response register
+---------------------
+
+The response register takes one answer per cycle, in this priority: a pipeline hit from S3, a load attached to a
+fill buffer whose word has arrived, then an uncached or window load whose data has arrived. While a lower-priority
+answer waits, ``req_ready`` is held low so that the pipeline empties and a free cycle appears. The response drives
+``rsp_valid``, ``rsp_id``, ``rsp_rdata`` and ``rsp_error`` in the next cycle, and the payload is zero while
+``rsp_valid`` is low.
+
+4 Array schedule and priorities
+===============================
+
+One array engine performs every array write, one operation at a time. It starts an operation only after the
+previous one's last write, so no write falls between another operation's read and its write. A read-modify-write
+reads in cycle t and writes in cycle t + 3 (read, syndromes, merge and encode, write from registers). The operations
+are listed below.
+
+=============  ======  ====================================================================================
+Operation      Cycles  Macro use
+=============  ======  ====================================================================================
+Tag init walk  64      one write per set to all four tag macros, invalid words with correct check bits
+Way-off walk   64      one write per set to the tag macros of the ways being disabled
+Invalidate     1       one tag write, ``tag_word(0, 0, way, set)``
+Tag scrub      4       read the four tags of the set, write the ways that are still correctable
+Data scrub     4       read the word and the check row, write both if the word is still correctable
+Fill install   13      tag invalidate, eight check-row read-modify-writes, tag validate (section 4.1)
+Store update   4       read tags, the bank's four words and the check row, write the hit way's word and row
+=============  ======  ====================================================================================
+
+The engine takes waiting work in this priority: tag init walk, way-off walk, invalidate and scrub (oldest request
+first), fill install (the buffer whose last beat came first), store update. Loads use the cycles that the engine
+leaves free. A scrub never writes back a value that a load read. It reads the row again in its own read cycle and
+writes only what that read shows as correctable, so a fill or another write that reached the row first is kept.
+
+4.1 Fill install
+----------------
+
+A fill install writes the eight words in order 0 to 7, so the banks alternate and each check macro is read or
+written once per cycle at most. Word k is read at cycle 1 + k and written at cycle 4 + k. The schedule is shown
+below, with R for a check-row read and W for a data word and check-row write.
+
+=====  ==========  ========  ========  ======================
+Cycle  Tag macros  Bank 0    Bank 1    Loads possible on bank
+=====  ==========  ========  ========  ======================
+0      invalidate                      none
+1                  R word 0            1
+2                            R word 1  0
+3                  R word 2            1
+4                  W word 0  R word 3  none
+5                  R word 4  W word 1  none
+6                  W word 2  R word 5  none
+7                  R word 6  W word 3  none
+8                  W word 4  R word 7  none
+9                            W word 5  0
+10                 W word 6            1
+11                           W word 7  0
+12     validate                        none
+=====  ==========  ========  ========  ======================
+
+The check-row write carries the new check byte of the victim way and the other three bytes as read. The tag
+validate writes ``tag_word(1, tag, victim, set)`` and updates the set's pseudo-LRU state.
+
+4.2 Store update
+----------------
+
+A store update reads the four tags, the bank's four data words and the check row in cycle t. If the line is present
+in an enabled way, cycle t + 3 writes the merged word and the check row with that way's new check byte. Bytes outside
+the store's mask come from the word as read, corrected if its syndrome is correctable. The following cases differ:
+
+* A tag error in the read makes the engine scrub or invalidate first and retry the update once. On the retry a
+  correctable tag is used corrected and an uncorrectable one counts as a way without the line.
+* A correctable error in the hit way's word is corrected by the store write itself and counted.
+* An uncorrectable error in the hit way's word invalidates the line and is counted, and the store goes to memory
+  only.
+* A line that is absent, or a set of ways that are all disabled, gets no array write.
+
+5 Store buffer and ordering rules
+=================================
+
+5.1 Entries
+-----------
+
+The store buffer holds 8 entries in order. The fields of an entry are listed below.
+
+===============  ====  =========================================================
+Field            Bits  Content
+===============  ====  =========================================================
+Word address     29    address [31:3]
+Data             64    store data in its byte lanes
+Mask             8     bytes written
+Offset and size  5     ``addr[2:0]`` and ``size`` of a store that was not merged
+Class            2     cacheable, uncached or window
+State            2     free, pending, issued (waiting for B)
+``wait_loads``   8     one bit per load id
+``wait_fills``   NFB   one bit per fill buffer (``NUM_FILL_BUFFERS``)
+===============  ====  =========================================================
+
+A store is cacheable when ``req_uncached`` is low and its address is outside the configuration window. A window
+access is one with ``addr[31:8]`` = 0xFFFFF0, whatever ``req_uncached`` says.
+
+5.2 Drain
+---------
+
+The oldest pending entry starts when its ``wait_loads`` and ``wait_fills`` are empty, the AW and W channels are
+free and, for a cacheable entry, the engine takes its store update. A cacheable entry starts a store update (section 4.2) and issues AW and W in the same cycle. An
+uncached entry issues AW and W only. A window entry takes its configuration effect (section 9) and issues nothing on
+AXI. Writes use one AXI ID, so B responses return in order, and each B frees the oldest issued entry. A cacheable
+entry is freed only when its B has returned and its store update has written. An unmerged entry writes AWADDR and
+AWSIZE as requested. A merged entry writes the 8-byte aligned word address with AWSIZE = 3, and WSTRB gives its bytes.
+
+5.3 Matching and waits
+----------------------
+
+A load and a store match when both are cacheable and in the same 64-byte line, when both are uncached and outside
+the window (at any address), or when both are window accesses. Cacheable accesses keep matching by line when every
+way is disabled and they go to AXI as uncached.
+
+* A load's wait mask is taken at its first S1. It holds the buffered entries that match the load, which are all
+  older than the load. Bits clear as entries are freed and no bit is ever added. A load looks up the arrays, issues
+  an AR or issues a configuration read only in a pass that finds its mask empty. There is no store-to-load
+  forwarding, so a load sees exactly the stores older than itself, also on a replay.
+* A store entering the buffer sets ``wait_loads`` to the in-flight loads that match it, and ``wait_fills`` to the
+  busy fill buffers that hold its line. A load is in flight from S1 until its response. A bit of ``wait_loads``
+  clears at that load's response, and a bit of ``wait_fills`` clears when that fill buffer is freed.
+* When a load in a store's ``wait_loads`` allocates or joins fill buffer f, the store also gets ``wait_fills[f]``.
+* A cacheable store merges into the newest pending cacheable entry of the same word only if no in-flight load has
+  that entry in its wait mask. The entry's ``wait_loads`` and ``wait_fills`` then take the new store's bits too.
+  Uncached and window stores never merge.
+
+5.4 Ordering and hazard rules
+-----------------------------
+
+The rules below settle every case in which loads, stores, fills and engine operations meet on one line, word,
+register or array row. The outcomes seen at the ports are listed in the interface specification, section 8.
+
+1. A fill is allocated only by a load whose wait mask is empty, so every older store to the line has its B before
+   the AR is issued, and memory returns the line with those stores.
+2. A store accepted while an older load of its line is between its look-up and its fill's allocation first waits for
+   that load. When the load attaches to the fill, the store inherits the wait on that fill, so it drains after the
+   install and updates the installed line. A store that already sees a busy fill of its line waits for it directly.
+   Neither the fill nor the store can pass the other and lose the store's bytes.
+3. A store never merges into an entry that an in-flight load waits on. Otherwise the entry would wait for the load
+   through the new store's ``wait_loads`` while the load waits for the entry.
+4. A window load waits only for older window stores, because its mask is taken at its first S1. A younger window
+   store waits for the load through ``wait_loads``, so the two never wait for each other.
+5. Uncached stores never merge and no load forwards. An uncached load waits for the write responses of every older
+   uncached store, and an uncached store waits until every older uncached load is answered, so uncached accesses
+   reach the AXI port in program order. Only one uncached read is outstanding at a time.
+6. The miss decision is taken in S3 against the fill buffers' state in that cycle, and a fill buffer stays visible
+   for two cycles after its tag validate, so one line is never allocated twice or installed in two ways.
+7. Every read-modify-write holds its tag row, data word and check row from its read to its write (section 4), and
+   a scrub reads the row again, so no write is lost to a stale value.
+8. A way disable follows the sequence of section 9.2, so no fill installs into a disabled way and a re-enabled way
+   holds no stale line.
+9. An access scrubs or invalidates at most once (section 7), so a permanent fault cannot loop.
+
+6 Fill buffers
+==============
+
+Each fill buffer holds a line address, the victim way, eight 64-bit beats with a valid bit each, an error flag and
+the ids of its attached loads. A buffer is busy from its allocation until it is freed.
+
+6.1 Allocation and victim
+-------------------------
+
+A load that misses in S3 joins a busy fill buffer of its line if there is one. Otherwise it allocates a free buffer
+and attaches to it, or parks until a buffer is freed. The victim way is chosen at the allocation among the eligible
+ways, which are the enabled ways that no other busy fill of the same set targets and that are not being disabled:
+
+1. The lowest-numbered eligible way whose tag read in S2 was invalid.
+2. Otherwise the pseudo-LRU choice among eligible ways.
+3. With no eligible way, the load parks until a fill buffer is freed.
+
+The pseudo-LRU state of a set has three bits, reset to zero. Bit 0 points to the pair that holds the victim (0 for
+ways 0 and 1, 1 for ways 2 and 3), bit 1 to the victim in ways 0 and 1 and bit 2 to the victim in ways 2 and 3. The
+choice follows bit 0 and then the pair's bit, and takes the other pair or the other way of the pair where the one
+pointed to is not eligible. A hit or a tag validate on way w points the bits away from w.
+
+6.2 Read and install
+--------------------
+
+The buffer issues one AR with ARID = buffer index, ARADDR = the critical word's address (8-byte aligned), ARLEN = 7,
+ARSIZE = 3 and ARBURST = WRAP. R beats are accepted in every cycle (``rready`` = 1 out of reset) and beat k holds
+word (critical + k) mod 8. Each attached load is answered from the buffer when its word has arrived, critical word
+first. After RLAST the engine installs the line if no beat had an error. The buffer stays visible to miss decisions
+for two cycles after the tag validate and is then freed, provided every attached load has been answered. A load that
+finds its line in a buffer after the validate replays and hits.
+
+6.3 Errors and uncached reads
+-----------------------------
+
+A beat with RRESP = SLVERR or DECERR sets the error flag and counts one AXI error. Loads waiting on that beat's word
+get ``rsp_error`` = 1 with the beat's data, and loads on other beats are answered normally. A buffer with the error
+flag installs nothing, leaves its victim untouched and is freed after its last beat and answers.
+
+Uncached loads, and cacheable loads while every way is disabled, use one read at a time with ARID = 3, ARLEN = 0,
+ARBURST = INCR, ARSIZE = the request's size and ARADDR = the request's address. Its R beat answers the load with
+RDATA as received, and with ``rsp_error`` = 1 if RRESP is SLVERR or DECERR.
+
+7 Replay and scrub
+==================
+
+A load parks in S3 and replays through S1 when the condition that parked it clears. The conditions are listed below.
+
+================================================  =============================
+Parked because                                    Replays when
+================================================  =============================
+its wait mask is not empty                        the mask is empty
+a correctable tag in an enabled way               the tag scrub is written
+an uncorrectable tag in an enabled way            the invalidate is written
+a correctable word in the hit way (first time)    the data scrub is written
+an uncorrectable word in the hit way              the invalidate is written
+a miss with no free fill buffer or no victim      a fill buffer is freed
+an uncached load while the uncached read is busy  the uncached read is answered
+its line is in a fill buffer after the validate   at once
+================================================  =============================
+
+An access scrubs or invalidates at most once. A replay that again sees a correctable tag uses the corrected tag, and
+one that again sees a correctable word returns the corrected word. A replay that again sees an uncorrectable tag
+treats that way as not holding the line. Every look-up pass that sees an error counts one event of its class on
+``ev_correctable`` or ``ev_uncorrectable``, at most one of each per pass. Reads made by the engine for a scrub
+count nothing. A stuck bit therefore counts twice per access and never stops progress.
+
+8 Lockstep
+==========
+
+8.1 Reset of the lanes
+----------------------
+
+``rst_n`` passes through ``l1d_reset_sync`` (two plain D flops) and becomes ``rst_master``, a synchronous
+active-high reset. ``u_delay`` delays it by exactly two cycles into ``rst_checker``.
+
+8.2 Delay line
+--------------
+
+``u_delay`` has two register stages for every shared input of the checker lane, listed below. Every delay flop takes
+its input from a macro pin, a port or ``u_cfg``, never from a master-lane register, so no master-lane fault reaches
+both lanes. The checker's core port inputs come straight from the ``chk_`` ports.
+
+========================  ==============  ==============
+Input                     Source          Bits per stage
+========================  ==============  ==============
+``tag_rdata`` (4 x 28)    macro pins      112
+``data_rdata`` (8 x 64)   macro pins      512
+``check_rdata`` (2 x 32)  macro pins      64
+All AXI inputs            ports           76
+``cfg_rd_data``           ``u_cfg``       16
+lane reset                ``rst_master``  1
+Total                                     781
+========================  ==============  ==============
+
+The two stages hold 1,562 flops.
+
+8.3 Compared set
+----------------
+
+Every output of ``l1d_lane`` is compared, 532 bits in all. The compared vector is ordered in the five parts below,
+with bit 0 first.
+
+=======  ==============================================================================  =====
+Bits     Outputs, in order                                                               Width
+=======  ==============================================================================  =====
+0-69     ``req_ready``, ``rsp_valid``, ``rsp_id``, ``rsp_error``, ``rsp_rdata``          70
+70-119   ``tag_ce``, ``tag_we``, ``tag_addr``, ``data_ce``, ``data_we``, ``bank_addr``,  50
+         ``check_ce``, ``check_we``
+120-339  ``tag_wdata``, ``data_wdata``, ``check_wdata``                                  220
+340-498  ``arvalid``, ``arid``, ``araddr``, ``arlen``, ``arsize``, ``arburst``,          159
+         ``rready``, ``awvalid``, ``awaddr``, ``awsize``, ``wvalid``, ``wdata``,
+         ``wstrb``, ``bready``
+499-531  ``cfg_wr_valid``, ``cfg_wr_index``, ``cfg_wr_data``, ``cfg_rd_valid``,          33
+         ``cfg_rd_index``, ``ev_correctable``, ``ev_uncorrectable``, ``ev_axi_error``
+=======  ==============================================================================  =====
+
+Every compared output is either driven only from reset registers or forced to zero in both lanes while its own
+valid or enable is low, so payload flops that are not reset cannot make a false mismatch after power-up. The forcing
+rules are listed below.
+
+========================================  =============================================================
+Output                                    Zero while
+========================================  =============================================================
+``rsp_id``, ``rsp_rdata``, ``rsp_error``  ``rsp_valid`` is low
+``tag_addr``                              no bit of ``tag_ce`` is set
+``tag_wdata``                             no bit of ``tag_we`` is set
+``bank_addr[b]``                          neither a data macro of bank b nor its check macro is enabled
+``data_wdata[b]``                         no data macro of bank b is written
+``check_wdata[b]``                        ``check_we[b]`` is low
+AR, AW and W payloads                     the channel's own valid is low
+``cfg_wr_index``, ``cfg_wr_data``         ``cfg_wr_valid`` is low
+``cfg_rd_index``                          ``cfg_rd_valid`` is low
+========================================  =============================================================
+
+8.4 Comparator and error pair
+-----------------------------
+
+The comparator pipeline is shown below for a difference first present at the master lane's outputs in cycle t.
+
+=====  =======================================================================
+Cycle  Stage
+=====  =======================================================================
+t      difference at the master lane's outputs
+t + 1  master vector in the first delay stage
+t + 2  master vector in the second delay stage, checker's outputs, bitwise XOR
+t + 3  comparison register (532 bits)
+t + 4  middle register of the two-rail checker tree
+t + 5  ``fcu_err`` register
+=====  =======================================================================
+
+The design latency is therefore 5 cycles against the limit of 7. Each registered difference bit d enters the tree as
+the two-rail pair (d, 1), which is a code word only while d is 0. The injection test of section 8.5 drives every leaf
+of the tree to its error value, which exercises the tree's error paths.
+
+``fcu_err`` is healthy when its rails are complementary (2'b01 or 2'b10) and shows an error when they are equal
+(2'b00 or 2'b11). It shows the error code in every cycle in which the registered comparison differs, and in every
+cycle that follows an edge at which ``rst_master`` or ``rst_checker`` was high, so an unexpected reset of the shared
+synchronizer is flagged. The block does not hold an error. The fault collection unit latches it. The comparison and
+middle registers are reset while either lane is in reset. The master-side delay stages need no reset because the
+master's compared outputs are all zero during its reset. In scan shift the pair is not meaningful.
+
+Each cycle with a difference outside reset pulses the mismatch strobe to ``u_cfg``, which counts it in
+``CNT_MISMATCH``.
+
+8.5 Injection groups
+--------------------
+
+Bit i of the compared vector belongs to group i mod 16, so groups 0 to 3 have 34 bits and groups 4 to 15 have 33.
+Each of the five parts of section 8.3 is at least 16 bits wide and contiguous, so every group holds at least one
+bit of each part. A write of ``INJECT`` with data bit 4 set makes ``u_cfg`` pulse the injection for one cycle with
+the group number from data bits 3 to 0, and ``u_compare`` inverts that group of the master's delayed vector in that
+cycle. ``fcu_err`` then shows one cycle of the error code and ``CNT_MISMATCH`` counts one.
+
+8.6 Outside the lockstep claim
+------------------------------
+
+The clock tree, the reset synchronizer, the arrays, the delay line and ``u_cfg`` are shared by both lanes and are
+outside the lockstep claim. The arrays are covered by their codes (section 2.2), an upset of the synchronizer shows
+on the error pair, and a fault in the delay line reaches only the checker and so shows as a mismatch.
+
+9 Configuration window
+======================
+
+9.1 Registers
+-------------
+
+The configuration registers are written and read by accesses to the window at 0xFFFF_F000 to 0xFFFF_F0FF. Their map
+and access rules are given in the interface specification, section 5. The table below says where each is held.
+
+================  =========  ===========================================================
+Register          Held in    Written by
+================  =========  ===========================================================
+``WAY_DISABLE``   each lane  the lane itself, when the window store reaches the head
+``INJECT``        ``u_cfg``  the master lane's ``cfg_wr_valid``
+``CNT_*`` (four)  ``u_cfg``  ``ev_*`` strobes and the mismatch strobe, cleared by writes
+================  =========  ===========================================================
+
+Window stores are posted in the store buffer and take effect in order when they reach its head, as a
+``cfg_wr_valid`` strobe with the index and 16 data bits or as the lane's own ``WAY_DISABLE`` write. A window load
+whose mask is empty issues ``cfg_rd_valid`` with its index for one cycle. ``u_cfg`` answers with the registered
+``cfg_rd_data`` in the next cycle and drives zero in cycles without a read. The checker receives ``cfg_rd_data``
+through ``u_delay`` two cycles later, when its own read is two cycles later too. For index 0x00 the lane answers
+from its own ``WAY_DISABLE``. A counter write and an event in the same cycle leave the counter at zero.
+
+9.2 Way disable
+---------------
+
+A window store that disables ways is carried out in this sequence, and its entry is freed at the end:
+
+1. The ways stop being eligible as victims.
+2. The store waits until no busy fill buffer targets them. Fills already targeting them install.
+3. The engine's way-off walk writes those ways invalid in all 64 sets.
+4. ``WAY_DISABLE`` takes the new value.
+
+A store that only enables ways takes effect at once, because their lines are all invalid. A store that disables
+some ways and enables others takes its whole value at step 4. A disabled way takes no part in
+hit, error or victim logic. With every way disabled, cacheable loads go to AXI as uncached reads and cacheable stores
+go to AXI only.
+
+10 Reset
+========
+
+A reset drops every buffered store, fill and pending load. ``rst_n`` must therefore be asserted together with the
+resets of both cores and of the AXI interconnect port, and it must stay low for at least 8 cycles of a running
+``clk``. Every control register of both lanes is reset, including the queue and buffer states, the pseudo-LRU bits
+and ``WAY_DISABLE``, as are the ``u_cfg`` registers and the comparator of section 8.4. Payload registers need no
+reset (section 8.3). After reset each lane's engine runs the tag init walk, one set per cycle, and ``req_ready``
+stays low until the walk has ended. The data and check macros are not initialized. The observable behaviour is given
+in the interface specification, section 7.
+
+11 Clocks and modes
+===================
+
+There is one clock, ``clk``. Its two modes are listed below.
+
+=========  =======  ===========  ==================================================
+Mode       Period   ``scan_en``  Corners
+=========  =======  ===========  ==================================================
+``func``   1.25 ns  0            setup at SS (0.63 V, 100 C), hold at SS, TT and FF
+``shift``  10.0 ns  1            the same corners
+=========  =======  ===========  ==================================================
+
+The uncertainty is 30 ps for setup and 10 ps for hold, and the OCV derates are 5% early and late. Cells that have
+only a typical view, the SRAM macros, take a 10% derate. Clock gating uses only ``l1d_clock_gate``, an ICG cell
+(``ICGx1_ASAP7_75t_R``) whose test enable is tied to ``scan_en``. The macros hang on the register tree. The clock
+pin sits at the inner corner of the L, close to the L's centroid. The centroid of a box W x H without its
+northeast quarter lies at (5W/12, 5H/12) = (W/2.4, H/2.4), which is (75, 75) um on a 180 um box, 21 um from the inner
+corner at (90, 90) um.
+
+12 Scan
+=======
+
+Every flop becomes a mux-scan flop in the swap after the floorplan, including the synchronizer's two flops, and is
+stitched by location after the first global placement. The 16 chains never mix lanes and are assigned by zone, as
+below. Their split follows the flop count of each zone at the first synthesis, with equal counts for the two lanes.
+
+=======================  ======  ======================  ==============================================
+Zone                     Chains  Pins                    Edge
+=======================  ======  ======================  ==============================================
+Master region            5       ``scan_in/out[4:0]``    west, beside the master port
+Checker region           5       ``scan_in/out[9:5]``    south, beside the checker port
+Corner and shared strip  6       ``scan_in/out[15:10]``  west below y = 2H/3 for [12:10], south west of
+                                                         x = W/2 for [15:13]
+=======================  ======  ======================  ==============================================
+
+In shift the clock gates are enabled by ``scan_en``. The arrays are not scanned and their contents are lost in a scan
+test, so a reset must follow one.
+
+13 Floorplan
+============
+
+13.1 Outline
+------------
+
+The die is an L whose bounding box is W x H with W = H. The northeast quarter (W/2 x H/2) belongs to the fault
+collection and clock monitor neighbor. The outline is sized for a starting utilization of 53%, defined as the
+standard-cell area after the scan swap, taps included, plus the macro area, over the L-shaped core area of
+0.75 W^2. The side therefore follows from the cell area A_cells as W = sqrt((A_cells + 6,671 um2) / (0.53 x 0.75)),
+where A_cells is the first synthesis's figure (see the run table). The first cut is a 180 um box, whose L of 24,300 um2
+holds 12,879 um2 at 53% and so allows 6,208 um2 of cells.
+
+13.2 Zones
+----------
+
+The zones are listed below for the first cut. Their rules scale with the box.
+
+==============  ===========================================  ===================================================
+Zone            Place                                        Content
+==============  ===========================================  ===================================================
+Master region   x 0 to W/2 - 6, y 2H/3 to H (0-84, 120-180)  ``u_master``, exclusive fence, 5,040 um2
+Checker region  x 2W/3 to W, y 0 to H/2 (120-180, 0-90)      ``u_checker``, exclusive fence, 5,400 um2
+Shared strip    x W/2 - 6 to W/2, y 2H/3 to H (84-90)        first delay stage of the AXI inputs, shared buffers
+Corner          the rest of the L                            macros, ``u_delay``, ``u_compare``, ``u_cfg``,
+                                                             reset synchronizer
+==============  ===========================================  ===================================================
+
+The nearest corners of the two fences, (84, 120) and (120, 90), are 46.9 um apart, against the minimum of 30 um.
+
+13.3 Macros
+-----------
+
+Every macro's pins lie on its west edge in the kit's view, and the macro obstructs M1 to M4 over its whole area. The
+macros are placed as follows on the first cut.
+
+============  ======================================  ===========  ===============================================
+Macros        Place                                   Orientation  Reason
+============  ======================================  ===========  ===============================================
+Data, bank 0  row at y 1 to 43, ways 0, 1, 2, 3 at x  MY, R0, MY,  each pair's pins face a 10 um channel
+              1, 27.72, 46.44, 73.16                  R0
+Data, bank 1  row at y 46 to 88, same x               as bank 0    channels run north to the master region
+Check         stacked at x 92 to 100.36, bank 0 at    MY           pins east, toward the checker
+              y 1, bank 1 at y 46
+Tag           row at y 92 to 98, ways 0 to 3 at x     MY, R0, MY,  pins on the data channels, nearest the master's
+              3.09, 27.72, 48.53, 73.16               R0           tag compare
+============  ======================================  ===========  ===============================================
+
+The data row fills the southwest quadrant. Four macros of 16.72 um, two 10 um channels and a 2 um gap between the
+pairs make 88.88 um, from x 1 to x 89.88.
+
+13.4 Corner cut
+---------------
+
+Every signal between the south leg and the rest of the L crosses the line x = W/2, y 0 to H/2, on the horizontal
+layers M4 and M6. The signals are counted below.
+
+============================================================  =======
+Group                                                         Signals
+============================================================  =======
+Read data of the tag and data macros into the delay line      624
+Check macro read data to the master lane                      64
+Check macro row, enables and write data from the master lane  84
+AXI inputs into the delay line                                76
+``cfg_rd_data`` and the lane reset into the delay line        17
+Compared vector of one lane                                   532
+Total                                                         1,397
+============================================================  =======
+
+Along the 90 um line there are 1,875 M4 tracks (48 nm pitch) and 1,406 M6 tracks (64 nm pitch), 3,281 in all. A
+pair of M6 straps at the kit's usual 5.4 um pitch takes about 12 of every 84 M6 tracks, leaving about 3,080, so the
+cut needs about 45% of the horizontal tracks. The grid is kept sparse on M6 there, and the delay stages act as the
+crossing's repeaters.
+
+This count assumes that M4 is usable along the whole line. As drawn, the data rows end at x 89.88 and the check
+macros start at x 92, so along the 84 um where both rows lie a wire can use M4 only inside the 2 um gap and must be
+on M6 over the macros on either side. Only M6 and the M4 tracks in the 6 um of gaps between macro rows (about 125)
+are then usable, about 1,530 tracks before straps, and the cut would need more than 90% of them. The first global
+route measures the cut, and the macro placement must give the crossing free M4 on both sides of the line (for
+example by moving the check macros off the line and the second delay stage next to it) before placement goes on.
+
+13.5 Pins
+---------
+
+The pin sides are fixed below. Pins on the north and south edges use the vertical layers and pins on the west and
+notch edges the horizontal ones.
+
+==================  ==========================  =======================
+Pins                Edge                        Span on the first cut
+==================  ==========================  =======================
+``mst_*`` (174)     west                        y 120 to 180
+``chk_*`` (174)     south                       x 120 to 180
+AXI outputs (159)   north                       x 0 to 45
+AXI inputs (76)     north                       x 45 to 90
+``fcu_err`` (2)     notch, y = H/2              x 90 to 120
+``clk``, ``rst_n``  notch, at the inner corner  within 5 um of (90, 90)
+``scan_*`` (33)     west and south              section 12
+==================  ==========================  =======================
+
+14 Power grid and bumps
+=======================
+
+Signals use M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh that the bumps feed.
+VDD bumps lie at (25 + 50i, 25 + 50j) um and VSS bumps at (50 + 50i, 25 + 50j) um from the lower-left corner of the
+bounding box. Each bump feeds the M9 straps under its 16 um square pad, and only bumps whose pad lies wholly over the
+L count. On the 180 um box these are the bumps listed below.
+
+===  =====  ==================================================================================
+Net  Count  Pad centres (um)
+===  =====  ==================================================================================
+VDD  8      (25, 25), (25, 75), (25, 125), (75, 25), (75, 75), (75, 125), (125, 25), (125, 75)
+VSS  7      (50, 25), (50, 75), (50, 125), (100, 25), (100, 75), (150, 25), (150, 75)
+===  =====  ==================================================================================
+
+The static IR drop must stay within 3% of the supply on each rail at 1.25 times the power-virus power. Static drop is
+linear in the current, so it is checked as 2.4% at the virus power. The block is one flat level, so the limit is
+not shared out inside it.
+
+The IR analysis charges every macro its full per-access power in every cycle, whatever the virus run's access rates
+are. The figures are listed below, and all of them are estimates from the typical-only views.
+
+===============  =====  ================  ============================  =======
+Macro            Count  Figure per macro  View                          Charged
+===============  =====  ================  ============================  =======
+fakeram_256x64   8      3.0 mW            2.28 mW at 800 MHz, +0.72 mW  24.0 mW
+fakeram7_256x32  2      1.8 mW            more than the figure          3.6 mW
+fakeram7_64x28   4      0.6 mW            more than the figure          2.4 mW
+===============  =====  ================  ============================  =======
+
+The macros thus draw at least 30.0 mW in the analysis. The cells' power comes from the virus run (see the run table).
+
+15 Timing budgets
+=================
+
+15.1 Ports
+----------
+
+Port delays count from the mean clock arrival at the registers, in ``func``. Every port is registered next to its
+pins, except ``arready``, ``awready`` and ``wready``, which also clear the master's valid registers in the same
+cycle. The budgets are listed below, with the part of the cycle left inside the block after the 30 ps uncertainty.
+
+=================================  ===========  ============  =====================
+Ports                              Input delay  Output delay  Left inside the block
+=================================  ===========  ============  =====================
+``mst_*``, ``chk_*``               500 ps       500 ps        720 ps
+``axi_*``                          625 ps       625 ps        595 ps
+``fcu_err``                                     500 ps        720 ps
+``scan_in``, ``scan_out`` (shift)  2,500 ps     2,500 ps      7,470 ps
+=================================  ===========  ============  =====================
+
+``scan_en`` is a constant in each mode. In ``shift`` the functional ports keep their ``func`` delays, which the
+10 ns period meets easily. ``rst_n`` enters only the synchronizer, and its crossing is checked as a synchronizer
+crossing. Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output drives a 10 fF load.
+
+15.2 SRAM paths
+---------------
+
+The macro read in S2 is the tightest path, from the macro's clock pin through the syndrome and compare logic into
+the S2 registers of the master lane. Its budget is derived below. The macro figures come from the typical-only view
+and are estimates.
+
+=============================================  =====
+Item                                           ps
+=============================================  =====
+Clock period                                   1,250
+Setup uncertainty                              -30
+Macro clock to output, 218 ps typical + 10%    -240
+Setup of the capturing scan flop at SS         -30
+Left for wires and logic, derated              950
+Left for wires and logic before the 5% derate  905
+=============================================  =====
+
+The 905 ps must also cover the skew between the macro's clock pin and the capturing flop. Into the macros in S1,
+the address and enables must arrive 1,250 - 30 - 55 = 1,165 ps after the launching edge, where 55 ps is the
+macro's 50 ps setup with 10% added. For hold, a path into a macro pin needs at least 65 ps of delay beyond the
+clock skew (the 50 ps hold with 10% added, plus the 10 ps uncertainty).
+
+At the trial netlist, the placed slack at SS with scan flops, clock gates, derates and uncertainty must be within 5%
+of the period (-62 ps). SLVT cells may be at most 35% of all cells, and LVT and RVT are free.
