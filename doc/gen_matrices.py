@@ -16,7 +16,7 @@ def weight(value):
 
 
 def columns(bits, wanted):
-    # Same rule as rtl/l1d_pkg.sv: each weight in turn, values in increasing order
+    # Information columns: each weight in turn, values in increasing order
     result = []
     for column_weight, count in wanted:
         values = [value for value in range(1, 1 << bits) if weight(value) == column_weight]
@@ -25,9 +25,10 @@ def columns(bits, wanted):
 
 
 DATA = columns(8, [(3, 56), (5, 8)])
-DATA_ADDRESS = columns(8, [(2, 11)])
+# Row bits form a ring over the check bits and set bits a path
+DATA_ADDRESS = [0x03, 0x06, 0x0C, 0x18, 0x30, 0x60, 0xC0, 0x81, 0x05, 0x0A, 0x14]
 TAG = columns(7, [(3, 21)])
-TAG_ADDRESS = columns(7, [(2, 8)])
+TAG_ADDRESS = [0x03, 0x06, 0x0C, 0x18, 0x30, 0x60, 0x05, 0x0A]
 
 
 def syndrome(code_columns, pattern):

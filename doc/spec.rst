@@ -153,7 +153,7 @@ The columns of the folded data address {way, bank, row} are listed below.
 ======  ======  ======  ======  ======  ======  ======  ======  ====  ======  ======
 row[0]  row[1]  row[2]  row[3]  row[4]  row[5]  row[6]  row[7]  bank  way[0]  way[1]
 ======  ======  ======  ======  ======  ======  ======  ======  ====  ======  ======
-0x03    0x05    0x06    0x09    0x0A    0x0C    0x11    0x12    0x14  0x18    0x21
+0x03    0x06    0x0C    0x18    0x30    0x60    0xC0    0x81    0x05  0x0A    0x14
 ======  ======  ======  ======  ======  ======  ======  ======  ====  ======  ======
 
 The tag code's columns for the information bits {valid, tag} are listed below.
@@ -171,7 +171,7 @@ The columns of the folded tag address {way, set} are listed below.
 ======  ======  ======  ======  ======  ======  ======  ======
 set[0]  set[1]  set[2]  set[3]  set[4]  set[5]  way[0]  way[1]
 ======  ======  ======  ======  ======  ======  ======  ======
-0x03    0x05    0x06    0x09    0x0A    0x0C    0x11    0x12
+0x03    0x06    0x0C    0x18    0x30    0x60    0x05    0x0A
 ======  ======  ======  ======  ======  ======  ======  ======
 
 The coverage of the two fault sites, counted over every difference listed, is given below.
@@ -181,8 +181,8 @@ where the correction restores the word of the addressed row.
 =====================  ============  =======  =============  ===========  ==============
 Fault site             Difference    Cases    Uncorrectable  Correctable  Clean (missed)
 =====================  ============  =======  =============  ===========  ==============
-Data bank row path     row, all      255      240            0            15
-Tag row path           set, all      63       56             0            7
+Data bank row path     row, all      255      254            0            1
+Tag row path           set, all      63       63             0            0
 Inside one data macro  data, 1 bit   64       0              64           0
 Inside one data macro  data, 2 bits  2,016    2,016          0            0
 Inside one data macro  data, 3 bits  41,664   18,300         23,364       0
@@ -192,7 +192,8 @@ Inside one data macro  data, 4 bits  635,376  630,243        0            5,133
 .. end generated code tables
 
 A row fault on a shared address path returns a complete code word of the wrong row. It is missed only when the row
-difference has a zero syndrome, which needs at least three differing bits. A tag macro stores its check bits beside
+difference has a zero syndrome. The row columns form one ring over the check bits, so only the all-ones row
+difference cancels, and the set columns form a path, so no set difference cancels. A tag macro stores its check bits beside
 the tag, so a decoder fault inside one tag macro behaves like the shared path. A decoder fault inside one data macro
 pairs a wrong word with the right check byte, and the syndrome then depends only on the data difference. For
 unrelated words the syndrome is evenly spread, so 183 of 256 such reads are uncorrectable, 72 are miscorrected and 1

@@ -40,8 +40,8 @@ package l1d_pkg;
   // --------------------------------------------------------------------------
   // Code word columns
   // --------------------------------------------------------------------------
-  // Columns are taken in increasing numeric order within each weight, with
-  // check bit 0 as the least significant bit of a column.
+  // Information columns are taken in increasing numeric order within each
+  // weight, with check bit 0 as the least significant bit of a column.
 
   function automatic int popcount8(input int value);
     int count;
@@ -71,19 +71,6 @@ package l1d_pkg;
     return columns;
   endfunction
 
-  function automatic logic [10:0][7:0] build_data_address_columns();
-    logic [10:0][7:0] columns;
-    int next;
-    next = 0;
-    for (int value = 1; value < 256; value++) begin
-      if (popcount8(value) == 2 && next < 11) begin
-        columns[next] = value[7:0];
-        next++;
-      end
-    end
-    return columns;
-  endfunction
-
   function automatic logic [20:0][6:0] build_tag_columns();
     logic [20:0][6:0] columns;
     int next;
@@ -97,23 +84,21 @@ package l1d_pkg;
     return columns;
   endfunction
 
-  function automatic logic [7:0][6:0] build_tag_address_columns();
-    logic [7:0][6:0] columns;
-    int next;
-    next = 0;
-    for (int value = 1; value < 128; value++) begin
-      if (popcount8(value) == 2 && next < 8) begin
-        columns[next] = value[6:0];
-        next++;
-      end
-    end
-    return columns;
-  endfunction
+  localparam logic [63:0][7:0] DATA_COLUMNS = build_data_columns();
+  localparam logic [20:0][6:0] TAG_COLUMNS  = build_tag_columns();
 
-  localparam logic [63:0][7:0] DATA_COLUMNS         = build_data_columns();
-  localparam logic [10:0][7:0] DATA_ADDRESS_COLUMNS = build_data_address_columns();
-  localparam logic [20:0][6:0] TAG_COLUMNS          = build_tag_columns();
-  localparam logic [7:0][6:0]  TAG_ADDRESS_COLUMNS  = build_tag_address_columns();
+  // Address columns have weight 2, so any one- or two-bit address difference
+  // leaves an even, nonzero syndrome. The row columns form one ring over the
+  // check bits and the set columns one path, so only the all-ones row
+  // difference cancels, and no set difference does.
+  localparam logic [10:0][7:0] DATA_ADDRESS_COLUMNS = {
+    8'h14, 8'h0A, 8'h05,
+    8'h81, 8'hC0, 8'h60, 8'h30, 8'h18, 8'h0C, 8'h06, 8'h03
+  };
+  localparam logic [7:0][6:0] TAG_ADDRESS_COLUMNS = {
+    7'h0A, 7'h05,
+    7'h60, 7'h30, 7'h18, 7'h0C, 7'h06, 7'h03
+  };
 
   // --------------------------------------------------------------------------
   // Data code: 64 data bits, address {way, bank, row} folded in
