@@ -32,8 +32,8 @@ cited. The last column names the test or run that covers the case, and the run t
      - A permanent correctable error loops. A stuck data or tag bit makes every access scrub, replay and see the
        error again, in both lanes alike, so the error pair stays healthy and the set hangs.
      - serious
-     - An access scrubs at most once, and its replay returns the corrected data and counts the event
-       (specification, section 7).
+     - A load scrubs at most once, and its replay returns the corrected data and counts the event
+       (specification, section 7). A store update repairs a tag at most once (section 4.2).
      - ``+test=errors``, stuck-at faults in data and tag macros, with progress and counters checked
    * - R3
      - A scrub writes back a value read before a fill wrote the row. A load sees a 1-bit error in way 2's tag of
@@ -123,7 +123,8 @@ cited. The last column names the test or run that covers the case, and the run t
      - Software could not tell when a configuration store took effect. A posted injection store is still buffered
        when the counter load reads the old count.
      - minor
-     - A window load waits for every older window store (specification, section 5.4, rule 4).
+     - A window load waits for every older window store (specification, section 5.4, rule 4). The count of an
+       injection still lands 5 cycles after its store takes effect (interface, section 8).
      - ``+test=ordering``
    * - R15
      - The error pair in scan shift was undefined.

@@ -28,9 +28,9 @@ synchronizer inside the block, so ``clk`` must run while it is low. The chip mus
 * ``rst_n`` is asserted together with the resets of both cores and of the AXI interconnect port that serves the
   block, from one reset source. A reset of the block alone is not supported, because a read or write outstanding on
   AXI would complete into the block's new traffic.
-* ``rst_n`` stays low for at least 8 cycles of a running ``clk``.
+* ``rst_n`` stays low for at least 3 cycles of a running ``clk``.
 * The interconnect port leaves reset no later than ``rst_n``. The cores may leave reset in any order, because
-  ``req_ready`` stays low during the block's 64-cycle tag walk.
+  ``req_ready`` stays low during the block's tag walk, up to 261 cycles after the release.
 * A scan test leaves the arrays and every register in an arbitrary state, so a reset must follow it.
 
 4 Placement and pins
@@ -91,7 +91,8 @@ Arrays                    the codes with folded address bits, whose coverage by 
 Delay line ``u_delay``    a fault reaches only the checker copy and shows as a mismatch
 Configuration ``u_cfg``   the start-up injection test for the injection path, while a wrong counter value is
                           not detected
-Comparator ``u_compare``  the start-up injection test, which drives every comparator group to an error
+Comparator ``u_compare``  the start-up injection test, which drives every comparator group to an error,
+                          while a single difference bit stuck at its healthy value stays latent
 ========================  ================================================================================
 
 Note that a decoder fault inside one data macro pairs a wrong word with a right check byte. For unrelated words the
@@ -102,14 +103,15 @@ code then misses 1 read in 256 and miscorrects 72, so a system that needs more m
 
 The fault collection unit samples ``fcu_err`` with ``clk`` in every cycle, and must do the following:
 
-* Treat 2'b00 and 2'b11 as an error and 2'b01 and 2'b10 as healthy. The healthy code may stay the same for long
-  periods.
+* Treat 2'b00 and 2'b11 as an error and 2'b10 as healthy. The block drives the constant 2'b10 while healthy and
+  never drives 2'b01, so the unit may treat 2'b01 as an error of the pair's wires.
 * Latch every error, because the block shows it only in the cycles in which the copies differ.
 * Ignore the pair while it drives the block's reset and for 8 cycles after the release (the block needs at most 6),
   and check that the pair shows an error during that reset, which proves the reset path and the pair's wires.
 * Ignore the pair while ``scan_en`` is 1 and until the reset that follows a scan test.
 * At start-up, expect the injection test run by software, which writes ``INJECT`` once for each of the 16 groups
-  and must see exactly one error cycle for each and ``CNT_MISMATCH`` = 16 afterwards.
+  and must see exactly one error cycle for each, and ``CNT_MISMATCH`` = 16 once the last injection has been counted
+  (interface specification, section 6).
 
 An error outside these windows means that the two copies diverged. The reaction, such as a reset of the core pair,
 is the system's.

@@ -24,7 +24,7 @@ Port          Dir  Width  Meaning
 ============  ===  =====  ==============================================================================
 ``clk``       in   1      the single clock, 800 MHz in function, 100 MHz in scan shift
 ``rst_n``     in   1      reset, active low, asynchronous to ``clk`` and synchronized inside (section 7)
-``fcu_err``   out  2      error pair, complementary when healthy (section 6)
+``fcu_err``   out  2      error pair, 2'b10 when healthy (section 6)
 ``scan_en``   in   1      scan shift enable, also the clock gates' test enable, 0 in function
 ``scan_in``   in   16     scan chain inputs
 ``scan_out``  out  16     scan chain outputs
@@ -40,7 +40,7 @@ core.
 Signal            Dir  Width  Meaning
 ================  ===  =====  =======================================================
 ``req_valid``     in   1      request valid
-``req_ready``     out  1      request ready, from a register
+``req_ready``     out  1      request ready, a register ANDed with reset
 ``req_write``     in   1      1 for a store, 0 for a load
 ``req_uncached``  in   1      uncached (device) access
 ``req_size``      in   2      log2 of the byte count: 0, 1, 2, 3 for 1, 2, 4, 8 bytes
@@ -134,7 +134,7 @@ Case                                                     Bound
 Load hit, at the head of the queue with the arrays free  response sampled at the 4th edge after acceptance
 Back-to-back hitting loads                               one accepted per cycle, 1,000 in 1,000 cycles
 Master-side difference to ``fcu_err``                    error code within 7 cycles (section 6)
-Release of ``rst_n`` to ``mst_req_ready`` high           at most 70 cycles (section 7)
+Release of ``rst_n`` to ``mst_req_ready`` high           at most 261 cycles (section 7)
 =======================================================  =================================================
 
 3.4 The checker port
@@ -152,9 +152,10 @@ of the checker's copy of the cache logic, and an input difference that changes n
 ---------
 
 The block follows the AXI4 handshake. A valid stays high until its ready with the payload unchanged, and every
-payload is zero while its valid is low. ``axi_arready``, ``axi_awready`` and ``axi_wready`` complete a transfer at
-the edge at which valid and ready are both high. ``axi_rready`` and ``axi_bready`` are 1 in every cycle out of reset
-and 0 in reset, so beats are accepted at the full rate.
+payload is zero while its valid is low. ``axi_arvalid``, ``axi_awvalid`` and ``axi_wvalid`` come from registers
+and are forced to 0 in reset. ``axi_arready``, ``axi_awready`` and ``axi_wready`` complete a transfer at the edge at
+which valid and ready are both high. ``axi_rready`` and ``axi_bready`` are 1 in every cycle out of reset and 0 in
+reset, so beats are accepted at the full rate. The R and B channels are registered inside the block before use.
 
 4.2 Reads and writes
 --------------------
@@ -165,21 +166,23 @@ disabled, reads one beat with ARID = 3, ARADDR = ``req_addr`` and ARSIZE = ``req
 outstanding on each ID, and the R beats of different IDs may interleave. The slave must return RID = ARID and set
 RLAST on the last beat.
 
-Every cacheable and uncached store is written to AXI, and window stores never are. A store issues AW and W in the
-same cycle, and each holds until its own ready. Writes use one ID, so B responses come in order, and up to 8 writes
-may be outstanding. A store that was not merged carries its own address and size in AWADDR and AWSIZE. A store
-merged with others (section 8) carries the 8-byte aligned word address and AWSIZE = 3. WDATA holds the data in its
-byte lanes, and WSTRB marks the written bytes, which may form any pattern in a merged store.
+Every cacheable and uncached store is written to AXI, and window stores never are. A store issues AW and W in the same
+cycle, and each holds until its own ready. A cacheable store issues them when its array update starts, and the block
+treats it as done only once both its B and its array update have completed. Writes use one ID, so B responses come in
+order, and up to 8 writes may be outstanding. A store that was not merged carries its own address and size in AWADDR
+and AWSIZE. A store merged with others (section 8) carries the 8-byte aligned word address and AWSIZE = 3. WDATA holds
+the data in its byte lanes, and WSTRB marks the written bytes, which may form any pattern in a merged store.
 
 4.3 Error responses
 -------------------
 
 A response is an error when bit 1 of RRESP or BRESP is set (SLVERR or DECERR), and EXOKAY counts as OKAY. Every R
-beat and every B response with an error adds one to ``CNT_AXI_ERROR``. A load on an errored R beat gets
-``rsp_error`` = 1, and a fill with any errored beat is not installed, so a later load of the line misses again.
-Loads on other beats of the same fill are answered normally. A B error is only counted. The store is lost to memory
-as the interconnect reported, and a cached copy of the line that the store updated keeps the stored bytes until the
-line is replaced.
+beat, uncached reads included, and every B response with an error adds one to ``CNT_AXI_ERROR``. An R error and a B
+error in the same cycle are counted one cycle apart, and at most three such pairs are held back at a time. A load on
+an errored R beat gets ``rsp_error`` = 1, and a fill with any errored beat is not installed, so a later load of the
+line misses again. Loads on other beats of the same fill are answered normally. A B error is only counted. The store
+is lost to memory as the interconnect reported, and a cached copy of the line that the store updated keeps the stored
+bytes until the line is replaced.
 
 5 Configuration registers
 =========================
@@ -213,16 +216,20 @@ other                                      reads 0             0      writes are
 =====  ===========  =====================  ==================  =====  ====================================================
 
 The counters saturate at 0xFFFF. A write clears a counter whatever its data, and an event in the same cycle as the
-clear is not counted. An error event is counted once for every look-up of a load, and for every store update, that
-sees an error of that class, at most once per class. A load replayed after a scrub therefore counts a permanent
-correctable fault twice, and the scrub's own reads count nothing.
+clear is not counted. A load's look-up pass counts one event of each class that it sees when it requests a scrub,
+hits or misses, and nothing when it waits for an older store or for a scrub already under way. Every array read of a
+store update counts likewise, except that a read that leads to a tag repair counts only the repaired tag's class. A
+load replayed after a scrub therefore counts a permanent correctable fault twice, and the scrub's own reads count
+nothing.
 
 5.3 Way disable
 ---------------
 
 Disabling a way takes effect in this order: the way stops receiving new lines, fills already under way to it install,
-its lines are invalidated, and ``WAY_DISABLE`` takes the value. A later window load of ``WAY_DISABLE`` returns the new
-value, and from then on the way never hits. Enabling a way takes effect at once, and the way starts empty. With every
+its lines are invalidated in a walk of 258 cycles, and ``WAY_DISABLE`` takes the value. No later store drains
+meanwhile, while loads may still hit in the way. A later window load of ``WAY_DISABLE`` returns the new value, and
+from then on the way never hits. Enabling a way takes effect at once, also in a store that disables other ways, and
+the way starts empty. With every
 way disabled, cacheable loads read from AXI as uncached reads and cacheable stores go to AXI only.
 
 6 Error pair
@@ -230,45 +237,65 @@ way disabled, cacheable loads read from AXI as uncached reads and cacheable stor
 
 ``fcu_err`` is a register output. Its codes are listed below.
 
-=====  =======
+=====  ========================================================================================
 Value  Meaning
-=====  =======
-2'b01  healthy
-2'b10  healthy
-2'b00  error
-2'b11  error
-=====  =======
+=====  ========================================================================================
+2'b10  healthy, in every cycle without a difference
+2'b00  error, while a compared bit of even index differs, and in the cycle after each reset cycle
+2'b11  error, while only compared bits of odd index differ
+2'b01  never driven
+=====  ========================================================================================
+
+The healthy code never changes, so a fault that holds the pair at 2'b10 is latent until the start-up injection test
+finds it. That test does not find a single compared bit whose difference is stuck at zero, because the other bits
+of its group mask it.
 
 A master-side difference is a cycle t in which an output of the master's copy of the cache logic differs from the
 checker's copy's output in cycle t + 2. Such a difference shows the error code on ``fcu_err`` no later than cycle
-t + 7 (by design in cycle t + 5), for as many cycles as the difference lasts. The block does not hold an error, so the fault
-collection unit must latch it. ``fcu_err`` also shows the error code in every cycle that follows an edge at which
-either copy is in reset (section 7). A write of ``INJECT`` with bit 4 set gives exactly one cycle of the error code
-and adds one to ``CNT_MISMATCH``. Every group 0 to 15 contains outputs of every kind (core port, array control, array
-write data, AXI, configuration), so a start-up test that injects each group once sees 16 error cycles. In scan shift
-``fcu_err`` is not meaningful.
+t + 7 (by design in cycle t + 5), for as many cycles as the difference lasts. The block does not hold an error, so the
+fault collection unit must latch it. ``fcu_err`` also shows the error code in every cycle that follows an edge at
+which either copy is in reset (section 7). A write of ``INJECT`` with bit 4 set gives exactly one cycle of the error
+code and adds one to ``CNT_MISMATCH``. Group g holds every compared bit whose index modulo 16 is g, 33 or 34 of the
+532 bits, so every group contains outputs of every kind (core port, array control, array write data, AXI,
+configuration), and a start-up test that injects each group once sees 16 error cycles. With the store buffer empty,
+the error code is sampled at the 7th edge after the edge that accepts the ``INJECT`` store, and ``CNT_MISMATCH``
+counts it one cycle later. A ``CNT_MISMATCH`` load that follows the store closely can therefore return the count
+without it (section 8). In scan shift ``fcu_err`` is not meaningful.
 
 7 Reset
 =======
 
 ``rst_n`` must be asserted together with the resets of both cores and of the AXI interconnect port, and held low for
-at least 8 cycles of a running ``clk``. Its release may be asynchronous. A reset of the block alone, while the cores
+at least 3 cycles of a running ``clk``. Its release may be asynchronous. A reset of the block alone, while the cores
 or the interconnect keep running, is not supported, because a read or write outstanding on AXI would complete into
 the block's new traffic.
 
-The master's copy enters reset at most 4 cycles after ``rst_n`` falls and the checker's copy 2 cycles later.
+The master's copy enters reset at most 3 cycles after ``rst_n`` falls and the checker's copy 2 cycles later.
 Transfers accepted before that are dropped with the rest. A reset drops every buffered store, fill and pending load.
 Loads in flight get no response, and stores not yet written to AXI never reach memory. While a copy is in reset its
 outputs are as follows:
 
-* ``req_ready`` and ``rsp_valid`` are 0, with the response payload zero.
+* ``req_ready`` is 0, and ``rsp_valid`` is 0 from the second cycle of reset, with the response payload zero.
 * ``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid``, ``axi_rready`` and ``axi_bready`` are 0, with every payload zero.
 * ``fcu_err`` shows the error code.
 
-After the release each copy invalidates every line in a 64-cycle tag walk and keeps ``req_ready`` low until the walk
-has ended. ``mst_req_ready`` rises at most 70 cycles after ``rst_n`` rises, ``chk_req_ready`` exactly 2 cycles after
-it, and a request can be accepted in the first cycle in which ready is high. ``fcu_err`` is healthy again at most 6
-cycles after ``rst_n`` rises. After reset ``WAY_DISABLE`` and every counter are zero and every line is invalid.
+After the release each copy invalidates every line in a tag walk of 256 steps and keeps ``req_ready`` low until
+the walk has ended. The release is timed below from edge 0, the first rising edge of ``clk`` at which the
+synchronizer samples ``rst_n`` high, which is the first or second edge after ``rst_n`` rises.
+
+=======================================  ====================
+Event                                    Edge
+=======================================  ====================
+master copy out of reset                 1
+checker copy out of reset                3
+``fcu_err`` healthy                      from 4
+``mst_req_ready`` high                   from 259
+first ``mst_`` request accepted          260 at the earliest
+``chk_req_ready`` high                   from 261
+=======================================  ====================
+
+``mst_req_ready`` therefore rises at most 261 cycles after ``rst_n`` rises and ``fcu_err`` is healthy at most 6
+cycles after it. After reset ``WAY_DISABLE`` and every counter are zero and every line is invalid.
 
 8 Requests that meet
 ====================
@@ -301,7 +328,8 @@ listed, the accesses do not match and their order is free.
    * - Store to a line whose fill ends with an R error
      - The line is not installed and the store goes to memory only.
    * - Two misses to one line
-     - One fill is read. Both loads are answered from it, each as its word arrives.
+     - One fill is read. Both loads are answered from it, each as its word arrives. A miss that meets the fill
+       buffer of its line after the install, while the buffer is still busy, is answered from the buffer too.
    * - Misses to different lines of one set
      - Each gets its own fill and its own way while fill buffers and eligible ways remain. Otherwise a miss waits
        for a fill to end.
@@ -320,9 +348,16 @@ listed, the accesses do not match and their order is free.
        for way disable.
    * - Window load and a younger window store to the same register
      - The load returns the value before the store, and the store takes effect only after the load is answered.
+   * - ``INJECT`` store and a younger ``CNT_MISMATCH`` load
+     - The mismatch is counted 5 cycles after the store takes effect. A load that finds the store still buffered
+       returns the count with it. A load that reaches the buffer after the store has left it can return the count
+       without it.
    * - Way disable and misses in flight
      - Fills already under way to the way install, then the way's lines are invalidated, then the register changes.
        No stale line survives for a later re-enable.
+   * - Way disable and later stores
+     - Every later store, window stores included, is held until the register has changed. Older stores still
+       waiting for B do not delay the disable.
    * - Counter clear and an event in the same cycle
      - The counter reads zero afterwards.
    * - Uncached loads and stores

@@ -81,8 +81,8 @@ nearest 48,000 (see the run table).
 --------------
 
 A hitting load is accepted in every cycle and answered 4 cycles after its acceptance. A buffered store takes two
-array cycles, a read and a write three cycles later. A line install takes 13 cycles of the array engine, and R beats
-are accepted at the full AXI rate meanwhile. The number of outstanding misses is ``NUM_FILL_BUFFERS`` plus one
+array cycles, a read and a write four cycles later, and the array engine starts a store update every 6 cycles at
+most. A line install takes 14 cycles of the engine, and R beats are accepted at the full AXI rate meanwhile. The number of outstanding misses is ``NUM_FILL_BUFFERS`` plus one
 uncached read.
 
 2 Address map and code words
@@ -215,96 +215,119 @@ Cycle  Stage  Work
 4      Port   ``rsp_valid`` high, sampled by the core at the end of the cycle
 =====  =====  =============================================================================================
 
-The input queue holds 4 requests in order. ``req_ready`` is a register that is high when the queue will have a free
-entry in the next cycle. It is low in reset, during the tag walk after reset and while an answer other than a
-pipeline hit waits for the response register (section 3.3).
+The input queue holds 4 requests in order. ``req_ready`` is a register, ANDed with the lane reset, that is high when
+the queue will have a free entry in the next cycle. It is low in reset, during the tag init walk after reset
+(section 10) and in the cycle after a fill buffer answer or an uncached or window answer is offered to the response
+register (section 3.3).
 
 3.1 Issue
 ---------
 
-In S1 a replayed load has priority over the head of the queue, and the oldest parked load replays first. A load
-granted the arrays drives ``tag_ce`` for every enabled way and ``tag_addr`` = set, ``data_ce`` for the enabled ways
-of its bank, ``check_ce`` of its bank and ``bank_addr`` of its bank = row. A load gets the arrays only in a cycle in
-which the array engine uses neither the tag macros nor its bank's data and check macros, so a load on one bank may
-share a cycle with an engine write on the other bank. Otherwise it stalls in S1. A store at the head of the queue is
-written into the store buffer in S1 (section 5) without an array access, and stalls while the buffer is full.
-Uncached and window loads take no array access and go on to S3 for their wait mask.
+In S1 a replayed load has priority over the head of the queue, and parked loads replay one per cycle, lowest id
+first. A load enters S1 only in a cycle without an engine read. A cached load also needs the tag macros and its
+bank's macros free of engine writes, so it may share a cycle with an engine write on the other bank. It then drives
+``tag_ce`` for every enabled way and ``tag_addr`` = set, ``data_ce`` for the enabled ways of its bank, ``check_ce`` of
+its bank and ``bank_addr`` of its bank = row. Otherwise it stalls in S1. A store at the head of the queue is written
+into the store buffer (section 5) without an array access, and stalls while the buffer is full. Uncached and window
+loads, and every load while all ways are disabled, take no array access and go on to S3 for their wait mask.
 
 3.2 Classification in S3
 ------------------------
 
 A load is classified in S3 in the following order:
 
-1. If its wait mask is not empty, it parks and replays when the mask is empty (section 5.3).
-2. Every enabled way's tag syndrome counts. Any correctable tag requests a tag scrub of the set and parks the load
-   until the scrub is written. Any uncorrectable tag requests an invalidate of that way's line and parks the load
-   until it is written.
-3. The hit way is the enabled way whose tag is valid, clean and equal. Only the hit way's data syndrome counts,
-   because the other ways' data and check bytes may hold power-up contents. A clean word goes to the response
-   register. A correctable word requests a data scrub and parks the load. An uncorrectable word invalidates the
-   line and parks the load, which then misses.
+1. If its wait mask is not empty, it parks and replays when the mask is empty (section 5.3). Such a load still
+   reads the arrays and parks only in S3, so the queue head never stalls on the mask.
+2. Every enabled way's tag syndrome counts. On a load's first pass any tag error requests a scrub (section 4) and
+   parks the load until the engine has served it. On a replay after the scrub the tags are used corrected, and a
+   way whose tag is still uncorrectable counts as not holding the line.
+3. The hit way is the enabled way whose tag is valid, clean and equal, or on a replay after a scrub, whose
+   corrected tag is valid and equal. Only the hit way's data syndrome counts, because the other ways' data and
+   check bytes may hold power-up contents. A clean word goes to the response register. A correctable word requests
+   a scrub and parks the load on its first pass, and is returned corrected on the replay. An uncorrectable word
+   always requests a scrub, which invalidates the line, and the load then misses.
 4. A miss is decided against the fill buffers' state in this cycle (section 6).
 
-The pseudo-LRU state of the set is updated on every hit in S3. Uncached loads issue their AR and window loads their
-configuration read from S3 when their wait mask is empty.
+S3 holds one scrub request at a time. A load that needs a scrub while a request is pending or running parks without
+a scrub of its own and replays when the engine has served the pending one. The hit updates the set's pseudo-LRU state
+one cycle after S3. Uncached loads issue their AR and window loads their configuration read from S3 when their wait
+mask is empty and the uncached and window path is idle.
 
 3.3 Response register
 ---------------------
 
 The response register takes one answer per cycle, in this priority: a pipeline hit from S3, a load attached to a
-fill buffer whose word has arrived, then an uncached or window load whose data has arrived. While a lower-priority
-answer waits, ``req_ready`` is held low so that the pipeline empties and a free cycle appears. The response drives
-``rsp_valid``, ``rsp_id``, ``rsp_rdata`` and ``rsp_error`` in the next cycle, and the payload is zero while
-``rsp_valid`` is low.
+fill buffer whose word has arrived, then an uncached or window load whose data has arrived. The fill buffer answer is
+picked one cycle ahead into a register, lowest id first, and a load offered but not taken is offered again two cycles
+later. While a fill buffer or uncached or window answer is offered, ``req_ready`` is low in the next cycle, so that
+the pipeline empties and a free cycle appears. The response drives ``rsp_valid``, ``rsp_id``, ``rsp_rdata`` and
+``rsp_error`` in the next cycle, and the payload is zero while ``rsp_valid`` is low.
+
+A miss allocates its fill buffer in S3, and ``axi_arvalid`` is high from the fifth cycle after the acceptance edge.
+If the R beat of the critical word is accepted L cycles after the AR handshake, the load's response is sampled
+9 + L cycles after its acceptance edge.
 
 4 Array schedule and priorities
 ===============================
 
-One array engine performs every array write, one operation at a time. It starts an operation only after the
-previous one's last write, so no write falls between another operation's read and its write. A read-modify-write
-reads in cycle t and writes in cycle t + 3 (read, syndromes, merge and encode, write from registers). The operations
-are listed below.
+One array engine performs every array write, one operation at a time. It starts an operation only in the cycle after
+the previous one's last write, so no write falls between another operation's read and its write. A
+read-modify-write reads in cycle t and writes in cycle t + 4 (read, syndromes, classification and merge, encode,
+write from registers). The operations are listed below, with their length from the first cycle to the last write.
 
-=============  ======  ====================================================================================
-Operation      Cycles  Macro use
-=============  ======  ====================================================================================
-Tag init walk  64      one write per set to all four tag macros, invalid words with correct check bits
-Way-off walk   64      one write per set to the tag macros of the ways being disabled
-Invalidate     1       one tag write, ``tag_word(0, 0, way, set)``
-Tag scrub      4       read the four tags of the set, write the ways that are still correctable
-Data scrub     4       read the word and the check row, write both if the word is still correctable
-Fill install   13      tag invalidate, eight check-row read-modify-writes, tag validate (section 4.1)
-Store update   4       read tags, the bank's four words and the check row, write the hit way's word and row
-=============  ======  ====================================================================================
+=============  =====================  ==========================================================================
+Operation      Cycles                 Macro use
+=============  =====================  ==========================================================================
+Tag init walk  258                    256 steps, step s writing way s mod 4 of set s / 4 invalid with its own
+                                      check bits
+Way-off walk   258                    the same 256 steps, writing only the ways being disabled
+Scrub          5, or 10 with a tag    read the tags, the word and the check row, write the first erroneous tag
+               repair                 (corrected, or invalid if uncorrectable) and read again, then write the
+                                      corrected word and check row, or an invalid tag if the word is
+                                      uncorrectable
+Fill install   14                     tag invalidate, eight word read-modify-writes, tag validate (section 4.1)
+Store update   5, or 10 with a tag    read the tags, the bank's four words and the check row, write the hit
+               repair                 way's word and check row (section 4.2)
+=============  =====================  ==========================================================================
 
-The engine takes waiting work in this priority: tag init walk, way-off walk, invalidate and scrub (oldest request
-first), fill install (the buffer whose last beat came first), store update. Loads use the cycles that the engine
-leaves free. A scrub never writes back a value that a load read. It reads the row again in its own read cycle and
-writes only what that read shows as correctable, so a fill or another write that reached the row first is kept.
+The walks write one way per cycle because all four tag macros share ``tag_wdata`` and the way is folded into the
+check bits, so the four invalid words of a set differ.
+
+The engine takes waiting work in this priority: tag init walk (after reset only), way-off walk, scrub, fill install
+(lowest buffer index first), store update. Loads use the cycles in which the engine neither reads nor writes the
+macros that they need. An install therefore blocks loads for 9 cycles and limits them to one bank for 4 more, a store
+update or scrub blocks loads in its read cycle and on its bank in its write cycle, and a way-off walk blocks loads in
+its 64 tag writes for each way that is being disabled.
+
+A scrub request from S3 carries only the load's word address. The engine reads the set and the word again and writes
+only what its own read shows in error, so a fill or another write that reached the row first is kept. An invalidation
+is such a scrub. It may remove a line that was installed meanwhile, which costs a refill and is safe because the
+cache holds no dirty data.
 
 4.1 Fill install
 ----------------
 
-A fill install writes the eight words in order 0 to 7, so the banks alternate and each check macro is read or
-written once per cycle at most. Word k is read at cycle 1 + k and written at cycle 4 + k. The schedule is shown
-below, with R for a check-row read and W for a data word and check-row write.
+A fill install reads the eight words in the order 0, 1, 2, 3, 5, 4, 7, 6 and writes each four cycles after its read,
+so that from cycle 5 on each read falls on the bank that is not being written, and each check row is read and written
+once. The schedule is shown below, with R for a word and check-row read and W for a word and check-row write.
 
 =====  ==========  ========  ========  ======================
 Cycle  Tag macros  Bank 0    Bank 1    Loads possible on bank
 =====  ==========  ========  ========  ======================
-0      invalidate                      none
-1                  R word 0            1
-2                            R word 1  0
-3                  R word 2            1
-4                  W word 0  R word 3  none
-5                  R word 4  W word 1  none
-6                  W word 2  R word 5  none
-7                  R word 6  W word 3  none
-8                  W word 4  R word 7  none
+0                                      0 and 1
+1                  R word 0            none
+2      invalidate            R word 1  none
+3                  R word 2            none
+4                            R word 3  none
+5                  W word 0  R word 5  none
+6                  R word 4  W word 1  none
+7                  W word 2  R word 7  none
+8                  R word 6  W word 3  none
 9                            W word 5  0
-10                 W word 6            1
+10                 W word 4            1
 11                           W word 7  0
-12     validate                        none
+12                 W word 6            1
+13     validate                        none
 =====  ==========  ========  ========  ======================
 
 The check-row write carries the new check byte of the victim way and the other three bytes as read. The tag
@@ -314,15 +337,19 @@ validate writes ``tag_word(1, tag, victim, set)`` and updates the set's pseudo-L
 ----------------
 
 A store update reads the four tags, the bank's four data words and the check row in cycle t. If the line is present
-in an enabled way, cycle t + 3 writes the merged word and the check row with that way's new check byte. Bytes outside
+in an enabled way, cycle t + 4 writes the merged word and the check row with that way's new check byte. Bytes outside
 the store's mask come from the word as read, corrected if its syndrome is correctable. The following cases differ:
 
-* A tag error in the read makes the engine scrub or invalidate first and retry the update once. On the retry a
-  correctable tag is used corrected and an uncorrectable one counts as a way without the line.
+* A tag error in the first read makes the update write the first erroneous way's tag, corrected or invalid, and read
+  again, once per update. On the second read a correctable tag is used corrected and an uncorrectable one counts as
+  a way without the line, so a stuck tag bit costs one repair and never holds the store.
 * A correctable error in the hit way's word is corrected by the store write itself and counted.
 * An uncorrectable error in the hit way's word invalidates the line and is counted, and the store goes to memory
   only.
-* A line that is absent, or a set of ways that are all disabled, gets no array write.
+* A line that is absent gets no array write. While every way is disabled, stores take no store update.
+
+Each read of a store update that sees an error counts one event of each class that it sees. The first read of an
+update that repairs a tag counts only the repaired tag's class.
 
 5 Store buffer and ordering rules
 =================================
@@ -340,7 +367,8 @@ Data             64    store data in its byte lanes
 Mask             8     bytes written
 Offset and size  5     ``addr[2:0]`` and ``size`` of a store that was not merged
 Class            2     cacheable, uncached or window
-State            2     free, pending, issued (waiting for B)
+Merged           1     set when a later store has merged into the entry
+State            4     valid, issued, B received, array write outstanding
 ``wait_loads``   8     one bit per load id
 ``wait_fills``   NFB   one bit per fill buffer (``NUM_FILL_BUFFERS``)
 ===============  ====  =========================================================
@@ -351,12 +379,17 @@ access is one with ``addr[31:8]`` = 0xFFFFF0, whatever ``req_uncached`` says.
 5.2 Drain
 ---------
 
-The oldest pending entry starts when its ``wait_loads`` and ``wait_fills`` are empty, the AW and W channels are
-free and, for a cacheable entry, the engine takes its store update. A cacheable entry starts a store update (section 4.2) and issues AW and W in the same cycle. An
-uncached entry issues AW and W only. A window entry takes its configuration effect (section 9) and issues nothing on
-AXI. Writes use one AXI ID, so B responses return in order, and each B frees the oldest issued entry. A cacheable
-entry is freed only when its B has returned and its store update has written. An unmerged entry writes AWADDR and
-AWSIZE as requested. A merged entry writes the 8-byte aligned word address with AWSIZE = 3, and WSTRB gives its bytes.
+Entries issue in order. The oldest entry not yet issued starts when its ``wait_loads`` and ``wait_fills`` are empty,
+no way disable (section 9.2) is in progress, the AW and W channels are free and, for a cacheable entry, the engine
+grants its store update. A cacheable entry issues AW and W in the cycle in which the engine grants the update. An
+uncached entry, and a cacheable one while every way is disabled, issues AW and W only. A window entry takes its
+configuration effect (section 9) and issues nothing on AXI. An entry can issue while older entries wait for B.
+Writes use one AXI ID, so B responses return in order, and each B belongs to the oldest issued entry without one.
+
+An entry is freed when it has its B and its store update has written, whichever comes last, so a load that waits for
+it never reads the word before the arrays hold it. A window entry is freed when it issues, or for a way disable when
+the sequence ends. Freed entries leave the buffer in order. An unmerged entry writes AWADDR and AWSIZE as requested.
+A merged entry writes the 8-byte aligned word address with AWSIZE = 3, and WSTRB gives its bytes.
 
 5.3 Matching and waits
 ----------------------
@@ -365,26 +398,30 @@ A load and a store match when both are cacheable and in the same 64-byte line, w
 the window (at any address), or when both are window accesses. Cacheable accesses keep matching by line when every
 way is disabled and they go to AXI as uncached.
 
-* A load's wait mask is taken at its first S1. It holds the buffered entries that match the load, which are all
-  older than the load. Bits clear as entries are freed and no bit is ever added. A load looks up the arrays, issues
+* A load's wait mask is taken at its first S1 and never again on a replay, which would make it wait for a younger
+  store and return its data. It holds the buffered entries that match the load, which are all older than the load.
+  Bits clear as entries are freed and no bit is ever added. A load looks up the arrays, issues
   an AR or issues a configuration read only in a pass that finds its mask empty. There is no store-to-load
   forwarding, so a load sees exactly the stores older than itself, also on a replay.
 * A store entering the buffer sets ``wait_loads`` to the in-flight loads that match it, and ``wait_fills`` to the
   busy fill buffers that hold its line. A load is in flight from S1 until its response. A bit of ``wait_loads``
   clears at that load's response, and a bit of ``wait_fills`` clears when that fill buffer is freed.
 * When a load in a store's ``wait_loads`` allocates or joins fill buffer f, the store also gets ``wait_fills[f]``.
-* A cacheable store merges into the newest pending cacheable entry of the same word only if no in-flight load has
-  that entry in its wait mask. The entry's ``wait_loads`` and ``wait_fills`` then take the new store's bits too.
-  Uncached and window stores never merge.
+* A cacheable store merges into the newest entry of the buffer when that entry is a cacheable store to the same
+  word that has not issued, is not issuing in this cycle and is in no in-flight load's wait mask. The entry's
+  ``wait_loads`` and ``wait_fills`` then take the new store's bits too. Otherwise the store takes a new entry, so a
+  merge never skips a newer entry of the same word. Uncached and window stores never merge.
 
 5.4 Ordering and hazard rules
 -----------------------------
 
 The rules below settle every case in which loads, stores, fills and engine operations meet on one line, word,
-register or array row. The outcomes seen at the ports are listed in the interface specification, section 8.
+register or array row. The message model (``messages.m``) and the pipeline model (``pipeline.m``) check them at the
+smallest sizes at which requests collide. The outcomes seen at the ports are listed in the interface specification,
+section 8.
 
-1. A fill is allocated only by a load whose wait mask is empty, so every older store to the line has its B before
-   the AR is issued, and memory returns the line with those stores.
+1. A fill is allocated only by a load whose wait mask is empty, so every older store to the line has been freed,
+   after its B and its array write, before the AR is issued, and memory returns the line with those stores.
 2. A store accepted while an older load of its line is between its look-up and its fill's allocation first waits for
    that load. When the load attaches to the fill, the store inherits the wait on that fill, so it drains after the
    install and updates the installed line. A store that already sees a busy fill of its line waits for it directly.
@@ -397,12 +434,17 @@ register or array row. The outcomes seen at the ports are listed in the interfac
    uncached store, and an uncached store waits until every older uncached load is answered, so uncached accesses
    reach the AXI port in program order. Only one uncached read is outstanding at a time.
 6. The miss decision is taken in S3 against the fill buffers' state in that cycle, and a fill buffer stays visible
-   for two cycles after its tag validate, so one line is never allocated twice or installed in two ways.
+   for two cycles after its tag validate. A miss that finds its line in a busy buffer attaches and is answered from
+   it, so one line is never allocated twice or installed in two ways.
 7. Every read-modify-write holds its tag row, data word and check row from its read to its write (section 4), and
-   a scrub reads the row again, so no write is lost to a stale value.
+   a scrub acts only on its own read, so no write is lost to a stale value.
 8. A way disable follows the sequence of section 9.2, so no fill installs into a disabled way and a re-enabled way
-   holds no stale line.
-9. An access scrubs or invalidates at most once (section 7), so a permanent fault cannot loop.
+   holds no stale line. Its store holds every later store until the sequence ends, and its effect does not wait for
+   the B of older stores.
+9. A load scrubs at most once (section 7) and a store update repairs a tag at most once (section 4.2), so a
+   permanent fault cannot loop.
+10. A cacheable entry is freed only after both its B and its array write (section 5.2), so a younger load never
+    reads the word between the two.
 
 6 Fill buffers
 ==============
@@ -431,45 +473,46 @@ pointed to is not eligible. A hit or a tag validate on way w points the bits awa
 
 The buffer issues one AR with ARID = buffer index, ARADDR = the critical word's address (8-byte aligned), ARLEN = 7,
 ARSIZE = 3 and ARBURST = WRAP. R beats are accepted in every cycle (``rready`` = 1 out of reset) and beat k holds
-word (critical + k) mod 8. Each attached load is answered from the buffer when its word has arrived, critical word
-first. After RLAST the engine installs the line if no beat had an error. The buffer stays visible to miss decisions
-for two cycles after the tag validate and is then freed, provided every attached load has been answered. A load that
-finds its line in a buffer after the validate replays and hits.
+word (critical + k) mod 8. R beats are registered in the lane before use. Each attached load is answered from the
+buffer when its word has arrived, critical word first, and its response is sampled 4 cycles after the edge that
+accepts the beat. After RLAST the engine installs the line if no beat had an error. The buffer stays busy and visible
+to miss decisions for two cycles after the tag validate and is then freed, once every attached load has been
+answered. A load that misses while a buffer of its line is busy, also after the validate, attaches and is answered
+from the buffer.
 
 6.3 Errors and uncached reads
 -----------------------------
 
 A beat with RRESP = SLVERR or DECERR sets the error flag and counts one AXI error. Loads waiting on that beat's word
 get ``rsp_error`` = 1 with the beat's data, and loads on other beats are answered normally. A buffer with the error
-flag installs nothing, leaves its victim untouched and is freed after its last beat and answers.
+flag installs nothing, leaves its victim untouched and is freed after its last beat and answers. Until then a
+later miss on its line attaches too and is answered in the same way.
 
 Uncached loads, and cacheable loads while every way is disabled, use one read at a time with ARID = 3, ARLEN = 0,
 ARBURST = INCR, ARSIZE = the request's size and ARADDR = the request's address. Its R beat answers the load with
-RDATA as received, and with ``rsp_error`` = 1 if RRESP is SLVERR or DECERR.
+RDATA as received, and with ``rsp_error`` = 1 if RRESP is SLVERR or DECERR. Window loads take the same path, one at
+a time with the uncached reads. A fill's AR goes before a waiting uncached AR.
 
 7 Replay and scrub
 ==================
 
 A load parks in S3 and replays through S1 when the condition that parked it clears. The conditions are listed below.
 
-================================================  =============================
-Parked because                                    Replays when
-================================================  =============================
-its wait mask is not empty                        the mask is empty
-a correctable tag in an enabled way               the tag scrub is written
-an uncorrectable tag in an enabled way            the invalidate is written
-a correctable word in the hit way (first time)    the data scrub is written
-an uncorrectable word in the hit way              the invalidate is written
-a miss with no free fill buffer or no victim      a fill buffer is freed
-an uncached load while the uncached read is busy  the uncached read is answered
-its line is in a fill buffer after the validate   at once
-================================================  =============================
+===================================================  ===========================================================
+Parked because                                       Replays when
+===================================================  ===========================================================
+its wait mask is not empty                           the mask is empty
+a tag error, or an error in the hit way's word       the engine holds no scrub request and runs no scrub
+a miss with no free fill buffer or no victim         a fill buffer is free
+an uncached or window load while that path is busy   the path is idle
+===================================================  ===========================================================
 
-An access scrubs or invalidates at most once. A replay that again sees a correctable tag uses the corrected tag, and
-one that again sees a correctable word returns the corrected word. A replay that again sees an uncorrectable tag
-treats that way as not holding the line. Every look-up pass that sees an error counts one event of its class on
-``ev_correctable`` or ``ev_uncorrectable``, at most one of each per pass. Reads made by the engine for a scrub
-count nothing. A stuck bit therefore counts twice per access and never stops progress.
+A load scrubs at most once. A replay after its scrub uses the corrected tags and returns the corrected word. A replay
+that again sees an uncorrectable tag treats that way as not holding the line, and an uncorrectable word in the hit way
+is always invalidated, after which the load misses. A look-up pass that requests a scrub, hits or misses counts one
+event of each class that it sees on ``ev_correctable`` or ``ev_uncorrectable``. A pass that parks on its wait mask or
+on a busy engine counts nothing, and the engine's scrub reads count nothing. A stuck correctable bit therefore
+counts twice per load and never stops progress.
 
 8 Lockstep
 ==========
@@ -555,16 +598,23 @@ t + 4  middle register of the two-rail checker tree
 t + 5  ``fcu_err`` register
 =====  =======================================================================
 
-The design latency is therefore 5 cycles against the limit of 7. Each registered difference bit d enters the tree as
-the two-rail pair (d, 1), which is a code word only while d is 0. The injection test of section 8.5 drives every leaf
-of the tree to its error value, which exercises the tree's error paths.
+The design latency is therefore 5 cycles against the limit of 7. Difference bit i enters the two-rail tree as the
+pair (i mod 2, (i mod 2) XOR NOT d), which is a code word only while d is 0. All references are constants, so the
+tree reduces to OR gates over the difference bits, which synthesis folds. The healthy code is the constant 2'b10.
+The error code is 2'b00 when a difference bit of even index is set and 2'b11 when only odd-indexed bits are set, and
+the pair is forced to 2'b00 in reset.
 
-``fcu_err`` is healthy when its rails are complementary (2'b01 or 2'b10) and shows an error when they are equal
-(2'b00 or 2'b11). It shows the error code in every cycle in which the registered comparison differs, and in every
-cycle that follows an edge at which ``rst_master`` or ``rst_checker`` was high, so an unexpected reset of the shared
-synchronizer is flagged. The block does not hold an error. The fault collection unit latches it. The comparison and
-middle registers are reset while either lane is in reset. The master-side delay stages need no reset because the
-master's compared outputs are all zero during its reset. In scan shift the pair is not meaningful.
+Because the healthy code never changes, a fault that holds the pair, the tree or a difference bit at its healthy
+value is latent in operation. The injection test of section 8.5 finds such a fault at the root and in the pair's
+register, because every group drives the tree to its error value. A single difference bit stuck at 0 is masked by
+the other bits of its group and is not found.
+
+``fcu_err`` shows the error code in every cycle in which the registered comparison differs, and in every cycle that
+follows an edge at which ``rst_master`` or ``rst_checker`` was high, so an unexpected reset of the shared
+synchronizer is flagged. The block does not hold an error. The fault collection unit latches it. The comparison
+register and ``fcu_err`` are reset while either lane is in reset. The middle register and the master-side delay
+stages are not reset. They are flushed while the comparison register is held at zero, which lasts two cycles beyond
+the master lane's reset. In scan shift the pair is not meaningful.
 
 Each cycle with a difference outside reset pulses the mismatch strobe to ``u_cfg``, which counts it in
 ``CNT_MISMATCH``.
@@ -576,7 +626,8 @@ Bit i of the compared vector belongs to group i mod 16, so groups 0 to 3 have 34
 Each of the five parts of section 8.3 is at least 16 bits wide and contiguous, so every group holds at least one
 bit of each part. A write of ``INJECT`` with data bit 4 set makes ``u_cfg`` pulse the injection for one cycle with
 the group number from data bits 3 to 0, and ``u_compare`` inverts that group of the master's delayed vector in that
-cycle. ``fcu_err`` then shows one cycle of the error code and ``CNT_MISMATCH`` counts one.
+cycle. ``fcu_err`` then shows one cycle of the error code, 2'b00 for an even group and 2'b11 for an odd one, in the
+fourth cycle after the ``cfg_wr_valid`` strobe, and ``CNT_MISMATCH`` counts one a cycle later.
 
 8.6 Outside the lockstep claim
 ------------------------------
@@ -602,9 +653,11 @@ Register          Held in    Written by
 ``CNT_*`` (four)  ``u_cfg``  ``ev_*`` strobes and the mismatch strobe, cleared by writes
 ================  =========  ===========================================================
 
-Window stores are posted in the store buffer and take effect in order when they reach its head, as a
-``cfg_wr_valid`` strobe with the index and 16 data bits or as the lane's own ``WAY_DISABLE`` write. A window load
-whose mask is empty issues ``cfg_rd_valid`` with its index for one cycle. ``u_cfg`` answers with the registered
+Window stores are posted in the store buffer and take effect in order when they issue (section 5.2). A store to
+``WAY_DISABLE`` starts the lane's own sequence (section 9.2) and raises no strobe. Every other window store raises
+``cfg_wr_valid`` for one cycle, from a register in the cycle after it issues, with the index and 16 data bits. Every
+window load whose mask is empty issues ``cfg_rd_valid`` with its index for one cycle, also for ``WAY_DISABLE`` and
+unused indexes. ``u_cfg`` answers with the registered
 ``cfg_rd_data`` in the next cycle and drives zero in cycles without a read. The checker receives ``cfg_rd_data``
 through ``u_delay`` two cycles later, when its own read is two cycles later too. For index 0x00 the lane answers
 from its own ``WAY_DISABLE``. A counter write and an event in the same cycle leave the counter at zero.
@@ -615,25 +668,28 @@ from its own ``WAY_DISABLE``. A counter write and an event in the same cycle lea
 A window store that disables ways is carried out in this sequence, and its entry is freed at the end:
 
 1. The ways stop being eligible as victims.
-2. The store waits until no busy fill buffer targets them. Fills already targeting them install.
-3. The engine's way-off walk writes those ways invalid in all 64 sets.
+2. The store waits until no fill buffer that targets them is still reading or installing. Fills already targeting
+   them install.
+3. The engine's way-off walk writes those ways invalid in all 64 sets (258 cycles).
 4. ``WAY_DISABLE`` takes the new value.
 
-A store that only enables ways takes effect at once, because their lines are all invalid. A store that disables
-some ways and enables others takes its whole value at step 4. A disabled way takes no part in
-hit, error or victim logic. With every way disabled, cacheable loads go to AXI as uncached reads and cacheable stores
-go to AXI only.
+No later store issues until step 4. Ways that the store enables are enabled at once, also when it disables others,
+because their lines are all invalid. Loads may still hit in a way that is being disabled until step 4, because no
+store updates the arrays meanwhile. A disabled way takes no part in hit, error or victim logic. With every way
+disabled, cacheable loads go to AXI as uncached reads and cacheable stores go to AXI only.
 
 10 Reset
 ========
 
 A reset drops every buffered store, fill and pending load. ``rst_n`` must therefore be asserted together with the
-resets of both cores and of the AXI interconnect port, and it must stay low for at least 8 cycles of a running
-``clk``. Every control register of both lanes is reset, including the queue and buffer states, the pseudo-LRU bits
-and ``WAY_DISABLE``, as are the ``u_cfg`` registers and the comparator of section 8.4. Payload registers need no
-reset (section 8.3). After reset each lane's engine runs the tag init walk, one set per cycle, and ``req_ready``
-stays low until the walk has ended. The data and check macros are not initialized. The observable behaviour is given
-in the interface specification, section 7.
+resets of both cores and of the AXI interconnect port, and it must stay low for at least 3 cycles of a running
+``clk``. The synchronized reset is then high for at least two cycles, which the comparator needs, because its middle
+register is not reset and is flushed only while the reset of either lane is high in consecutive cycles. Every control
+register of both lanes is reset, including the queue and buffer states, the pseudo-LRU bits and ``WAY_DISABLE``, as
+are the ``u_cfg`` registers and the comparator of section 8.4. Payload registers need no reset (section 8.3). After
+reset each lane's engine runs the tag init walk, one tag way per cycle (section 4), and ``req_ready`` stays low until
+the walk has ended, 258 cycles after the lane leaves reset. The data and check macros are not initialized. The
+observable behaviour is given in the interface specification, section 7.
 
 11 Clocks and modes
 ===================
