@@ -11,7 +11,7 @@ package l1d_pkg;
   localparam int SETS             = 64;
   localparam int WORDS_PER_LINE   = 8;
   localparam int BANKS            = 2;
-  localparam int NUM_FILL_BUFFERS = 2;
+  localparam int NUM_FILL_BUFFERS = 3;
   localparam int STORE_ENTRIES    = 8;
   localparam int LOAD_IDS         = 8;
 
