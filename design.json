@@ -1,0 +1,64 @@
+{
+  "top": "laiwu_l1d",
+  "files": [
+    "rtl/l1d_pkg.sv",
+    "rtl/l1d_cfg.sv",
+    "rtl/l1d_clock_gate.sv",
+    "rtl/l1d_compare.sv",
+    "rtl/l1d_delay.sv",
+    "rtl/l1d_lane.sv",
+    "rtl/l1d_lane_axi.sv",
+    "rtl/l1d_lane_config.sv",
+    "rtl/l1d_lane_engine.sv",
+    "rtl/l1d_lane_fill_buffer.sv",
+    "rtl/l1d_lane_input_queue.sv",
+    "rtl/l1d_lane_load_table.sv",
+    "rtl/l1d_lane_lookup.sv",
+    "rtl/l1d_lane_pipeline.sv",
+    "rtl/l1d_lane_plru.sv",
+    "rtl/l1d_lane_response.sv",
+    "rtl/l1d_lane_store_buffer.sv",
+    "rtl/l1d_reset_sync.sv",
+    "rtl/l1d_sram_check.sv",
+    "rtl/l1d_sram_data.sv",
+    "rtl/l1d_sram_tag.sv",
+    "rtl/laiwu_l1d.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.25, "target_ns": 1.25}],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "l1d_tb",
+    "files": [
+      "tb/l1d_fault_pkg.sv",
+      "tb/models/fakeram_256x64.sv",
+      "tb/models/fakeram7_256x32.sv",
+      "tb/models/fakeram7_64x28.sv",
+      "tb/l1d_tb_pkg.sv",
+      "tb/l1d_tb_core.sv",
+      "tb/l1d_tb_axi_slave.sv",
+      "tb/l1d_tb_checks.sv",
+      "tb/l1d_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 5,
+    "plusargs": [
+      "+test=workload",
+      "+test=virus",
+      "+test=lockstep",
+      "+test=errors",
+      "+test=reset",
+      "+test=ordering",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/l1d_cache.py",
+  "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeram7_64x28"],
+  "platform": "asap7",
+  "flow": {"config": "flow/setup.tcl", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "ir_drop_pct", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

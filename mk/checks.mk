@@ -1,0 +1,122 @@
+# ============================================================================
+# checks.mk : sign-off runs, own checks and the CI sequence
+# ============================================================================
+
+# Targets here must not become the default goal of the Makefile that includes this file.
+checks_default_goal := $(.DEFAULT_GOAL)
+
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+CHECKS         := $(BUILD)/checks
+CI_DEF         := $(BUILD)/ci/$(DESIGN).def
+SWAP_DEF       := $(BUILD)/swap/$(DESIGN).def
+SOURCES        := signoff/$(DESIGN).sources.toml
+ODB_PYTHON     := openroad -python -exit -no_splash
+VIEWS          := --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+FLOW_SETTINGS  := $(sort $(wildcard flow/*.tcl) $(wildcard flow/*.mk))
+
+.PHONY: signoff-validate ci-function ci-early check-floorplan check-floorplan-fault check-scan-fault check-vt \
+        check-vt-fault power-sources check-power-sources ci
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+signoff-validate:
+	signoff validate $(SIGNOFF_CONFIG)
+
+ci-function: signoff-validate
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci-function
+
+ci-early:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(CI_DEF)
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan
+# ----------------------------------------------------------------------------
+floorplan_check = $(ODB_PYTHON) scripts/check_floorplan.py --def $(1) --floorplan-def $(SWAP_DEF) $(VIEWS) \
+    --settings $(FLOW_SETTINGS) --chains
+
+check-floorplan:
+	mkdir -p $(CHECKS)
+	$(call floorplan_check,$(CI_DEF)) > $(CHECKS)/floorplan.log 2>&1; status=$$?; \
+	    grep -E '^(PASS|FAIL|NOTE)' $(CHECKS)/floorplan.log || tail -20 $(CHECKS)/floorplan.log; exit $$status
+
+# Planted in the floorplan after the scan swap, where these items do not hang on placement: a cell in
+# the notch, a master core pin on the east edge and an open M3 over the notch must each turn a passing
+# item into a failing one.
+FLOORPLAN_FAULTS := notch/cells pins/mst notch/routing_blockages
+
+check-floorplan-fault:
+	mkdir -p $(CHECKS)
+	$(ODB_PYTHON) scripts/plant_floorplan_fault.py --def $(SWAP_DEF) $(VIEWS) --out $(CHECKS)/floorplan_fault.def \
+	    > $(CHECKS)/floorplan_fault_plant.log 2>&1 || { tail -20 $(CHECKS)/floorplan_fault_plant.log; exit 1; }
+	-$(call floorplan_check,$(SWAP_DEF)) > $(CHECKS)/floorplan_clean.log 2>&1
+	! $(call floorplan_check,$(CHECKS)/floorplan_fault.def) > $(CHECKS)/floorplan_fault.log 2>&1
+	for item in $(FLOORPLAN_FAULTS); do \
+	    grep "^PASS $$item:" $(CHECKS)/floorplan_clean.log && grep "^FAIL $$item:" $(CHECKS)/floorplan_fault.log || exit 1; \
+	done
+
+# A flop cut from scan_en and a chain cut at one flop's scan input must fail on the stitched layout.
+SCAN_FAULTS := scan/enable scan/stitched
+
+check-scan-fault:
+	mkdir -p $(CHECKS)
+	$(ODB_PYTHON) scripts/plant_floorplan_fault.py --scan --def $(CI_DEF) $(VIEWS) --out $(CHECKS)/scan_fault.def \
+	    > $(CHECKS)/scan_fault_plant.log 2>&1 || { tail -20 $(CHECKS)/scan_fault_plant.log; exit 1; }
+	-$(call floorplan_check,$(CI_DEF)) > $(CHECKS)/scan_clean.log 2>&1
+	! $(call floorplan_check,$(CHECKS)/scan_fault.def) > $(CHECKS)/scan_fault.log 2>&1
+	for item in $(SCAN_FAULTS); do \
+	    grep "^PASS $$item:" $(CHECKS)/scan_clean.log && grep "^FAIL $$item:" $(CHECKS)/scan_fault.log || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Threshold mix
+# ----------------------------------------------------------------------------
+check-vt:
+	python3 scripts/vt_mix.py $(CI_DEF)
+
+# The synthesized netlist passes, and the same netlist with every RVT and LVT cell made SLVT must fail.
+check-vt-fault:
+	mkdir -p $(CHECKS)
+	python3 scripts/vt_mix.py $(BUILD)/synth/$(DESIGN).v
+	sed -E 's/_ASAP7_75t_(R|L)\b/_ASAP7_75t_SL/g' $(BUILD)/synth/$(DESIGN).v > $(CHECKS)/vt_fault.v
+	! python3 scripts/vt_mix.py $(CHECKS)/vt_fault.v > $(CHECKS)/vt_fault.log 2>&1
+	grep '^FAIL vt_mix' $(CHECKS)/vt_fault.log
+
+# ----------------------------------------------------------------------------
+# Bump feed points
+# ----------------------------------------------------------------------------
+# The committed sources follow the grid and the outline, so CI writes them again and compares.
+power-sources:
+	$(ODB_PYTHON) scripts/power_sources.py --def $(CI_DEF) $(VIEWS) --out $(SOURCES)
+
+check-power-sources:
+	mkdir -p $(CHECKS)
+	$(ODB_PYTHON) scripts/power_sources.py --def $(CI_DEF) $(VIEWS) --out $(CHECKS)/$(notdir $(SOURCES)) \
+	    > $(CHECKS)/power_sources.log 2>&1; status=$$?; grep -v '^\[' $(CHECKS)/power_sources.log; exit $$status
+	diff $(SOURCES) $(CHECKS)/$(notdir $(SOURCES))
+
+# ----------------------------------------------------------------------------
+# CI
+# ----------------------------------------------------------------------------
+# Every step runs, so that one failure does not hide the next. A step that needs an earlier one's
+# output fails with it.
+CI_STEPS := ci-function ci-flow equiv ci-early check-floorplan check-floorplan-fault check-scan-fault check-vt \
+            check-vt-fault check-power-sources
+
+ci:
+	@mkdir -p $(CHECKS); rm -f $(CHECKS)/ci_summary.txt $(CHECKS)/ci_steps.txt; passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > $(CHECKS)/ci_$$step.log 2>&1; then \
+	        verdict=PASS; passed=$$((passed + 1)); lines=12; \
+	    else \
+	        verdict=FAIL; failed=$$((failed + 1)); lines=40; \
+	    fi; \
+	    tail -n $$lines $(CHECKS)/ci_$$step.log | sed "s/^/  $$step | /"; \
+	    printf '%s %-24s %5d s\n' $$verdict $$step $$(( $$(date +%s) - start )) | tee -a $(CHECKS)/ci_steps.txt; \
+	done; \
+	echo "$$passed passed, $$failed failed" > $(CHECKS)/ci_summary.txt; \
+	cat $(CHECKS)/ci_summary.txt; \
+	test $$failed -eq 0
+
+.DEFAULT_GOAL := $(checks_default_goal)
