@@ -28,6 +28,14 @@ package l1d_fault_pkg;
   bit [BITS-1:0] stuck_value [MACROS][ROWS];
 
   // --------------------------------------------------------------------------
+  // Power-up contents
+  // --------------------------------------------------------------------------
+  // The models power up random, or unknown with +sram_unknown for the four-state
+  // reset test. A plusarg sets it because a static initializer is done before any
+  // model's initial block, where a testbench assignment at time zero would race.
+  bit unknown_power_up = $test$plusargs("sram_unknown");
+
+  // --------------------------------------------------------------------------
   // Testbench interface
   // --------------------------------------------------------------------------
   function automatic void flip(input int id, input int row, input logic [BITS-1:0] mask);

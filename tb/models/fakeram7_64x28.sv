@@ -14,13 +14,14 @@ module fakeram7_64x28 (
   logic [27:0] mem [64];
   int          id;
 
-  // Power-up contents are random, as in silicon, so no X reaches the lanes.
+  // Power-up contents are random, as in silicon, so no X reaches the lanes,
+  // unless the four-state reset test asks for unknown ones.
   initial begin
     id = l1d_fault_pkg::macro_id($sformatf("%m"));
     for (int row = 0; row < 64; row++) begin
-      mem[row] = 28'($urandom());
+      mem[row] = l1d_fault_pkg::unknown_power_up ? 'x : 28'($urandom());
     end
-    rd_out = 28'($urandom());
+    rd_out = l1d_fault_pkg::unknown_power_up ? 'x : 28'($urandom());
   end
 
   // Read and write
