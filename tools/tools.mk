@@ -1,0 +1,76 @@
+# ============================================================================
+# tools.mk : synthesis, layout and equivalence tool commands
+# ============================================================================
+
+SYNTHESIS   := gatesyn
+LAYOUT      := laypnr -exit -no_splash -threads $(THREADS)
+EQUIVALENCE := eqcheck
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# $(call synthesize,log) reads the RTL snapshot that the synthesis rule takes
+synthesize = echo "synthesis: tools/synth.tcl, log $(1)" && SYNTH_DIR=$(@D) SDC=constraints/func.sdc \
+    RTL_FILES="$(RTL_SNAPSHOT)" \
+    CELL_LIBS="$$LIBS_SS" \
+    $(SYNTHESIS) tools/synth.tcl > $(1) 2>&1 || { tail -20 $(1); exit 1; }
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# $(call layout,script,log)
+layout = echo "layout: $(1), log $(2)" && $(LAYOUT) -log $(2) $(1) > /dev/null 2>&1 || { tail -30 $(2); exit 1; }
+
+# $(call quiet_between,log,first line,last line) fails on a warning or error that the tool printed
+# between the two lines of the log.
+quiet_between = sed -n '/$(2)/,/$(3)/p' $(1) | grep -E '^\[(WARNING|ERROR) [A-Z]+-[0-9]+\]' \
+    && { echo "warnings between '$(2)' and '$(3)' in $(1)"; exit 1; } || true
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# The checker refuses inputs in its working folder and paths through links, so it runs in the real
+# build folder with its inputs one level below. The reference leaves out the scan outputs, which the
+# RTL ties low, and the netlist drops them too. Synthesis turns register enables into clock gates, which
+# the job reads as enables, and an x that the reference findings show in the RTL may take any value.
+EQUIV_DIR = $(realpath $(BUILD))/equiv
+
+# $(call equivalence,placed netlist without scan outputs)
+define equivalence
+	@echo "equivalence: $(1) against the RTL, in $(EQUIV_DIR)"
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	@cp $(1) $(EQUIV_DIR)/in/net.v
+	@cp -r $(BUILD)/synth/hints $(EQUIV_DIR)/in/hints
+	@$(SYNTHESIS) ref --top $(DESIGN) $(foreach lib,$(LIBS_SS) $(MACRO_LIBS),--lib $(lib)) \
+	    $(foreach port,$(SCAN_OUT),--remove-port $(port)) \
+	    --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(abspath $(RTL_SNAPSHOT)) \
+	    > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	@printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	    "  - ['in/net.v', 'in/ref.v.boxes']" \
+	    "verilog_design1_top: '$(DESIGN)'" \
+	    "verilog_design2_top: '$(DESIGN)'" \
+	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(LIBS_SS) $(MACRO_LIBS),'$(lib)'))]" \
+	    "mode: replace" \
+	    "golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/in/ref.findings \
+	        && echo dont_care || echo free)" \
+	    "coarse_cells: true" \
+	    "clock: ['clk']" \
+	    "reset: {rst_n: 0}" \
+	    "reset_cycles: 8" \
+	    "constants: {scan_en: 0}" \
+	    "clock_gates: as_enables" \
+	    "hints: ['in/hints']" \
+	    "threads: $(THREADS)" \
+	    "budget_wall_s: 3600" \
+	    "report_json: 'equiv.json'" \
+	    "log_file: 'equiv.log'" \
+	    > $(EQUIV_DIR)/job.yaml
+	@cd $(EQUIV_DIR) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
+	    status=$$?; tail -5 run.log; exit $$status
+endef
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
