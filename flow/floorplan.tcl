@@ -1,0 +1,335 @@
+# ============================================================================
+# floorplan.tcl : L outline, macros, fences, pins, taps and grid
+# ============================================================================
+
+source flow/setup.tcl
+
+read_verilog $build/synth/$design.v
+link_design $design
+read_sdc constraints/func.sdc
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$tech getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Outline size
+# ----------------------------------------------------------------------------
+# The outline is sized for 53% starting utilization of the L, which is the W x H box less the
+# neighbour's quarter:
+#
+#   utilization = (cell area after the scan swap + tap area + macro area) / (3/4 W^2)
+#   W = H      = sqrt((cells + taps + macros) / (0.53 * 0.75)), rounded up to 2.16 um
+#
+# Every flop is counted at the area of its SDFH twin (SDFHx1 is 1.35 um wide against 1.08 for DFFHQNx1
+# in the cell LEF, a ratio of 1.25). Taps are counted as two end caps and one tap each 50 um on every
+# row. 2.16 um is the common step of the rows (0.27 um) and the M4 tracks (0.048 um).
+proc master_area {master} {
+    expr {[$master getWidth] * [$master getHeight] / pow([[ord::get_db_tech] getDbUnitsPerMicron], 2)}
+}
+
+set cell_area  0.0
+set macro_area 0.0
+set flop_area  0.0
+set scan_area  0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name   [$master getName]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [master_area $master]}]
+        continue
+    }
+    set area [master_area $master]
+    if {[regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} $name -> size vt]} {
+        set twin [[ord::get_db] findMaster "SDFHx${size}_ASAP7_75t_$vt"]
+        set flop_area [expr {$flop_area + $area}]
+        set scan_area [expr {$scan_area + [master_area $twin]}]
+        set area [master_area $twin]
+    }
+    set cell_area [expr {$cell_area + $area}]
+}
+
+set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
+set tap_area_each [master_area $tap_master]
+set target 0.53
+set width 180.0
+for {set pass 0} {$pass < 4} {incr pass} {
+    set rows [expr {int($width / 0.27)}]
+    set taps [expr {$rows * (2 + 0.75 * $width / 50.0)}]
+    set tap_area [expr {$taps * $tap_area_each}]
+    set width [expr {sqrt(($cell_area + $tap_area + $macro_area) / ($target * 0.75))}]
+    set width [expr {ceil($width / 2.16) * 2.16}]
+}
+set height $width
+set half_x [expr {$width / 2}]
+set half_y [expr {$height / 2}]
+set scale  [expr {$width / 180.0}]
+
+puts [format "floorplan: cells %.1f um2 (flops %.1f -> %.1f after the swap), taps %.1f, macros %.1f" \
+    $cell_area $flop_area $scan_area $tap_area $macro_area]
+puts [format "floorplan: W = H = %.2f um, L area %.1f um2, starting utilization %.1f%%" \
+    $width [expr {0.75 * $width * $height}] \
+    [expr {100.0 * ($cell_area + $tap_area + $macro_area) / (0.75 * $width * $height)}]]
+
+# ----------------------------------------------------------------------------
+# Die, rows and tracks
+# ----------------------------------------------------------------------------
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] \
+    -site asap7sc7p5t
+source $::env(KIT)/openRoad/make_tracks.tcl
+
+# The neighbour's quarter keeps no rows. Rows that reach the middle are made again, west of it only, so
+# that no rail of the south leg runs along the quarter's edge.
+set notch_x [expr {round($half_x * $dbu)}]
+set notch_y [expr {round($half_y * $dbu)}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] < $notch_y} continue
+    set site   [$row getSite]
+    set name   [$row getName]
+    set origin [$row getOrigin]
+    set orient [$row getOrient]
+    set step   [$row getSpacing]
+    set count  [expr {($notch_x - [lindex $origin 0]) / $step}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $count $step
+}
+
+# ----------------------------------------------------------------------------
+# Neighbour's quarter
+# ----------------------------------------------------------------------------
+set box_w [expr {round($width * $dbu)}]
+set box_h [expr {round($height * $dbu)}]
+create_blockage -region [list $half_x $half_y $width $height]
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] $notch_x $notch_y $box_w $box_h
+}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# Macros are found by their masters and told apart by their wrappers' names. Every fakeram has its pins
+# on its west edge (M4), so the west macro of each pair is mirrored (MY) and the pins of a pair face the
+# channel between them.
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        dict lappend macros [[$inst getMaster] getName] $inst
+    }
+}
+foreach {master count} {fakeram_256x64 8 fakeram7_256x32 2 fakeram7_64x28 4} {
+    if {![dict exists $macros $master] || [llength [dict get $macros $master]] != $count} {
+        error "floorplan: the netlist needs $count instances of $master"
+    }
+}
+
+proc macro {master pattern x y orientation} {
+    foreach inst [dict get $::macros $master] {
+        if {[regexp "^$pattern\\." [$inst getName]]} {
+            place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+            $inst setPlacementStatus FIRM
+            return
+        }
+    }
+    error "floorplan: no $master in $pattern"
+}
+
+set data_width [ord::dbu_to_microns [[[ord::get_db] findMaster fakeram_256x64] getWidth]]
+set tag_width  [ord::dbu_to_microns [[[ord::get_db] findMaster fakeram7_64x28] getWidth]]
+set channel    10.0
+
+# data and check, one row for each bank; the check macros stand just east of x = W/2, so that no macro
+# blocks the M4 tracks of the corner cut
+set check_x [expr {ceil(($half_x + 2.0) / 0.054) * 0.054}]
+foreach bank {0 1} y {1.008 46.032} {
+    set x 1.026
+    foreach {west east} {0 1 2 3} {
+        macro fakeram_256x64 u_data_b${bank}_w$west $x $y MY
+        set x [expr {$x + $data_width + $channel}]
+        macro fakeram_256x64 u_data_b${bank}_w$east $x $y R0
+        set x [expr {$x + $data_width + 2.0}]
+    }
+    macro fakeram7_256x32 u_check_b$bank $check_x $y MY
+}
+
+# tags, above the data rows
+set x 1.026
+foreach {west east} {0 1 2 3} {
+    macro fakeram7_64x28 u_tag$west $x 92.016 MY
+    set x [expr {$x + $tag_width + 6.0}]
+    macro fakeram7_64x28 u_tag$east $x 92.016 R0
+    set x [expr {$x + $tag_width + 4.0}]
+}
+
+# pins face open room
+set placed [concat {*}[dict values $macros]]
+foreach inst $placed {
+    set box [$inst getBBox]
+    set pin_x {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+            lappend pin_x [[$iterm getBBox] xMin]
+        }
+    }
+    set east [expr {[tcl::mathfunc::min {*}$pin_x] > ([$box xMin] + [$box xMax]) / 2}]
+    set edge [expr {$east ? [$box xMax] : [$box xMin]}]
+    set room [expr {$east ? $box_w - $edge : $edge}]
+    foreach other $placed {
+        set facing [$other getBBox]
+        if {$other eq $inst || [$facing yMax] <= [$box yMin] || [$facing yMin] >= [$box yMax]} continue
+        set gap [expr {$east ? [$facing xMin] - $edge : $edge - [$facing xMax]}]
+        if {$gap >= 0 && $gap < $room} {
+            set room $gap
+        }
+    }
+    if {$room < 5.0 * $dbu} {
+        error "floorplan: pins of [$inst getName] face [expr {$room / double($dbu)}] um of room"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Fences
+# ----------------------------------------------------------------------------
+# The lanes sit in exclusive regions on the two legs. The AXI input delay stage samples the north pins
+# in a strip of its own beside the master region. Delay line, comparator, configuration and reset
+# synchronizer fill the corner, which no fence covers.
+proc um {value} {
+    expr {round($value * $::dbu)}
+}
+
+proc fence {name boxes instances} {
+    set region [odb::dbRegion_create $::block $name]
+    $region setRegionType EXCLUSIVE
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        odb::dbBox_create $region [um $x0] [um $y0] [um $x1] [um $y1]
+    }
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $instances {
+        $group addInst $inst
+    }
+    puts "floorplan: fence $name holds [llength $instances] cells"
+}
+
+proc instances_under {prefix} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[string first $prefix [$inst getName]] == 0} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# cells that an input port reaches, through buffers
+proc port_loads {port} {
+    set found {}
+    set nets [list [[$::block findBTerm $port] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend nets [$out getNet]
+                    }
+                }
+            } else {
+                lappend found $inst
+            }
+        }
+    }
+    return $found
+}
+
+set strip_x0 [expr {84.0 * $scale}]
+set strip_x1 [expr {90.0 * $scale}]
+set lane_y0  [expr {120.0 * $scale}]
+set lane_x0  [expr {120.0 * $scale}]
+
+set axi_stage {}
+foreach bterm [$block getBTerms] {
+    if {[string match axi_* [$bterm getName]] && [$bterm getIoType] eq "INPUT"} {
+        foreach inst [port_loads [$bterm getName]] {
+            if {[string match u_delay.* [$inst getName]] && [[$inst getMaster] isSequential]} {
+                lappend axi_stage $inst
+            }
+        }
+    }
+}
+
+fence master  [list [list 0 $lane_y0 $strip_x0 $height]] [instances_under u_master.]
+fence checker [list [list $lane_x0 0 $width $half_y]] [instances_under u_checker.]
+fence strip   [list [list $strip_x0 $lane_y0 $strip_x1 $height]] [lsort -unique $axi_stage]
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# Pins for the neighbour sit on the notch edge y = H/2, just inside the L, with clk nearest the inner
+# corner. M5 is vertical, so these pins reach down into the south leg.
+set notch_pins {clk rst_n fcu_err[0] fcu_err[1]}
+set pin_x [expr {$half_x + 1.5}]
+foreach pin $notch_pins {
+    place_pin -pin_name $pin -layer M5 -location [list $pin_x [expr {$half_y - 0.35}]] -pin_size {0.024 0.5}
+    set pin_x [expr {$pin_x + 3.0}]
+}
+
+proc ports {pattern {direction ""}} {
+    set found {}
+    foreach bterm [$::block getBTerms] {
+        if {[string match $pattern [$bterm getName]] &&
+            ($direction eq "" || [$bterm getIoType] eq $direction)} {
+            lappend found [$bterm getName]
+        }
+    }
+    return [lsort -dictionary $found]
+}
+
+set scan_west {scan_en}
+set scan_south {}
+for {set i 0} {$i < 16} {incr i} {
+    if {$i < 8} {
+        lappend scan_west "scan_in\[$i\]" "scan_out\[$i\]"
+    } else {
+        lappend scan_south "scan_in\[$i\]" "scan_out\[$i\]"
+    }
+}
+
+set quarter_x [expr {$width / 4}]
+set_io_pin_constraint -pin_names [concat [ports mst_*] $scan_west] -region left:$half_y-$height
+set_io_pin_constraint -pin_names [concat [ports chk_*] $scan_south] -region bottom:$half_x-$width
+set_io_pin_constraint -pin_names [ports axi_* OUTPUT] -region top:0-$quarter_x
+set_io_pin_constraint -pin_names [ports axi_* INPUT] -region top:$quarter_x-$half_x
+place_pins -hor_layers M4 -ver_layers M5 -exclude top:$half_x-$width -exclude right:*
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+# A distance of 25 keeps every site within 25 um of a tap in its own row and the rows beside it, under
+# the kit's 30 um rule. End caps are taps too, so the short rows in the channels get one at each end.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x 2 -halo_width_y 2
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+source flow/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+set tap_count 0
+set tap_total 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "TAPCELL_ASAP7_75t_R"} {
+        incr tap_count
+        set tap_total [expr {$tap_total + $tap_area_each}]
+    }
+}
+puts [format "floorplan: %d taps, %.1f um2; utilization with the placed taps %.1f%%" $tap_count $tap_total \
+    [expr {100.0 * ($cell_area + $tap_total + $macro_area) / (0.75 * $width * $height)}]]
+
+write_db  $build/floorplan/$design.odb
+write_def $build/floorplan/$design.def

@@ -1,0 +1,44 @@
+# ============================================================================
+# setup.tcl : kit views and wire values for every stage
+# ============================================================================
+
+set design $::env(DESIGN)
+set build  $::env(BUILD)
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+set_thread_count $::env(THREADS)
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+
+# The first library sets the units (ps), so the macros' views, in ns, come last.
+foreach lib [concat $::env(LIBS_$corner) $::env(MACRO_LIBS)] {
+    read_liberty $lib
+}
+
+# ----------------------------------------------------------------------------
+# Wire values
+# ----------------------------------------------------------------------------
+source $::env(KIT)/setRC.tcl
+
+# The kit's clock wire value (51 ohm/um) fits no layer. The tree is routed on M5 and above, so it is
+# estimated with M5 (19 ohm/um).
+set_wire_rc -clock -layer M5
+
+# The kit gives M8 and M9 no resistance, which stops the drop analysis. These are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# ----------------------------------------------------------------------------
+# Cell choice
+# ----------------------------------------------------------------------------
+# As in synthesis, flops without a scan twin, and clock gates other than ICGx1 in RVT, are barred.
+set_dont_use {
+    *x1p*_ASAP7* *xp*_ASAP7*
+    DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*
+    ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL
+}
