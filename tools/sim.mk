@@ -1,0 +1,12 @@
+# ============================================================================
+# sim.mk : simulator commands of the own checks
+# ============================================================================
+
+SIMULATOR := poppy
+
+# Four states, so an unknown value shows as X. A netlist runs with the cell models' timing off.
+SIM_OPTIONS         := --timescale 1ns/1ps
+SIM_NETLIST_OPTIONS := -nospecify
+
+# $(call simulate,file list,top,seed,log,more options) fails on an error or a failed assertion
+simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3) $(SIM_OPTIONS) $(5) > $(4) 2>&1
