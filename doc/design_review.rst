@@ -123,9 +123,10 @@ cited. The last column names the test or run that covers the case, and the run t
      - Software could not tell when a configuration store took effect. A posted injection store is still buffered
        when the counter load reads the old count.
      - minor
-     - A window load waits for every older window store (specification, section 5.4, rule 4). The count of an
-       injection still lands 5 cycles after its store takes effect (interface, section 8).
-     - ``+test=ordering``
+     - A window load waits for every older window store (specification, section 5.4, rule 4), and for five
+       cycles after the last configuration write, so the count of an injection is in place when it reads
+       (specification, section 9.1).
+     - ``+test=ordering``, ``+test=lockstep``
    * - R15
      - The error pair in scan shift was undefined.
      - minor

@@ -112,7 +112,8 @@ Every access belongs to one of three classes. A window access has ``req_addr[31:
 Every load gets exactly one response and a store gets none. A response is one cycle of ``rsp_valid`` with
 ``rsp_id`` equal to the load's ``req_id``, and the core must take it in that cycle. At most one response is given
 per cycle. While ``rsp_valid`` is low, ``rsp_id``, ``rsp_rdata`` and ``rsp_error`` are zero. Responses may come in
-any order with respect to the order of acceptance. The response data is defined as follows:
+any order with respect to the order of acceptance, except that uncached loads are answered in the order in which
+they were accepted, and so are window loads. The response data is defined as follows:
 
 * A cacheable load returns the whole aligned 64-bit word, holding every older store that matches it (section 8)
   and no younger store.
@@ -178,9 +179,8 @@ the data in its byte lanes, and WSTRB marks the written bytes, which may form an
 
 A response is an error when bit 1 of RRESP or BRESP is set (SLVERR or DECERR), and EXOKAY counts as OKAY. Every R
 beat, uncached reads included, and every B response with an error adds one to ``CNT_AXI_ERROR``. An R error and a B
-error in the same cycle are counted one cycle apart, and at most three such pairs are held back at a time. A load on
-an errored R beat gets ``rsp_error`` = 1, and a fill with any errored beat is not installed, so a later load of the
-line misses again. Loads on other beats of the same fill are answered normally. A B error is only counted. The store
+error in the same cycle both count in that cycle. A load on an errored R beat gets ``rsp_error`` = 1, and a fill
+with any errored beat is not installed, so a later load of the line misses again. Loads on other beats of the same fill are answered normally. A B error is only counted. The store
 is lost to memory as the interconnect reported, and a cached copy of the line that the store updated keeps the stored
 bytes until the line is replaced.
 
@@ -256,11 +256,10 @@ t + 7 (by design in cycle t + 5), for as many cycles as the difference lasts. Th
 fault collection unit must latch it. ``fcu_err`` also shows the error code in every cycle that follows an edge at
 which either copy is in reset (section 7). A write of ``INJECT`` with bit 4 set gives exactly one cycle of the error
 code and adds one to ``CNT_MISMATCH``. Group g holds every compared bit whose index modulo 16 is g, 33 or 34 of the
-532 bits, so every group contains outputs of every kind (core port, array control, array write data, AXI,
+533 bits, so every group contains outputs of every kind (core port, array control, array write data, AXI,
 configuration), and a start-up test that injects each group once sees 16 error cycles. With the store buffer empty,
 the error code is sampled at the 7th edge after the edge that accepts the ``INJECT`` store, and ``CNT_MISMATCH``
-counts it one cycle later. A ``CNT_MISMATCH`` load that follows the store closely can therefore return the count
-without it (section 8). In scan shift ``fcu_err`` is not meaningful.
+counts it one cycle later. A younger ``CNT_MISMATCH`` load returns the count with it (section 8). In scan shift ``fcu_err`` is not meaningful.
 
 7 Reset
 =======
@@ -349,9 +348,8 @@ listed, the accesses do not match and their order is free.
    * - Window load and a younger window store to the same register
      - The load returns the value before the store, and the store takes effect only after the load is answered.
    * - ``INJECT`` store and a younger ``CNT_MISMATCH`` load
-     - The mismatch is counted 5 cycles after the store takes effect. A load that finds the store still buffered
-       returns the count with it. A load that reaches the buffer after the store has left it can return the count
-       without it.
+     - The load returns the count with the injected mismatch, because a window load reads only once every older
+       window store has reached the counters.
    * - Way disable and misses in flight
      - Fills already under way to the way install, then the way's lines are invalidated, then the register changes.
        No stale line survives for a later re-enable.
@@ -361,7 +359,7 @@ listed, the accesses do not match and their order is free.
    * - Counter clear and an event in the same cycle
      - The counter reads zero afterwards.
    * - Uncached loads and stores
-     - They reach AXI in program order. An uncached load is read only after the B response of every older uncached
+     - They reach AXI in program order, and uncached loads are answered in that order. An uncached load is read only after the B response of every older uncached
        store, and an uncached store is written only after every older uncached load is answered. Uncached stores
        never merge, and no load forwards.
    * - Uncached and cacheable accesses to the same address

@@ -249,9 +249,15 @@ A load is classified in S3 in the following order:
 4. A miss is decided against the fill buffers' state in this cycle (section 6).
 
 S3 holds one scrub request at a time. A load that needs a scrub while a request is pending or running parks without
-a scrub of its own and replays when the engine has served the pending one. The hit updates the set's pseudo-LRU state
-one cycle after S3. Uncached loads issue their AR and window loads their configuration read from S3 when their wait
-mask is empty and the uncached and window path is idle.
+a scrub of its own and replays when the engine has served the pending one. If every error that it saw is
+correctable, it counts as having scrubbed, so its replay uses the corrected tags and word. A load that saw an
+uncorrectable error requests its invalidation again on the replay. The hit updates the set's pseudo-LRU state one
+cycle after S3.
+
+Uncached loads issue their AR and window loads their configuration read from S3 when their wait mask is empty, the
+uncached and window path is idle and every older load of the same class (uncached, or window) has started on that
+path. A window load also waits out the hold-off of section 9.1. Uncached loads therefore reach AXI and are answered in
+the order of acceptance, and window loads read in that order too.
 
 3.3 Response register
 ---------------------
@@ -279,7 +285,7 @@ write from registers). The operations are listed below, with their length from t
 Operation      Cycles                 Macro use
 =============  =====================  ==========================================================================
 Tag init walk  258                    256 steps, step s writing way s mod 4 of set s / 4 invalid with its own
-                                      check bits
+                                      check bits, and row s of both check macros zero
 Way-off walk   258                    the same 256 steps, writing only the ways being disabled
 Scrub          5, or 10 with a tag    read the tags, the word and the check row, write the first erroneous tag
                repair                 (corrected, or invalid if uncorrectable) and read again, then write the
@@ -432,7 +438,8 @@ section 8.
    store waits for the load through ``wait_loads``, so the two never wait for each other.
 5. Uncached stores never merge and no load forwards. An uncached load waits for the write responses of every older
    uncached store, and an uncached store waits until every older uncached load is answered, so uncached accesses
-   reach the AXI port in program order. Only one uncached read is outstanding at a time.
+   reach the AXI port in program order. Only one uncached read is outstanding at a time, and uncached loads start
+   it in the order of acceptance (section 3.2).
 6. The miss decision is taken in S3 against the fill buffers' state in that cycle, and a fill buffer stays visible
    for two cycles after its tag validate. A miss that finds its line in a busy buffer attaches and is answered from
    it, so one line is never allocated twice or installed in two ways.
@@ -504,14 +511,16 @@ Parked because                                       Replays when
 its wait mask is not empty                           the mask is empty
 a tag error, or an error in the hit way's word       the engine holds no scrub request and runs no scrub
 a miss with no free fill buffer or no victim         a fill buffer is free
-an uncached or window load while that path is busy   the path is idle
+an uncached or window load that may not start yet    the path is idle, every older load of its class has started
+                                                     and, for a window load, the hold-off has ended
 ===================================================  ===========================================================
 
 A load scrubs at most once. A replay after its scrub uses the corrected tags and returns the corrected word. A replay
 that again sees an uncorrectable tag treats that way as not holding the line, and an uncorrectable word in the hit way
-is always invalidated, after which the load misses. A look-up pass that requests a scrub, hits or misses counts one
-event of each class that it sees on ``ev_correctable`` or ``ev_uncorrectable``. A pass that parks on its wait mask or
-on a busy engine counts nothing, and the engine's scrub reads count nothing. A stuck correctable bit therefore
+is always invalidated, after which the load misses. A look-up pass that requests a scrub, counts as having scrubbed
+(section 3.2), hits or misses counts one event of each class that it sees on ``ev_correctable`` or
+``ev_uncorrectable``. A pass that parks on its wait mask, or on a busy engine with an uncorrectable error, counts
+nothing, and the engine's scrub reads count nothing. A stuck correctable bit therefore
 counts twice per load and never stops progress.
 
 8 Lockstep
@@ -547,7 +556,7 @@ The two stages hold 1,562 flops.
 8.3 Compared set
 ----------------
 
-Every output of ``l1d_lane`` is compared, 532 bits in all. The compared vector is ordered in the five parts below,
+Every output of ``l1d_lane`` is compared, 533 bits in all. The compared vector is ordered in the five parts below,
 with bit 0 first.
 
 =======  ==============================================================================  =====
@@ -560,7 +569,7 @@ Bits     Outputs, in order                                                      
 340-498  ``arvalid``, ``arid``, ``araddr``, ``arlen``, ``arsize``, ``arburst``,          159
          ``rready``, ``awvalid``, ``awaddr``, ``awsize``, ``wvalid``, ``wdata``,
          ``wstrb``, ``bready``
-499-531  ``cfg_wr_valid``, ``cfg_wr_index``, ``cfg_wr_data``, ``cfg_rd_valid``,          33
+499-532  ``cfg_wr_valid``, ``cfg_wr_index``, ``cfg_wr_data``, ``cfg_rd_valid``,          34
          ``cfg_rd_index``, ``ev_correctable``, ``ev_uncorrectable``, ``ev_axi_error``
 =======  ==============================================================================  =====
 
@@ -593,7 +602,7 @@ Cycle  Stage
 t      difference at the master lane's outputs
 t + 1  master vector in the first delay stage
 t + 2  master vector in the second delay stage, checker's outputs, bitwise XOR
-t + 3  comparison register (532 bits)
+t + 3  comparison register (533 bits)
 t + 4  middle register of the two-rail checker tree
 t + 5  ``fcu_err`` register
 =====  =======================================================================
@@ -622,7 +631,7 @@ Each cycle with a difference outside reset pulses the mismatch strobe to ``u_cfg
 8.5 Injection groups
 --------------------
 
-Bit i of the compared vector belongs to group i mod 16, so groups 0 to 3 have 34 bits and groups 4 to 15 have 33.
+Bit i of the compared vector belongs to group i mod 16, so groups 0 to 4 have 34 bits and groups 5 to 15 have 33.
 Each of the five parts of section 8.3 is at least 16 bits wide and contiguous, so every group holds at least one
 bit of each part. A write of ``INJECT`` with data bit 4 set makes ``u_cfg`` pulse the injection for one cycle with
 the group number from data bits 3 to 0, and ``u_compare`` inverts that group of the master's delayed vector in that
@@ -661,6 +670,14 @@ unused indexes. ``u_cfg`` answers with the registered
 ``cfg_rd_data`` in the next cycle and drives zero in cycles without a read. The checker receives ``cfg_rd_data``
 through ``u_delay`` two cycles later, when its own read is two cycles later too. For index 0x00 the lane answers
 from its own ``WAY_DISABLE``. A counter write and an event in the same cycle leave the counter at zero.
+``ev_axi_error`` is a 2-bit count, so an R error and a B error in one cycle add two to ``CNT_AXI_ERROR`` at once.
+
+A window load raises ``cfg_rd_valid`` no earlier than 5 cycles after the ``cfg_wr_valid`` strobe of an older window
+store, so that a counter read sees every event that the store causes. For an ``INJECT`` write with its strobe in
+cycle c, ``u_cfg`` sets the injection in cycle c + 1, the comparator's difference, middle and mismatch registers
+follow in cycles c + 2 to c + 4, and ``CNT_MISMATCH`` holds the new count from cycle c + 5. The lane starts the
+hold-off with the write request, one cycle ahead of the strobe, and a window load starts in S3 at the earliest
+4 cycles after the strobe, one cycle ahead of its ``cfg_rd_valid``.
 
 9.2 Way disable
 ---------------
@@ -688,7 +705,9 @@ register is not reset and is flushed only while the reset of either lane is high
 register of both lanes is reset, including the queue and buffer states, the pseudo-LRU bits and ``WAY_DISABLE``, as
 are the ``u_cfg`` registers and the comparator of section 8.4. Payload registers need no reset (section 8.3). After
 reset each lane's engine runs the tag init walk, one tag way per cycle (section 4), and ``req_ready`` stays low until
-the walk has ended, 258 cycles after the lane leaves reset. The data and check macros are not initialized. The
+the walk has ended, 258 cycles after the lane leaves reset. Step s of the walk also writes row s of both check
+macros to zero, with the data macros disabled, because a fill's check row read-modify-write writes back the other
+ways' check bytes, which must not be unknown. The data macros are not initialized. The
 observable behaviour is given in the interface specification, section 7.
 
 11 Clocks and modes
@@ -794,8 +813,8 @@ Check macro read data to the master lane                      64
 Check macro row, enables and write data from the master lane  84
 AXI inputs into the delay line                                76
 ``cfg_rd_data`` and the lane reset into the delay line        17
-Compared vector of one lane                                   532
-Total                                                         1,397
+Compared vector of one lane                                   533
+Total                                                         1,398
 ============================================================  =======
 
 Along the 90 um line there are 1,875 M4 tracks (48 nm pitch) and 1,406 M6 tracks (64 nm pitch), 3,281 in all. A

@@ -19,7 +19,7 @@ module l1d_cfg
   // events
   input  logic        ev_correctable,
   input  logic        ev_uncorrectable,
-  input  logic        ev_axi_error,
+  input  logic [1:0]  ev_axi_error,
   input  logic        mismatch,
 
   // comparator injection
@@ -52,18 +52,26 @@ module l1d_cfg
   localparam int COUNTERS = 4;
 
   logic [COUNTERS-1:0][5:0]  counter_index;
-  logic [COUNTERS-1:0]       counter_event;
+  logic [COUNTERS-1:0][1:0]  counter_event;
   logic [COUNTERS-1:0][15:0] count;
+  logic [COUNTERS-1:0][16:0] count_sum;
 
   assign counter_index[0] = CFG_CNT_CORRECTABLE;
   assign counter_index[1] = CFG_CNT_UNCORRECTABLE;
   assign counter_index[2] = CFG_CNT_AXI_ERROR;
   assign counter_index[3] = CFG_CNT_MISMATCH;
 
-  assign counter_event[0] = ev_correctable;
-  assign counter_event[1] = ev_uncorrectable;
+  // The AXI error event is a count of up to two
+  assign counter_event[0] = {1'b0, ev_correctable};
+  assign counter_event[1] = {1'b0, ev_uncorrectable};
   assign counter_event[2] = ev_axi_error;
-  assign counter_event[3] = mismatch;
+  assign counter_event[3] = {1'b0, mismatch};
+
+  always_comb begin
+    for (int counter = 0; counter < COUNTERS; counter++) begin
+      count_sum[counter] = {1'b0, count[counter]} + {15'd0, counter_event[counter]};
+    end
+  end
 
   // A write clears the counter even when an event arrives in the same cycle.
   always_ff @(posedge clk) begin
@@ -72,8 +80,8 @@ module l1d_cfg
         count[counter] <= '0;
       end else if (wr_valid && (wr_index == counter_index[counter])) begin
         count[counter] <= '0;
-      end else if (counter_event[counter] && (count[counter] != 16'hFFFF)) begin
-        count[counter] <= count[counter] + 16'd1;
+      end else if (counter_event[counter] != 2'd0) begin
+        count[counter] <= count_sum[counter][16] ? 16'hFFFF : count_sum[counter][15:0];
       end
     end
   end

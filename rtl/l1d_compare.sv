@@ -49,7 +49,7 @@ module l1d_compare (
   input  logic [5:0]       mst_cfg_rd_index,
   input  logic             mst_ev_correctable,
   input  logic             mst_ev_uncorrectable,
-  input  logic             mst_ev_axi_error,
+  input  logic [1:0]       mst_ev_axi_error,
 
   // checker lane outputs
   input  logic             chk_req_ready,
@@ -89,7 +89,7 @@ module l1d_compare (
   input  logic [5:0]       chk_cfg_rd_index,
   input  logic             chk_ev_correctable,
   input  logic             chk_ev_uncorrectable,
-  input  logic             chk_ev_axi_error,
+  input  logic [1:0]       chk_ev_axi_error,
 
   output logic             mismatch,
   output logic [1:0]       fcu_err
@@ -138,12 +138,12 @@ module l1d_compare (
   //   528:523    6      cfg_rd_index
   //   529        1      ev_correctable
   //   530        1      ev_uncorrectable
-  //   531        1      ev_axi_error
+  //   532:531    2      ev_axi_error
   //
   // Injection group g is every bit whose index modulo 16 equals g, so each
   // group holds 33 or 34 bits and reaches the core port, each array, both
   // AXI channels and the configuration strobes.
-  localparam int WIDTH  = 532;
+  localparam int WIDTH  = 533;
   localparam int GROUPS = 16;
 
   logic [WIDTH-1:0] master_vector;

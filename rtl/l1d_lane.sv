@@ -76,7 +76,7 @@ module l1d_lane
   input  logic [15:0]       cfg_rd_data,
   output logic              ev_correctable,
   output logic              ev_uncorrectable,
-  output logic              ev_axi_error
+  output logic [1:0]        ev_axi_error
 );
 
   localparam int FILLS = NUM_FILL_BUFFERS;
@@ -129,6 +129,7 @@ module l1d_lane
   logic [2:0]        free_id;
   logic [7:0]        load_freed;
   logic              answer_waiting;
+  logic [7:0]        side_in_order;
 
   // S3 outcome
   logic        s3_out_valid;
@@ -173,6 +174,7 @@ module l1d_lane
   logic [15:0] cfg_write_data;
   logic [3:0]  way_disable;
   logic [3:0]  victim_exclude;
+  logic        window_settled;
   logic [3:0]  fill_targets;
   logic        wayoff_request;
   logic [3:0]  wayoff_ways;
@@ -373,6 +375,8 @@ module l1d_lane
     .maint_request          (maint_request),
     .maint_addr             (maint_addr),
     .side_idle              (side_idle),
+    .side_in_order          (side_in_order),
+    .window_settled         (window_settled),
     .side_start             (side_start),
     .side_id                (side_id),
     .side_addr              (side_addr),
@@ -427,6 +431,7 @@ module l1d_lane
     .maint_busy      (maint_busy),
     .fill_free_any   (|fill_free),
     .side_idle       (side_idle),
+    .window_settled  (window_settled),
     .free_valid      (free_valid),
     .free_id         (free_id),
     .replay_valid    (replay_valid),
@@ -449,7 +454,8 @@ module l1d_lane
     .load_uncached   (load_uncached),
     .load_window     (load_window),
     .masked_entries  (load_masked),
-    .fill_attached   (fill_attached)
+    .fill_attached   (fill_attached),
+    .side_in_order   (side_in_order)
   );
 
   // --------------------------------------------------------------------------
@@ -538,7 +544,8 @@ module l1d_lane
     .write_data     (cfg_write_data),
     .cfg_wr_valid   (cfg_wr_valid),
     .cfg_wr_index   (cfg_wr_index),
-    .cfg_wr_data    (cfg_wr_data)
+    .cfg_wr_data    (cfg_wr_data),
+    .window_settled (window_settled)
   );
 
   // --------------------------------------------------------------------------

@@ -62,7 +62,7 @@ module l1d_lane_axi
   output logic                   bready,
   input  logic [1:0]             bresp,
 
-  output logic                   ev_axi_error
+  output logic [1:0]             ev_axi_error
 );
 
   // --------------------------------------------------------------------------
@@ -76,12 +76,15 @@ module l1d_lane_axi
   logic        ar_load;
   logic        ar_pick_valid;
   logic [1:0]  ar_pick;
+  logic [31:0] ar_pick_addr;
 
   always_comb begin
-    ar_pick = 2'd0;
+    ar_pick      = 2'd0;
+    ar_pick_addr = {fill_line[0], fill_critical[0], 3'b000};
     for (int index = FILLS - 1; index >= 0; index--) begin
       if (fill_ar_request[index]) begin
-        ar_pick = 2'(index);
+        ar_pick      = 2'(index);
+        ar_pick_addr = {fill_line[index], fill_critical[index], 3'b000};
       end
     end
   end
@@ -110,7 +113,7 @@ module l1d_lane_axi
       ar_fill_q  <= ar_pick_valid;
       if (ar_pick_valid) begin
         ar_id_q   <= ar_pick;
-        ar_addr_q <= {fill_line[ar_pick], fill_critical[ar_pick], 3'b000};
+        ar_addr_q <= ar_pick_addr;
         ar_size_q <= 3'd3;
       end else begin
         ar_id_q   <= AXI_UNCACHED_ID;
@@ -208,25 +211,18 @@ module l1d_lane_axi
   // --------------------------------------------------------------------------
   // Error events
   // --------------------------------------------------------------------------
-  // An R and a B error in one cycle give two events, so one is held back.
-  logic [1:0] error_backlog;
-  logic       r_error_event;
-  logic       b_error_event;
+  // An R and a B error in one cycle count as two
+  logic r_error_event;
+  logic b_error_event;
 
   assign r_error_event = r_valid && r_error;
   assign b_error_event = b_valid && b_error;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      error_backlog <= '0;
-      ev_axi_error  <= 1'b0;
+      ev_axi_error <= '0;
     end else begin
-      ev_axi_error <= r_error_event || b_error_event || (error_backlog != 2'd0);
-      case ({r_error_event, b_error_event})
-        2'b11:   error_backlog <= (error_backlog == 2'd3) ? 2'd3 : error_backlog + 2'd1;
-        2'b00:   error_backlog <= (error_backlog == 2'd0) ? 2'd0 : error_backlog - 2'd1;
-        default: error_backlog <= error_backlog;
-      endcase
+      ev_axi_error <= {1'b0, r_error_event} + {1'b0, b_error_event};
     end
   end
 

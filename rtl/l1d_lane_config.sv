@@ -31,7 +31,10 @@ module l1d_lane_config
   input  logic [15:0] write_data,
   output logic        cfg_wr_valid,
   output logic [5:0]  cfg_wr_index,
-  output logic [15:0] cfg_wr_data
+  output logic [15:0] cfg_wr_data,
+
+  // window read hold-off
+  output logic        window_settled
 );
 
   typedef enum logic [1:0] {
@@ -106,5 +109,29 @@ module l1d_lane_config
       cfg_wr_data  <= {16{write_valid}} & write_data;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Window read hold-off
+  // --------------------------------------------------------------------------
+  // An INJECT write reaches CNT_MISMATCH 5 cycles after cfg_wr_valid, and a
+  // window load raises cfg_rd_valid one cycle after it starts, so window loads
+  // start no earlier than 4 cycles after the strobe. The count begins with the
+  // write request, a cycle ahead of the strobe. A load in S3 during the request
+  // is older than the write, because a younger one still has it in its mask.
+  localparam logic [2:0] SETTLE_CYCLES = 3'd4;
+
+  logic [2:0] settle_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      settle_count <= '0;
+    end else if (write_valid) begin
+      settle_count <= SETTLE_CYCLES;
+    end else if (settle_count != 3'd0) begin
+      settle_count <= settle_count - 3'd1;
+    end
+  end
+
+  assign window_settled = (settle_count == 3'd0);
 
 endmodule

@@ -144,6 +144,7 @@ module l1d_lane_engine
   logic [31:0] intent_check_row;
   logic        intent_last;
   logic        intent_retry;
+  logic        intent_clear;
 
   // Write register, drives the arrays
   logic [3:0]  write_tag_we;
@@ -157,6 +158,7 @@ module l1d_lane_engine
   logic [31:0] write_check_row;
   logic        write_last;
   logic        write_retry;
+  logic        write_check_clear;
 
   // --------------------------------------------------------------------------
   // Resources taken by this cycle's write
@@ -165,8 +167,8 @@ module l1d_lane_engine
   logic [1:0] write_bank_busy;
 
   assign write_tag_busy     = |write_tag_we;
-  assign write_bank_busy[0] = write_data_valid && !write_data_bank;
-  assign write_bank_busy[1] = write_data_valid && write_data_bank;
+  assign write_bank_busy[0] = (write_data_valid && !write_data_bank) || write_check_clear;
+  assign write_bank_busy[1] = (write_data_valid && write_data_bank) || write_check_clear;
 
   // --------------------------------------------------------------------------
   // Engine reads
@@ -239,8 +241,8 @@ module l1d_lane_engine
         check_ce[bank]       = 1'b1;
         check_we[bank]       = 1'b1;
         bank_addr[bank]      = write_data_row;
-        data_wdata[bank]     = write_data_word;
-        check_wdata[bank]    = write_check_row;
+        data_wdata[bank]     = {64{write_data_valid}} & write_data_word;
+        check_wdata[bank]    = {32{write_data_valid}} & write_check_row;
       end else begin
         data_ce[4*bank +: 4] = {4{read_bank && read_data}} & read_ways;
         data_we[4*bank +: 4] = 4'd0;
@@ -258,15 +260,21 @@ module l1d_lane_engine
   // --------------------------------------------------------------------------
   logic             install_pending;
   logic [1:0]       install_pick;
+  logic [31:6]      install_line;
+  logic [1:0]       install_victim;
   logic             start_wayoff;
   logic             start_maint;
   logic             start_install;
 
   always_comb begin
-    install_pick = 2'd0;
+    install_pick   = 2'd0;
+    install_line   = fill_line[0];
+    install_victim = fill_victim[0];
     for (int index = FILLS - 1; index >= 0; index--) begin
       if (install_request[index]) begin
-        install_pick = 2'(index);
+        install_pick   = 2'(index);
+        install_line   = fill_line[index];
+        install_victim = fill_victim[index];
       end
     end
   end
@@ -318,6 +326,7 @@ module l1d_lane_engine
   logic [63:0] next_intent_word;
   logic        next_intent_last;
   logic        next_intent_retry;
+  logic        next_intent_clear;
 
   always_comb begin
     next_intent_valid = 1'b0;
@@ -330,14 +339,20 @@ module l1d_lane_engine
     next_intent_word  = merged_word;
     next_intent_last  = 1'b0;
     next_intent_retry = 1'b0;
+    next_intent_clear = 1'b0;
     ev_correctable    = 1'b0;
     ev_uncorrectable  = 1'b0;
 
+    // The init walk also writes check row s of both banks to zero, because a
+    // fill's check row read-modify-write writes back the other ways' bytes,
+    // which are unknown after power-up. The data macros stay disabled.
     if (op == OP_WALK && phase == PHASE_WALK) begin
       next_intent_valid = walk_write;
       next_intent_way   = walk_step[1:0];
       next_intent_set   = walk_step[7:2];
+      next_intent_row   = walk_step;
       next_intent_last  = walk_last;
+      next_intent_clear = walk_init;
     end else if (op == OP_INSTALL && phase == PHASE_INVALIDATE) begin
       next_intent_valid = 1'b1;
       next_intent_way   = op_victim;
@@ -442,7 +457,7 @@ module l1d_lane_engine
             op        <= OP_INSTALL;
             phase     <= PHASE_INVALIDATE;
             op_fill   <= install_pick;
-            op_victim <= fill_victim[install_pick];
+            op_victim <= install_victim;
           end else if (store_grant) begin
             op       <= OP_UPDATE;
             phase    <= PHASE_READ;
@@ -511,7 +526,7 @@ module l1d_lane_engine
       op_data <= store_data;
     end
     if (start_install) begin
-      op_line <= fill_line[install_pick];
+      op_line <= install_line;
     end
     s2_word <= install_read_word;
     s3_word <= s2_word;
@@ -522,23 +537,27 @@ module l1d_lane_engine
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (rst) begin
-      intent_valid     <= 1'b0;
-      intent_last      <= 1'b0;
-      intent_retry     <= 1'b0;
-      write_tag_we     <= '0;
-      write_data_valid <= 1'b0;
-      write_data_we    <= '0;
-      write_last       <= 1'b0;
-      write_retry      <= 1'b0;
+      intent_valid      <= 1'b0;
+      intent_last       <= 1'b0;
+      intent_retry      <= 1'b0;
+      intent_clear      <= 1'b0;
+      write_tag_we      <= '0;
+      write_data_valid  <= 1'b0;
+      write_data_we     <= '0;
+      write_last        <= 1'b0;
+      write_retry       <= 1'b0;
+      write_check_clear <= 1'b0;
     end else begin
-      intent_valid     <= next_intent_valid;
-      intent_last      <= next_intent_last;
-      intent_retry     <= next_intent_retry;
-      write_tag_we     <= (intent_valid && intent_tag) ? (4'b0001 << intent_way) : 4'd0;
-      write_data_valid <= intent_valid && !intent_tag;
-      write_data_we    <= (intent_valid && !intent_tag) ? (4'b0001 << intent_way) : 4'd0;
-      write_last       <= intent_last;
-      write_retry      <= intent_retry;
+      intent_valid      <= next_intent_valid;
+      intent_last       <= next_intent_last;
+      intent_retry      <= next_intent_retry;
+      intent_clear      <= next_intent_clear;
+      write_tag_we      <= (intent_valid && intent_tag) ? (4'b0001 << intent_way) : 4'd0;
+      write_data_valid  <= intent_valid && !intent_tag;
+      write_data_we     <= (intent_valid && !intent_tag) ? (4'b0001 << intent_way) : 4'd0;
+      write_last        <= intent_last;
+      write_retry       <= intent_retry;
+      write_check_clear <= intent_valid && intent_clear;
     end
   end
 

@@ -36,6 +36,7 @@ module l1d_lane_load_table
   input  logic                     maint_busy,
   input  logic                     fill_free_any,
   input  logic                     side_idle,
+  input  logic                     window_settled,
 
   // response taken
   input  logic                     free_valid,
@@ -66,7 +67,8 @@ module l1d_lane_load_table
   output logic [7:0]               load_uncached,
   output logic [7:0]               load_window,
   output logic [7:0]               masked_entries,
-  output logic [FILLS-1:0]         fill_attached
+  output logic [FILLS-1:0]         fill_attached,
+  output logic [7:0]               side_in_order
 );
 
   typedef enum logic [2:0] {
@@ -92,6 +94,34 @@ module l1d_lane_load_table
   logic [7:0]              scrubbed;
   logic [7:0][7:0]         wait_mask;
   logic [7:0][1:0]         fill;
+  logic [7:0][7:0]         older_side;
+
+  // Side path order
+  // Bit k of older_side[id] marks an older load of the same class that has not
+  // started on the side path yet. Bits clear when that load starts or is
+  // freed, so a reused id never blocks an older load.
+  logic [7:0] side_started;
+  logic [7:0] side_waiting;
+  logic [7:0] side_gone;
+  logic [7:0] side_class;
+
+  always_comb begin
+    side_started = '0;
+    side_started[s3_id] = s3_valid && s3_side;
+    side_gone = side_started;
+    side_gone[free_id] = side_gone[free_id] || free_valid;
+    for (int id = 0; id < LOAD_IDS; id++) begin
+      side_waiting[id]  = valid[id] && (uncached[id] || window[id]) && (state[id] != LOAD_SIDE);
+      side_in_order[id] = (older_side[id] == 8'd0);
+    end
+    if (alloc_window) begin
+      side_class = window;
+    end else if (alloc_uncached) begin
+      side_class = uncached;
+    end else begin
+      side_class = '0;
+    end
+  end
 
   // Wake-up
   logic [7:0] wake;
@@ -102,7 +132,7 @@ module l1d_lane_load_table
         LOAD_WAIT_STORE:  wake[id] = (wait_mask[id] == 8'd0);
         LOAD_WAIT_ENGINE: wake[id] = !maint_busy;
         LOAD_WAIT_FILL:   wake[id] = fill_free_any;
-        LOAD_WAIT_SIDE:   wake[id] = side_idle;
+        LOAD_WAIT_SIDE:   wake[id] = side_idle && side_in_order[id] && (!window[id] || window_settled);
         default:          wake[id] = 1'b0;
       endcase
       wake[id] = wake[id] & valid[id];
@@ -133,14 +163,16 @@ module l1d_lane_load_table
   // State update
   always_ff @(posedge clk) begin
     if (rst) begin
-      valid     <= '0;
-      state     <= '{default: LOAD_PIPE};
-      scrubbed  <= '0;
-      wait_mask <= '0;
-      fill      <= '0;
+      valid      <= '0;
+      state      <= '{default: LOAD_PIPE};
+      scrubbed   <= '0;
+      wait_mask  <= '0;
+      fill       <= '0;
+      older_side <= '0;
     end else begin
       for (int id = 0; id < LOAD_IDS; id++) begin
-        wait_mask[id] <= wait_mask[id] & ~store_freed;
+        wait_mask[id]  <= wait_mask[id] & ~store_freed;
+        older_side[id] <= older_side[id] & ~side_gone;
         if (wake[id]) begin
           state[id] <= LOAD_READY;
         end
@@ -173,10 +205,11 @@ module l1d_lane_load_table
       end
 
       if (alloc_valid) begin
-        valid[alloc_id]     <= 1'b1;
-        state[alloc_id]     <= LOAD_PIPE;
-        scrubbed[alloc_id]  <= 1'b0;
-        wait_mask[alloc_id] <= alloc_wait_mask;
+        valid[alloc_id]      <= 1'b1;
+        state[alloc_id]      <= LOAD_PIPE;
+        scrubbed[alloc_id]   <= 1'b0;
+        wait_mask[alloc_id]  <= alloc_wait_mask;
+        older_side[alloc_id] <= side_waiting & ~side_gone & side_class;
       end
     end
   end

@@ -97,6 +97,8 @@ module l1d_lane_pipeline
 
   // uncached and window loads
   input  logic                    side_idle,
+  input  logic [7:0]              side_in_order,
+  input  logic                    window_settled,
   output logic                    side_start,
   output logic [2:0]              side_id,
   output logic [31:0]             side_addr,
@@ -313,9 +315,18 @@ module l1d_lane_pipeline
   assign miss         = cached_path && !maint_needed && !hit;
   assign allocate_now = miss && !(|fill_match) && victim_valid && (|fill_free);
 
+  // A load that finds the engine busy and sees only correctable errors is
+  // counted and marked scrubbed, so its replay uses the corrected tag and word
+  // and other scrubs cannot starve it. An uncorrectable error still waits for
+  // its own invalidation.
+  logic scrub_deferred;
+
+  assign scrub_deferred = cached_path && maint_needed && maint_busy
+                       && !(|tag_uncorrectable_ways) && !hit_uncorrectable;
+
   assign s3_out_valid    = s3_valid;
   assign s3_out_id       = s3_id;
-  assign s3_out_scrubbed = s3_scrubbed || maint_now;
+  assign s3_out_scrubbed = s3_scrubbed || maint_now || scrub_deferred;
 
   assign park_store  = s3_valid && s3_store_wait;
   assign park_engine = cached_path && maint_needed;
@@ -323,8 +334,15 @@ module l1d_lane_pipeline
   assign attach      = miss && ((|fill_match) || allocate_now);
   assign attach_fill = (|fill_match) ? match_index : free_index;
 
-  assign side_start  = s3_valid && !s3_store_wait && !s3_array && side_idle;
-  assign park_side   = s3_valid && !s3_store_wait && !s3_array && !side_idle;
+  // Uncached and window loads start in age order within their class, and a
+  // window load starts only once the last configuration write has settled.
+  logic side_path;
+  logic side_clear;
+
+  assign side_path   = s3_valid && !s3_store_wait && !s3_array;
+  assign side_clear  = side_idle && side_in_order[s3_id] && (!s3_window || window_settled);
+  assign side_start  = side_path && side_clear;
+  assign park_side   = side_path && !side_clear;
   assign side_taken  = side_start;
   assign side_id     = s3_id;
   assign side_addr   = s3_addr;
@@ -353,10 +371,10 @@ module l1d_lane_pipeline
   assign allocate_victim   = victim_way;
   assign allocate_critical = s3_addr[5:3];
 
-  // Events are counted when acted on, not while the engine is busy
+  // Events of passes that act on what they saw
   logic counted;
 
-  assign counted          = maint_now || (cached_path && !maint_needed);
+  assign counted          = maint_now || scrub_deferred || (cached_path && !maint_needed);
   assign ev_correctable   = counted && ((|tag_correctable_ways) || hit_correctable);
   assign ev_uncorrectable = counted && ((|tag_uncorrectable_ways) || hit_uncorrectable);
 

@@ -131,7 +131,7 @@ module laiwu_l1d (
   logic [5:0]  mst_cfg_rd_index;
   logic        mst_ev_correctable;
   logic        mst_ev_uncorrectable;
-  logic        mst_ev_axi_error;
+  logic [1:0]  mst_ev_axi_error;
   logic [15:0] cfg_rd_data;
   logic        mismatch;
   logic        inject_valid;
@@ -172,7 +172,7 @@ module laiwu_l1d (
   logic [5:0]       chk_cfg_rd_index;
   logic             chk_ev_correctable;
   logic             chk_ev_uncorrectable;
-  logic             chk_ev_axi_error;
+  logic [1:0]       chk_ev_axi_error;
 
   // --------------------------------------------------------------------------
   // Master lane
