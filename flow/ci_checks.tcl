@@ -113,6 +113,10 @@ foreach net {VDD VSS} {
 # ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
+# Timing-driven global placement leaves its new buffers where it put them, some in the neighbour's
+# quarter, so the floorplan check reads the design after legalization.
+detailed_placement
+check_placement
 write_def $build/ci/$design.def
 
 if {$failed} {
