@@ -824,7 +824,7 @@ module l1d_lane
   // --------------------------------------------------------------------------
   for (genvar first = 0; first < FILLS; first++) begin : g_fill_check
     for (genvar second = first + 1; second < FILLS; second++) begin : g_pair
-      one_fill_per_line : assert property (@(posedge clk) disable iff (rst)
+      one_fill_per_line : assert property (@(posedge clk) disable iff (rst !== 1'b0)
         !(fill_busy[first] && fill_busy[second] && fill_line[first] == fill_line[second]));
     end
   end

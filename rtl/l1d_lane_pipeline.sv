@@ -291,7 +291,7 @@ module l1d_lane_pipeline
   assign plru_set     = s3_addr[11:6];
   assign plru_allowed = ~victim_exclude & ~targeted;
 
-  fill_match_exact : assert property (@(posedge clk) disable iff (rst)
+  fill_match_exact : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(s3_valid && (fill_match != (fill_busy & line_match_exact))));
   assign plru_invalid = invalid_ways;
 
@@ -381,13 +381,13 @@ module l1d_lane_pipeline
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
-  one_way_per_line : assert property (@(posedge clk) disable iff (rst)
+  one_way_per_line : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(cached_path && ((clean_match & (clean_match - 4'd1)) != 4'd0)));
 
-  allocate_absent_line : assert property (@(posedge clk) disable iff (rst)
+  allocate_absent_line : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(allocate_now && (clean_match != 4'd0)));
 
-  lookup_in_step : assert property (@(posedge clk) disable iff (rst)
+  lookup_in_step : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(cached_path && lookup_addr != s3_addr[31:3]));
 
 endmodule

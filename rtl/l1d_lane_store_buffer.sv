@@ -375,9 +375,17 @@ module l1d_lane_store_buffer
 
     assign data_enable = (allocate && tail == 3'(entry)) || (merge_ok && newest == 3'(entry));
 
+    // A new entry starts from zero, so the bytes outside its mask, which reach the compared W data, never
+    // come from unreset flops that differ between the lanes after power-up.
     always_comb begin
       for (int lane = 0; lane < 8; lane++) begin
-        data_merged[8*lane +: 8] = store_mask[lane] ? store_wdata[8*lane +: 8] : data_q[8*lane +: 8];
+        if (store_mask[lane]) begin
+          data_merged[8*lane +: 8] = store_wdata[8*lane +: 8];
+        end else if (merge_ok && newest == 3'(entry)) begin
+          data_merged[8*lane +: 8] = data_q[8*lane +: 8];
+        end else begin
+          data_merged[8*lane +: 8] = 8'h00;
+        end
       end
     end
 
@@ -411,10 +419,10 @@ module l1d_lane_store_buffer
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
-  no_overflow : assert property (@(posedge clk) disable iff (rst)
+  no_overflow : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(allocate && valid[tail]));
 
-  no_early_drain : assert property (@(posedge clk) disable iff (rst)
+  no_early_drain : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(issue_now && (wait_loads[issue_pointer] != 8'd0 || wait_fills[issue_pointer] != '0)));
 
 endmodule
