@@ -567,7 +567,14 @@ module l1d_lane_engine
   always_comb begin
     encoded_check = data_check(intent_word, data_address(intent_way, intent_bank, intent_row));
     encoded_row   = intent_check_row;
-    encoded_row[8*intent_way +: 8] = encoded_check;
+
+    // Pick the byte by a compare per way rather than a variable part-select,
+    // which synthesis lowers to a negative-offset select that the simulator reads as offset zero.
+    for (int way = 0; way < WAYS; way++) begin
+      if (intent_way == 2'(way)) begin
+        encoded_row[8*way +: 8] = encoded_check;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
