@@ -1,0 +1,48 @@
+# ============================================================================
+# corners.tcl : slow and fast scenes, stage figures
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Scenes
+# ----------------------------------------------------------------------------
+# setup.tcl has read the slow views. The fast ones follow, and each scene names its own, so that setup
+# is repaired at SS and hold at FF in one session. The SRAMs have a typical view only, in both.
+foreach lib $::env(LIBS_FF) {
+    read_liberty $lib
+}
+define_scene SS -liberty [concat $::env(LIBS_SS) $::env(MACRO_LIBS)]
+define_scene FF -liberty [concat $::env(LIBS_FF) $::env(MACRO_LIBS)]
+
+# ----------------------------------------------------------------------------
+# Stage figures
+# ----------------------------------------------------------------------------
+# One line for each step: worst and total slack over both scenes, pins over their slew or load limit,
+# then the cells that the logic holds (taps, fill and macros left out) and their area.
+proc report_stage {stage step} {
+    set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+    set cells 0
+    set area  0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller] || [string match TAPCELL* [$master getName]]} continue
+        incr cells
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+    }
+    with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
+    puts [format "%s: %-9s setup WNS %7.1f TNS %9.1f  hold WNS %7.1f TNS %8.1f ps  %4d slew or load misses  %6d cells %8.1f um2" \
+        $stage $step \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]] \
+        [regexp -all {VIOLATED} $limits] $cells $area]
+}
+
+# ----------------------------------------------------------------------------
+# Extracted parasitics
+# ----------------------------------------------------------------------------
+# The rules file holds one set, so both scenes read the same SPEF. A short or open left by the router
+# would stop extraction with no timing at all, so it is kept going and the routing check counts them.
+proc read_extracted {spef} {
+    extract_parasitics -ext_model_file $::env(KIT)/rcx_patterns.rules -allow_connection_faults
+    write_spef $spef
+    read_spef  $spef
+}

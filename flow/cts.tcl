@@ -1,0 +1,158 @@
+# ============================================================================
+# cts.tcl : clock tree and repair at both corners
+# ============================================================================
+
+source flow/setup.tcl
+source flow/corners.tcl
+
+read_db $build/place/$design.odb
+read_sdc constraints/func.sdc
+
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+estimate_parasitics -placement
+report_stage cts placed
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Placement repair rebuilds some port cones right up to the pin. Each switching port that meets logic
+# gets a buffer of its own here, and dont_touch keeps it through the later repairs. scan_en is a
+# constant in every mode and keeps its own tree.
+set port_buffers {}
+foreach port [concat [all_inputs] [all_outputs]] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk scan_en}} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} continue
+    set first [[[lindex $iterms 0] getInst] getMaster]
+    if {[llength $iterms] == 1 && [string match BUF* [$first getName]]} continue
+    set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [get_nets -of_objects $port] \
+        -buffer_name port_buffer -net_name port_net]
+    lappend port_buffers [$buffer getName]
+}
+if {[llength $port_buffers]} {
+    set_dont_touch $port_buffers
+    detailed_placement
+}
+puts "cts: [llength $port_buffers] ports given a buffer"
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+# The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead of the flops.
+# Their clock pins are taken off the net here and hung on the register tree once it is built.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    dict set sram_clocks [$inst getName] [[$pin getNet] getName]
+    $pin disconnect
+}
+puts "cts: [dict size $sram_clocks] SRAM clock pins taken off the tree"
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+# Buffers only, so that every leaf keeps the root's polarity and an SRAM can join any of them. The
+# BUFx12f class drives a 50 um M5 span at the fast slews that the 60 ps limit on clock pins asks for.
+clock_tree_synthesis \
+    -root_buf   BUFx24_ASAP7_75t_L \
+    -buf_list   {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -no_inverters \
+    -max_slew   50 \
+    -max_skew   30
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# SRAMs onto the register tree
+# ----------------------------------------------------------------------------
+# Few flops stand beside the SRAMs, so the nearest leaf driver can be 50 um off. Each SRAM gets a
+# buffer of its own at its clock pin, fed from the net above the nearest leaf, which puts it one
+# level down like the flops around it.
+proc leaf_buffers {root} {
+    set leaves {}
+    set nets [list $root]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            foreach out [$inst getITerms] {
+                if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+                lappend nets [$out getNet]
+                foreach load [[$out getNet] getITerms] {
+                    if {[[[$load getInst] getMaster] isSequential]} {
+                        lappend leaves $inst
+                        break
+                    }
+                }
+            }
+        }
+    }
+    return [lsort -unique $leaves]
+}
+
+set leaves {}
+dict for {name net_name} $sram_clocks {
+    if {![dict exists $leaves $net_name]} {
+        dict set leaves $net_name [leaf_buffers [$block findNet $net_name]]
+    }
+}
+dict for {name net_name} $sram_clocks {
+    set pin [[$block findInst $name] findITerm clk]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 0
+    foreach leaf [dict get $leaves $net_name] {
+        set distance [expr {abs([lindex [$leaf getLocation] 0] - $pin_x) + abs([lindex [$leaf getLocation] 1] - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    foreach iterm [$best getITerms] {
+        if {[$iterm isInputSignal]} {
+            set parent [$iterm getNet]
+        }
+    }
+    $pin connect $parent
+    set buffer [insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins [list $name/clk] \
+        -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+        -buffer_name ${name}_clock -net_name ${name}_clock]
+    puts [format "cts: %-24s from %-28s beside %s" $name [$parent getName] [$best getName]]
+}
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Port budgets on the built tree
+# ----------------------------------------------------------------------------
+# The SDC is read again so that every port delay follows the mean clock arrival at the registers.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage cts tree
+
+# ----------------------------------------------------------------------------
+# Setup and hold repair
+# ----------------------------------------------------------------------------
+# Slew and load keep a margin, because extracted wires come out heavier than estimated ones. Hold
+# keeps 10 ps, and the rest is repaired on extracted wires after routing.
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement
+global_connect
+
+estimate_parasitics -placement
+report_stage cts repaired
+report_clock_skew
+report_clock_skew -hold
+report_cts -out_file $build/cts/tree.rpt
+
+write_db  $build/cts/$design.odb
+write_def $build/cts/$design.def

@@ -1,0 +1,77 @@
+# ============================================================================
+# route.tcl : global route, repair, detailed route and routed repair
+# ============================================================================
+
+source flow/setup.tcl
+source flow/corners.tcl
+
+read_db $build/cts/$design.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# Signals stay on M2 to M7; M8 and M9 carry the supply mesh alone.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file $build/route/global_congestion.rpt -allow_congestion
+
+estimate_parasitics -global_routing
+report_stage route global
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+# The timing repairs can leave new slew misses, so the design repair runs again last.
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 10
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_stage route repaired
+check_placement
+global_connect
+write_db $build/route/$design.global.odb
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+puts "route: [check_antennas -report_file $build/route/antenna_global.rpt] antenna violations on global routes"
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+# Twenty rounds close what can be closed. Markers at pins against supply straps never move, and
+# later rounds only spend time on them.
+set route_options {-bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 20 -verbose 1}
+detailed_route {*}$route_options -output_drc $build/route/drc_first.rpt
+write_db $build/route/$design.detailed.odb
+
+# ----------------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------------
+# Hold at the fast corner and slew at the slow one come out worse extracted than on global routes.
+# They are repaired on the extracted wires, and the router then takes up the changed nets.
+read_extracted $build/route/$design.detailed.spef
+report_stage route detailed
+
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 5
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+global_route -end_incremental
+check_placement
+global_connect
+
+detailed_route {*}$route_options -output_drc $build/route/drc.rpt
+puts "route: [check_antennas -report_file $build/route/antenna.rpt] antenna violations after detailed route"
+
+write_db $build/route/$design.routed.odb

@@ -1,0 +1,73 @@
+# ============================================================================
+# route.mk : clock tree, routing, fill and GDS
+# ============================================================================
+
+# Targets here must not become the default goal of the Makefile that includes this file.
+route_default_goal := $(.DEFAULT_GOAL)
+
+PLACE_DIR := $(BUILD)/place
+CTS_DIR   := $(BUILD)/cts
+ROUTE_DIR := $(BUILD)/route
+FINAL_DIR := $(BUILD)/final
+KIT_GDS   := $(foreach vt,$(VT),$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+.PHONY: cts route final gds
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+cts: $(CTS_DIR)/$(DESIGN).odb
+
+$(CTS_DIR)/inputs.sha1: $(PLACE_DIR)/$(DESIGN).odb flow/setup.tcl flow/corners.tcl flow/cts.tcl constraints/func.sdc FORCE
+	@$(stamp)
+
+$(CTS_DIR)/$(DESIGN).odb: $(CTS_DIR)/inputs.sha1
+	@$(call layout,flow/cts.tcl,$(CTS_DIR)/cts.log)
+	@grep '^cts:' $(CTS_DIR)/cts.log
+
+# ----------------------------------------------------------------------------
+# Global and detailed route
+# ----------------------------------------------------------------------------
+# The first global route of the placed design (groute) shares this folder, so these files carry
+# names of their own.
+route: $(ROUTE_DIR)/$(DESIGN).routed.odb
+
+$(ROUTE_DIR)/routed.sha1: $(CTS_DIR)/$(DESIGN).odb flow/setup.tcl flow/corners.tcl flow/route.tcl constraints/func.sdc FORCE
+	@$(stamp)
+
+$(ROUTE_DIR)/$(DESIGN).routed.odb: $(ROUTE_DIR)/routed.sha1
+	@$(call layout,flow/route.tcl,$(ROUTE_DIR)/route.log)
+	@grep '^route:' $(ROUTE_DIR)/route.log
+
+# ----------------------------------------------------------------------------
+# Fill, final views and pictures
+# ----------------------------------------------------------------------------
+final: $(FINAL_DIR)/$(DESIGN).def
+
+$(FINAL_DIR)/inputs.sha1: $(ROUTE_DIR)/$(DESIGN).routed.odb flow/setup.tcl flow/corners.tcl flow/finish.tcl \
+                          flow/final_pictures.tcl constraints/func.sdc FORCE
+	@$(stamp)
+
+$(FINAL_DIR)/$(DESIGN).def: $(FINAL_DIR)/inputs.sha1
+	@$(call layout,flow/finish.tcl,$(FINAL_DIR)/finish.log)
+	@cp $(ROUTE_DIR)/global_congestion.rpt $(FINAL_DIR)/congestion.rpt
+	@echo "pictures: flow/final_pictures.tcl" && QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -gui -exit flow/final_pictures.tcl > $(FINAL_DIR)/pictures.log 2>&1 \
+	    || { tail -20 $(FINAL_DIR)/pictures.log; exit 1; }
+	@grep '^final:' $(FINAL_DIR)/finish.log
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# The SRAM views of the kit have no layout, so the macros stay empty cells that the checks read as
+# black boxes with their LEF pins.
+gds: $(FINAL_DIR)/$(DESIGN).gds
+
+$(FINAL_DIR)/$(DESIGN).gds: $(FINAL_DIR)/$(DESIGN).def flow/merge_gds.py
+	@echo "gds: flow/merge_gds.py, log $(FINAL_DIR)/merge_gds.log"
+	@$(PYTHON_EXE) flow/merge_gds.py --def $< --top $(DESIGN) --tech $(KIT)/KLayout/asap7.lyt \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(KIT_GDS) --black-box 'fakeram*' \
+	    --out $@ > $(FINAL_DIR)/merge_gds.log 2>&1 || { tail -20 $(FINAL_DIR)/merge_gds.log; exit 1; }
+	@cat $(FINAL_DIR)/merge_gds.log
+
+.DEFAULT_GOAL := $(route_default_goal)
