@@ -14,6 +14,9 @@ input through the two-stage delay line ``u_delay``. The comparator ``u_compare``
 two cycles, compares them bit for bit with the checker lane's outputs and reports a difference on the dual-rail error
 pair ``fcu_err``. The ports and registers are specified in the interface specification.
 
+The RTL is frozen from the commit that adds this paragraph. A later change to ``rtl/`` needs a reason from a
+sign-off report, a review finding or a failing test, and its commit message names that reason.
+
 1.1 Main sizes
 --------------
 

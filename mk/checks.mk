@@ -24,7 +24,7 @@ signoff-validate:
 	signoff validate $(SIGNOFF_CONFIG)
 
 ci-function: signoff-validate
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
 
 ci-early:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(CI_DEF)
