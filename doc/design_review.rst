@@ -192,7 +192,8 @@ A second review of the plan found the six cases below. Each is settled in the sp
        made, or a read never reaches it.
      - serious
      - Uncached stores never merge, no load forwards, and an uncached load waits for the write responses of older
-       uncached stores (specification, section 5.4, rule 5).
+       uncached stores (specification, section 5.4, rule 5). Uncached loads also start in acceptance order, which
+       the first bench pass showed was missing.
      - ``make model`` (message model), ``+test=ordering``
    * - 5
      - A fill in flight during a way disable installs a valid line in the disabled way, which a later re-enable
@@ -206,5 +207,8 @@ A second review of the plan found the six cases below. Each is settled in the sp
        two lanes hold different values while their valids are low.
      - serious
      - Every compared output comes from reset registers or is forced to zero while its valid or enable is low
-       (specification, section 8.3).
-     - ``+test=lockstep``, ``+test=random`` from random start states
+       (specification, section 8.3). Runs from random and unknown start states found two places that broke the
+       rule: a new store-buffer entry kept old bytes outside its mask, and a fill's check-row write-back carried
+       never-written check bytes. New entries now start from zero, and the reset walk clears the check rows.
+     - ``+test=lockstep``, every run from random start states (gate-level runs of the sign-off command), the
+       four-state reset run (``make check-reset4``)
