@@ -242,6 +242,7 @@ module l1d_tb;
   bit              pair_error_seen   = 0;
   longint unsigned pair_error_first  = 0;
   int              pair_error_cycles = 0;
+  logic [1:0]      pair_error_code   = 2'b10;
 
   always @(posedge clk) begin
     if (rst_n && fcu_err[0] === fcu_err[1]) begin
@@ -249,6 +250,7 @@ module l1d_tb;
       if (!pair_error_seen) begin
         pair_error_seen  = 1;
         pair_error_first = cycle;
+        pair_error_code  = fcu_err;
       end
     end
   end
@@ -273,6 +275,7 @@ module l1d_tb;
     request.diverge         = 0;
     request.checker_address = '0;
     request.checker_data    = '0;
+    request.checker_id_flip = '0;
     request.not_before      = 0;
     request.forced_id       = -1;
     return request;
@@ -951,9 +954,175 @@ module l1d_tb;
     pair_error_allowed = 0;
     lockstep_check     = 1;
 
+    test_single_bit_divergence();
+    test_mismatch_range();
+
     $display("FIGURE mismatch_latency_cycles %0d", worst);
     push_load(cache_address(LOCKSTEP_TAG, 3, 0));
     wait_quiet();
+  endtask
+
+  // ==========================================================================
+  // Single-bit divergences
+  // ==========================================================================
+  // Compared vector positions of the fields that one request can change alone
+  localparam int         RSP_ID_POSITION       = 2;
+  localparam int         ARADDR_POSITION       = 343;
+  localparam int         AWADDR_POSITION       = 390;
+  localparam int         WDATA_POSITION        = 426;
+  localparam int         CFG_WR_INDEX_POSITION = 500;
+  localparam int         CFG_WR_DATA_POSITION  = 506;
+  localparam int         CFG_RD_INDEX_POSITION = 523;
+
+  // Index 0x3E is unmapped, and so is every index one bit away from it
+  localparam logic [5:0] CFG_SPARE = 6'h3E;
+
+  task automatic diverge_once(string what, request_t request, int position);
+    int label;
+    wait_quiet(8);
+    label           = new_label();
+    request.diverge = 1;
+    request.label   = label;
+    pair_error_seen = 0;
+    request_queue.push_back(request);
+    wait_accept(label);
+    wait_quiet(8);
+    wait_cycles(8);
+    if (!pair_error_seen) begin
+      fail($sformatf("%s: compared bit %0d alone differs and never showed on fcu_err", what,
+                     position));
+    end else if (pair_error_code !== (position % 2 == 1 ? 2'b11 : 2'b00)) begin
+      fail($sformatf("%s: compared bit %0d alone differs and fcu_err showed %b", what, position,
+                     pair_error_code));
+    end
+  endtask
+
+  task automatic test_single_bit_divergence();
+    request_t request;
+
+    push_load(cache_address(LOCKSTEP_TAG, 1, 0));
+    wait_quiet();
+    lockstep_check     = 0;
+    pair_error_allowed = 1;
+
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      request                 = blank_request();
+      request.uncached        = 1;
+      request.size            = 2'd0;
+      request.address         = UNCACHED_BASE + 32'h700;
+      request.checker_address = request.address ^ (32'h1 << bit_index);
+      diverge_once("uncached load address", request, ARADDR_POSITION + bit_index);
+    end
+
+    // address bits below 3 would move the strobes too
+    for (int bit_index = 3; bit_index < 32; bit_index++) begin
+      request                 = blank_request();
+      request.write           = 1;
+      request.uncached        = 1;
+      request.address         = UNCACHED_BASE + 32'h780;
+      request.data            = 64'h0F1E_2D3C_4B5A_6978;
+      request.checker_address = request.address ^ (32'h1 << bit_index);
+      request.checker_data    = request.data;
+      diverge_once("uncached store address", request, AWADDR_POSITION + bit_index);
+    end
+
+    for (int bit_index = 0; bit_index < 64; bit_index++) begin
+      request                 = blank_request();
+      request.write           = 1;
+      request.uncached        = 1;
+      request.address         = UNCACHED_BASE + 32'h7C0;
+      request.data            = 64'h8796_A5B4_C3D2_E1F0;
+      request.checker_address = request.address;
+      request.checker_data    = request.data ^ (64'h1 << bit_index);
+      diverge_once("uncached store data", request, WDATA_POSITION + bit_index);
+    end
+
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      request                 = blank_request();
+      request.write           = 1;
+      request.uncached        = 1;
+      request.size            = 2'd2;
+      request.address         = window_address(CFG_SPARE);
+      request.checker_address = request.address;
+      request.checker_data    = 64'h1 << bit_index;
+      diverge_once("window store data", request, CFG_WR_DATA_POSITION + bit_index);
+    end
+
+    for (int bit_index = 0; bit_index < 6; bit_index++) begin
+      request                 = blank_request();
+      request.write           = 1;
+      request.uncached        = 1;
+      request.size            = 2'd2;
+      request.address         = window_address(CFG_SPARE);
+      request.checker_address = request.address ^ (32'h4 << bit_index);
+      diverge_once("window store index", request, CFG_WR_INDEX_POSITION + bit_index);
+
+      request                 = blank_request();
+      request.uncached        = 1;
+      request.size            = 2'd2;
+      request.address         = window_address(CFG_SPARE);
+      request.checker_address = request.address ^ (32'h4 << bit_index);
+      diverge_once("window load index", request, CFG_RD_INDEX_POSITION + bit_index);
+    end
+
+    for (int bit_index = 0; bit_index < 3; bit_index++) begin
+      request                 = blank_request();
+      request.address         = cache_address(LOCKSTEP_TAG, 1, 3);
+      request.checker_address = request.address;
+      request.checker_id_flip = 3'(1 << bit_index);
+      diverge_once("load id", request, RSP_ID_POSITION + bit_index);
+    end
+
+    reset_all();
+    pair_error_allowed = 0;
+    lockstep_check     = 1;
+  endtask
+
+  // ==========================================================================
+  // Mismatch counter range
+  // ==========================================================================
+  localparam int COUNT_EVENTS = 70;
+  localparam int COUNT_LIMIT  = 'hFFFF;
+
+  // A hitting load whose checker copy carries another id differs in rsp_id
+  // for exactly its response cycle.
+  function automatic void push_id_divergence(int count);
+    request_t request;
+    for (int index = 0; index < count; index++) begin
+      request                 = blank_request();
+      request.address         = cache_address(LOCKSTEP_TAG, 1, index % 8);
+      request.diverge         = 1;
+      request.checker_address = request.address;
+      request.checker_id_flip = 3'd1;
+      request_queue.push_back(request);
+    end
+  endfunction
+
+  task automatic test_mismatch_range();
+    int now;
+
+    push_load(cache_address(LOCKSTEP_TAG, 1, 0));
+    wait_quiet();
+    lockstep_check     = 0;
+    pair_error_allowed = 1;
+    write_register(CFG_CNT_MISMATCH, 16'h0000);
+    check_counter("CNT_MISMATCH after a clearing write", CFG_CNT_MISMATCH, 0, 0, 0, now);
+
+    push_id_divergence(COUNT_EVENTS);
+    wait_quiet();
+    check_counter("CNT_MISMATCH past 64 cycles", CFG_CNT_MISMATCH, 0, COUNT_EVENTS, COUNT_EVENTS,
+                  now);
+
+    watchdog_cycles = cycle + 200_000;
+    push_id_divergence(COUNT_LIMIT);
+    wait_quiet(16, 150_000);
+    check_counter("CNT_MISMATCH saturated", CFG_CNT_MISMATCH, 0, COUNT_LIMIT, COUNT_LIMIT, now);
+    write_register(CFG_CNT_MISMATCH, 16'h0000);
+    check_counter("CNT_MISMATCH cleared from saturation", CFG_CNT_MISMATCH, 0, 0, 0, now);
+
+    reset_all();
+    pair_error_allowed = 0;
+    lockstep_check     = 1;
   endtask
 
   // ==========================================================================
@@ -1186,6 +1355,148 @@ module l1d_tb;
                   0, correctable);
     check_counter("CNT_UNCORRECTABLE, garbage in other ways", CFG_CNT_UNCORRECTABLE,
                   uncorrectable, 0, 0, uncorrectable);
+
+    test_beat_errors();
+    test_counter_range();
+  endtask
+
+  // ==========================================================================
+  // Errors on single beats of a fill
+  // ==========================================================================
+  localparam int BEAT_TAG = 'h5100;
+
+  // Every fill buffer carries the error on the same word at once, first on
+  // the critical beat and then on beat 5 of the burst.
+  task automatic test_beat_errors();
+    logic [31:0] address;
+    int          critical;
+    int          errors;
+
+    read_register(CFG_CNT_AXI_ERROR, errors);
+    r_latency_min = 16;
+    r_latency_max = 16;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int word = 0; word < 8; word++) begin
+        critical = (word + 3 * pass) % 8;
+        for (int fill = 0; fill < NUM_FILL_BUFFERS; fill++) begin
+          address = cache_address(BEAT_TAG + 8 * pass + word, 40 + fill, word);
+          read_response_word[word_of(address)] = fill[0] ? AXI_DECERR : AXI_SLVERR;
+          push_load(cache_address(BEAT_TAG + 8 * pass + word, 40 + fill, critical));
+        end
+        for (int fill = 0; fill < NUM_FILL_BUFFERS; fill++) begin
+          push_load(cache_address(BEAT_TAG + 8 * pass + word, 40 + fill, word));
+          push_load(cache_address(BEAT_TAG + 8 * pass + word, 40 + fill, (word + 1) % 8));
+        end
+        wait_quiet();
+        check_counter($sformatf("CNT_AXI_ERROR, word %0d errored in %0d fills", word,
+                                NUM_FILL_BUFFERS), CFG_CNT_AXI_ERROR, errors, NUM_FILL_BUFFERS,
+                      NUM_FILL_BUFFERS, errors);
+
+        // not installed: fetched again
+        for (int fill = 0; fill < NUM_FILL_BUFFERS; fill++) begin
+          push_load(cache_address(BEAT_TAG + 8 * pass + word, 40 + fill, (word + 2) % 8));
+        end
+        wait_quiet();
+        for (int fill = 0; fill < NUM_FILL_BUFFERS; fill++) begin
+          expect_fills($sformatf("fill with word %0d errored", word),
+                       cache_address(BEAT_TAG + 8 * pass + word, 40 + fill, 0), 2);
+        end
+        check_counter("CNT_AXI_ERROR, errored fills fetched again", CFG_CNT_AXI_ERROR, errors,
+                      NUM_FILL_BUFFERS, NUM_FILL_BUFFERS, errors);
+      end
+    end
+    read_response_word.delete();
+    default_memory_timing();
+  endtask
+
+  // ==========================================================================
+  // Counter range
+  // ==========================================================================
+  localparam int SATURATE_TAG = 'h5200;
+
+  // Each counter goes past bit 6. The AXI error counter is also driven into
+  // saturation, with errored fills at one beat per cycle.
+  task automatic test_counter_range();
+    logic [31:0]     address;
+    int              now;
+    longint unsigned errors_before;
+    longint unsigned errors;
+    int              counts [4];
+
+    address = cache_address(ERROR_TAG, 31, 4);
+    push_load(address);
+    wait_quiet(INSTALL_SETTLE);
+    write_register(CFG_CNT_CORRECTABLE, 16'h0000);
+    write_register(CFG_CNT_UNCORRECTABLE, 16'h0000);
+    check_counter("CNT_CORRECTABLE after a clearing write", CFG_CNT_CORRECTABLE, 0, 0, 0, now);
+    check_counter("CNT_UNCORRECTABLE after a clearing write", CFG_CNT_UNCORRECTABLE, 0, 0, 0, now);
+    for (int event_index = 0; event_index < COUNT_EVENTS; event_index++) begin
+      flip_data_all_ways(address, 64'h1 << (event_index % 64));
+      push_load(address);
+      wait_quiet();
+    end
+    check_counter("CNT_CORRECTABLE past 64 events", CFG_CNT_CORRECTABLE, 0, COUNT_EVENTS,
+                  COUNT_EVENTS, now);
+    for (int event_index = 0; event_index < COUNT_EVENTS; event_index++) begin
+      flip_data_all_ways(address, 64'h3 << (event_index % 63));
+      push_load(address);
+      wait_quiet(INSTALL_SETTLE);
+    end
+    check_counter("CNT_UNCORRECTABLE past 64 events", CFG_CNT_UNCORRECTABLE, 0, COUNT_EVENTS,
+                  COUNT_EVENTS, now);
+
+    // a clearing write touches its own counter only
+    push_register_store(CFG_INJECT, 16'h0010);
+    wait_quiet();
+    for (int index = 0; index < 4; index++) begin
+      read_register(CFG_CNT_CORRECTABLE + 6'(index), counts[index]);
+      if (counts[index] <= 0) begin
+        fail($sformatf("counter %0d reads %0d before the clearing writes", index, counts[index]));
+      end
+    end
+    for (int cleared = 0; cleared < 4; cleared++) begin
+      write_register(CFG_CNT_CORRECTABLE + 6'(cleared), 16'hFFFF);
+      counts[cleared] = 0;
+      for (int index = 0; index < 4; index++) begin
+        check_counter($sformatf("counter %0d after a clearing write to counter %0d", index,
+                                cleared), CFG_CNT_CORRECTABLE + 6'(index), 0, counts[index],
+                      counts[index], now);
+      end
+    end
+
+    // errored fills until the count passes 0xFFFF
+    watchdog_cycles = cycle + 300_000;
+    write_register(CFG_CNT_AXI_ERROR, 16'h0000);
+    check_counter("CNT_AXI_ERROR after a clearing write", CFG_CNT_AXI_ERROR, 0, 0, 0, now);
+    errors_before = stat_read_errors + stat_write_errors;
+    r_latency_min = 1;
+    r_latency_max = 1;
+    for (int set = 0; set < SETS; set++) begin
+      read_error_line[line_of(cache_address(SATURATE_TAG, set, 0))] = 1;
+    end
+    for (int set = 0; set < 9; set++) begin
+      push_load(cache_address(SATURATE_TAG, set, 0));
+    end
+    wait_quiet();
+    errors = stat_read_errors + stat_write_errors - errors_before;
+    check_counter("CNT_AXI_ERROR past 64 events", CFG_CNT_AXI_ERROR, 0, int'(errors),
+                  int'(errors), now);
+    // loads that find their line in flight attach, so the count is watched
+    for (int batch = 0; batch < 40 && errors <= longint'(COUNT_LIMIT); batch++) begin
+      for (int load = 0; load < 1024; load++) begin
+        push_load(cache_address(SATURATE_TAG, load % SETS, load % 8));
+      end
+      wait_quiet(16, 20_000);
+      errors = stat_read_errors + stat_write_errors - errors_before;
+    end
+    if (errors <= longint'(COUNT_LIMIT)) begin
+      fail($sformatf("saturation run gave only %0d AXI errors", errors));
+    end
+    check_counter("CNT_AXI_ERROR saturated", CFG_CNT_AXI_ERROR, 0, COUNT_LIMIT, COUNT_LIMIT, now);
+    write_register(CFG_CNT_AXI_ERROR, 16'h0000);
+    check_counter("CNT_AXI_ERROR cleared from saturation", CFG_CNT_AXI_ERROR, 0, 0, 0, now);
+    read_error_line.delete();
+    default_memory_timing();
   endtask
 
   // ==========================================================================
@@ -1543,7 +1854,232 @@ module l1d_tb;
     check_counter("CNT_AXI_ERROR, read and write errors together", CFG_CNT_AXI_ERROR,
                   errors_before, 12, 12, errors_before);
 
+    reset_all();
+    test_response_codes();
+    test_attach_window();
+    reset_all();
+    test_replacement();
+
     replay_cases();
+  endtask
+
+  // ==========================================================================
+  // Read response codes
+  // ==========================================================================
+  localparam logic [1:0] RESPONSE_CODES [4] = '{AXI_OKAY, AXI_EXOKAY, AXI_SLVERR, AXI_DECERR};
+  localparam int         RESPONSE_TAG       = 'h7100;
+
+  // Each code goes to an uncached read, to the critical beat of one fill and
+  // to a later beat of another. Only SLVERR and DECERR are errors.
+  task automatic test_response_codes();
+    logic [31:0] uncached;
+    logic [31:0] critical;
+    logic [31:0] later;
+    logic [1:0]  response;
+    int          errors;
+    int          now;
+
+    read_register(CFG_CNT_AXI_ERROR, errors);
+    for (int code = 0; code < 4; code++) begin
+      response = RESPONSE_CODES[code];
+      uncached = UNCACHED_BASE + 32'h600 + 32'(8 * code);
+      critical = cache_address(RESPONSE_TAG + code, 21, 2);
+      later    = cache_address(RESPONSE_TAG + code, 22, 1);
+      read_response_word[word_of(uncached)]     = response;
+      read_response_word[word_of(critical)]     = response;
+      read_response_word[word_of(later) + 29'd3] = response;
+
+      push_load(uncached, 2'd3, 1);
+      push_load(critical);
+      push_load(later);
+      push_load(later + 24);
+      push_load(later + 8);
+      wait_quiet();
+      check_counter($sformatf("CNT_AXI_ERROR, RRESP %b on three beats", response),
+                    CFG_CNT_AXI_ERROR, errors, 3 * response[1], 3 * response[1], errors);
+
+      // an errored fill is fetched again, a clean one hits
+      push_load(critical + 8, 2'd3, 0, -1, !response[1]);
+      push_load(later + 24, 2'd3, 0, -1, !response[1]);
+      wait_quiet();
+      expect_fills($sformatf("fill with RRESP %b on the critical beat", response), critical,
+                   response[1] ? 2 : 1);
+      expect_fills($sformatf("fill with RRESP %b on a later beat", response), later,
+                   response[1] ? 2 : 1);
+      check_counter($sformatf("CNT_AXI_ERROR, RRESP %b on two fills again", response),
+                    CFG_CNT_AXI_ERROR, errors, 2 * response[1], 2 * response[1], errors);
+    end
+    read_response_word.delete();
+  endtask
+
+  // ==========================================================================
+  // Loads that meet a fill around its install
+  // ==========================================================================
+  localparam int ATTACH_TAG   = 'h7300;
+  localparam int ATTACH_SWEEP = 56;
+
+  // Every fill buffer takes a line, and a second load of each line follows
+  // the first fill's last beat by 0 to 55 cycles, so that one of them reaches
+  // S3 in each cycle that a buffer stays visible after its install. In the
+  // second pass beat 7 has an error, and the sweep crosses the one cycle in
+  // which the buffer drains with no load attached.
+  task automatic test_attach_window();
+    longint unsigned rlast_before;
+    int              tag;
+    int              fills;
+
+    r_latency_min = 20;
+    r_latency_max = 20;
+    for (int errored = 0; errored < 2; errored++) begin
+      for (int offset = 0; offset < ATTACH_SWEEP; offset++) begin
+        tag          = ATTACH_TAG + 64 * errored + offset;
+        rlast_before = last_rlast_cycle;
+        for (int fill = 0; fill < NUM_FILL_BUFFERS; fill++) begin
+          if (errored) begin
+            read_response_word[word_of(cache_address(tag, 24 + fill, 7))] = AXI_SLVERR;
+          end
+          push_load(cache_address(tag, 24 + fill, 0));
+        end
+        for (int waited = 0; waited < 500 && last_rlast_cycle == rlast_before; waited++) begin
+          @(negedge clk);
+        end
+        wait_cycles(offset);
+        for (int fill = 0; fill < NUM_FILL_BUFFERS; fill++) begin
+          push_load(cache_address(tag, 24 + fill, 5));
+        end
+        wait_quiet();
+
+        // an errored line is fetched again unless the second load attached
+        for (int fill = 0; fill < NUM_FILL_BUFFERS; fill++) begin
+          fills = fills_of(cache_address(tag, 24 + fill, 0));
+          if (fills < 1 || fills > 1 + errored) begin
+            fail($sformatf("line %08h filled %0d times, second load %0d cycles after the fill",
+                           cache_address(tag, 24 + fill, 0), fills, offset));
+          end
+        end
+      end
+    end
+    read_response_word.delete();
+    default_memory_timing();
+  endtask
+
+  // ==========================================================================
+  // Replacement order
+  // ==========================================================================
+  localparam int PLRU_TAG    = 'h7200;
+  localparam int PLRU_ROUNDS = 6;
+  localparam int PLRU_MISSES = 3;
+
+  // Hit orders by way, one per round and shifted by the set
+  localparam int HIT_ORDERS [6][4] = '{'{0, 1, 2, 3}, '{2, 3, 0, 1}, '{1, 0, 3, 2},
+                                       '{3, 2, 1, 0}, '{0, 2, 1, 3}, '{3, 1, 2, 0}};
+
+  // Bit 0 points to the victim pair, bit 1 into ways 0/1, bit 2 into ways 2/3
+  function automatic logic [2:0] plru_touch(logic [2:0] state, int way);
+    logic [2:0] next;
+    next    = state;
+    next[0] = (way < 2);
+    if (way < 2) begin
+      next[1] = (way == 0);
+    end else begin
+      next[2] = (way == 2);
+    end
+    return next;
+  endfunction
+
+  function automatic int plru_victim(logic [2:0] state);
+    return state[0] ? 2 + int'(state[2]) : int'(state[1]);
+  endfunction
+
+  // Every set is filled, touched in a known order and missed again, and the
+  // model's choice of victim is checked through the fills that the later
+  // loads cause: a line that stayed hits, the one replaced is fetched again.
+  task automatic test_replacement();
+    int          resident [SETS][WAYS];
+    logic [2:0]  tree [SETS];
+    int          expected_fills [logic [25:0]];
+    int          next_tag;
+    int          evicted [SETS];
+    int          victim;
+    logic [31:0] address;
+
+    next_tag = PLRU_TAG + WAYS;
+    for (int set = 0; set < SETS; set++) begin
+      tree[set] = '0;
+    end
+
+    // four lines per set into ways 0 to 3, all sets at once
+    for (int way = 0; way < WAYS; way++) begin
+      for (int set = 0; set < SETS; set++) begin
+        address = cache_address(PLRU_TAG + way, set, way);
+        push_load(address);
+        resident[set][way]                = PLRU_TAG + way;
+        expected_fills[line_of(address)] = 1;
+        tree[set]                         = plru_touch(tree[set], way);
+      end
+      wait_quiet();
+    end
+
+    for (int round = 0; round < PLRU_ROUNDS; round++) begin
+      // hits in this round's order
+      for (int set = 0; set < SETS; set++) begin
+        for (int step = 0; step < WAYS; step++) begin
+          int way;
+          way = HIT_ORDERS[(set + round) % 6][step];
+          push_load(cache_address(resident[set][way], set, step));
+          tree[set] = plru_touch(tree[set], way);
+        end
+      end
+      push_idle(8);
+
+      // one new line per set
+      for (int set = 0; set < SETS; set++) begin
+        victim       = plru_victim(tree[set]);
+        evicted[set] = resident[set][victim];
+        address      = cache_address(next_tag, set, round % 8);
+        push_load(address);
+        resident[set][victim]            = next_tag;
+        expected_fills[line_of(address)] = 1;
+        tree[set]                         = plru_touch(tree[set], victim);
+      end
+      next_tag++;
+      wait_quiet();
+
+      // the three lines that stayed hit, the replaced one misses
+      for (int set = 0; set < SETS; set++) begin
+        for (int way = 0; way < WAYS; way++) begin
+          if (resident[set][way] != next_tag - 1) begin
+            push_load(cache_address(resident[set][way], set, 7 - way));
+            tree[set] = plru_touch(tree[set], way);
+          end
+        end
+      end
+      push_idle(8);
+      for (int miss = 0; miss < PLRU_MISSES; miss++) begin
+        for (int set = 0; set < SETS; set++) begin
+          int tag;
+          tag     = (miss == 0) ? evicted[set] : next_tag;
+          victim  = plru_victim(tree[set]);
+          address = cache_address(tag, set, miss);
+          push_load(address);
+          resident[set][victim] = tag;
+          expected_fills[line_of(address)] =
+            expected_fills.exists(line_of(address)) ? expected_fills[line_of(address)] + 1 : 1;
+          tree[set] = plru_touch(tree[set], victim);
+        end
+        if (miss > 0) begin
+          next_tag++;
+        end
+        wait_quiet();
+      end
+
+      foreach (expected_fills[line]) begin
+        if (fills_of({line, 6'b0}) != expected_fills[line]) begin
+          fail($sformatf("replacement round %0d: line %08h filled %0d times, expected %0d",
+                         round, {line, 6'b0}, fills_of({line, 6'b0}), expected_fills[line]));
+        end
+      end
+    end
   endtask
 
   // ==========================================================================

@@ -39,10 +39,6 @@ module l1d_tb_axi_slave
   output logic [1:0]  bresp
 );
 
-  localparam logic [1:0] OKAY   = 2'b00;
-  localparam logic [1:0] SLVERR = 2'b10;
-  localparam logic [1:0] DECERR = 2'b11;
-
   typedef struct {
     int unsigned        tag;
     logic [1:0]         id;
@@ -158,8 +154,7 @@ module l1d_tb_axi_slave
           beat_address         = araddr;
           beat_address[5:3]    = araddr[5:3] + 3'(beat);
           burst.data[beat]     = slave_read(word_of(beat_address));
-          burst.response[beat] = (read_error_line.exists(line_of(beat_address)) ||
-                                  read_error_word.exists(word_of(beat_address))) ? SLVERR : OKAY;
+          burst.response[beat] = read_response(beat_address);
         end
         bursts.push_back(burst);
         stat_read_bursts++;
@@ -177,7 +172,7 @@ module l1d_tb_axi_slave
       if (rvalid && rready) begin
         index = find_burst(active_tag);
         stat_read_beats++;
-        if (rresp != OKAY) begin
+        if (rresp[1]) begin
           stat_read_errors++;
         end
         bursts[index].sent++;
@@ -249,9 +244,9 @@ module l1d_tb_axi_slave
         word    = word_of(address.address);
         slave_memory[word] = merge_bytes(slave_read(word), data.data, data.strobe);
         match_write(address.address, address.size, data.strobe, data.data);
-        response.response    = write_error_word.exists(word) ? DECERR : OKAY;
+        response.response    = write_error_word.exists(word) ? AXI_DECERR : AXI_OKAY;
         response.ready_cycle = cycle + longint'(random_latency(b_latency_min, b_latency_max)) - 1;
-        if (response.response != OKAY) begin
+        if (response.response != AXI_OKAY) begin
           stat_write_errors++;
         end
         write_responses.push_back(response);

@@ -131,7 +131,8 @@ module l1d_tb_core
               twin.write    <= next.write;
               twin.uncached <= next.uncached;
               twin.size     <= next.size;
-              twin.id       <= next.write ? 3'd0 : 3'(id);
+              twin.id       <= next.write ? 3'd0 :
+                               3'(id) ^ (next.diverge ? next.checker_id_flip : 3'd0);
               twin.address  <= next.diverge ? next.checker_address : next.address;
               twin.data     <= next.write ? (next.diverge ? next.checker_data : next.data) : 64'h0;
             end

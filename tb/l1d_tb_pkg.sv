@@ -12,6 +12,11 @@ package l1d_tb_pkg;
   localparam logic [31:0] WINDOW_BASE   = 32'hFFFF_F000;
   localparam logic [31:0] UNCACHED_BASE = 32'h4000_0000;
 
+  localparam logic [1:0] AXI_OKAY   = 2'b00;
+  localparam logic [1:0] AXI_EXOKAY = 2'b01;
+  localparam logic [1:0] AXI_SLVERR = 2'b10;
+  localparam logic [1:0] AXI_DECERR = 2'b11;
+
   localparam int LOAD_TIMEOUT   = 4000;
   localparam int FAILURE_LIMIT  = 20;
 
@@ -38,6 +43,7 @@ package l1d_tb_pkg;
     bit          diverge;
     logic [31:0] checker_address;
     logic [63:0] checker_data;
+    logic [2:0]  checker_id_flip;
     longint      not_before;
     int          forced_id;
   } request_t;
@@ -128,6 +134,9 @@ package l1d_tb_pkg;
   bit read_error_line  [logic [25:0]];
   bit read_error_word  [logic [28:0]];
   bit write_error_word [logic [28:0]];
+
+  // RRESP of one word, ahead of the error maps above; bit 1 marks an error
+  logic [1:0] read_response_word [logic [28:0]];
 
   // Statistics
   longint unsigned stat_loads          = 0;
@@ -247,6 +256,17 @@ package l1d_tb_pkg;
   // --------------------------------------------------------------------------
   // Acceptance of a request at the core port
   // --------------------------------------------------------------------------
+  function automatic logic [1:0] read_response(logic [31:0] address);
+    if (read_response_word.exists(word_of(address))) begin
+      return read_response_word[word_of(address)];
+    end
+    if (read_error_line.exists(line_of(address)) ||
+        read_error_word.exists(word_of(address))) begin
+      return AXI_SLVERR;
+    end
+    return AXI_OKAY;
+  endfunction
+
   function automatic access_class_t class_of(logic [31:0] address, bit uncached);
     if (is_window(address)) begin
       return CLASS_WINDOW;
@@ -350,8 +370,7 @@ package l1d_tb_pkg;
       default: begin
         entry.expected     = reference_read(word_of(request.address));
         entry.compare_mask = '1;
-        entry.expect_error = read_error_line.exists(line_of(request.address)) ||
-                             read_error_word.exists(word_of(request.address));
+        entry.expect_error = read_response(request.address)[1];
       end
     endcase
     loads[id] = entry;
