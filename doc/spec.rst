@@ -559,16 +559,17 @@ The two stages hold 1,562 flops.
 8.3 Compared set
 ----------------
 
-Every output of ``l1d_lane`` is compared, 533 bits in all. The compared vector is ordered in the five parts below,
-with bit 0 first.
+Every output of ``l1d_lane`` is compared, 533 bits in all. The compared vector is ordered in the parts below, with
+bit 0 first. Within each part the outputs follow in the order given, each with its least significant bit first, and
+the bank 1 half of a per-bank output lies above the bank 0 half.
 
 =======  ==============================================================================  =====
 Bits     Outputs, in order                                                               Width
 =======  ==============================================================================  =====
 0-69     ``req_ready``, ``rsp_valid``, ``rsp_id``, ``rsp_error``, ``rsp_rdata``          70
-70-119   ``tag_ce``, ``tag_we``, ``tag_addr``, ``data_ce``, ``data_we``, ``bank_addr``,  50
-         ``check_ce``, ``check_we``
-120-339  ``tag_wdata``, ``data_wdata``, ``check_wdata``                                  220
+70-111   ``tag_ce``, ``tag_we``, ``tag_addr``, ``tag_wdata``                              42
+112-271  ``data_ce``, ``data_we``, ``bank_addr``, ``data_wdata``                          160
+272-339  ``check_ce``, ``check_we``, ``check_wdata``                                      68
 340-498  ``arvalid``, ``arid``, ``araddr``, ``arlen``, ``arsize``, ``arburst``,          159
          ``rready``, ``awvalid``, ``awaddr``, ``awsize``, ``wvalid``, ``wdata``,
          ``wstrb``, ``bready``

@@ -105,8 +105,15 @@ from   = ["rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pin, synchronized by two flops into a synchronous reset"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-modes  = ["shift"]
-reason = "in shift the synchronizer flops take scan data through their muxes, so rst_n reaches no first stage"
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]"]
+reason = "AXI4 ARLEN is eight bits wide; reads are one beat or one eight-beat line, so bits 7 to 3 stay zero"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_rresp[0]", "axi_bresp[0]"]
+reason = "bit 1 of a response alone marks SLVERR and DECERR, which count alike; bit 0 only tells them apart"
