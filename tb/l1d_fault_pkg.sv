@@ -96,7 +96,8 @@ package l1d_fault_pkg;
   // Macro id from the model's own path, given by %m. The wrapper instance
   // name is matched at the end of the path, before the macro instance, so
   // both the hierarchical RTL and a flattened netlist with escaped names
-  // resolve ("tb.dut.u_tag0.u_macro" or "tb.dut.\u_tag0.u_macro ").
+  // resolve ("tb.dut.u_tag0.u_macro", "tb.dut.\u_tag0.u_macro " or
+  // "tb.dut.\u_u_tag0.u_macro ").
   function automatic int macro_id(input string path);
     string trimmed;
     string wrapper;
@@ -142,8 +143,10 @@ package l1d_fault_pkg;
     if (start == 0) begin
       return 1'b1;
     end
+    // A flattened gate-level netlist may prefix the wrapper's name ("u_u_tag0"), so an underscore also
+    // bounds the name. No wrapper name ends another one.
     separator = path.getc(start - 1);
-    return (separator == "." || separator == "\\" || separator == "/");
+    return (separator == "." || separator == "\\" || separator == "/" || separator == "_");
   endfunction
 
   function automatic void check_target(input int id, input int row);
