@@ -127,6 +127,37 @@ dict for {name net_name} $sram_clocks {
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Gated branches
+# ----------------------------------------------------------------------------
+# Branches behind a clock gate come out later than the free ones, because the tree cannot take the
+# gate's own delay back above it, and port registers on them stood over 62.5 ps from the mean arrival
+# once routed. Their buffers take the SLVT twin of their cell, which brings these branches closer to
+# the mean.
+set swapped 0
+foreach inst [$block getInsts] {
+    if {![string match ICGx* [[$inst getMaster] getName]]} continue
+    set nets [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {[$iterm isOutputSignal] ||
+                ![regexp {^(BUF\w+_ASAP7_75t)_(L|R)$} [[$load getMaster] getName] -> cell]} continue
+            replace_cell [$load getName] ${cell}_SL
+            incr swapped
+            foreach out [$load getITerms] {
+                if {[$out isOutputSignal]} {
+                    lappend nets [$out getNet]
+                }
+            }
+        }
+    }
+}
+detailed_placement
+puts "cts: $swapped buffers behind clock gates swapped to SLVT"
+
+# ----------------------------------------------------------------------------
 # Port budgets on the built tree
 # ----------------------------------------------------------------------------
 # The SDC is read again so that every port delay follows the mean clock arrival at the registers.
@@ -141,7 +172,7 @@ report_stage cts tree
 # ----------------------------------------------------------------------------
 # Slew and load keep a margin, because extracted wires come out heavier than estimated ones. Hold
 # keeps 10 ps, and the rest is repaired on extracted wires after routing.
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -case_ports -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 10
 detailed_placement

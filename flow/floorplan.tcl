@@ -265,14 +265,72 @@ fence checker [list [list $lane_x0 0 $width $half_y]] [instances_under u_checker
 fence strip   [list [list $strip_x0 $lane_y0 $strip_x1 $height]] [lsort -unique $axi_stage]
 
 # ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+# A distance of 25 keeps every site within 25 um of a tap in its own row and the rows beside it, under
+# the kit's 30 um rule. End caps are taps too, so the short rows in the channels get one at each end.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x 2 -halo_width_y 2
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+source flow/pdn.tcl
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
+# Pins go in after the grid and keep off the M5 straps, which reach the north and south edges: a pin
+# on a strap shorts to it, and one beside it crowds the strap's via stack. Each strap pair is closed to
+# pins with 0.25 um to spare on both sides.
+set m5 [$tech findLayer M5]
+set straps {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [$wire getTechLayer] ne $m5 || [$wire getDX] > [$wire getDY]} continue
+            lappend straps [list [expr {[$wire xMin] - [um 0.25]}] [expr {[$wire xMax] + [um 0.25]}]]
+        }
+    }
+}
+set straps [lsort -unique -integer -index 0 $straps]
+set strap_exclusions {}
+foreach span $straps {
+    set x0 [expr {max(0.0, [lindex $span 0] / double($dbu))}]
+    set x1 [expr {min($width, [lindex $span 1] / double($dbu))}]
+    foreach edge {top bottom} {
+        lappend strap_exclusions -exclude [format "%s:%.3f-%.3f" $edge $x0 $x1]
+    }
+}
+puts "floorplan: [llength $straps] M5 strap spans closed to pins"
+
 # Pins for the neighbour sit on the notch edge y = H/2, just inside the L, with clk nearest the inner
-# corner. M5 is vertical, so these pins reach down into the south leg.
+# corner. M5 is vertical, so these pins reach down into the south leg. Each takes the M5 track nearest
+# its place that is clear of the straps.
 set notch_pins {clk rst_n fcu_err[0] fcu_err[1]}
+set m5_tracks [[$block findTrackGrid $m5] getGridX]
 set pin_x [expr {$half_x + 1.5}]
 foreach pin $notch_pins {
-    place_pin -pin_name $pin -layer M5 -location [list $pin_x [expr {$half_y - 0.35}]] -pin_size {0.024 0.5}
+    set aim [um $pin_x]
+    set best ""
+    foreach track $m5_tracks {
+        if {abs($track - $aim) > [um 2.0] || ($best ne "" && abs($track - $aim) >= abs($best - $aim))} continue
+        set clear 1
+        foreach span $straps {
+            if {$track > [lindex $span 0] && $track < [lindex $span 1]} {
+                set clear 0
+                break
+            }
+        }
+        if {$clear} {
+            set best $track
+        }
+    }
+    if {$best eq ""} {
+        error "floorplan: no free M5 track near x = $pin_x for $pin"
+    }
+    place_pin -pin_name $pin -layer M5 -location [list [ord::dbu_to_microns $best] [expr {$half_y - 0.35}]] \
+        -pin_size {0.024 0.5}
     set pin_x [expr {$pin_x + 3.0}]
 }
 
@@ -302,20 +360,38 @@ set_io_pin_constraint -pin_names [concat [ports mst_*] $scan_west] -region left:
 set_io_pin_constraint -pin_names [concat [ports chk_*] $scan_south] -region bottom:$half_x-$width
 set_io_pin_constraint -pin_names [ports axi_* OUTPUT] -region top:0-$quarter_x
 set_io_pin_constraint -pin_names [ports axi_* INPUT] -region top:$quarter_x-$half_x
-place_pins -hor_layers M4 -ver_layers M5 -exclude top:$half_x-$width -exclude right:*
+place_pins -hor_layers M4 -ver_layers M5 -exclude top:$half_x-$width -exclude right:* {*}$strap_exclusions
 
-# ----------------------------------------------------------------------------
-# Taps
-# ----------------------------------------------------------------------------
-# A distance of 25 keeps every site within 25 um of a tap in its own row and the rows beside it, under
-# the kit's 30 um rule. End caps are taps too, so the short rows in the channels get one at each end.
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-    -halo_width_x 2 -halo_width_y 2
+# every port pin off the straps and on its track
+set m4 [$tech findLayer M4]
+set m4_tracks [[$block findTrackGrid $m4] getGridY]
+set misplaced {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {[$box getTechLayer] eq $m5} {
+                set on_track [expr {$centre_x in $m5_tracks}]
+                foreach span $straps {
+                    if {[$box xMax] > [lindex $span 0] + [um 0.25] && [$box xMin] < [lindex $span 1] - [um 0.25]} {
+                        set on_track 0
+                    }
+                }
+            } else {
+                set on_track [expr {$centre_y in $m4_tracks}]
+            }
+            if {!$on_track} {
+                lappend misplaced [$bterm getName]
+            }
+        }
+    }
+}
+if {[llength $misplaced]} {
+    error "floorplan: [llength $misplaced] pins off their tracks or on a strap, such as [lindex $misplaced 0]"
+}
 
-# ----------------------------------------------------------------------------
-# Power grid
-# ----------------------------------------------------------------------------
-source flow/pdn.tcl
 
 # ----------------------------------------------------------------------------
 # Results

@@ -53,20 +53,42 @@ pdngen
 # Bump pads
 # ----------------------------------------------------------------------------
 # Each bump pad whose 16 um square lies wholly over the L becomes an M9 pin of its net, so that the grid
-# is fed where the bumps are.
+# is fed where the bumps are. The pin is drawn as the strap metal under the pad, one box a strap, since
+# a pin shape with no metal of its net beneath it is a port that is not drawn.
 set pad_layer [$tech findLayer M9]
 foreach net_name {VDD VSS} first_x {25.0 50.0} {
-    set net   [$block findNet $net_name]
+    set net [$block findNet $net_name]
+    set straps {}
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [$wire getTechLayer] eq $pad_layer} {
+                lappend straps [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+            }
+        }
+    }
     set count 0
     for {set x $first_x} {$x + 8.0 <= $width} {set x [expr {$x + 50.0}]} {
         for {set y 25.0} {$y + 8.0 <= $height} {set y [expr {$y + 50.0}]} {
             if {$x + 8.0 > $half_x && $y + 8.0 > $half_y} continue
+            set pad [list [um [expr {$x - 8.0}]] [um [expr {$y - 8.0}]] [um [expr {$x + 8.0}]] [um [expr {$y + 8.0}]]]
             set bterm [odb::dbBTerm_create $net "${net_name}_bump_$count"]
             $bterm setIoType INOUT
             $bterm setSigType [$net getSigType]
             set bpin [odb::dbBPin_create $bterm]
-            odb::dbBox_create $bpin $pad_layer [um [expr {$x - 8.0}]] [um [expr {$y - 8.0}]] \
-                [um [expr {$x + 8.0}]] [um [expr {$y + 8.0}]]
+            set boxes 0
+            foreach strap $straps {
+                set x0 [expr {max([lindex $pad 0], [lindex $strap 0])}]
+                set y0 [expr {max([lindex $pad 1], [lindex $strap 1])}]
+                set x1 [expr {min([lindex $pad 2], [lindex $strap 2])}]
+                set y1 [expr {min([lindex $pad 3], [lindex $strap 3])}]
+                if {$x1 > $x0 && $y1 > $y0} {
+                    odb::dbBox_create $bpin $pad_layer $x0 $y0 $x1 $y1
+                    incr boxes
+                }
+            }
+            if {$boxes == 0} {
+                error "floorplan: no $net_name strap under the bump at ($x, $y)"
+            }
             $bpin setPlacementStatus FIRM
             incr count
         }

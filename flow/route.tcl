@@ -26,10 +26,10 @@ report_stage route global
 # ----------------------------------------------------------------------------
 # The timing repairs can leave new slew misses, so the design repair runs again last.
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -case_ports -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 10
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -case_ports -slew_margin 20 -cap_margin 20
 detailed_placement
 global_route -end_incremental
 
@@ -47,9 +47,9 @@ puts "route: [check_antennas -report_file $build/route/antenna_global.rpt] anten
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-# Twenty rounds close what can be closed. Markers at pins against supply straps never move, and
-# later rounds only spend time on them.
-set route_options {-bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 20 -verbose 1}
+# The marker count levels off within ten rounds, and further rounds only go over the markers that
+# stay.
+set route_options {-bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 10 -verbose 1}
 detailed_route {*}$route_options -output_drc $build/route/drc_first.rpt
 write_db $build/route/$design.detailed.odb
 
@@ -62,16 +62,39 @@ read_extracted $build/route/$design.detailed.spef
 report_stage route detailed
 
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -case_ports -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 5
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -case_ports -slew_margin 10 -cap_margin 10
 detailed_placement
 global_route -end_incremental
 check_placement
 global_connect
 
 detailed_route {*}$route_options -output_drc $build/route/drc.rpt
+
+# ----------------------------------------------------------------------------
+# Design repair on the final wires
+# ----------------------------------------------------------------------------
+# Legalizing the repairs above can move a buffer away from its loads, which leaves slew misses on the
+# new wires. These are read from a second extraction and repaired once more, with the router taking up
+# only the nets that changed. The scan_en tree is held constant in both modes, so the timer gives its
+# nets no slew and no repair sees them. Its case analysis is lifted for this repair and set again after.
+read_extracted $build/route/$design.final.spef
+report_stage route extracted
+
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -case_ports -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_route -end_incremental
+check_placement
+global_connect
+detailed_route {*}$route_options -output_drc $build/route/drc.rpt
+
+read_extracted $build/route/$design.final.spef
+report_stage route final
 puts "route: [check_antennas -report_file $build/route/antenna.rpt] antenna violations after detailed route"
 
 write_db $build/route/$design.routed.odb

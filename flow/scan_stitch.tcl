@@ -45,17 +45,13 @@ set shared [lmap pair $shared {lindex $pair 0}]
 set west_count [expr {round([llength $shared] * double($west_shared) / ($west_shared + $south_shared))}]
 
 # ----------------------------------------------------------------------------
-# Order by location
+# Order by clock branch and location
 # ----------------------------------------------------------------------------
-# A zone is cut into bands that run away from its port edge, one band a chain. Each chain runs out
-# along one half of its band and back along the other, so that both ends lie near the ports.
-proc by_coordinate {index instances} {
-    set keyed [lmap inst $instances {
-        list $inst [lindex [$inst getLocation] $index]
-    }]
-    lmap pair [lsort -integer -index 1 $keyed] {lindex $pair 0}
-}
-
+# A shift path between flops on different clock branches carries the skew between them, gated against
+# free above all, and hold repair pays for it in buffers. Each zone's flops are therefore grouped by the
+# net at their clock pin, the groups taken in order of their mean distance from the zone's port edge,
+# and each group walked in 5 um strips that run along that edge, in alternate directions. The zone is
+# then cut into chains of equal length.
 proc slices {instances count} {
     set result {}
     set total [llength $instances]
@@ -67,23 +63,45 @@ proc slices {instances count} {
     return $result
 }
 
-proc bands {instances count edge} {
-    # west ports: bands stacked in y, chains run along x; south ports: the other way round
+proc snake {instances across along} {
+    set strip [expr {5 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    set keyed [lmap inst $instances {
+        set location [$inst getLocation]
+        set band [expr {[lindex $location $across] / $strip}]
+        set position [lindex $location $along]
+        list $inst $band [expr {$band % 2 ? -$position : $position}]
+    }]
+    lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $entry 0}
+}
+
+proc branch_order {instances edge} {
+    # west ports: strips stacked in y and walked along x; south ports: the other way round
     set across [expr {$edge eq "west" ? 1 : 0}]
     set along  [expr {1 - $across}]
-    set chains {}
-    foreach band [slices [by_coordinate $across $instances] $count] {
-        lassign [slices $band 2] out back
-        lappend chains [concat [by_coordinate $along $out] [lreverse [by_coordinate $along $back]]]
+    set branches {}
+    foreach inst $instances {
+        dict lappend branches [[[$inst findITerm CLK] getNet] getName] $inst
     }
-    return $chains
+    set keyed {}
+    dict for {net members} $branches {
+        set sum 0
+        foreach inst $members {
+            incr sum [lindex [$inst getLocation] $across]
+        }
+        lappend keyed [list $members [expr {$sum / [llength $members]}]]
+    }
+    set order {}
+    foreach pair [lsort -integer -index 1 $keyed] {
+        lappend order {*}[snake [lindex $pair 0] $across $along]
+    }
+    return $order
 }
 
 set chains [concat \
-    [bands [dict get $zone_flops master] $master_chains west] \
-    [bands [lrange $shared 0 [expr {$west_count - 1}]] $west_shared west] \
-    [bands [lrange $shared $west_count end] $south_shared south] \
-    [bands [dict get $zone_flops checker] $checker_chains south]]
+    [slices [branch_order [dict get $zone_flops master] west] $master_chains] \
+    [slices [branch_order [lrange $shared 0 [expr {$west_count - 1}]] west] $west_shared] \
+    [slices [branch_order [lrange $shared $west_count end] south] $south_shared] \
+    [slices [branch_order [dict get $zone_flops checker] south] $checker_chains]]
 
 # ----------------------------------------------------------------------------
 # Synchronizer
@@ -171,3 +189,17 @@ foreach chain $chains {
         [[lindex $chain 0] getName] [[lindex $chain end] getName]]
     incr index
 }
+
+# shift paths between clock branches
+set crossings 0
+foreach chain $chains {
+    set previous ""
+    foreach inst $chain {
+        set branch [[[$inst findITerm CLK] getNet] getName]
+        if {$previous ne "" && $branch ne $previous} {
+            incr crossings
+        }
+        set previous $branch
+    }
+}
+puts "scan: $crossings of [expr {$flop_total - [llength $chains]}] shift paths cross clock branches"

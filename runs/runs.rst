@@ -1,10 +1,11 @@
 Implementation runs
 ===================
 
-The flow runs from synthesis to a first global route (``make all``), with the equivalence check of the placed
-netlist (``make equiv``) and the CI flow through global placement (``make ci-flow``). Timing is at placement,
-with estimated wires and an ideal clock, in func mode with scan flops, clock gates, 5% OCV and the 30 ps setup and
-10 ps hold uncertainty. Setup is read at SS and hold at FF.
+The flow runs from synthesis to placement and a first global route (``make all``), with the equivalence check
+of the placed netlist (``make equiv``) and the CI flow through global placement (``make ci-flow``). The clock
+tree, routing, fill and GDS follow in ``make -o build/place/laiwu_l1d.odb cts route final gds``. Timing at
+placement uses estimated wires and an ideal clock, in func mode with scan flops, clock gates, 5% OCV and the
+30 ps setup and 10 ps hold uncertainty. Setup is read at SS and hold at FF.
 
 1 Run table
 -----------
@@ -23,6 +24,9 @@ Run  Reached       Cells           Area um2  W um   Util %  WNS ps  TNS  Hold   
 2    global route  38,693 synth    6,479     190.1  52.4    +70.5   0    -12.0  0 (2,643)    10.8% / 75.7%
 3    global route  38,693 synth    6,479     190.1  52.4    +71.4   0    -11.9  0 (-)        33.2% / 39.5%
 4    global route  45,824 placed   8,403     194.4  52.7    +80.1   0    -9.9   0 (1,332)    32.4% / 39.1%
+5    GDS           46,134 placed   8,514     194.4  52.9    +39.5   0    -8.9   -            -
+6    GDS           46,134 placed   8,514     194.4  52.9    +39.5   0    -8.9   -            -
+7    GDS           46,134 placed   8,514     194.4  52.9    +39.5   0    -8.9   -            -
 ===  ============  ==============  ========  =====  ======  ======  ===  =====  ===========  =================
 
 Run 4 synthesized to 42,282 cells (7,103 um2), of which 13,946 are flops. SLVT holds 1.9% of the cells and LVT
@@ -30,6 +34,27 @@ Run 4 synthesized to 42,282 cells (7,103 um2), of which 13,946 are flops. SLVT h
 53.7%. The worst setup paths run from the tag syndrome register to the store buffer's fill waits (32 to 33
 cells, +92 ps) and from axi_arready to the same registers (13 cells, +80 ps). Hold is read at FF with an ideal
 clock, on paths from ports and scan_in into flops. The adjusted overflow of run 3 was not kept.
+
+Runs 5 to 7 start from the frozen RTL, which synthesized to 42,290 cells (7,196 um2) with 14,085 flops. Their
+placement figures are read before the clock tree (``cts: placed``). Runs 6 and 7 reuse the placement of run 5,
+and run 7 the clock tree of run 6.
+
+The routed runs are compared in the next table, with the figures of sign-off on the final layout. Setup is
+func mode at SS, and hold the least over both modes and all corners. Hold buffers count those inserted by the
+tree and routing steps. Overflow is that of the first global route after the clock tree, in the same form as
+above. Markers are the router's violations left at the end, and the route time is that of all detailed routes.
+Slew misses and port skew are sign-off's at func SS (the limits are 320 ps and 62.5 ps). The sign-off of run 6
+was stopped before its timing audit, so its slack figures are the flow's own on extracted wires, and its port
+skew was not read.
+
+===  ======  ========  ============  ======  ======  ==========  =======  =====  ===========  ===========
+Run  Cells   Area um2  Hold buffers  WNS ps  Hold    Overflow    Markers  Route  Slew misses  Port skew
+===  ======  ========  ============  ======  ======  ==========  =======  =====  ===========  ===========
+4    63,563  10,214    13,753        +31.1   +0.3    0 (1,622)   21       26 m   65           77.6 ps
+5    54,735  9,575     4,506         +36.0   +2.9    0 (2,099)   0        2 m    53           68.9 ps
+6    54,219  9,515     3,993         +70.9   +4.6    0 (2,209)   0        1 m    59           -
+7    54,234  9,516     3,993         +84.7   -1.5    0 (2,209)   0        1 m    0            57.9 ps
+===  ======  ========  ============  ======  ======  ==========  =======  =====  ===========  ===========
 
 2 Records
 ---------
@@ -130,15 +155,149 @@ exceptions, constrained and sdc in both modes, in 4 minutes with 8 threads::
             note: timed by set_max_delay alone, with no port budget: rst_n
     PASS  sdc          20 of 20 items passed, 238 s
 
+2.6 Pins and bump pads
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off of the routed run 4 found ten shorts and a set of spacing markers between VSS and M5 pins on the north
+and south edges, 20 bump pins reported as ports that are not drawn, and two pins off the M5 tracks::
+
+    fail shorts 10 shorts: VSS to axi_araddr[15] on M5 at 38.316 194.320 um, VSS to axi_araddr[13] on M5 ...
+    fail rules/Short/M6 1 ...: net16071 and net655 at 97.288 96.592 um
+
+The pins were placed before the power grid was built, so the pin placer could not see the M5 straps and put pins
+on them or next to their via stacks. The bump pins were drawn as the whole 16 um pad square, of which the three
+1.6 um M9 straps beneath cover less than a third. The four pins on the notch edge were placed every 3 um from
+x = W/2 + 1.5 um with no regard to the M5 grid, and rst_n and fcu_err[1] fell between two tracks.
+
+The pins are now placed after the grid. Every M5 strap pair is closed to pins with 0.25 um to spare on each side
+(76 spans), the notch pins take the nearest M5 track clear of the straps, and the floorplan step stops if any
+signal pin lies off its track or on a strap. On a scratch copy that placed the notch pins as before, that step
+stopped with ``floorplan: 2 pins off their tracks or on a strap, such as fcu_err[1]``. Each bump pin is drawn as the strap metal under its pad, one box a
+strap. The straps did not move, and the bump feed points written from the new CI layout are the same as the
+committed ones.
+
+======================================  =====  =====
+Routing item                            Run 4  Run 5
+======================================  =====  =====
+shorts                                  10     0
+ports not drawn (M9 bumps)              20     0
+pins off their tracks (M5)              2      0
+router markers at the end               21     0
+======================================  =====  =====
+
+2.7 Scan chains by clock branch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chains of run 4 were ordered by location alone, so that 6,256 of the 14,069 shift paths joined flops on
+different clock nets. Each such path carries the skew between a gated and a free branch, about 65 ps at FF,
+and hold repair answered with buffers on the scan inputs. The stitching now groups the flops of each zone by
+the net at their clock pin, takes the groups in order of their mean distance from the zone's port edge, walks
+each group in 5 um strips, and only then cuts the zone into chains. The zones, the 16 chains and the rule on the
+synchronizer's first stage are unchanged, and the chains hold 820 to 901 flops (9.0% apart)::
+
+    scan: 292 of 14069 shift paths cross clock branches
+
+==========================================  ===========  ===========
+Figure                                      Run 4        Run 5
+==========================================  ===========  ===========
+shift paths across clock branches           6,256        292
+hold TNS after the tree, before repair      -29,081 ps   -2,713 ps
+hold buffers from the tree step             8,966        1,746
+hold buffers from the routing step          4,787        2,760
+cells after routing                         63,563       54,735
+==========================================  ===========  ===========
+
+2.8 Inner corner, slew and route time
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The M6 short of run 4 sat at the inner corner, where the unfenced logic filled the rows, and the 65 slew
+misses at SS came from repair buffers that legalization had placed far from their loads in the same rows
+(the worst a FAx1 carry input in u_compare at 615 ps). Global placement now holds a 10 um band on both sides
+of the inner corner to half density through two partial blockages, which are removed once the cells are
+spread, since the end caps under them fail the placement check. After the repair on extracted wires and the
+second detailed route, the wires are extracted again and a last design repair runs, with the router taking up
+the changed nets.
+
+In run 4 both detailed routes ran their twenty rounds, 727 and 826 s, most of them on the markers at the pins
+on the straps, which never moved. With those pins gone the first route reached no markers at the ninth round,
+and the rounds are now limited to ten. The three detailed routes of run 5 took 83, 6 and 25 s.
+
+Run 5 left no slew miss on logic nets. Sign-off still counted 53 at SS, all on the scan_en tree::
+
+    fail slew/func/SS: 53 pins over; worst u_checker.u_load_table.replay_addr[30]$_DFFE_PP_/SE 0.4349 ns
+        (at most 0.32), u_checker.clockgate$_26/SE 0.4348 ns (at most 0.32)
+
+scan_en is held constant by case analysis in both modes. The repairs after placement skipped its nets, and the
+flow's own figures do not count them. In run 6 every design repair also took the nets of ports under case
+analysis and the last one always ran, which left 59 misses (worst 368 ps), since only the port's own net was
+taken. Read in the flow on the routed run 6 with the case analysis lifted, exactly these 59 pins missed::
+
+    probe: with case analysis 0 slew misses
+    probe: without case analysis 59 slew misses
+
+In run 7 the last design repair runs with the case analysis on scan_en lifted and set again after it. It
+resized 18 cells and inserted 15 buffers, and the same reading then found no miss. The runs are repeatable: up
+to that repair, run 7 gave the figures of run 6 to the picosecond.
+
+2.9 Port register skew
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off holds every register on a port path to within 5% of the period (62.5 ps) of the mean clock arrival.
+Run 4 missed by 15 ps at func SS, with 46 of 1,312 port registers behind clock gates::
+
+    fail port_skew/func/SS/clk 0.077593 ns (at most 0.0625), u_checker.u_queue.entry_window[1]$_DFFE_PP_/CLK
+        at 0.4289, mean 0.3513; 46 of 1312 port registers over
+
+A limit of 100 ps instead of 30 ps on the tree's skew built the same tree (73.3 ps). Measured at the tree step
+with estimated wires, no port register stood over 62.5 ps, so the rest is added by routing. Run 5, with the
+denser scan order and fewer hold buffers, came to 68.9 ps (30 of 1,350 over). In run 6 the buffers behind every
+clock gate (1,833) take their SLVT twins after the tree is built, which brings the gated branches forward.
+Run 7, on the same tree, passes with 0 of 1,350 port registers over::
+
+    pass port_skew/func/SS/clk 0.057891 ns (at most 0.0625), u_master.u_queue.entry_wdata[228]$_DFFE_PP_/CLK
+        at 0.3848, mean 0.3269
+
+The whole clock skew fell from 126.7 ps (run 4) to 105.7 ps, and the hold buffers of the routing step from
+2,760 (run 5) to 2,427.
+
+2.10 Final checks on run 7
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off of run 7 passes routing, electrical, clocks, placement, macros, grid, antenna, sdc, constrained and
+exceptions in full. Slack misses hold
+at FF by 1.5 ps on one port path, which the flow's own extraction read at +4.6 ps::
+
+    fail hold/func/FF: -0.001532 ns (at least 0), axi_rid[1] to u_delay.rid_stage[1]$_DFF_P_/D;
+        1 of 29272 endpoints miss, by 0.001532 ns in all
+
+The floorplan check on the final layout fails its scan items, although every chain is stitched as planned::
+
+    FAIL scan/stitched: 3 of 16 chains reach a scan output; scan_in[0] stops after 900 flops at net net4784
+
+Hold repair put a string of delay buffers between the last flop of 13 chains and their scan_out buffer
+(hold10515, then hold11966 and on), and the check looks for the port across one buffer only. The check on the
+CI layout passes, and the SLVT share of the final layout is 4.5%.
+
 3 Open items
 ------------
 
-- Timing is at placement with an ideal clock. Hold at FF (-9.9 ps, ports and scan_in into flops) waits for the
-  clock tree, as does the shift mode, which was read once (setup +8,817 ps, hold -9.3 ps) and is not in the flow.
+- Port register skew passes with 4.6 ps to spare (57.9 ps against 62.5). Gated branches are still the late
+  ones, and a tree that balances them itself would leave more room.
+- The floorplan check on the final layout fails its scan items on the hold buffers ahead of scan_out (section
+  2.10). The check or the hold repair of the scan outputs has to change. The shift of the final netlist was not
+  simulated.
+- The open sign-off list still names every item as waiting for a routed layout. On run 5 and later, placement,
+  macros, grid, routing, antenna, sdc, constrained and exceptions fail only because their rows no longer cover
+  a fault, and from run 7 electrical and clocks as well. Those rows are to be removed.
+- Hold misses by 1.5 ps at FF on axi_rid[1] in run 7 (+2.9 ps in run 5), because the last repairs keep 5 ps on
+  the flow's own extraction, which reads hold up to 6 ps better than sign-off. A larger hold margin in the
+  repair on extracted wires is the next change, and it was not run.
+- Setup at placement fell from +80.1 ps (run 4) to +39.5 ps on the frozen RTL, and setup after the tree from
+  +38.4 ps to +11.6 ps in run 5. It is +84.7 ps at sign-off in run 7, with the gated branches on SLVT buffers.
 - The check macros' column carries 76% of its free horizontal tracks (section 2.2), against the 47% that the
   architecture plan budgets for the line x = W/2. It is the place to watch at detailed routing.
 - The fences leave the repair and scan_en buffers free. Legalization after repair moved a cell by at most 65 um
-  in run 4 (0.4 um on average).
+  in run 4 (0.4 um on average). The partial blockages at the inner corner act on global placement only.
 - The synthesis of runs 2 and 3 warned of a read of fill_words past its end (SV-276, l1d_lane.sv:547) and of
   b_error used ahead of its declaration (SV-003, l1d_lane_axi.sv:199). The reference findings of run 4 still
   show an x from an index and a constant, which the equivalence job lets take any value.
