@@ -64,7 +64,9 @@ report_stage route detailed
 global_route -start_incremental
 repair_design -case_ports -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 5
+# Sign-off's own extraction reads hold up to 6 ps worse than this one (run 7: -1.5 ps on a port path), so
+# the margin here is 12 ps.
+repair_timing -hold -hold_margin 12
 repair_design -case_ports -slew_margin 10 -cap_margin 10
 detailed_placement
 global_route -end_incremental

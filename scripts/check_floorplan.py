@@ -447,6 +447,21 @@ def sinks(net, seen=None):
     return found
 
 
+def ports_reached(net, seen=None):
+    """Ports that a net reaches, through any chain of buffers and inverters (hold repair adds several)."""
+    seen = seen if seen is not None else set()
+    if net is None or net.getName() in seen:
+        return []
+    seen.add(net.getName())
+    found = [bterm.getName() for bterm in net.getBTerms()]
+    for iterm in net.getITerms():
+        if iterm.isInputSignal() and is_repeater(iterm.getInst()):
+            for out in iterm.getInst().getITerms():
+                if out.isOutputSignal():
+                    found += ports_reached(out.getNet(), seen)
+    return found
+
+
 def scan_chains(block, report):
     flops = {inst.getName(): inst for inst in block.getInsts() if is_scan_flop(inst)}
     plain_flops = [inst.getName() for inst in block.getInsts() if re.match(r"(DFF|DHL|DLL)", inst.getMaster().getName())]
@@ -467,10 +482,7 @@ def scan_chains(block, report):
         chain, net, end = [], bterm.getNet(), None
         while net is not None:
             following = [iterm for iterm in sinks(net) if iterm.getMTerm().getName() == "SI" and is_scan_flop(iterm.getInst())]
-            ports = [other.getName() for other in net.getBTerms() if plain(other.getName()) in outputs]
-            repeated = [other.getNet() for iterm in net.getITerms() if iterm.isInputSignal() and is_repeater(iterm.getInst())
-                        for other in iterm.getInst().getITerms() if other.isOutputSignal()]
-            ports += [other.getName() for extra in repeated if extra for other in extra.getBTerms() if plain(other.getName()) in outputs]
+            ports = [name for name in ports_reached(net) if plain(name) in outputs]
             if ports:
                 end = plain(ports[0])
                 break
