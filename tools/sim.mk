@@ -10,3 +10,6 @@ SIM_NETLIST_OPTIONS := -nospecify
 
 # $(call simulate,file list,top,seed,log,more options) fails on an error or a failed assertion
 simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3) $(SIM_OPTIONS) $(5) > $(4) 2>&1
+
+# The scan shift simulation takes the simulator's Verilator-compatible front end.
+SIM_VERILATE := $(SIMULATOR) verilate
