@@ -18,7 +18,7 @@ own-checks: check-scan-shift check-reset4 check-clock-zones
 # Scan shift
 # ----------------------------------------------------------------------------
 # The chains are traced in the stitched netlist (placed by default, SCAN_NETLIST=build/final/...
-# for the routed one), then every chain shifts four patterns at the shift period in Verilator. The
+# for the routed one), then every chain shifts four patterns at the shift period in the simulator. The
 # kit's combinational models are taken for every threshold class under its own cell names, and the
 # scan flops and clock gates come from tests/scan.
 SCAN_NETLIST ?= $(BUILD)/place/$(DESIGN).v
@@ -48,7 +48,7 @@ ALL_CELLS    := $(OWN)/cells/asap7_cells.v
 
 # $(call scan_shift,netlist,folder)
 scan_shift = mkdir -p $(2) && \
-    verilator $(SCAN_OPTIONS) -Mdir $(2)/obj -o l1d_scan_tb $(CELL_LIBRARY:%=-v %) $(1) $(SCAN_SOURCES) \
+    $(SIM_VERILATE) $(SCAN_OPTIONS) -Mdir $(2)/obj -o l1d_scan_tb $(CELL_LIBRARY:%=-v %) $(1) $(SCAN_SOURCES) \
         > $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; exit 1; }; \
     $(2)/obj/l1d_scan_tb $$(cat $(2)/plusargs.txt) > $(2)/shift.log 2>&1; status=$$?; \
     grep -E '^(PASS|FAIL|scan chain)|Error' $(2)/shift.log; exit $$status

@@ -51,6 +51,10 @@ def next_stage(cells, loads, net, index):
         if net in seen:
             continue
         seen.add(net)
+        # A repeater can drive the port's own net, with no assign between them.
+        if net == f"scan_out[{index}]":
+            found.append(("port", net, inversions))
+            continue
         for name, pin in loads.get(net, []):
             if pin == "assign" and name == f"scan_out[{index}]":
                 found.append(("port", name, inversions))
