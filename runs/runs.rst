@@ -54,7 +54,14 @@ Run  Cells   Area um2  Hold buffers  WNS ps  Hold    Overflow    Markers  Route 
 5    54,735  9,575     4,506         +36.0   +2.9    0 (2,099)   0        2 m    53           68.9 ps
 6    54,219  9,515     3,993         +70.9   +4.6    0 (2,209)   0        1 m    59           -
 7    54,234  9,516     3,993         +84.7   -1.5    0 (2,209)   0        1 m    0            57.9 ps
+8    55,095  9,584     4,854         +84.7   +6.2    0 (2,209)   0        1 m    0            58.0 ps
 ===  ======  ========  ============  ======  ======  ==========  =======  =====  ===========  ===========
+
+Run 8 repeats run 7 from the detailed route on, with a hold margin of 12 ps instead of 5 ps in the repair on
+extracted wires, because sign-off's extraction read the port path ``axi_rid[1]`` to ``u_delay.rid_stage[1]`` 1.5
+ps short at FF where the flow read it met. It is the database of the first full sign-off run
+(``runs/signoff_first_full.rst``). Its hold buffer count takes the 861 cells that it has over run 7 as hold
+buffers, which the flow's log does not count separately.
 
 2 Records
 ---------
