@@ -13,3 +13,7 @@ simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3) $(SIM_OPTIONS) $(5) >
 
 # The scan shift simulation takes the simulator's Verilator-compatible front end.
 SIM_VERILATE := $(SIMULATOR) verilate
+
+# The power runs add the dump module as a second top, and take one thread each, so that both runs
+# and the report fit in three.
+SIM_POWER_OPTIONS := --top l1d_power_dump --threads 1 --build-threads 1
