@@ -1,0 +1,73 @@
+# ============================================================================
+# power.mk : routed power of the sustained workload and the virus
+# ============================================================================
+
+# Targets here must not become the default goal of the Makefile that includes this file.
+power_default_goal := $(.DEFAULT_GOAL)
+
+POWER := $(BUILD)/power
+
+include tools/sim.mk
+
+.PHONY: power-report power-report-fault
+
+# ----------------------------------------------------------------------------
+# Gate-level runs
+# ----------------------------------------------------------------------------
+# Both runs take the routed netlist with the kit's cell models, built by the own checks, and the
+# SRAM models. A second top module dumps the cache's nets, so the testbench writes no file of its own.
+POWER_NETLIST ?= $(BUILD)/final/$(DESIGN).v
+POWER_SEED    := 1
+POWER_CELLS   := $(BUILD)/own/cells/asap7_cells.v
+POWER_SOURCES := rtl/l1d_pkg.sv $(POWER_NETLIST) -v $(POWER_CELLS) $(shell sed -n '/^tb/p' tb/l1d_tb.f) \
+                 tests/power/l1d_power_dump.sv
+
+$(POWER)/sources.f: $(filter-out -v,$(POWER_SOURCES)) tb/l1d_tb.f
+	@mkdir -p $(@D)
+	printf '%s\n' $(POWER_SOURCES) > $@
+
+# The full dumps are kept, so that a new window does not rerun the simulator.
+.SECONDARY: $(POWER)/workload.dump.vcd $(POWER)/virus.dump.vcd
+
+$(POWER)/%.dump.vcd: $(POWER)/sources.f
+	$(call simulate,$<,l1d_tb,$(POWER_SEED),$(POWER)/$*.log,+test=$* +vcd=$@ $(SIM_NETLIST_OPTIONS) \
+	    $(SIM_POWER_OPTIONS)) || { rm -f $@; tail -20 $(POWER)/$*.log; exit 1; }
+	grep -E '^(FIGURE|BENCH)' $(POWER)/$*.log
+
+# ----------------------------------------------------------------------------
+# Windows
+# ----------------------------------------------------------------------------
+$(POWER)/%.window.vcd: $(POWER)/%.dump.vcd tests/power/vcd_window.py
+	python3 tests/power/vcd_window.py $* $(POWER)/$*.log $< --out $@ --window $(POWER)/$*.window
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+# The sign-off run's typical extraction is taken where it exists, the routed layout's otherwise.
+POWER_DEF  ?= $(BUILD)/final/$(DESIGN).def
+POWER_SPEF ?= $(firstword $(wildcard $(BUILD)/signoff/$(DESIGN)/parasitics/TT.spef) $(BUILD)/final/$(DESIGN).spef)
+
+# One session a run on one thread, so that `make -j 2` reads the two dumps side by side.
+$(POWER)/%.power: THREADS := 1
+$(POWER)/%.power: $(POWER)/%.window.vcd tests/power/power_report.tcl
+	@test -f $(POWER_SPEF) || { echo "FAIL power: no parasitics $(POWER_SPEF)"; exit 1; }
+	@export POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_DIR=$(POWER) POWER_RUN=$*; \
+	$(call layout,tests/power/power_report.tcl,$(POWER)/$*.report.log)
+
+power-report: $(POWER)/workload.power $(POWER)/virus.power
+	@{ printf '%-9s %-13s %9s %9s %9s %9s %9s\n' run "window ns" "total mW" internal switching leakage macros; \
+	   cat $^; } > $(POWER)/report.txt
+	@awk '$$1 == "workload" {workload = $$3} $$1 == "virus" {virus = $$3} \
+	    END {if (workload > 0 && virus > 0) printf "ratio virus/workload %.3f\n", virus / workload; else exit 1}' \
+	    $^ >> $(POWER)/report.txt
+	@cat $(POWER)/report.txt
+
+# A virus log without its start figure must stop the report.
+power-report-fault:
+	@mkdir -p $(POWER)/fault
+	grep -v '^FIGURE virus_start_ns' $(POWER)/virus.log > $(POWER)/fault/virus.log
+	! python3 tests/power/vcd_window.py virus $(POWER)/fault/virus.log $(POWER)/virus.dump.vcd \
+	    --out $(POWER)/fault/virus.window.vcd --window $(POWER)/fault/virus.window 2> $(POWER)/fault/report.txt
+	grep 'FAIL power window: virus run printed no virus_start_ns' $(POWER)/fault/report.txt
+
+.DEFAULT_GOAL := $(power_default_goal)
