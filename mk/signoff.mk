@@ -16,7 +16,7 @@ FINAL_ODB     := $(BUILD)/final/$(DESIGN).odb
 # ----------------------------------------------------------------------------
 # Every step runs, so that one failure does not hide the next; the target fails if any did.
 SIGNOFF_STEPS := signoff-run check-floorplan-final check-vt-final check-scan-shift-final check-reset4 \
-                 check-clock-zones-final
+                 check-clock-zones-final power-report
 
 signoff: gds
 	@mkdir -p $(CHECKS); rm -f $(CHECKS)/signoff_steps.txt; failed=0; \
