@@ -27,14 +27,20 @@ the internal power, and the macro column holds all fourteen SRAMs.
 Run       Window (ns)      Total     Internal  Switching  Leakage  Macros
 ========  ===============  ========  ========  =========  =======  ======
 virus     2,751 to 12,881  63.281    50.897    10.474     1.910    38.514
-workload  2,039 to 25,103  pending
+workload  2,039 to 25,103  60.913    50.010    8.992      1.911    38.128
 ========  ===============  ========  ========  =========  =======  ======
 
 The virus window holds 8,104 cycles with a load rate of 0.524, a store rate of 0.062 and 0.246 read beats a
 cycle. The workload window holds 18,451 cycles of the sustained mix (5,197 loads and 1,819 stores in the whole
-run). Both runs passed their checks (``BENCH PASS``). The session that reads the workload dump (4.5 GB after
-the cut) had not finished when this record was written, so the workload row and the ratio virus/workload are
-still open. ``make -j 2 power-report`` prints both rows and the ratio into ``build/power/report.txt``.
+run). Both runs passed their checks (``BENCH PASS``). ``make -j 2 power-report`` prints both rows and the ratio into
+``build/power/report.txt``.
+
+The virus draws 1.039 times the sustained workload's power. The SRAMs take 61% of both, and their figure is
+mostly the views' internal power and the specification's fixed adder, which differ little between the runs. The
+logic draws 24.8 mW under the virus and 22.8 mW under the workload.
+The single-port check macros bound the virus (its check-macro access rate is 0.57 a cycle and its read beat rate
+0.246), so a higher mix than the virus's cannot run, which the architecture plan already notes. Sign-off's drop check
+takes the virus power.
 
 The virus run's report of the router's timer gives these groups (W):
 
