@@ -19,8 +19,8 @@ Every other check passed: gatesim on the synthesized and the routed netlist from
 ones, equivalence and the RTL comparison, structure, crossings, placement, macros, grid, routing with no router
 marker, power, DRC with no marker beyond the stock ones (on 80 of the die's 400 windows), LVS, timing in both modes
 at SS, TT and FF, clocks, electrical, the SDC and exception checks, mutants and goals. The pending rows under which
-nothing failed were removed, which leaves the IR drop as the one open item. The record row is written by a second
-run with ``--record``.
+nothing failed were removed, which leaves the IR drop as the one open item. A second full run with ``--record`` on the same
+database wrote ``runs/signoff.csv`` and ended ``SIGNOFF OPEN laiwu_l1d (not signed off): 27 passed; open: ir``.
 
 2 Figures
 =========
