@@ -21,6 +21,17 @@ synthesize = echo "synthesis: tools/synth.tcl, log $(1)" && SYNTH_DIR=$(@D) SDC=
 # $(call layout,script,log)
 layout = echo "layout: $(1), log $(2)" && $(LAYOUT) -log $(2) $(1) > /dev/null 2>&1 || { tail -30 $(2); exit 1; }
 
+# $(call route_overflow,log) prints the router's overflow line of each global route in the log. The
+# router stops on an edge without free tracks (no overflow at full capacity), and GRT-9010 counts the edges
+# over the share of tracks that it is set to use.
+route_overflow = if grep -qE '\[(INFO|WARNING|ERROR) GRT-9010\]' $(1); then \
+        grep -E '\[(INFO|WARNING|ERROR) GRT-9010\]' $(1) | sed 's/^\[[A-Z]* GRT-9010\] /route: overflow 0 at full capacity; /'; \
+    elif grep -q 'LPN-0001\] global_route:' $(1); then \
+        echo "route: overflow 0 at full capacity, and no edge over the adjusted capacity in $(1)"; \
+    else \
+        echo "route: no global route in $(1)"; exit 1; \
+    fi
+
 # $(call quiet_between,log,first line,last line) fails on a warning or error that the tool printed
 # between the two lines of the log.
 quiet_between = sed -n '/$(2)/,/$(3)/p' $(1) | grep -E '^\[(WARNING|ERROR) [A-Z]+-[0-9]+\]' \
