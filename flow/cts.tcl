@@ -95,6 +95,21 @@ puts "cts: [dict size $sram_clocks] SRAM clock pins taken off the tree"
 # ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
+# The lane fences take only their own cells, and the tree builder keeps its buffers out of every region,
+# so each buffer of a lane's branches stood outside its fence, up to 70 um from its registers (run 11).
+# The fences are taken off for the tree and put back after it, with the tree's buffers that stand
+# inside one joining it.
+set fences {}
+foreach region [$block getRegions] {
+    set boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    set members [[lindex [$region getGroups] 0] getInsts]
+    lappend fences [list [$region getName] [$region getRegionType] $boxes $members]
+    foreach group [$region getGroups] {
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+}
+
 # Buffers only, so that every leaf keeps the root's polarity and an SRAM can join any of them. The
 # BUFx12f class drives a 50 um M5 span at the fast slews that the 60 ps limit on clock pins asks for.
 clock_tree_synthesis \
@@ -164,38 +179,38 @@ dict for {name net_name} $sram_clocks {
         -buffer_name ${name}_clock -net_name ${name}_clock]
     puts [format "cts: %-24s from %-28s beside %s" $name [$parent getName] [$best getName]]
 }
-detailed_placement
 
-# ----------------------------------------------------------------------------
-# Gated branches
-# ----------------------------------------------------------------------------
-# Branches behind a clock gate come out later than the free ones, because the tree cannot take the
-# gate's own delay back above it, and port registers on them stood over 62.5 ps from the mean arrival
-# once routed. Their buffers take the SLVT twin of their cell, which brings these branches closer to
-# the mean.
-set swapped 0
-foreach inst [$block getInsts] {
-    if {![string match ICGx* [[$inst getMaster] getName]]} continue
-    set nets [list [[$inst findITerm GCLK] getNet]]
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        if {$net eq "NULL"} continue
-        foreach iterm [$net getITerms] {
-            set load [$iterm getInst]
-            if {[$iterm isOutputSignal] ||
-                ![regexp {^(BUF\w+_ASAP7_75t)_(L|R)$} [[$load getMaster] getName] -> cell]} continue
-            replace_cell [$load getName] ${cell}_SL
-            incr swapped
-            foreach out [$load getITerms] {
-                if {[$out isOutputSignal]} {
-                    lappend nets [$out getNet]
-                }
+# fences back, with the tree's buffers inside them
+#
+# With its buffers beside their registers, every gated branch arrives within 7 ps of the mean of all
+# register sinks at FF, so the buffers behind clock gates keep the tree's own cells, and the SLVT twins
+# that run 11 needed there are gone.
+set joined 0
+foreach fence $fences {
+    lassign $fence name type boxes members
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType $type
+    foreach box $boxes {
+        odb::dbBox_create $region {*}$box
+    }
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members {
+        $group addInst $inst
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || ![string match clkbuf_* [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                $group addInst $inst
+                incr joined
             }
         }
     }
 }
+puts "cts: $joined tree buffers joined the fence they stand in"
 detailed_placement
-puts "cts: $swapped buffers behind clock gates swapped to SLVT"
 
 # ----------------------------------------------------------------------------
 # Scan order by clock leaf

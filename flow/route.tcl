@@ -13,10 +13,12 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-# Signals stay on M2 to M7; M8 and M9 carry the supply mesh alone.
+# Signals stay on M2 to M7; M8 and M9 carry the supply mesh alone. The router is set to use 75% of each
+# layer's tracks and may exceed that where tracks are free, but it stops on any gcell edge without one,
+# in this route and in every incremental one after it, so detailed routing starts only without overflow.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_report_file $build/route/global_congestion.rpt -allow_congestion
+global_route -congestion_report_file $build/route/global_congestion.rpt
 
 estimate_parasitics -global_routing
 report_stage route global

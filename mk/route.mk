@@ -38,6 +38,7 @@ $(ROUTE_DIR)/routed.sha1: $(CTS_DIR)/$(DESIGN).odb flow/setup.tcl flow/corners.t
 
 $(ROUTE_DIR)/$(DESIGN).routed.odb: $(ROUTE_DIR)/routed.sha1
 	@$(call layout,flow/route.tcl,$(ROUTE_DIR)/route.log)
+	@$(call route_overflow,$(ROUTE_DIR)/route.log)
 	@grep '^route:' $(ROUTE_DIR)/route.log
 
 # ----------------------------------------------------------------------------
@@ -73,6 +74,27 @@ $(FINAL_DIR)/$(DESIGN).def: $(FINAL_DIR)/inputs.sha1
 	@$(call layout,flow/report_shift.tcl,$(FINAL_DIR)/report_shift.log)
 	@grep '^final:' $(FINAL_DIR)/finish.log
 	@grep '^shift:' $(FINAL_DIR)/report_shift.log
+
+# ----------------------------------------------------------------------------
+# Hold buffers by load
+# ----------------------------------------------------------------------------
+.PHONY: hold-buffers hold-buffers-fault
+
+hold-buffers: $(FINAL_DIR)/$(DESIGN).def
+	@python3 scripts/hold_buffers.py $(FINAL_DIR)/$(DESIGN).v | tee $(FINAL_DIR)/hold_buffers.txt
+
+# The first hold cell's output net is renamed where it is declared and driven, so that its chain drives
+# nothing, which must stop the script.
+hold-buffers-fault: $(FINAL_DIR)/$(DESIGN).def
+	@mkdir -p $(FINAL_DIR)/fault
+	@net=$$(grep -m1 -A1 ' hold[0-9]* (' $(FINAL_DIR)/$(DESIGN).v | sed -n 's/.*\.Y(\([^)]*\)).*/\1/p'); \
+	test -n "$$net" || { echo "FAIL hold-buffers-fault: no hold cell in the netlist"; exit 1; }; \
+	awk -v net="$$net" '/ hold[0-9]* \(/ {hold = 1} hold && index($$0, ".Y(" net ")") {sub(/\.Y\([^)]*\)/, ".Y(" net "_cut)"); hold = 0} {print}' \
+	    $(FINAL_DIR)/$(DESIGN).v > $(FINAL_DIR)/fault/cut.v; \
+	if python3 scripts/hold_buffers.py $(FINAL_DIR)/fault/cut.v > $(FINAL_DIR)/fault/hold.txt 2>&1; then \
+	    echo "FAIL hold-buffers-fault: a hold chain that drives nothing was accepted"; exit 1; \
+	fi; \
+	grep 'drives nothing' $(FINAL_DIR)/fault/hold.txt && echo "PASS hold-buffers-fault: the cut chain stops the script"
 
 # ----------------------------------------------------------------------------
 # GDS

@@ -92,6 +92,84 @@ if {[llength $late]} {
 }
 
 # ----------------------------------------------------------------------------
+# Gated branches
+# ----------------------------------------------------------------------------
+# Each clock gate against its registers: the gate's distance from their centroid, the farthest buffer
+# of its branch from that centroid, and the late arrivals behind gates and on the free tree against the
+# mean of all register sinks.
+if {[llength $late]} {
+    set mean_all [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+}
+set gated {}
+set gate_distances {}
+set buffer_distances {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set registers {}
+    set buffers {}
+    set nets [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set load [$iterm getInst]
+            if {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+                lappend buffers $load
+                lappend nets [[$load findITerm Y] getNet]
+            } elseif {[[$load getMaster] isSequential]} {
+                lappend registers $load
+            }
+        }
+    }
+    if {![llength $registers]} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach register $registers {
+        lassign [$register getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend gated [$register getName]
+    }
+    set center_x [expr {$sum_x / [llength $registers]}]
+    set center_y [expr {$sum_y / [llength $registers]}]
+    lassign [$inst getLocation] x y
+    lappend gate_distances [ord::dbu_to_microns [expr {round(abs($x - $center_x) + abs($y - $center_y))}]]
+    set farthest 0
+    foreach buffer $buffers {
+        lassign [$buffer getLocation] x y
+        set farthest [expr {max($farthest, round(abs($x - $center_x) + abs($y - $center_y)))}]
+    }
+    lappend buffer_distances [ord::dbu_to_microns $farthest]
+}
+set gated [lsort $gated]
+set offsets {gated {} free {}}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+    set pin [sta::find_pin "[$inst getName]/CLK"]
+    if {$pin eq "NULL" || ![get_property $pin is_clock]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    set kind [expr {[lsearch -sorted -exact $gated [$inst getName]] >= 0 ? "gated" : "free"}]
+    dict lappend offsets $kind [expr {$arrival - $mean_all}]
+}
+if {[llength $gate_distances]} {
+    set gate_distances [lsort -real $gate_distances]
+    set buffer_distances [lsort -real $buffer_distances]
+    puts [format "clock: %-6s gates %d, gate to its registers' centroid median %.1f max %.1f um, farthest branch buffer median %.1f max %.1f um" \
+        $corner [llength $gate_distances] [lindex $gate_distances [expr {[llength $gate_distances] / 2}]] \
+        [lindex $gate_distances end] [lindex $buffer_distances [expr {[llength $buffer_distances] / 2}]] \
+        [lindex $buffer_distances end]]
+}
+dict for {kind values} $offsets {
+    if {![llength $values]} continue
+    set values [lsort -real $values]
+    puts [format "clock: %-6s %-5s sinks %5d, late arrival against the mean %+6.1f to %+6.1f ps, mean %+6.1f ps" \
+        $corner $kind [llength $values] [lindex $values 0] [lindex $values end] \
+        [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+}
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 # Before the tree the clock port's net drives the gates and registers itself, and the figures would
