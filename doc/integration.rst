@@ -104,22 +104,27 @@ both cores run on it, so no port crosses a clock domain. The block has no divide
 starts at the ``clk`` pin on the notch edge, next to the clock monitor, and the macros and clock gates hang on the
 register tree.
 
-The tree's latency and port-register skew in ``func`` are listed below for each corner. Latency is the mean clock
-arrival at the registers' clock pins from the ``clk`` pin, with the macros and clock gates left out. Port-register
-skew is the largest distance of a register on a port path from that mean, which sign-off holds within 5% of the
-period (62.5 ps).
+The tree's latency and port-register skew in ``func`` are listed below for each corner (run 11). Min and max are
+the earliest and the latest arrival of the rising edge at any flop or SRAM clock pin, counted from the ``clk`` pin
+without derates and with an ideal transition on ``clk``. They are the first point of the timing models' clock tree
+arcs, and the views check measures them on the block. Mean is the mean arrival at the flops' clock pins, midway
+between early and late, as sign-off measures it with the port driver of section 6. Port-register skew is the
+largest distance of a register on a port path from that mean, which sign-off holds within 5% of the period.
 
-======  ==============  ===================  ======================  =======
-Corner  Conditions      Latency              Port-register skew      Limit
-======  ==============  ===================  ======================  =======
-SS      0.63 V, 100 C   351.7 ps   53.3 ps    62.5 ps
-TT      0.70 V, 25 C    254.4 ps   44.4 ps    62.5 ps
-FF      0.77 V, 0 C     201.8 ps   40.8 ps    62.5 ps
-======  ==============  ===================  ======================  =======
+======  ==============  ===========  ============  ===========  ===================  ==========
+Corner  Conditions      Min latency  Mean latency  Max latency  Port-register skew   Skew limit
+======  ==============  ===========  ============  ===========  ===================  ==========
+SS      0.63 V, 100 C   288.1 ps     351.7 ps      412.8 ps     53.3 ps              62.5 ps
+TT      0.70 V, 25 C    207.6 ps     254.4 ps      308.2 ps     44.4 ps              62.5 ps
+FF      0.77 V, 0 C     161.5 ps     201.8 ps      256.4 ps     40.8 ps              62.5 ps
+======  ==============  ===========  ============  ===========  ===================  ==========
 
-The chip's tree must treat the ``clk`` pin as a sink whose insertion delay is the corner's latency, so that the
-mean arrival at the block's registers lines up with the clocks of the cores and the interconnect port. The timing
-models carry the latency in their arcs.
+Min and max grow with the transition on ``clk``, by 11.7 ps and 11.6 ps at SS for a 40 ps transition, and the
+models carry them as tables of that transition. A top that times the block with its models adds its own derates to
+these arcs, as to any cell's delays.
+
+The chip's tree must treat the ``clk`` pin as a sink whose insertion delay is the corner's mean latency, so that
+the mean arrival at the block's registers lines up with the clocks of the cores and the interconnect port.
 
 6 Port budgets
 ==============
@@ -300,6 +305,14 @@ clock-to-output arcs take the top's derates as a cell's delays do. The constrain
 that picks the register at the mean clock arrival, and a chip flow that reads them needs that procedure or a
 reference register of its own. The views check compares the LEF with the RTL ports and the pin table, and each
 model's port slacks with the block's within 5 ps. On the final views it gave a pass, with every arc within 1.0 ps of the block's own timing.
+
+The LEF, the three models and the two mode files are committed in ``views/``, each under a header line that names
+``make views`` as its generator, and sign-off compares them with the ones built from the layout. Two further checks
+compare the LEF's pins and obstructions with the merged layout, and the models' clock tree arcs with the block's
+latency (section 5). On run 11 the pins and obstructions matched the layout, but the cells of the outer rows and
+the via stacks under the M5 supply straps reach past the south and north edges of the outline, by 9 nm on M1 and
+M2 and up to 23 nm on M3 to M5. The LEF does not show them, so a top must keep its own shapes on these layers that
+far plus their spacing away from those two edges.
 
 15 Figures that rest on estimates
 =================================

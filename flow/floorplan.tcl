@@ -71,8 +71,12 @@ puts [format "floorplan: W = H = %.2f um, L area %.1f um2, starting utilization 
 # ----------------------------------------------------------------------------
 # Die, rows and tracks
 # ----------------------------------------------------------------------------
-initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] \
-    -site asap7sc7p5t
+# The rows stop one row short of the north and south edges. The cells' rails and end poly, and the ends
+# of the M5 straps, reach up to 23 nm past the edge of their row, which put them outside the outline of
+# run 11.
+set row_height 0.27
+initialize_floorplan -die_area [list 0 0 $width $height] \
+    -core_area [list 0 $row_height $width [expr {$height - $row_height}]] -site asap7sc7p5t
 source $::env(KIT)/openRoad/make_tracks.tcl
 
 # The neighbour's quarter keeps no rows. Rows that reach the middle are made again, west of it only, so

@@ -14,6 +14,34 @@ def   = "build/final/laiwu_l1d.def"
 gds   = "build/final/laiwu_l1d.gds"
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# make views writes them into build/views, and make views-commit copies them into views.
+[[rebuilt]]
+committed = "views/laiwu_l1d.lef"
+built     = "build/views/laiwu_l1d.lef"
+
+[[rebuilt]]
+committed = "views/laiwu_l1d_SS.lib"
+built     = "build/views/laiwu_l1d_SS.lib"
+
+[[rebuilt]]
+committed = "views/laiwu_l1d_TT.lib"
+built     = "build/views/laiwu_l1d_TT.lib"
+
+[[rebuilt]]
+committed = "views/laiwu_l1d_FF.lib"
+built     = "build/views/laiwu_l1d_FF.lib"
+
+[[rebuilt]]
+committed = "views/laiwu_l1d_func.sdc"
+built     = "build/views/laiwu_l1d_func.sdc"
+
+[[rebuilt]]
+committed = "views/laiwu_l1d_shift.sdc"
+built     = "build/views/laiwu_l1d_shift.sdc"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]
