@@ -770,6 +770,20 @@ pin sits at the inner corner of the L, close to the L's centroid. The centroid o
 northeast quarter lies at (5W/12, 5H/12) = (W/2.4, H/2.4), which is (75, 75) um on a 180 um box, 21 um from the inner
 corner at (90, 90) um.
 
+11.1 Clock tree
+---------------
+
+The tree is built of buffers alone, so that every leaf has the root's polarity. Each clock gate drives a branch of
+its own, which the tree builder balances against the free branches by clocking the gate earlier. A branch is only
+balanced if its buffers stand beside its registers, and the builder keeps its buffers out of every region, so the
+lane fences are lifted while the tree is built and put back after it, with the buffers that stand inside a fence as
+its members. The SRAM clock pins are taken off the clock net before the tree is built, because the builder would
+give them a tree of their own, and each is then driven by a buffer at its pin from the net above the nearest leaf.
+
+The port budgets count from the mean clock arrival at the registers (section 15.1), so every register on a port
+path must lie within 62.5 ps (5% of the period) of it. The tree's own skew target is 30 ps, which leaves the rest
+for routing and for the hold repair that a port path with a late register would need.
+
 12 Scan
 =======
 
@@ -806,6 +820,10 @@ standard-cell area after the scan swap, taps included, plus the macro area, over
 0.75 W^2. The side therefore follows from the cell area A_cells as W = sqrt((A_cells + 6,671 um2) / (0.53 x 0.75)),
 where A_cells is the first synthesis's figure (see the run table). The first cut is a 180 um box, whose L of 24,300 um2
 holds 12,879 um2 at 53% and so allows 6,208 um2 of cells.
+
+The rows fill the L except the outermost row at the north and south edges. A cell's rails and end poly, and the
+ends of the M5 straps, reach up to 23 nm past the edge of their row, so a row on the outline would put drawn shapes
+outside the block's LEF.
 
 13.2 Zones
 ----------

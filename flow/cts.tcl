@@ -182,7 +182,7 @@ dict for {name net_name} $sram_clocks {
 
 # fences back, with the tree's buffers inside them
 #
-# With its buffers beside their registers, every gated branch arrives within 7 ps of the mean of all
+# With its buffers beside their registers, every gated branch arrives within 12 ps of the mean of all
 # register sinks at FF, so the buffers behind clock gates keep the tree's own cells, and the SLVT twins
 # that run 11 needed there are gone.
 set joined 0

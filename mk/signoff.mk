@@ -17,7 +17,7 @@ FINAL_ODB     := $(BUILD)/final/$(DESIGN).odb
 # Every step runs, so that one failure does not hide the next; the target fails if any did. The views come
 # first, because sign-off compares the committed views with the ones built from this layout.
 SIGNOFF_STEPS := views signoff-run ir-maps layout-picture check-floorplan-final check-vt-final check-scan-shift-final \
-                 check-reset4 check-clock-zones-final power-report
+                 check-reset4 check-clock-zones-final power-report hold-buffers hold-buffers-fault
 
 signoff: gds
 	@mkdir -p $(CHECKS); rm -f $(CHECKS)/signoff_steps.txt; failed=0; \
