@@ -73,15 +73,15 @@ of every pad. The chip must land every bump on the straps under its pad.
 ===================
 
 The block's power at TT, from a zero-delay simulation of the routed netlist, and its static IR drop at the virus
-power are listed below.
+power are listed below (run 13).
 
 ============================  ======================  ======================
 Figure                        Result                  Limit
 ============================  ======================  ======================
-Power, power virus            68.2 mW at TT
-Power, sustained workload     66.1 mW at TT
-IR drop VDD, virus power      2.35% (16.5 mV)         2.4% (16.8 mV)
-IR drop VSS, virus power      2.21% (15.4 mV)         2.4% (16.8 mV)
+Power, power virus            57.7 mW at TT
+Power, sustained workload     55.8 mW at TT
+IR drop VDD, virus power      1.57% (11.0 mV)         2.4% (16.8 mV)
+IR drop VSS, virus power      1.61% (11.2 mV)         2.4% (16.8 mV)
 ============================  ======================  ======================
 
 The virus is the sign-off load, with back-to-back four-way hits, read-modify-write stores and refills on both
@@ -104,7 +104,7 @@ both cores run on it, so no port crosses a clock domain. The block has no divide
 starts at the ``clk`` pin on the notch edge, next to the clock monitor, and the macros and clock gates hang on the
 register tree.
 
-The tree's latency and port-register skew in ``func`` are listed below for each corner (run 11). Min and max are
+The tree's latency and port-register skew in ``func`` are listed below for each corner (run 13). Min and max are
 the earliest and the latest arrival of the rising edge at any flop or SRAM clock pin, counted from the ``clk`` pin
 without derates and with an ideal transition on ``clk``. They are the first point of the timing models' clock tree
 arcs, and the views check measures them on the block. Mean is the mean arrival at the flops' clock pins, midway
@@ -114,12 +114,12 @@ largest distance of a register on a port path from that mean, which sign-off hol
 ======  ==============  ===========  ============  ===========  ===================  ==========
 Corner  Conditions      Min latency  Mean latency  Max latency  Port-register skew   Skew limit
 ======  ==============  ===========  ============  ===========  ===================  ==========
-SS      0.63 V, 100 C   288.1 ps     351.7 ps      412.8 ps     53.3 ps              62.5 ps
-TT      0.70 V, 25 C    207.6 ps     254.4 ps      308.2 ps     44.4 ps              62.5 ps
-FF      0.77 V, 0 C     161.5 ps     201.8 ps      256.4 ps     40.8 ps              62.5 ps
+SS      0.63 V, 100 C   201.9 ps     238.8 ps      267.5 ps     25.4 ps              62.5 ps
+TT      0.70 V, 25 C    150.1 ps     177.3 ps      200.8 ps     20.1 ps              62.5 ps
+FF      0.77 V, 0 C     121.5 ps     142.9 ps      164.0 ps     17.3 ps              62.5 ps
 ======  ==============  ===========  ============  ===========  ===================  ==========
 
-Min and max grow with the transition on ``clk``, by 11.7 ps and 11.6 ps at SS for a 40 ps transition, and the
+Min and max grow with the transition on ``clk``, by 11.6 ps each at SS for a 40 ps transition, and the
 models carry them as tables of that transition. A top that times the block with its models adds its own derates to
 these arcs, as to any cell's delays.
 
@@ -304,15 +304,16 @@ outside the pins. Each model's setup and hold arcs carry the block's derates (5%
 clock-to-output arcs take the top's derates as a cell's delays do. The constraints source the sign-off procedure
 that picks the register at the mean clock arrival, and a chip flow that reads them needs that procedure or a
 reference register of its own. The views check compares the LEF with the RTL ports and the pin table, and each
-model's port slacks with the block's within 5 ps. On the final views it gave a pass, with every arc within 1.0 ps of the block's own timing.
+model's port slacks with the block's within 5 ps. On run 13 it gave a pass, with every arc within 2.6 ps of the
+block's own timing (hold at ``axi_wready``, SS).
 
 The LEF, the three models and the two mode files are committed in ``views/``, each under a header line that names
 ``make views`` as its generator, and sign-off compares them with the ones built from the layout. Two further checks
 compare the LEF's pins and obstructions with the merged layout, and the models' clock tree arcs with the block's
-latency (section 5). On run 11 the pins and obstructions matched the layout, but the cells of the outer rows and
-the via stacks under the M5 supply straps reach past the south and north edges of the outline, by 9 nm on M1 and
-M2 and up to 23 nm on M3 to M5. The LEF does not show them, so a top must keep its own shapes on these layers that
-far plus their spacing away from those two edges.
+latency (section 5). On run 11 the first check found the cells of the outer rows and the ends of the M5 supply
+straps up to 23 nm past the south and north edges of the outline. From run 13 on the rows stop one row short of
+those edges, and on run 13 every pin, obstruction and drawn shape matches the LEF, and every clock arc lies within
+0.01 ps of the block's latency.
 
 15 Figures that rest on estimates
 =================================

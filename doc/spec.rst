@@ -1001,8 +1001,8 @@ that every crossing gets its full via array.
 14.4 Result
 -----------
 
-The sign-off analysis of the routed block gives the drops below at the virus power. Scaled by 1.25, run 11's
-drops are 2.94% on VDD and 2.76% on VSS, against 3%.
+The sign-off analysis of the routed block gives the drops below at the virus power. Scaled by 1.25, run 13's
+drops are 1.97% on VDD and 2.01% on VSS, against 3%.
 
 ====================  ===========================  ===========================  =======
 Layout                VDD                          VSS                          Power
@@ -1010,11 +1010,13 @@ Layout                VDD                          VSS                          
 Run 8, stock pattern  4.71% (33.0 mV, tag row)     6.57% (46.0 mV, tag row)     63.3 mW
 Run 11, this grid     2.35% (16.5 mV, x = 96.8 um  2.21% (15.4 mV, same point)  68.2 mW
                       y = 82.4 um)
+Run 13, this grid     1.57% (11.0 mV, ``u_tag2``)  1.61% (11.2 mV, ``u_tag0``)  57.7 mW
 ====================  ===========================  ===========================  =======
 
-The worst point of both rails is a clock buffer in the channel between the data and check macros, just south of
-the notch's inner corner. Its VDD drop leaves 0.05 points of the limit, so that channel is where the grid has the
-least margin.
+In run 11 the worst point of both rails was a clock buffer in the channel between the data and check macros.
+Run 13 has the same grid and a clock tree whose branches stand beside their registers (section 11.1), which
+draws 3.7 mW instead of 13.8 mW. Its worst points lie in the tag macros, whose current the tag grids of
+section 14.3 carry.
 
 15 Timing budgets
 =================

@@ -80,3 +80,34 @@ one: the rest of the channel reads under 14 mV at 1.25 times the power. VDD keep
 the least anywhere. The virus power rose by 7.7% against run 8, with the self-checking comparator and more hold
 buffers, and the drop with it. A strap pair of M5 and M6 in that channel, or the buffer moved out of it, would
 give the margin back, and neither was run.
+
+4 Run 13
+========
+
+The hot spot of run 11 had the clock tree as its cause rather than the grid. The tree's buffers stood outside the
+lane fences and drove 155 mm of clock wire, and the trunk buffers in the channel between the data macro of way 3
+and the check macro of bank 1 carried the branches of the whole south leg. Runs 12 and 13 build the tree with the
+fences lifted (``runs/runs.rst``, section 2.13), so its 920 buffers drive 32 mm of wire and the tree draws 3.7 mW
+instead of 13.8 mW at TT. The grid is unchanged. The sign-off run of run 13 gives:
+
+.. code-block:: text
+
+    drop/VDD: 1.5743 % (at most 2.4), 11 mV at u_tag2.u_macro (47.601, 95.136)
+    drop/VSS: 1.6054 % (at most 2.4), 11.2 mV at u_tag0.u_macro (8.341, 94.752)
+
+=====================  ==================  ==================
+Figure                 Run 11              Run 13
+=====================  ==================  ==================
+Drop VDD               2.35% (16.5 mV)     1.57% (11.0 mV)
+Drop VSS               2.21% (15.4 mV)     1.61% (11.2 mV)
+At 1.25 times, VDD     2.94%               1.97%
+At 1.25 times, VSS     2.76%               2.01%
+Virus power            68.2 mW             57.7 mW
+=====================  ==================  ==================
+
+On run 13 the worst point of the channel between way 3 and the check macros reads 10.1 mV on VDD and 9.8 mV on
+VSS at 1.25 times the virus power (1.4%), against 20.6 mV in run 11, so no strap was added there and no buffer
+was kept out of it. The next hot spot is the tag row. The worst
+points of both rails now lie inside tag macros, which the sign-off analysis charges their full access power in
+every cycle, in a 6 um row midway between the pad rows at y = 72 and 122 um. Both rails keep 0.8 points of the
+2.4% limit there.

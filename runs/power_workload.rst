@@ -138,6 +138,25 @@ The total rose from 63.6 mW on run 8's layout to 68.2 mW. Logic rose from 13.6 t
 comparator's pattern gates and two-rail cells switch with the counters in every cycle. The clock tree rose from
 11.5 to 13.8 mW, which was not broken down further.
 
+4.1 Run 13
+----------
+
+Run 13 builds the clock tree with the lane fences lifted (``runs/runs.rst``, section 2.13). ``make -j 3
+power-report`` on it read its sign-off run's typical extraction, with the same windows and rates as above.
+
+========  ===============  ======  ======  ======  ======  =======
+Run       Window (ns)      Total   Macros  Logic   Clock   Leakage
+========  ===============  ======  ======  ======  ======  =======
+virus     2,751 to 12,881  57.703  38.594  15.369  3.741   1.821
+hits      766 to 2,015     56.060  38.510  13.740  3.810   1.822
+workload  2,039 to 25,103  55.766  38.155  13.910  3.701   1.821
+========  ===============  ======  ======  ======  ======  =======
+
+The virus draws 1.035 times the workload's power and the hit stream 0.972 times the virus's. Against run 11 the
+virus lost 10.5 mW, of which 10.1 mW in the clock tree, whose 920 buffers now drive 32 mm of wire instead of 4,118
+buffers on 155 mm, and 0.4 mW in logic, with 3,900 fewer hold buffers. The sign-off run's power check read
+57.72 mW for the same virus window, and its IR check takes that power.
+
 5 Limits of the figures
 =======================
 

@@ -30,6 +30,8 @@ Run  Reached       Cells           Area um2  W um   Util %  WNS ps  TNS  Hold   
 9    GDS           47,320 placed   8,673     194.4  53.6    +60.6   0    -6.2   -            -
 10   GDS           47,320 placed   8,673     194.4  53.6    +60.6   0    -6.2   -            -
 11   GDS           47,320 placed   8,673     194.4  53.6    +60.6   0    -6.2   -            -
+12   GDS           47,320 placed   8,673     194.4  53.6    +60.6   0    -6.2   0 (2,285)    -
+13   GDS           47,159 placed   8,682     194.4  53.6    +65.7   0    -7.8   0 (2,616)    -
 ===  ============  ==============  ========  =====  ======  ======  ===  =====  ===========  =================
 
 Run 4 synthesized to 42,282 cells (7,103 um2), of which 13,946 are flops. SLVT holds 1.9% of the cells and LVT
@@ -61,9 +63,16 @@ Run  Cells   Area um2  Hold buffers  WNS ps  Hold    Overflow    Markers  Route 
 9    56,704  9,777     5,122         +34.3   -2.7    -           0        -      0            53.2 ps
 10   56,762  9,781     5,180         -       -0.2    -           0        -      -            -
 11   56,766  9,781     5,184         +34.1   +5.1    -           0        -      0            53.3 ps
+12   49,541  9,047     1,127         +40.7   +11.5   0 (2,285)   0        -      0            10.4 ps
+13   49,346  9,069     1,263         +81.9   +11.4   0 (2,616)   0        1.4 m  0            25.4 ps
 ===  ======  ========  ============  ======  ======  ==========  =======  =====  ===========  ===========
 
-The overflow of runs 9 to 11 was not read, because their flow builds no separate first global route. Run 10's
+The overflow of runs 9 to 11 was not read, because their flow builds no separate first global route. From run 12
+on, the route stage prints the router's count for every global route before detailed routing, and its first global
+route no longer accepts overflow, so it stops on any gcell edge without a free track. Runs 12 and 13 are counted
+from the first global route after the tree. The hold buffers of runs 12 and 13 are the cells named ``hold*`` in the
+routed netlist (``make hold-buffers``), as for run 11. Run 12 was timed by a full sign-off run of its own, whose
+record check failed only because its figures had moved from those of run 11. Run 10's
 sign-off was stopped after its timing, which failed on hold, so its setup, slew and skew were not read. Run 11 is
 the signed-off layout (``runs/signoff.csv``). The route times of runs 9 to 11 were not read.
 
@@ -379,16 +388,116 @@ minutes. The whole ``make signoff`` took 76 minutes, and its power report read t
 (virus 68.203 mW, workload 66.098 mW at TT). ``make ci`` in a fresh clone at the release commit passed 16 of 16
 steps in 14.3 minutes.
 
+2.13 Runs 12 and 13: the tree inside the lane fences
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 11 left three weak points that shared one cause: 5,184 hold buffers, 13.8 mW in the clock tree, and a VDD
+drop 0.05 points under its limit at a clock buffer. The gated branches were read first, gate by gate, on the routed
+run 11 at FF (``make check-clock-zones-final``, which now reports them). The clock gates stood a median of 10.8 um
+from the centroid of their registers, but the buffers of their branches stood a median of 47 um and up to 77 um
+from it. One gate of the master's store buffer sat at (12, 183) um beside its 12 registers, and its five buffers at
+y = 126 to 129 um, just below the master fence, so its branch ran about 100 um of wire. The tree builder keeps its
+buffers out of every region, and none of them belongs to a fence group, so every buffer of a lane's branches stood
+outside its lane. The gated branches then came out up to 57 ps late, the tree needed 4,118 buffers and 155 mm of
+wire, and the builder clocked the gates up to 110 ps apart to make up for their branches.
+
+Making the fences inclusive for the tree did not help, since the builder then kept all its buffers out of the lanes
+and drove them from outside (a 138 ps tree with slews up to 138 ps at the registers). In run 12 the fences are
+taken off for the tree and put back after it, with the tree's buffers that stand inside a fence as its members
+(``flow/cts.tcl``). The builder then placed every branch beside its registers. With estimated wires at FF the mean
+arrival of each gate's registers lay -7.0 to +2.4 ps from the mean of all registers without the SLVT swap of run 11,
+and -7.6 to +2.2 ps with it, so the swap was dropped. Gate copies were not made: the gates now stand a median of
+1.6 um from their registers' centroid, and the gated registers, the widest branches (the 64-bit fill words)
+included, arrive within 12 ps of the mean, against up to 23 ps on the free tree.
+Run 13 is run 12 with the rows one row short of the north and south edges (``runs/views.rst``).
+
+The figures below are those of run 11 and run 13, at sign-off (``runs/signoff.csv``) or from the named report.
+
+=========================================  =============  =============  ======================================
+Figure                                     Run 11         Run 13         Source
+=========================================  =============  =============  ======================================
+Tree buffers (builder)                     4,118          920            tree step log
+Clock wire (builder)                       155 mm         32 mm          tree step log
+Buffers behind clock gates swapped to SLVT 1,935          0              tree step log
+Gate to its registers' centroid, median    10.8 um        1.6 um         clock report, FF
+Farthest branch buffer, median (max)       47.0 (76.9) um 1.3 (43.4) um  clock report, FF
+Gated registers against the mean           -33 to +57 ps  -11 to +7 ps   clock report, FF
+Skew over all sinks                        89.7 ps        37.1 ps        clock report, FF
+Mean clock arrival, SS / TT / FF           352 / 254 /    239 / 177 /    sign-off
+                                           202 ps         143 ps
+Port register skew, SS / TT / FF           53.3 / 44.4 /  25.4 / 20.1 /  sign-off (limit 62.5 ps)
+                                           40.8 ps        17.3 ps
+Clock slew at the registers                43.8 ps        37.6 ps        sign-off (limit 60 ps)
+Hold buffers                               5,184          1,263          ``make hold-buffers``
+Cells routed                               56,766         49,346         sign-off
+Standard-cell area                         9,781 um2      9,069 um2      sign-off
+SLVT share                                 4.0%           0.6%           ``make check-vt-final``
+Setup, func SS                             +34.1 ps       +81.9 ps       sign-off
+Hold, least (FF)                           +5.1 ps        +11.4 ps       sign-off
+Setup, shift SS                            +7,297 ps      +7,289 ps      sign-off
+Clock tree power (virus, TT)               13.8 mW        3.7 mW         sign-off power check
+Total power (virus, TT)                    68.2 mW        57.7 mW        sign-off power check
+IR drop at the virus power, VDD / VSS      2.35 / 2.21%   1.57 / 1.61%   sign-off
+=========================================  =============  =============  ======================================
+
+The hold buffers of the routed netlists split by load as below. The lanes' count fell most, because the core
+port registers behind clock gates no longer arrive late against the ports' reference at the mean arrival.
+
+=======================  ======  ======
+Loads                    Run 11  Run 13
+=======================  ======  ======
+Scan inputs (SI)         1,270   184
+Port buffers, outputs    472     392
+Master lane              988     175
+Checker lane             1,293   27
+Delay line               455     95
+Comparator               398     117
+SRAM inputs              143     143
+Other                    165     130
+Total                    5,184   1,263
+=======================  ======  ======
+
+The SRAM inputs keep their 143 buffers, since a macro pin needs 65 ps of hold beyond the skew (specification,
+section 15.2). The outputs keep most of theirs, because an output launched at the mean arrival and held by the
+chip from that same arrival (min output delay 0) has only its register and buffer delay for the 10 ps uncertainty
+and the derates.
+
+The router met the first global route of run 13 with every gcell edge below its full track count, and 2,541 edges
+over the 75% that it is set to use, by 2,616 tracks in all. Detailed routing then took 86 s in three passes and left
+no marker. The IR maps of run 13 (``doc/ir_map_vdd.png``, ``doc/ir_map_vss.png``) show that the channel between the
+data macro of way 3 and the check macro of bank 1 is no longer a hot spot. Its clock buffers now drive short
+branches, and no strap was added there. The worst points of both rails are now the tag macros, at the 6 um tag row
+between the pad rows at y = 72 and 122 um, which the macro grids of the tags carry (``runs/ir_grid_design.rst``).
+
+The three worst setup paths in func at SS and the three worst hold paths at FF of the sign-off run on run 13 are
+below, from its reports.
+
+.. code-block:: text
+
+    setup SS  +81.8 ps  axi_arready -> u_master.u_store_buffer.wait_fills[14]  input delay 625 ps, 10 cells
+    setup SS  +82.0 ps  axi_arready -> u_master.u_store_buffer.wait_fills[17]  input delay 625 ps, 10 cells
+    setup SS  +85.5 ps  u_master.u_queue.read_pointer[0] -> u_compare.master_stage[136]  17 cells, 2 hold cells
+    hold FF   +11.4 ps  u_master.u_lookup.s3_words[215]/QN -> s3_words[203]/SI   capture leaf 24 ps later
+    hold FF   +11.8 ps  u_master.u_queue.entry_wdata[240]/QN -> entry_wdata[176]/SI   capture 27 ps later
+    hold FF   +12.1 ps  u_checker.u_queue.entry_wdata[143]/QN -> entry_wdata[207]/SI  capture 25 ps later
+
+The first two setup paths start at ``axi_arready``, whose 625 ps input delay leaves 595 ps, and run through the
+master's fill-wait decode (10 cells, 452 ps at SS) into the store buffer. The third runs from the queue's read
+pointer through the request mux to the comparator's master stage. Two hold cells (72 ps) that the hold repair
+put on its way, and two buffers (153 ps) that carry it from the master fence to the corner, take a fifth of it.
+The next steps would be to move the hold cells onto the branch of the short path that needs them, and to give
+the long wire to the comparator a stronger driver. The hold paths are shift paths between two leaves of the master's and checker's
+lanes, which the flow repairs with a 10 ps margin. The scan order by leaf keeps them few (184 buffers).
+
 3 Open items
 ------------
 
-- Sign-off passes on run 11, but its VDD drop keeps only 0.05 points of the 2.4% limit (2.94% against 3% at 1.25
-  times the virus power), at one clock buffer in the channel between the data and check macros
-  (``runs/ir_grid_design.rst``).
-- Hold buffers are 9% of the cells (5,184 in run 11). The scan order took their cause off the shift paths, but
-  the core port registers behind late clock gates still need delay on their inputs (section 2.11). A tree that
-  places each gated branch's buffers beside its gate was not run.
-- Setup at sign-off fell from +84.7 ps (run 8) to +34.3 ps (run 9), with the denser M7 straps and the larger
-  comparator. The worst paths run from the queue's read pointer to the load table's wait mask in both lanes.
+- The worst IR drop of run 13 lies in the tag macros (1.57% on VDD, 1.61% on VSS at the virus power, 1.97% and
+  2.01% at 1.25 times it). It is the macros' own current, charged at their full access power every cycle, in the
+  6 um tag row midway between two pad rows.
+- The hold buffers left in run 13 (1,263) sit mostly on outputs and SRAM inputs, whose hold needs follow from the
+  budgets and the macros' hold time. The worst hold paths at FF are shift paths between leaves, +11.4 ps.
+- The third worst setup path carries two hold cells and a long wire into the comparator (section 2.13). Neither
+  was mended.
 - DRC runs on 80 of the 400 windows, as the sign-off command samples them.
 - The SRAM views are typical only, so every figure of power, IR drop and macro timing is an estimate.

@@ -15,16 +15,16 @@ laiwu_l1d,bench_virus_start_ns,2751
 laiwu_l1d,bench_virus_store_rate,0.062
 laiwu_l1d,bench_virus_tag_access_rate,0.601
 laiwu_l1d,bench_workload_cycles,18367
-laiwu_l1d,cell_area_um2,9781.37
-laiwu_l1d,core_area_um2,37791.4
+laiwu_l1d,cell_area_um2,9069.36
+laiwu_l1d,core_area_um2,37686.4
 laiwu_l1d,die_area_um2,37791.4
 laiwu_l1d,excepted_endpoints,4
 laiwu_l1d,exceptions,5
-laiwu_l1d,hold_slack_ns,0.005078
+laiwu_l1d,hold_slack_ns,0.011409
 laiwu_l1d,max_delays_ns,11.25
 laiwu_l1d,period_ns,1.25
-laiwu_l1d,power_mw,68.2184
-laiwu_l1d,setup_slack_ns,0.034124
+laiwu_l1d,power_mw,57.7176
+laiwu_l1d,setup_slack_ns,0.08185
 laiwu_l1d,synth_cells,43862
 laiwu_l1d,timed_endpoints,73652
-laiwu_l1d,wire_length_um,806000
+laiwu_l1d,wire_length_um,667374

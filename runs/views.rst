@@ -2,8 +2,9 @@
 Hand-off views of the block
 ==============================
 
-The views describe the routed block of run 11 (``build/final``, commit 0a0ac52) for a top that places it beside the
-fault collection and clock monitor neighbor. ``make views`` writes them into ``build/views/`` and runs three checks
+The views describe the routed block (``build/final``) for a top that places it beside the fault collection and
+clock monitor neighbor. Sections 1 and 2 give the figures of run 11 (commit 0a0ac52), on which the views were
+first written and checked, and section 3 the checks on run 13, whose views are committed in ``views/``. ``make views`` writes them into ``build/views/`` and runs three checks
 on them: ``views-check``, ``views-gds`` and ``views-clock``. Timing views cover the three sign-off corners SS, TT and
 FF in the func mode.
 
@@ -223,9 +224,21 @@ listed below.
    FAIL outline M5: 74 shapes beyond the LEF's outline, up to 0.023 um past the north and south edges
    FAIL outline other layers: 10 other layers reach beyond the outline: 10/0 0.022 um (1314 shapes, north and south), ...
 
-The fix lies in the floorplan rather than in the views, since the rows and the straps' ends would have to stop
-inside the outline. Until then a top must keep its own shapes away from those two edges, as the integration notes
-say.
+The fix lies in the floorplan rather than in the views. From run 13 on the rows stop one row (0.27 um) short of the
+north and south edges (specification, section 13.1), and the straps end with them. On run 13 ``make views`` passes
+all three checks, and the stream keeps inside the outline on every layer:
+
+.. code-block:: text
+
+   PASS outline M1: 0 shapes beyond the LEF's outline
+   PASS outline M5: 0 shapes beyond the LEF's outline
+   PASS outline other layers: 0 other layers reach beyond the outline
+   PASS views-gds: 0 of 21 items failed, tolerance 0.001 um
+   PASS views-clock: 0 of 12 items failed, tolerance 1 ps
+   PASS views-check: 0 failures
+
+On run 13 the model arcs lie within 2.6 ps of the block's port timing (hold at ``axi_wready``, SS), against the
+5 ps tolerance, and the clock arcs within 0.01 ps of the block's latency.
 
 4 Not checked
 =============
