@@ -82,7 +82,7 @@ The design is one flat level, so its timing in the sign-off run is already flat 
 Release 1.1 takes the weak points of release 1.0 at their cause, the clock tree's buffers outside the lane fences.
 The figures of the two releases are compared below.
 
-| Figure                                 | Release 1.0 (run 11, c38fd9b) | Release 1.1 (run 13, 61a1411) | Issue target |
+| Figure                                 | Release 1.0 (run 11, c38fd9b) | Release 1.1 (run 13, 61a1411) | Aim of 1.1   |
 |----------------------------------------|-------------------------------|-------------------------------|--------------|
 | Hold buffers                           | 5,184                         | 1,263                         | at most 2,600 |
 | Least hold slack (FF), sign-off        | +5.1 ps                       | +11.4 ps                      | at least +5 ps |
