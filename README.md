@@ -8,7 +8,7 @@ pair. Every array word carries a SEC-DED code with its row address and way folde
 
 <img src="doc/layout.png" alt="Layout of laiwu_l1d: lane regions, SRAM macros, notch and bump pads" width="400">
 
-The design is **signed off**: the full sign-off run on run 13 ends with SIGNOFF PASS (29 checks passed, none open). Release 1.0 is tagged `v1.0`; see section 3.
+The design is **signed off**: the full sign-off run on run 13 ends with SIGNOFF PASS (29 checks passed, none open). Release 1.1 is tagged `v1.1`; see section 3.
 
 ## 1. Targets and results
 
@@ -98,8 +98,10 @@ The figures of the two releases are compared below.
 | Cells routed                           | 56,766                        | 49,346                        | |
 | Tree buffers, clock wire               | 4,118, 155 mm                 | 920, 32 mm                    | |
 
-Release 1.0 is commit c38fd9b, tagged `v1.0`. `make signoff` from a clean checkout of that commit reproduced run 11
-cell for cell and ended with SIGNOFF PASS, and `signoff run signoff/laiwu_l1d.toml --release` gave SIGNOFF PASS.
+Release 1.1 is the commit tagged `v1.1`, and release 1.0 is commit c38fd9b, tagged `v1.0`. For each release,
+`make signoff` from a clean checkout of the tagged commit rebuilds the design to GDS and must end with SIGNOFF PASS
+and every own step passed, and `signoff run signoff/laiwu_l1d.toml --release` must give SIGNOFF PASS on that build.
+The results of these runs are recorded in `runs/runs.rst` (section 2.12 for release 1.0, 2.14 for release 1.1).
 
 The views that `make views` writes into `build/views/` are the merged GDS (`laiwu_l1d.gds`), the LEF abstract
 (`laiwu_l1d.lef`), a Liberty model at SS, TT and FF (`laiwu_l1d_{SS,TT,FF}.lib`), the routed netlist without and
