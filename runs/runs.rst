@@ -489,6 +489,29 @@ The next steps would be to move the hold cells onto the branch of the short path
 the long wire to the comparator a stronger driver. The hold paths are shift paths between two leaves of the master's and checker's
 lanes, which the flow repairs with a 10 ps margin. The scan order by leaf keeps them few (184 buffers).
 
+2.14 Release 1.1
+~~~~~~~~~~~~~~~~
+
+The release commit ea0c62d (tag ``v1.1``) was cloned into an empty folder and ``make signoff`` run there with the
+default 8 threads. The flow reproduced run 13 exactly (49,346 cells, setup +71.8 ps and hold +12.0 ps at the end of
+the flow, the same global route overflow lines), the rebuilt views equalled the committed ones, and the pictures
+drawn from it are identical to the committed ones. Every step passed:
+
+.. code-block:: text
+
+    PASS  rebuilt      6 of 6 items passed, 4 s
+    PASS  record       31 of 31 items passed, 0 s
+    SIGNOFF PASS laiwu_l1d: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    PASS views, signoff-run, ir-maps, layout-picture, check-floorplan-final, check-vt-final,
+         check-scan-shift-final, check-reset4, check-clock-zones-final, power-report, hold-buffers,
+         hold-buffers-fault
+
+The lock check was not applicable there, since the clone has no locked files beside it; the sign-off run of run 13
+in the working tree passed it (3 of 3 items). The whole ``make signoff`` took 64 minutes, and its power report read
+the figures of run 13 (virus 57.703 mW, workload 55.766 mW at TT). ``signoff run signoff/laiwu_l1d.toml --release``
+on the same build ended with SIGNOFF PASS (29 passed) in 19 minutes. ``make ci`` in a fresh clone at commit 5876f11,
+whose flow and checks are those of the release, passed 16 of 16 steps in 11.7 minutes.
+
 3 Open items
 ------------
 

@@ -98,10 +98,12 @@ The figures of the two releases are compared below.
 | Cells routed                           | 56,766                        | 49,346                        | |
 | Tree buffers, clock wire               | 4,118, 155 mm                 | 920, 32 mm                    | |
 
-Release 1.1 is the commit tagged `v1.1`, and release 1.0 is commit c38fd9b, tagged `v1.0`. For each release,
-`make signoff` from a clean checkout of the tagged commit rebuilds the design to GDS and must end with SIGNOFF PASS
-and every own step passed, and `signoff run signoff/laiwu_l1d.toml --release` must give SIGNOFF PASS on that build.
-The results of these runs are recorded in `runs/runs.rst` (section 2.12 for release 1.0, 2.14 for release 1.1).
+Release 1.1 is commit ea0c62d, tagged `v1.1`, and release 1.0 is commit c38fd9b, tagged `v1.0`. `make signoff`
+from a clean checkout of ea0c62d rebuilt the design to GDS, reproduced run 13 cell for cell, and ended with
+SIGNOFF PASS (29 passed, the recorded figures and the committed views equal to the rebuilt ones) and every own
+step passed, in 64 minutes. `signoff run signoff/laiwu_l1d.toml --release` on that build gave SIGNOFF PASS (29
+passed). `make ci` in a fresh clone passed 16 of 16 steps in 12 minutes. The runs are recorded in `runs/runs.rst`,
+section 2.14 (section 2.12 for release 1.0).
 
 The views that `make views` writes into `build/views/` are the merged GDS (`laiwu_l1d.gds`), the LEF abstract
 (`laiwu_l1d.lef`), a Liberty model at SS, TT and FF (`laiwu_l1d_{SS,TT,FF}.lib`), the routed netlist without and
