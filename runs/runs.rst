@@ -510,7 +510,9 @@ The lock check was not applicable there, since the clone has no locked files bes
 in the working tree passed it (3 of 3 items). The whole ``make signoff`` took 64 minutes, and its power report read
 the figures of run 13 (virus 57.703 mW, workload 55.766 mW at TT). ``signoff run signoff/laiwu_l1d.toml --release``
 on the same build ended with SIGNOFF PASS (29 passed) in 19 minutes. ``make ci`` in a fresh clone at commit 5876f11,
-whose flow and checks are those of the release, passed 16 of 16 steps in 11.7 minutes.
+whose flow and checks are those of the release, passed 16 of 16 steps in 11.7 minutes. ``make model`` at the
+release's records commit found no error in either protocol model (messages 3,205,977 states in 94 s, pipeline
+198,299 states in 20 s), with the RTL unchanged since release 1.0.
 
 3 Open items
 ------------

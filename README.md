@@ -73,7 +73,7 @@ The own checks that the sign-off command does not make are listed below, with th
 | Power of the sustained workload beside the virus   | `power-report`               | workload 55.8 mW, virus 57.7 mW (1.035) at TT |
 | IR maps at 1.25 times the virus power              | `ir-maps`                    | VDD 1.97%, VSS 2.01% worst |
 | Hand-off views against the block, the layout and the clock | `views`              | pass: arcs within 2.6 ps, 21 of 21 layout items, clock arcs within 0.01 ps |
-| Protocol models (outside CI)                       | `make model`                 | no error (session 1: 133 s and 31 s) |
+| Protocol models (outside CI)                       | `make model`                 | no error: 3.2 M states in 94 s and 198 k in 20 s (at f5556b5) |
 
 The design is one flat level, so its timing in the sign-off run is already flat timing across the whole block.
 
