@@ -46,16 +46,20 @@ quiet_between = sed -n '/$(2)/,/$(3)/p' $(1) | grep -E '^\[(WARNING|ERROR) [A-Z]
 # the job reads as enables, and an x that the reference findings show in the RTL may take any value.
 EQUIV_DIR = $(realpath $(BUILD))/equiv
 
-# $(call equivalence,placed netlist without scan outputs)
+# $(call equivalence,netlist without scan outputs[,folder,RTL files,synthesis hints]) checks the
+# release's RTL unless other sources are given.
 define equivalence
-	@echo "equivalence: $(1) against the RTL, in $(EQUIV_DIR)"
-	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	@cp $(1) $(EQUIV_DIR)/in/net.v
-	@cp -r $(BUILD)/synth/hints $(EQUIV_DIR)/in/hints
+	$(eval equiv_dir   := $(if $(2),$(realpath $(BUILD))/$(2),$(EQUIV_DIR)))
+	$(eval equiv_rtl   := $(if $(3),$(3),$(RTL_SNAPSHOT)))
+	$(eval equiv_hints := $(if $(4),$(4),$(BUILD)/synth/hints))
+	@echo "equivalence: $(1) against the RTL in $(dir $(firstword $(equiv_rtl))), in $(equiv_dir)"
+	@rm -rf $(equiv_dir) && mkdir -p $(equiv_dir)/in
+	@cp $(1) $(equiv_dir)/in/net.v
+	@cp -r $(equiv_hints) $(equiv_dir)/in/hints
 	@$(SYNTHESIS) ref --top $(DESIGN) $(foreach lib,$(LIBS_SS) $(MACRO_LIBS),--lib $(lib)) \
 	    $(foreach port,$(SCAN_OUT),--remove-port $(port)) \
-	    --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(abspath $(RTL_SNAPSHOT)) \
-	    > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	    --findings $(equiv_dir)/in/ref.findings -o $(equiv_dir)/in/ref.v $(abspath $(equiv_rtl)) \
+	    > $(equiv_dir)/ref.log 2>&1 || { tail -20 $(equiv_dir)/ref.log; exit 1; }
 	@printf '%s\n' \
 	    "input_paths:" \
 	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -64,7 +68,7 @@ define equivalence
 	    "verilog_design2_top: '$(DESIGN)'" \
 	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(LIBS_SS) $(MACRO_LIBS),'$(lib)'))]" \
 	    "mode: replace" \
-	    "golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/in/ref.findings \
+	    "golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(equiv_dir)/in/ref.findings \
 	        && echo dont_care || echo free)" \
 	    "coarse_cells: true" \
 	    "clock: ['clk']" \
@@ -77,8 +81,8 @@ define equivalence
 	    "budget_wall_s: 3600" \
 	    "report_json: 'equiv.json'" \
 	    "log_file: 'equiv.log'" \
-	    > $(EQUIV_DIR)/job.yaml
-	@cd $(EQUIV_DIR) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
+	    > $(equiv_dir)/job.yaml
+	@cd $(equiv_dir) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; \
 	    status=$$?; tail -5 run.log; exit $$status
 endef
 
