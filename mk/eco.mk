@@ -11,7 +11,7 @@ ECO1_SYNTH   := $(ECO1)/synth
 ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO1_RTL     := $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
 
-.PHONY: eco1-src eco1-synth
+.PHONY: eco1-src eco1-synth eco1-layout eco1-gds
 
 # ----------------------------------------------------------------------------
 # Patched sources
@@ -49,5 +49,49 @@ $(ECO1_SYNTH)/$(DESIGN).v: $(ECO1_SYNTH)/inputs.sha1
 	@rm -rf $(ECO1_SYNTH)/stages $(ECO1_SYNTH)/hints $(ECO1_SYNTH)/rtl
 	@mkdir -p $(ECO1_SYNTH)/rtl && cp $(ECO1_RTL) $(ECO1_SYNTH)/rtl/
 	@$(call synthesize,$(ECO1_SYNTH)/synth.log)
+
+# ----------------------------------------------------------------------------
+# Layout ECO on the signed-off database
+# ----------------------------------------------------------------------------
+# The base's final database is opened, patched, routed where touched and filled; the result stands in
+# build/eco1/final beside its netlist, DEF and GDS.
+ECO1_FINAL := $(ECO1)/final
+
+eco1-layout: $(ECO1_FINAL)/$(DESIGN).def
+
+$(ECO1_FINAL)/inputs.sha1: $(BUILD)/final/$(DESIGN).odb flow/setup.tcl flow/corners.tcl flow/eco1.tcl \
+                           constraints/func.sdc FORCE
+	@$(stamp)
+
+$(ECO1_FINAL)/$(DESIGN).def: $(ECO1_FINAL)/inputs.sha1
+	@export ECO_DIR=$(ECO1_FINAL); $(call layout,flow/eco1.tcl,$(ECO1_FINAL)/eco1.log)
+	@$(call route_overflow,$(ECO1_FINAL)/eco1.log)
+	@grep '^eco1:' $(ECO1_FINAL)/eco1.log
+
+eco1-gds: $(ECO1_FINAL)/$(DESIGN).gds
+
+$(ECO1_FINAL)/$(DESIGN).gds: $(ECO1_FINAL)/$(DESIGN).def flow/merge_gds.py
+	@echo "gds: flow/merge_gds.py, log $(ECO1_FINAL)/merge_gds.log"
+	@$(PYTHON_EXE) flow/merge_gds.py --def $< --top $(DESIGN) --tech $(KIT)/KLayout/asap7.lyt \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(KIT_GDS) --black-box 'fakeram*' \
+	    --out $@ > $(ECO1_FINAL)/merge_gds.log 2>&1 || { tail -20 $(ECO1_FINAL)/merge_gds.log; exit 1; }
+	@cat $(ECO1_FINAL)/merge_gds.log
+
+# ----------------------------------------------------------------------------
+# Equivalence of the routed netlists
+# ----------------------------------------------------------------------------
+# The ECO's routed netlist against the patched RTL, and the release's routed netlist against the
+# release's RTL, both with the scan outputs taken off.
+.PHONY: equiv-final equiv-eco1
+
+equiv-final: $(BUILD)/final/$(DESIGN).def
+	@export EQUIV_DB=$(BUILD)/final/$(DESIGN).odb EQUIV_NETLIST=$(BUILD)/final/$(DESIGN).equiv.v; \
+	    $(call layout,flow/equiv_netlist.tcl,$(BUILD)/final/equiv_netlist.log)
+	$(call equivalence,$(BUILD)/final/$(DESIGN).equiv.v,equiv_final)
+
+equiv-eco1: $(ECO1_FINAL)/$(DESIGN).def $(ECO1_SYNTH)/$(DESIGN).v
+	@export EQUIV_DB=$(ECO1_FINAL)/$(DESIGN).odb EQUIV_NETLIST=$(ECO1_FINAL)/$(DESIGN).equiv.v; \
+	    $(call layout,flow/equiv_netlist.tcl,$(ECO1_FINAL)/equiv_netlist.log)
+	$(call equivalence,$(ECO1_FINAL)/$(DESIGN).equiv.v,equiv_eco1,$(addprefix $(ECO1_SYNTH)/rtl/,$(notdir $(RTL_FILES))),$(ECO1_SYNTH)/hints)
 
 .DEFAULT_GOAL := $(eco_default_goal)
