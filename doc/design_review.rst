@@ -276,3 +276,61 @@ root as an error, and that the injection, reset and latency rules still hold.
      - minor
      - The sections were corrected.
      - none
+
+4 Review of functional ECO 1
+============================
+
+Release 1.2 changes the configuration window as a functional ECO on the layout of release 1.1 (specification,
+section 16). The plan of the change was reviewed in the same way before it was built, and the rows below answer
+each case that the review showed. The last column names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - A new cell of a lane that joins no group is legalized outside the exclusive lane region, as the tree
+       buffers of run 11 were, and breaks the common-cause separation of the lanes.
+     - serious
+     - Each new lane cell is named under its lane and joins the group of the register that it serves before
+       legalization. The patch counts new cells outside their fence and base cells that moved.
+     - ECO stage log (0 outside, 0 moved); ``check-floorplan`` on the ECO's layout; sign-off ``frozen``
+   * - E2
+     - A counter write is overtaken by the count of an older ``INJECT``: ``INJECT`` followed at once by a clear
+       of ``CNT_MISMATCH`` reads 1, against the rule that a window load sees every older window store. Release
+       1.1 has the same fault with a clear.
+     - serious
+     - No store issues while the hold-off of an older window store lasts, so a window store lands after every
+       effect of the one before it (specification, section 9.1).
+     - ``+test=window``, ``INJECT`` then a ``CNT_MISMATCH`` write at spacings 1 to 6
+   * - E3
+     - A size test inside ``l1d_lane_config`` alone leaves a 1-byte store to ``WAY_DISABLE`` busy in the store
+       buffer for ever, since its sequence never starts and never ends, and every later store waits behind it.
+     - serious
+     - The size test acts on ``config_start`` and ``cfg_write_valid`` at the store buffer's issue, where the
+       entry's size is held, and an ignored store is freed at issue like any window store.
+     - ``+test=window``, a 1-byte ``WAY_DISABLE`` store followed by nine stores and a window load
+   * - E4
+     - Whether an event in the cycle of a counter write counts cannot be tested without the latency from a
+       window store's acceptance to its effect.
+     - major
+     - The interface specification states it (section 5.1) and what a write does with later events of older
+       loads and stores (section 5.2).
+     - ``+test=window``, write and event spacing swept
+   * - E5
+     - Coverage and mutants of the release's RTL say nothing about the patched logic.
+     - major
+     - CI runs design, bench, coverage and mutants of the ECO's configuration on the patched RTL.
+     - ``make ci``
+   * - E6
+     - An ECO that starts from the routed database before hold repair and fill, or shares the release's folders
+       and targets, signs off a layout that differs from the one that it patched.
+     - major
+     - The ECO starts from the final database, and has its own build folder, sign-off configuration with a
+       frozen table, targets and views.
+     - sign-off ``frozen`` of the ECO's configuration

@@ -191,11 +191,33 @@ bytes until the line is replaced.
 ----------
 
 The window covers 0xFFFF_F000 to 0xFFFF_F0FF, every access with ``req_addr[31:8]`` = 0xFFFFF0. The register index is
-``req_addr[7:2]``, and each register is 32 bits wide, two to a 64-bit word. A store writes
-``req_wdata[32*req_addr[2] + 15 : 32*req_addr[2]]`` into the register, whatever its size and byte lanes, so software
-should use 32-bit stores. A window store takes effect when it leaves the store buffer, in order with every older
-store, and is never seen on AXI. A window load returns the value left by every older window store and by no younger
-one.
+``req_addr[7:2]``, and each register is 32 bits wide, two to a 64-bit word. A 32-bit store (``req_size`` = 2)
+writes ``req_wdata[32*req_addr[2] + 15 : 32*req_addr[2]]`` into the register. A window store of 1, 2 or 8 bytes is
+accepted, posted, ordered and freed like any other window store, but it writes no register, starts no way-disable
+sequence and injects nothing. Window loads of every size are answered.
+
+A window store takes effect when it leaves the store buffer, in order with every older store and after every effect
+of every older window store, and is never seen on AXI. A window load returns the value left by every older window
+store and by no younger one. The effects of a 32-bit window store are timed below for a store that is accepted at
+edge 0 while the store buffer is empty and no older window store is in its hold-off.
+
+==========================================  ==================================================================
+Effect                                      Edge
+==========================================  ==================================================================
+counter holds the written value             4
+``WAY_DISABLE`` bits that the store clears  3 (bits that it sets follow the sequence of section 5.3)
+``fcu_err`` error code of an ``INJECT``     sampled at 7 (section 6)
+``CNT_MISMATCH`` counts that injection      8
+==========================================  ==================================================================
+
+A later window store takes effect at least 5 cycles after the one before it, once that store's injected count has
+landed. While that hold-off lasts no store of any class leaves the store buffer, so the next store behind a window
+store leaves it 5 cycles after the window store at the earliest.
+
+Release 1.1 wrote every window store whatever its size, so a byte store to the upper half of a counter's slot
+cleared the counter and an 8-byte store wrote the lower register of the two with the upper word's data. It also
+issued window stores back to back, so an ``INJECT`` followed at once by a counter write had the injected count land
+after the write.
 
 5.2 Register map
 ----------------
@@ -208,15 +230,20 @@ Index  Address      Name                   Access              Reset  Content
 0x00   0xFFFF_F000  ``WAY_DISABLE``        read, write         0      bit w = 1 disables way w (bits [3:0]), [15:4] read 0
 0x01   0xFFFF_F004  ``INJECT``             write, reads 0      0      a write with bit 4 set injects a mismatch in group
                                                                       [3:0] for one cycle (section 6)
-0x04   0xFFFF_F010  ``CNT_CORRECTABLE``    read, write clears  0      correctable error events
-0x05   0xFFFF_F014  ``CNT_UNCORRECTABLE``  read, write clears  0      uncorrectable error events
-0x06   0xFFFF_F018  ``CNT_AXI_ERROR``      read, write clears  0      R beats and B responses with SLVERR or DECERR
-0x07   0xFFFF_F01C  ``CNT_MISMATCH``       read, write clears  0      cycles with a comparator difference outside reset
+0x04   0xFFFF_F010  ``CNT_CORRECTABLE``    read, write loads   0      correctable error events
+0x05   0xFFFF_F014  ``CNT_UNCORRECTABLE``  read, write loads   0      uncorrectable error events
+0x06   0xFFFF_F018  ``CNT_AXI_ERROR``      read, write loads   0      R beats and B responses with SLVERR or DECERR
+0x07   0xFFFF_F01C  ``CNT_MISMATCH``       read, write loads   0      cycles with a comparator difference outside reset
 other                                      reads 0             0      writes are ignored
 =====  ===========  =====================  ==================  =====  ====================================================
 
-The counters saturate at 0xFFFF. A write clears a counter whatever its data, and an event in the same cycle as the
-clear is not counted. A load's look-up pass counts one event of each class that it sees when it requests a scrub,
+The counters saturate at 0xFFFF. A write sets a counter to its 16 data bits, so a write of 0 clears it, and an
+event in the same cycle as the write is not counted. An event on 0xFFFF leaves the counter there, and an R error
+and a B error in one cycle take ``CNT_AXI_ERROR`` from 0xFFFE to 0xFFFF. Events are counted in the cycle in which
+they occur and are not ordered with window stores. An event of an older load, or the error response of an older
+store's B channel, that comes after a counter write is therefore added to the written value: an uncached store
+whose B response is an error, followed by a write of ``CNT_AXI_ERROR``, leaves the written value plus one. Release
+1.1 cleared a counter on any write, whatever its data. A load's look-up pass counts one event of each class that it sees when it requests a scrub,
 hits or misses, and nothing when it waits for an older store or for a scrub already under way. Every array read of a
 store update counts likewise, except that a read that leads to a tag repair counts only the repaired tag's class. A
 load replayed after a scrub therefore counts a permanent correctable fault twice, and the scrub's own reads count

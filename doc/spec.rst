@@ -700,25 +700,37 @@ Register          Held in    Written by
 ================  =========  ===========================================================
 ``WAY_DISABLE``   each lane  the lane itself, when the window store reaches the head
 ``INJECT``        ``u_cfg``  the master lane's ``cfg_wr_valid``
-``CNT_*`` (four)  ``u_cfg``  ``ev_*`` strobes and the mismatch strobe, cleared by writes
+``CNT_*`` (four)  ``u_cfg``  ``ev_*`` strobes and the mismatch strobe, loaded by writes
 ================  =========  ===========================================================
 
-Window stores are posted in the store buffer and take effect in order when they issue (section 5.2). A store to
-``WAY_DISABLE`` starts the lane's own sequence (section 9.2) and raises no strobe. Every other window store raises
-``cfg_wr_valid`` for one cycle, from a register in the cycle after it issues, with the index and 16 data bits. Every
+Window stores are posted in the store buffer and take effect in order when they issue (section 5.2). The store
+buffer holds each entry's size, and only a 4-byte window store acts when it issues. A 4-byte store to
+``WAY_DISABLE`` starts the lane's own sequence (section 9.2) and raises no strobe. Every other 4-byte window store
+raises ``cfg_wr_valid`` for one cycle, from a register in the cycle after it issues, with the index and 16 data
+bits. A window store of another size issues and is freed at once like any window store, but raises neither the
+sequence's start nor ``cfg_write_valid``. The test sits at the issue, because a test inside ``l1d_lane_config``
+alone would leave a 1-byte store to ``WAY_DISABLE`` waiting for a sequence that never ends. Every
 window load whose mask is empty issues ``cfg_rd_valid`` with its index for one cycle, also for ``WAY_DISABLE`` and
 unused indexes. ``u_cfg`` answers with the registered
 ``cfg_rd_data`` in the next cycle and drives zero in cycles without a read. The checker receives ``cfg_rd_data``
 through ``u_delay`` two cycles later, when its own read is two cycles later too. For index 0x00 the lane answers
-from its own ``WAY_DISABLE``. A counter write and an event in the same cycle leave the counter at zero.
+from its own ``WAY_DISABLE``. A counter write loads the 16 data bits, and a write and an event in the same cycle
+leave the counter at the written value.
 ``ev_axi_error`` is a 2-bit count, so an R error and a B error in one cycle add two to ``CNT_AXI_ERROR`` at once.
 
-A window load raises ``cfg_rd_valid`` no earlier than 5 cycles after the ``cfg_wr_valid`` strobe of an older window
-store, so that a counter read sees every event that the store causes. For an ``INJECT`` write with its strobe in
+A window load raises ``cfg_rd_valid``, and a window store its ``cfg_wr_valid``, no earlier than 5 cycles after the
+``cfg_wr_valid`` strobe of an older window store, so that a counter read or write comes after every event that the
+older store causes. No store of any class issues while this hold-off lasts. Holding back the other classes costs
+at most 4 cycles behind a window store, and the issue logic needs no test of the entry's class for it. For an ``INJECT`` write with its strobe in
 cycle c, ``u_cfg`` sets the injection in cycle c + 1, the comparator's leaf, middle and mismatch registers
 follow in cycles c + 2 to c + 4, and ``CNT_MISMATCH`` holds the new count from cycle c + 5. The lane starts the
 hold-off with the write request, one cycle ahead of the strobe, and a window load starts in S3 at the earliest
-4 cycles after the strobe, one cycle ahead of its ``cfg_rd_valid``.
+4 cycles after the strobe, one cycle ahead of its ``cfg_rd_valid``. A store issues at the earliest in that cycle
+too, and its strobe follows one cycle later.
+
+Release 1.1 acted on window stores of every size, cleared a counter on any write, and issued window stores back to
+back, so that a counter write could land ahead of the count of an older ``INJECT``. Release 1.2 changes these three
+points as functional ECO 1 (section 16).
 
 9.2 Way disable
 ---------------
@@ -1067,3 +1079,48 @@ clock skew (the 50 ps hold with 10% added, plus the 10 ps uncertainty).
 
 At the trial netlist, the placed slack at SS with scan flops, clock gates, derates and uncertainty must be within 5%
 of the period (-62 ps). SLVT cells may be at most 35% of all cells, and LVT and RVT are free.
+
+16 Functional ECO 1
+===================
+
+16.1 Change
+-----------
+
+Release 1.2 takes three changes of the configuration window into the signed-off layout of release 1.1 as a
+functional ECO (section 9.1 and the interface specification, section 5). The RTL of release 1.1 stays as it is,
+and the change is a patch to a copy of it, which synthesis reads on its own only to give the equivalence checks
+their reference. The table below lists where each change sits in the RTL.
+
+=========================================  ============================  ======================================
+Change                                     RTL                           Lanes
+=========================================  ============================  ======================================
+Size test on ``config_start`` and          ``l1d_lane_store_buffer``     both
+``cfg_write_valid`` at issue
+No store issues during the window          ``l1d_lane_store_buffer``,    both
+hold-off                                   ``l1d_lane``
+A counter write loads its data             ``l1d_cfg``                   shared (``u_cfg``)
+=========================================  ============================  ======================================
+
+16.2 Netlist patch
+------------------
+
+The patch is built on the final database of release 1.1, after its hold repair and fill, and every base cell keeps
+its place. New cells are found by query from register names, which synthesis keeps, and from two decodes that the
+base netlist holds: the idle decode of the way-disable sequence (an AND of the two state registers' inverted
+outputs) and the hold-off's end (an AND of the three count registers' inverted outputs).
+
+* The hold-off gates the idle decode on its way into the issue logic. The decode's other loads, which belong to the
+  sequence's own next state, keep it ungated.
+* The ready term of the issue logic, the cell that the gated decode enters, is ANDed with an entry term: the
+  entry at the issue pointer is a window store whose size is not 4 bytes. Where this ignored issue is true, the
+  registers that a window store writes are patched at their D pins. Those left at rest (``cfg_wr_*``, the
+  hold-off count, the sequence state and the entry's busy flag) take an AND with its inverse, because an issue
+  waits for the sequence and the hold-off to end. ``WAY_DISABLE`` takes an OR with its held value, and the
+  sequence's pending ways and the store buffer's sequence entry take their held value by a multiplexer.
+* Each counter's D pin takes an OR with its data bit under its own write select. The counter's old next state is
+  zero under a write, and its clock gate already opens on one.
+
+A new cell of a lane is named under the lane and joins the group of the register that it serves, so that
+legalization keeps it inside the lane's exclusive region. The patch then routes only the nets whose pins it
+touched, fills the layout again and writes its own views.
+

@@ -140,7 +140,7 @@ proc new_cell {master name anchor inputs} {
         error "eco1: no master $master"
     }
     set inst [odb::dbInst_create $::block $lib_master $name]
-    set net  [odb::dbNet_create $::block $name]
+    set net  [odb::dbNet_create $::block ${name}_y]
     foreach {pin input} $inputs {
         [$inst findITerm $pin] connect $input
         touch $input

@@ -89,9 +89,75 @@ equiv-final: $(BUILD)/final/$(DESIGN).def
 	    $(call layout,flow/equiv_netlist.tcl,$(BUILD)/final/equiv_netlist.log)
 	$(call equivalence,$(BUILD)/final/$(DESIGN).equiv.v,equiv_final)
 
+# The release's routed netlist against the patched RTL must fail, with the checker's own verdict.
+.PHONY: equiv-eco1-fault equiv-release-patched
+
+equiv-release-patched: $(ECO1_SYNTH)/$(DESIGN).v
+	$(call equivalence,$(BUILD)/final/$(DESIGN).equiv.v,equiv_eco1_fault,$(addprefix $(ECO1_SYNTH)/rtl/,$(notdir $(RTL_FILES))),$(ECO1_SYNTH)/hints)
+
+equiv-eco1-fault: equiv-final
+	@if $(MAKE) --no-print-directory equiv-release-patched > $(BUILD)/equiv_eco1_fault.log 2>&1; then \
+	    echo "FAIL equiv-eco1-fault: the release's netlist passed against the patched RTL"; exit 1; \
+	fi; \
+	grep -m1 'Verdict: NOT EQUIVALENT' $(BUILD)/equiv_eco1_fault/run.log \
+	    && echo "PASS equiv-eco1-fault: the release's netlist fails against the patched RTL" \
+	    || { echo "FAIL equiv-eco1-fault: the check stopped for another reason"; tail -5 $(BUILD)/equiv_eco1_fault.log; exit 1; }
+
 equiv-eco1: $(ECO1_FINAL)/$(DESIGN).def $(ECO1_SYNTH)/$(DESIGN).v
 	@export EQUIV_DB=$(ECO1_FINAL)/$(DESIGN).odb EQUIV_NETLIST=$(ECO1_FINAL)/$(DESIGN).equiv.v; \
 	    $(call layout,flow/equiv_netlist.tcl,$(ECO1_FINAL)/equiv_netlist.log)
 	$(call equivalence,$(ECO1_FINAL)/$(DESIGN).equiv.v,equiv_eco1,$(addprefix $(ECO1_SYNTH)/rtl/,$(notdir $(RTL_FILES))),$(ECO1_SYNTH)/hints)
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the ECO
+# ----------------------------------------------------------------------------
+# The views' rules read build/final, so they run on a build folder of their own whose final stage is
+# the ECO's. The models and constraints are committed in views/eco1, and the LEF must stay the release's,
+# since pins and outline are frozen.
+ECO1_VIEWS_BUILD := $(ECO1)/views_build
+ECO1_VIEWS       := $(ECO1_VIEWS_BUILD)/views
+ECO1_COMMITTED   := views/eco1
+
+.PHONY: eco1-views eco1-views-commit
+
+eco1-views: $(ECO1_FINAL)/$(DESIGN).gds
+	@mkdir -p $(ECO1_VIEWS_BUILD) && ln -sfn ../final $(ECO1_VIEWS_BUILD)/final
+	@$(MAKE) --no-print-directory views BUILD=$(ECO1_VIEWS_BUILD)
+
+eco1-views-commit:
+	@mkdir -p $(ECO1_COMMITTED)
+	@cp $(addprefix $(ECO1_VIEWS)/$(DESIGN),$(VIEW_CORNERS:%=_%.lib) $(VIEW_MODES:%=_%.sdc)) $(ECO1_COMMITTED)/
+	@echo "eco1-views-commit: models and constraints copied into $(ECO1_COMMITTED)/"
+
+# ----------------------------------------------------------------------------
+# Sign-off and own checks of the ECO's layout
+# ----------------------------------------------------------------------------
+ECO1_CONFIG := signoff/$(DESIGN)_eco1.toml
+ECO1_OWN    := $(ECO1)/own
+
+.PHONY: eco1-signoff-run eco1-check-floorplan eco1-check-vt eco1-check-scan-shift eco1-check-reset4 \
+        eco1-check-clock-zones
+
+eco1-signoff-run:
+	signoff run $(ECO1_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+
+eco1-check-floorplan:
+	@mkdir -p $(ECO1_OWN)
+	$(call floorplan_check,$(ECO1_FINAL)/$(DESIGN).def) > $(ECO1_OWN)/floorplan.log 2>&1; status=$$?; \
+	    grep -E '^(PASS|FAIL|NOTE)' $(ECO1_OWN)/floorplan.log || tail -20 $(ECO1_OWN)/floorplan.log; \
+	    exit $$status
+
+eco1-check-vt:
+	python3 scripts/vt_mix.py $(ECO1_FINAL)/$(DESIGN).def
+
+eco1-check-scan-shift:
+	$(MAKE) --no-print-directory check-scan-shift SCAN_NETLIST=$(ECO1_FINAL)/$(DESIGN).v OWN=$(ECO1_OWN)
+
+eco1-check-reset4:
+	$(MAKE) --no-print-directory check-reset4 RTL_FILES="$(ECO1_RTL)" RESET4_NETLIST=$(ECO1_FINAL)/$(DESIGN).v \
+	    OWN=$(ECO1_OWN)
+
+eco1-check-clock-zones:
+	$(MAKE) --no-print-directory check-clock-zones CLOCK_DB=$(ECO1_FINAL)/$(DESIGN).odb OWN=$(ECO1_OWN)
 
 .DEFAULT_GOAL := $(eco_default_goal)

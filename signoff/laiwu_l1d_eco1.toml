@@ -16,6 +16,35 @@ def   = "build/eco1/final/laiwu_l1d.def"
 gds   = "build/eco1/final/laiwu_l1d.gds"
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# make eco1-views writes them into build/eco1/views_build/views, and make eco1-views-commit copies the
+# models and constraints into views/eco1. Pins and outline are frozen, so the LEF is the release's.
+[[rebuilt]]
+committed = "views/laiwu_l1d.lef"
+built     = "build/eco1/views_build/views/laiwu_l1d.lef"
+
+[[rebuilt]]
+committed = "views/eco1/laiwu_l1d_SS.lib"
+built     = "build/eco1/views_build/views/laiwu_l1d_SS.lib"
+
+[[rebuilt]]
+committed = "views/eco1/laiwu_l1d_TT.lib"
+built     = "build/eco1/views_build/views/laiwu_l1d_TT.lib"
+
+[[rebuilt]]
+committed = "views/eco1/laiwu_l1d_FF.lib"
+built     = "build/eco1/views_build/views/laiwu_l1d_FF.lib"
+
+[[rebuilt]]
+committed = "views/eco1/laiwu_l1d_func.sdc"
+built     = "build/eco1/views_build/views/laiwu_l1d_func.sdc"
+
+[[rebuilt]]
+committed = "views/eco1/laiwu_l1d_shift.sdc"
+built     = "build/eco1/views_build/views/laiwu_l1d_shift.sdc"
+
+# ----------------------------------------------------------------------------
 # Frozen layout
 # ----------------------------------------------------------------------------
 [frozen]
@@ -34,3 +63,17 @@ max    = 500
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+# Targets of the ECO beside the specification's limits: setup in func at SS, hold at every corner, and
+# static drop at the virus power on the worse rail
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.070
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.010
+
+[[goal]]
+figure = "ir_drop_pct"
+max    = 2.16
