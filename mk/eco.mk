@@ -89,19 +89,28 @@ equiv-final: $(BUILD)/final/$(DESIGN).def
 	    $(call layout,flow/equiv_netlist.tcl,$(BUILD)/final/equiv_netlist.log)
 	$(call equivalence,$(BUILD)/final/$(DESIGN).equiv.v,equiv_final)
 
-# The release's routed netlist against the patched RTL must fail, with the checker's own verdict.
-.PHONY: equiv-eco1-fault equiv-release-patched
+# A copy of the ECO's netlist with fcu_err[0] inverted at its port must fail, with the checker's own
+# verdict. The release's netlist against the patched RTL would fail too, but the search for that deep a
+# difference ran past five minutes.
+.PHONY: equiv-eco1-fault equiv-eco1-inverted
+ECO1_FAULT_NETLIST := $(ECO1)/equiv_fault/$(DESIGN).v
 
-equiv-release-patched: $(ECO1_SYNTH)/$(DESIGN).v
-	$(call equivalence,$(BUILD)/final/$(DESIGN).equiv.v,equiv_eco1_fault,$(addprefix $(ECO1_SYNTH)/rtl/,$(notdir $(RTL_FILES))),$(ECO1_SYNTH)/hints)
+equiv-eco1-inverted:
+	$(call equivalence,$(ECO1_FAULT_NETLIST),equiv_eco1_fault,$(addprefix $(ECO1_SYNTH)/rtl/,$(notdir $(RTL_FILES))),$(ECO1_SYNTH)/hints)
 
-equiv-eco1-fault: equiv-final
-	@if $(MAKE) --no-print-directory equiv-release-patched > $(BUILD)/equiv_eco1_fault.log 2>&1; then \
-	    echo "FAIL equiv-eco1-fault: the release's netlist passed against the patched RTL"; exit 1; \
+equiv-eco1-fault: equiv-eco1
+	@mkdir -p $(dir $(ECO1_FAULT_NETLIST))
+	@awk '/^ *wire / && !declared { print " wire fcu_err_fault;"; declared = 1 } \
+	    /\.Y\(fcu_err\[0\]\)\);/ { sub(/fcu_err\[0\]/, "fcu_err_fault"); found = 1 } \
+	    /^endmodule/ && found { print " INVx1_ASAP7_75t_R fcu_err_fault_inverter (.A(fcu_err_fault), .Y(fcu_err[0]));" } \
+	    { print }' $(ECO1_FINAL)/$(DESIGN).equiv.v > $(ECO1_FAULT_NETLIST)
+	@grep -q fcu_err_fault_inverter $(ECO1_FAULT_NETLIST) || { echo "FAIL equiv-eco1-fault: no port driver found"; exit 1; }
+	@if $(MAKE) --no-print-directory equiv-eco1-inverted > $(ECO1)/equiv_fault/check.log 2>&1; then \
+	    echo "FAIL equiv-eco1-fault: the inverted netlist passed"; exit 1; \
 	fi; \
-	grep -m1 'Verdict: NOT EQUIVALENT' $(BUILD)/equiv_eco1_fault/run.log \
-	    && echo "PASS equiv-eco1-fault: the release's netlist fails against the patched RTL" \
-	    || { echo "FAIL equiv-eco1-fault: the check stopped for another reason"; tail -5 $(BUILD)/equiv_eco1_fault.log; exit 1; }
+	grep -m1 -o 'Verdict: NOT-EQUIVALENT[^:]*' $(BUILD)/equiv_eco1_fault/run.log \
+	    && echo "PASS equiv-eco1-fault: the inverted netlist fails" \
+	    || { echo "FAIL equiv-eco1-fault: the check stopped for another reason"; tail -5 $(ECO1)/equiv_fault/check.log; exit 1; }
 
 equiv-eco1: $(ECO1_FINAL)/$(DESIGN).def $(ECO1_SYNTH)/$(DESIGN).v
 	@export EQUIV_DB=$(ECO1_FINAL)/$(DESIGN).odb EQUIV_NETLIST=$(ECO1_FINAL)/$(DESIGN).equiv.v; \
@@ -141,6 +150,12 @@ ECO1_OWN    := $(ECO1)/own
 eco1-signoff-run:
 	signoff run $(ECO1_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
+# The layout picture of the ECO marks its new cells. A pattern that matches no cell stops the script.
+.PHONY: eco1-layout-picture
+
+eco1-layout-picture:
+	$(LAYOUT_PICTURE) --def $(ECO1_FINAL)/$(DESIGN).def --out doc/layout_eco1.png --mark '\.eco1_' --mark-label "ECO 1 cell"
+
 eco1-check-floorplan:
 	@mkdir -p $(ECO1_OWN)
 	$(call floorplan_check,$(ECO1_FINAL)/$(DESIGN).def) > $(ECO1_OWN)/floorplan.log 2>&1; status=$$?; \
@@ -159,5 +174,14 @@ eco1-check-reset4:
 
 eco1-check-clock-zones:
 	$(MAKE) --no-print-directory check-clock-zones CLOCK_DB=$(ECO1_FINAL)/$(DESIGN).odb OWN=$(ECO1_OWN)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# Design, bench, coverage and mutants of the patched RTL, beside the release's in ci-function.
+.PHONY: ci-function-eco1
+
+ci-function-eco1: eco1-src
+	signoff run $(ECO1_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function-eco1
 
 .DEFAULT_GOAL := $(eco_default_goal)

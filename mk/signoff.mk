@@ -20,7 +20,7 @@ FINAL_ODB     := $(BUILD)/final/$(DESIGN).odb
 SIGNOFF_STEPS := views signoff-run equiv-final ir-maps layout-picture check-floorplan-final check-vt-final \
                  check-scan-shift-final check-reset4 check-clock-zones-final power-report hold-buffers \
                  hold-buffers-fault \
-                 eco1-views eco1-signoff-run equiv-eco1 equiv-eco1-fault eco1-check-floorplan eco1-check-vt \
+                 eco1-views eco1-signoff-run equiv-eco1 equiv-eco1-fault eco1-layout-picture eco1-check-floorplan eco1-check-vt \
                  eco1-check-scan-shift eco1-check-reset4 eco1-check-clock-zones
 
 signoff: gds eco1-gds

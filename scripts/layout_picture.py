@@ -44,6 +44,7 @@ TOP_GLUE     = re.compile(r"_\d+_(_\d+)?")
 PHYSICAL     = re.compile(r"(FILLER|TAPCELL|DECAP)")
 PAD_COLOUR   = {"VDD": (205, 0, 70), "VSS": (0, 0, 0)}
 MARK_HALF    = 5
+MARKED       = (250, 170, 0)
 
 MACRO_NAME   = re.compile(r"u_(?:(data)_(b\d)_(w\d)|(check)_(b\d)|(tag)(\d))\.u_macro")
 
@@ -62,10 +63,11 @@ def group_of(name):
     return "support"
 
 
-def read_components(def_path, sizes):
-    """Design name, placed standard cells by group, and the named SRAM macros."""
+def read_components(def_path, sizes, mark=None):
+    """Design name, placed standard cells by group, the named SRAM macros, and the cells whose names match mark."""
     cells = {group: [] for group in GROUPS}
     macros = []
+    marked = []
     design, dbu = def_path.stem, None
     with def_path.open() as lines:
         for line in lines:
@@ -109,10 +111,12 @@ def read_components(def_path, sizes):
                 macros.append((name, (x, y, x + width, y + height)))
             else:
                 cells[group_of(name)].append((x + width / 2, y + height / 2, width * height))
+                if mark and mark.search(name):
+                    marked.append((x + width / 2, y + height / 2))
         else:
             raise InputError(f"{def_path}: COMPONENTS section has no end")
     cells = {group: np.array(rows, dtype=float).reshape(-1, 3) for group, rows in cells.items()}
-    return design, cells, macros
+    return design, cells, macros, marked
 
 
 def macro_label(name):
@@ -220,7 +224,7 @@ def label_top(top, bottom, left, right, height, marks):
     return (start + end - height) / 2
 
 
-def draw_picture(design, outline, macros, pads, cells, path):
+def draw_picture(design, outline, macros, pads, cells, path, marked=(), mark_label=""):
     die_x0 = min(x for x, _ in outline)
     die_y0 = min(y for _, y in outline)
     die_x1 = max(x for x, _ in outline)
@@ -282,6 +286,12 @@ def draw_picture(design, outline, macros, pads, cells, path):
         right, bottom = to_px(x1, y0)
         canvas.frame(left, top, right, bottom, MACRO_EDGE, 1)
 
+    # Marked cells, each a dot with a dark rim
+    for x, y in marked:
+        px, py = to_px(x, y)
+        disc(canvas, px, py, 3, TEXT)
+        disc(canvas, px, py, 2, MARKED)
+
     # Outline and pad marks
     for (ax, ay), (bx, by) in zip(outline, outline[1:] + outline[:1]):
         canvas.line(*to_px(ax, ay), *to_px(bx, by), BLACK, 2)
@@ -303,8 +313,9 @@ def draw_picture(design, outline, macros, pads, cells, path):
     # Legend
     x, y = left + 18, top + 8
     box_right = right - 22
-    canvas.fill(x - 8, y, box_right, y + 206, WHITE)
-    canvas.frame(x - 8, y, box_right, y + 206, FAINT, 1)
+    legend_height = 206 + (20 if marked else 0)
+    canvas.fill(x - 8, y, box_right, y + legend_height, WHITE)
+    canvas.frame(x - 8, y, box_right, y + legend_height, FAINT, 1)
     y += 8
     canvas.text(x, y, design, TEXT, 3)
     y += 28
@@ -321,6 +332,11 @@ def draw_picture(design, outline, macros, pads, cells, path):
         canvas.frame(x, y, x + swatch + 1, y + swatch + 1, PAD_COLOUR[rail], 1)
         draw_pad_mark(canvas, rail, x + swatch / 2, y + swatch / 2)
         canvas.text(x + swatch + 8, y, f"{rail} bump pad", TEXT, 2)
+        y += 20
+    if marked:
+        disc(canvas, x + swatch / 2, y + swatch / 2, 3, TEXT)
+        disc(canvas, x + swatch / 2, y + swatch / 2, 2, MARKED)
+        canvas.text(x + swatch + 8, y, f"{mark_label} ({len(marked)})", TEXT, 2)
         y += 20
 
     # Scale bar
@@ -340,18 +356,23 @@ def main():
     parser.add_argument("--def", dest="def_path", type=Path, required=True, help="routed DEF")
     parser.add_argument("--lef", type=Path, nargs="+", required=True, help="technology, cell and macro LEF files")
     parser.add_argument("--out", type=Path, required=True, help="PNG file to write")
+    parser.add_argument("--mark", help="regular expression of cell names to mark with a dot")
+    parser.add_argument("--mark-label", default="marked cell", help="legend text of the marked cells")
     args = parser.parse_args()
 
     try:
         outline, _, pads = read_layout(args.def_path, args.lef)
         sizes = read_macro_sizes(args.lef)
-        design, cells, macros = read_components(args.def_path, sizes)
+        mark = re.compile(args.mark) if args.mark else None
+        design, cells, macros, marked = read_components(args.def_path, sizes, mark)
+        if mark and not marked:
+            raise InputError(f"{args.def_path}: no cell matches {args.mark}")
         if not macros:
             raise InputError(f"{args.def_path}: no SRAM macros")
         if not notch_of(outline):
             raise InputError(f"{args.def_path}: DIEAREA is not an L with one notch")
         args.out.parent.mkdir(parents=True, exist_ok=True)
-        draw_picture(design, outline, macros, pads, cells, args.out)
+        draw_picture(design, outline, macros, pads, cells, args.out, marked, args.mark_label)
     except (InputError, OSError) as error:
         print(f"layout_picture: error: {error}", file=sys.stderr)
         return 1
