@@ -65,6 +65,7 @@ Run  Cells   Area um2  Hold buffers  WNS ps  Hold    Overflow    Markers  Route 
 11   56,766  9,781     5,184         +34.1   +5.1    -           0        -      0            53.3 ps
 12   49,541  9,047     1,127         +40.7   +11.5   0 (2,285)   0        -      0            10.4 ps
 13   49,346  9,069     1,263         +81.9   +11.4   0 (2,616)   0        1.4 m  0            25.4 ps
+14   49,654  9,095     1,263         +82.4   +11.4   0 (0)       0        0.4 m  0            25.3 ps
 ===  ======  ========  ============  ======  ======  ==========  =======  =====  ===========  ===========
 
 The overflow of runs 9 to 11 was not read, because their flow builds no separate first global route. From run 12
@@ -75,6 +76,9 @@ routed netlist (``make hold-buffers``), as for run 11. Run 12 was timed by a ful
 record check failed only because its figures had moved from those of run 11. Run 10's
 sign-off was stopped after its timing, which failed on hold, so its setup, slew and skew were not read. Run 11 is
 the signed-off layout (``runs/signoff.csv``). The route times of runs 9 to 11 were not read.
+
+Run 14 is functional ECO 1 on the final database of run 13 (section 2.15). Its overflow is that of the incremental
+global route of the touched nets, and its route time that of the whole ECO stage.
 
 Run 8 repeats run 7 from the detailed route on, with a hold margin of 12 ps instead of 5 ps in the repair on
 extracted wires, because sign-off's extraction read the port path ``axi_rid[1]`` to ``u_delay.rid_stage[1]`` 1.5
@@ -514,6 +518,110 @@ whose flow and checks are those of the release, passed 16 of 16 steps in 11.7 mi
 release's records commit found no error in either protocol model (messages 3,205,977 states in 94 s, pipeline
 198,299 states in 20 s), with the RTL unchanged since release 1.0.
 
+2.15 Run 14: functional ECO 1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 14 is functional ECO 1 on the final database of run 13 (``make eco1-layout eco1-gds``, flow/eco1.tcl). The
+patch in ``eco/rtl.patch`` adds 18 lines of RTL and removes 8 in four files, 13 of them code and the rest comments
+(section 16 of the specification). Synthesis of the
+patched RTL gave 43,885 cells against 43,862, and that netlist is only the reference of the equivalence checks.
+
+The ECO found the two decodes that it builds on by query, in both lanes (``u_master._06664_`` gated at the issue
+logic's ready term ``remap9511``, ``u_checker._05960_`` at ``u_checker._17831_``), and added 308 cells:
+in each lane one gate of the hold-off, 50 cells of the ignored-issue term and 58 register patches, and 90 cells of
+the counter load in ``u_cfg``. No cell was removed, resized or moved, and no new lane cell stands outside its fence.
+The router took up 265 nets whose wires were destroyed and 308 new nets (sign-off counts 721 rerouted nets), with
+no overflow at full capacity and no edge over the adjusted capacity, and ended with 0 markers. The stage took 34 s
+on 8 threads. No timing repair was needed. The first patch, which took the issue from the toggle of the issue
+pointer's bit 0, came 323.5 ps short at SS: that pointer's next state arrives at 1,019 ps, and one NAND2 drove 46
+registers. Taking the ready term (794 ps) and one driver for each group of registers put it at +72.4 ps in the
+flow, against +71.8 ps for run 13.
+
+.. code-block:: text
+
+    eco1: 308 cells added, 413 nets touched
+    eco1: 0 base cells moved, 0 new cells outside their fence
+    eco1: 265 routed nets lost their wires, 308 new nets
+    eco1: extracted setup WNS    72.4 TNS       0.0  hold WNS    12.0 TNS      0.0 ps     0 slew or load misses   49654 cells   9094.7 um2
+    route: overflow 0 at full capacity, and no edge over the adjusted capacity in build/eco1/final/eco1.log
+
+The equivalence checker proved the routed netlist of run 14 equal to the patched RTL, and that of run 13 equal to the
+release's RTL, each with the verdict "EQUIVALENT (exit 0): the Lean checker accepted the certificate" (``make
+equiv-eco1``, ``make equiv-final``, about 30 s each). A copy of run 14's netlist with ``fcu_err[0]`` inverted at
+its port failed with "Verdict: NOT-EQUIVALENT (exit 1)" (``make equiv-eco1-fault``). The release's netlist checked
+against the patched RTL was stopped after 300 s of search without a verdict, so it serves as no fault. The sign-off
+rtl check of both configurations passes with this note, which it printed for release 1.0 as well (71 points then)::
+
+    note: not a full proof: 67 of 43453 compare points rest on 20000 random cycles (u_checker.u_engine.write_check_row[0],
+    u_checker.u_engine.write_check_row[10], u_checker.u_engine.write_check_row[11] and 64 more)
+
+The figures of run 13 and run 14 are compared below, from the full sign-off runs of each configuration.
+
+=========================================  ====================  ====================
+Figure                                     Run 13 (release 1.1)  Run 14 (ECO 1)
+=========================================  ====================  ====================
+Setup, func SS                             +81.9 ps              +82.4 ps
+Hold, least (FF)                           +11.4 ps              +11.4 ps
+Setup, shift SS                            +7,289 ps             +7,273 ps
+Port register skew, SS                     25.4 ps               25.3 ps
+Clock slew                                 37.6 ps               37.6 ps
+Static drop, VDD / VSS, virus power        1.57% / 1.61%         1.57% / 1.61%
+Power, virus run at TT                     57.72 mW              57.72 mW
+Clock power                                3.74 mW               3.74 mW
+Cells routed                               49,346                49,654
+Standard-cell area                         9,069.4 um2           9,094.7 um2
+Wire length                                667,374 um            671,344 um
+Cells added / removed / resized / moved    -                     308 / 0 / 0 / 0
+Nets rerouted                              -                     721
+Bench runs, coverage lines / branches      10, 99.6% / 99.4%     11, 99.6% / 99.4%
+Mutants, all / control                     30 of 30, 20 of 20    30 of 30, 20 of 20
+=========================================  ====================  ====================
+
+The worst drop stays in the tag macros on both rails (11.0 mV at ``u_tag2``, 11.2 mV at ``u_tag0``), since the ECO's
+cells sit in the lanes and in the corner, away from the tag row, and the power of the virus run moved by 0.01 mW.
+The worst setup path at SS of run 14 is the third of run 13, from the queue's read pointer to the comparator's
+master stage, now +82.4 ps against +85.5 ps, and the fill-wait paths from ``axi_arready`` that led run 13 now lie
+above it. The worst hold path is run 13's shift path between two leaves (+11.4 ps at FF). The worst path through a
+new cell keeps +114.3 ps at SS in the flow (``build/eco1/final/setup_new_cells.rpt``). The sign-off run on run 14
+ended as below.
+
+.. code-block:: text
+
+    PASS  frozen       6 of 6 items passed, 450 s
+    PASS  gatesim      22 of 22 items passed, 1211 s
+    PASS  mutants      2 of 2 items passed, 1467 s
+    PASS  goals        9 of 9 items passed, 0 s
+    setup/func/SS 0.082356 ns, u_master.u_queue.read_pointer[0]$_SDFFE_PP0P_/QN to u_compare.master_stage[136]$_DFF_P_/D
+    hold/func/FF 0.01141 ns, u_master.u_lookup.s3_words[215]$_DFF_P_/QN to u_master.u_lookup.s3_words[203]$_DFF_P_/SI
+    SIGNOFF PASS laiwu_l1d-eco1: 30 passed; not applicable: antenna, levels, faults, record
+
+The patched bench adds ``+test=window`` and more window traffic in the random runs. Its cases and what they found
+are listed below.
+
+- Stores of 1, 2 and 8 bytes to all six registers, alone and among traffic, with the registers preset so that any
+  write shows: no register changed and no error code appeared.
+- A 1-byte store to ``WAY_DISABLE`` followed by nine stores and a window load, once with the AW channel held so
+  that the store buffer fills: every store drained and the load was answered.
+- ``INJECT`` followed by a write of ``CNT_MISMATCH`` at spacings 1 to 6: the counter holds the written value. With
+  only the hold-off taken out of the RTL, spacings 1 to 3 failed, so the case separates the two releases.
+- An uncached store answered with SLVERR, then a preset of ``CNT_AXI_ERROR``: the preset plus one, at every B
+  latency from 1 to 8 cycles.
+- Presets, read-back and saturation of every counter, an R error and a B error in one cycle from 0xFFFC to 0xFFFF,
+  a sweep of the write against an event from 4 cycles before to 8 after (exactly one distance loses the event), and
+  a reset 1, 4, 9 or 30 cycles into a run of window stores.
+
+The latencies measured at the ports agree with the interface specification: a counter write holds its value from
+the 4th edge after acceptance, an ``INJECT`` shows on ``fcu_err`` at the 7th edge and is counted at the 8th, and an
+uncached store behind a counter write or ``INJECT`` raises AWVALID 4 cycles later than alone. Seven further
+mutants of the changed lines, made by hand (size test removed or altered, a write that also counts an event, a
+hold-off of 3 cycles), were all caught, and the window run fails at once on the RTL of release 1.1.
+
+Not checked: the Murphi models are unchanged, since they model neither store sizes nor counter values, and the
+Python reference model was checked by a script that was not kept. The existing bench fails a reset of exactly 3
+cycles, the minimum that the interface allows (``chk_req_ready`` is flagged high at the first edge after the
+release), so every reset test uses 4 to 7 cycles and the 3-cycle case stays untested. Whether the bench's rule or the
+RTL is at fault was not settled.
+
 3 Open items
 ------------
 
@@ -526,3 +634,13 @@ release's records commit found no error in either protocol model (messages 3,205
   was mended.
 - DRC runs on 80 of the 400 windows, as the sign-off command samples them.
 - The SRAM views are typical only, so every figure of power, IR drop and macro timing is an estimate.
+- The sign-off command's rtl check proves 43,386 of 43,453 compare points of both configurations, and the other 67
+  (``u_checker.u_engine.write_check_row``) rest on 20,000 random cycles. The equivalence checker proves both routed
+  netlists in full.
+- The planted fault of the ECO's equivalence check inverts a port, a difference that shows in the first cycles
+  after reset. A difference deep in the window logic (the release's netlist against the patched RTL) took the
+  checker more than 300 s of search and was stopped, so how long such a fault takes is not known.
+- The existing bench fails a reset of exactly 3 cycles, the minimum of the interface specification, so that case is
+  untested, and whether the bench or the RTL is at fault was not settled (section 2.15).
+- Behind a window store, every store waits out the hold-off, up to 4 cycles, which release 1.1 did not. The
+  bench's workload and virus runs have no window stores, so their figures do not show it.

@@ -8,13 +8,16 @@ pair. Every array word carries a SEC-DED code with its row address and way folde
 
 <img src="doc/layout.png" alt="Layout of laiwu_l1d: lane regions, SRAM macros, notch and bump pads" width="400">
 
-The design is **signed off**: the full sign-off run on run 13 ends with SIGNOFF PASS (29 checks passed, none open). Release 1.1 is tagged `v1.1`; see section 3.
+The design is **signed off** as release 1.2: functional ECO 1 (section 3.1) is patched into the signed-off layout of
+release 1.1, and the full sign-off runs of both configurations end with SIGNOFF PASS. Release 1.1 is tagged `v1.1`
+and release 1.2 `v1.2`; see section 3.
 
 ## 1. Targets and results
 
 The targets below are the specification's. Each measured figure names the run and the commit that it came from.
-Run 13 is the routed design of the runs table (`runs/runs.rst`), built from commit 61a1411, and "sign-off" is the
-full `signoff run` on it, recorded in `runs/signoff.csv`.
+Run 13 is the routed design of release 1.1 in the runs table (`runs/runs.rst`), built from commit 61a1411, and
+"sign-off" is the full `signoff run` on it, recorded in `runs/signoff.csv`. Run 14 is release 1.2, functional ECO 1
+on run 13. Its figures, compared with run 13's in section 3.1, lie within 0.6 ps of these, and it adds 308 cells.
 
 | Target                               | Limit                                   | Measured                          | Run, commit            |
 |--------------------------------------|-----------------------------------------|-----------------------------------|------------------------|
@@ -51,13 +54,21 @@ every check, SIGNOFF PASS, with nothing pending (`runs/runs.rst`, section 2.13).
 What is closed and what stays weak:
 
 - Closed: static IR drop on both rails, setup and hold in both modes at every corner, port budgets and skew,
-  equivalence, crossings, DRC, LVS, the comparator's latent faults, scan_en timing, and the hand-off views with
-  their checks against the layout and the block's clock (`runs/views.rst`).
+  crossings, DRC, LVS, the comparator's latent faults, scan_en timing, and the hand-off views with their checks
+  against the layout and the block's clock (`runs/views.rst`).
+- Equivalence: the equivalence checker proves the routed netlists of release 1.1 and of ECO 1 equal to their RTL
+  in full (`make equiv-final`, `make equiv-eco1`). The sign-off command's own rtl check passes on both, but says
+  of each: "not a full proof: 67 of 43453 compare points rest on 20000 random cycles
+  (u_checker.u_engine.write_check_row[0], ... and 64 more)". A rebuild of release 1.0 printed the same note with
+  71 points, which its records did not quote.
 - The worst IR drop lies in the tag macros, with 0.8 points of the 2.4% limit left on each rail.
 - 1,263 hold buffers remain, mostly on outputs and SRAM inputs. The third worst setup path carries two of them
   into the comparator (`runs/runs.rst`, section 2.13).
 - Every power, IR and macro timing figure rests on typical-only SRAM views and is an estimate. DRC runs on 80 of
   400 windows, as the sign-off command samples them. Mismatch latency is exactly 7 cycles, the limit.
+- The bench fails a reset of exactly 3 cycles, the interface's minimum, so that case is untested, and whether the
+  bench or the RTL is at fault was not settled. Behind a window store of release 1.2 every store waits out the
+  hold-off, up to 4 cycles (`runs/runs.rst`, section 3).
 
 The own checks that the sign-off command does not make are listed below, with their make targets.
 
@@ -74,10 +85,75 @@ The own checks that the sign-off command does not make are listed below, with th
 | IR maps at 1.25 times the virus power              | `ir-maps`                    | VDD 1.97%, VSS 2.01% worst |
 | Hand-off views against the block, the layout and the clock | `views`              | pass: arcs within 2.6 ps, 21 of 21 layout items, clock arcs within 0.01 ps |
 | Protocol models (outside CI)                       | `make model`                 | no error: 3.2 M states in 94 s and 198 k in 20 s (at f5556b5) |
+| Routed netlist against its RTL, full proof         | `equiv-final`                | equivalent |
+
+The own checks on the layout of ECO 1 (run 14) are listed below.
+
+| Check                                              | Target                       | Result on run 14 |
+|----------------------------------------------------|------------------------------|------------------|
+| Routed netlist against the patched RTL, full proof | `equiv-eco1`                 | equivalent; a copy with one port inverted fails (`equiv-eco1-fault`) |
+| Floorplan and scan rules, new lane cells in their fences | `eco1-check-floorplan` | 52 of 52 pass |
+| Scan shift through all 16 chains at 10 ns          | `eco1-check-scan-shift`      | pass, 0 wrong bits |
+| Four-state reset on the patched RTL and the netlist | `eco1-check-reset4`         | pass on both |
+| SLVT share                                         | `eco1-check-vt`              | pass, 0.6% |
+| Clock insertion and skew by zone                   | `eco1-check-clock-zones`     | pass, skew 37.2 ps over all sinks at FF |
+| Hand-off views against the block, the layout and the clock | `eco1-views`         | pass: 21 of 21 layout items, 12 of 12 clock arcs |
+| Layout picture with the new cells marked           | `eco1-layout-picture`        | `doc/layout_eco1.png` |
 
 The design is one flat level, so its timing in the sign-off run is already flat timing across the whole block.
 
-## 3. Release
+## 3. Releases
+
+### 3.1 Release 1.2: functional ECO 1
+
+Release 1.2 changes the configuration window in three ways, as the interface specification (section 5) and the
+specification (sections 9.1 and 16) describe. Only 4-byte window stores take effect, and stores of 1, 2 or 8 bytes
+are freed without writing anything. A counter write loads its data instead of clearing the counter. A window store
+takes effect after every effect of the window store before it, because no store leaves the store buffer during the
+hold-off that window loads already wait out. The review rows of the change are E1 to E6 in
+`doc/design_review.rst`, section 4.
+
+The change is built as an ECO on the signed-off layout of release 1.1, which `make` still rebuilds unchanged:
+
+- `eco/` holds the change as patches (`rtl.patch`, `tb.patch`, `model.patch`). `make eco1-src` applies them to a
+  copy in `build/eco1/src`, and `make eco1-synth` synthesizes the patched RTL there as the reference of the
+  equivalence checks.
+- `make eco1-layout` runs `flow/eco1.tcl` on the final database of release 1.1. It finds the points to patch by
+  query, adds 308 cells with every base cell locked, puts each new lane cell into its lane's fence group, routes
+  only the touched nets, and fills the layout again. `make eco1-gds` merges its stream, and `make eco1-views`
+  writes its views, whose models and constraints are committed in `views/eco1` (the LEF stays the release's).
+- `signoff/laiwu_l1d_eco1.toml` signs the ECO off with the specification's limits, a frozen table that starts from
+  the final DEF of release 1.1, and the goals of the ECO: at most 500 cells added and removed, no base cell moved,
+  setup in func at SS of at least +70 ps, hold of at least +10 ps and static drop of at most 2.16%.
+
+The figures of both releases are compared below. Run 13 is signed off by `signoff/laiwu_l1d.toml` and run 14 by
+`signoff/laiwu_l1d_eco1.toml` (`runs/runs.rst`, section 2.15).
+
+| Figure                                  | Release 1.1 (run 13, 61a1411) | Release 1.2 (run 14, c46dae5) | Target of 1.2 |
+|-----------------------------------------|-------------------------------|-------------------------------|---------------|
+| Setup, func SS, sign-off                | +81.9 ps                      | +82.4 ps                      | at least +70 ps |
+| Hold, least over corners (FF)           | +11.4 ps                      | +11.4 ps                      | at least +10 ps |
+| Setup, shift SS                         | +7,289 ps                     | +7,273 ps                     | met |
+| Port register skew, SS / TT / FF        | 25.4 / 20.1 / 17.3 ps         | 25.3 / 20.1 / 17.3 ps         | at most 62.5 ps |
+| Clock slew                              | 37.6 ps                       | 37.6 ps                       | at most 60 ps |
+| Static drop at the virus power, VDD     | 1.57%                         | 1.57%                         | at most 2.16% |
+| Static drop at the virus power, VSS     | 1.61%                         | 1.61%                         | at most 2.16% |
+| Power of the virus run at TT, sign-off  | 57.72 mW                      | 57.72 mW                      | reported |
+| Cells routed, standard-cell area        | 49,346, 9,069.4 um2           | 49,654, 9,094.7 um2           | |
+| Cells added, removed, resized, moved    | -                             | 308, 0, 0, 0                  | at most 500 added and removed, none moved |
+| Nets rerouted                           | -                             | 721                           | |
+| Global route overflow                   | 0 (2,616 tracks over 75%)     | 0 (none over 75%, incremental) | 0 |
+| DRC, LVS, router markers                | clean, clean, 0               | clean, clean, 0               | clean |
+| Bench runs, lines, branches             | 10, 99.6%, 99.4%              | 11, 99.6%, 99.4%              | all pass, 90% |
+| Mutants, all / control                  | 30 of 30, 20 of 20            | 30 of 30, 20 of 20            | 26 of 30, 14 of 20 |
+| ECO stage time                          | -                             | 34 s on 8 threads             | |
+
+Equivalence is proved in full by the equivalence checker for both routed netlists against their own RTL. The
+sign-off command's rtl check notes on both that 67 of 43,453 compare points rest on random cycles (section 2).
+
+RELEASE_RUNS_12
+
+### 3.2 Release 1.1
 
 Release 1.1 takes the weak points of release 1.0 at their cause, the clock tree's buffers outside the lane fences.
 The figures of the two releases are compared below.
@@ -118,16 +194,19 @@ KLayout). The tools that run synthesis, layout, simulation and the equivalence c
 step that each runs, are described in `tools/README.rst`. The scripts use Python 3 with NumPy and the KLayout
 module, which the machine's tool installation provides.
 
-The test command runs the function checks (lock, design, bench, coverage, mutants), the flow through global
-placement, the equivalence check of the placed netlist, the early sign-off run, the project's own floorplan,
-threshold and bump checks, and the comparator's structure, stuck-at fault and error pair checks:
+The test command runs the function checks (lock, design, bench, coverage, mutants) of release 1.1 and of the
+patched RTL of ECO 1, the flow through global placement, the equivalence check of the placed netlist, the early
+sign-off run, the project's own floorplan, threshold and bump checks, and the comparator's structure, stuck-at
+fault and error pair checks:
 
     make ci
 
 It ends with a line that counts the passed and failed steps. `.ci/run` installs what the checks use on a fresh
-machine and calls it. `make signoff` rebuilds every result from a clean checkout to GDS and runs the sign-off
-command, the own checks on the routed design, the IR maps, the layout picture, the power report and the hand-off
-views. `make views` writes the hand-off views into `build/views/`. `make model` runs the protocol models.
+machine and calls it. `make signoff` rebuilds every result from a clean checkout to GDS, ECO 1 included, and runs
+for each of the two configurations the sign-off command, the equivalence check of the routed netlist, the own checks
+on the routed design and the hand-off views, and for release 1.1 also the IR maps, the layout picture, the power
+report and the hold buffer count. `make views` and `make eco1-views` write the hand-off views into `build/views/`
+and `build/eco1/views_build/views/`. `make model` runs the protocol models.
 
 ## 5. Documents
 
