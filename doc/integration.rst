@@ -256,7 +256,10 @@ code then misses 1 read in 256 and miscorrects 72, so a system that needs more m
 Software reaches the block's registers with loads and stores to 0xFFFF_F000 to 0xFFFF_F0FF from either core. These
 accesses never reach AXI, and the chip must map nothing there that these cores need. The window holds
 ``WAY_DISABLE``, ``INJECT`` and the four error counters, whose map and access rules are given in the interface
-specification, section 5. Software should use 32-bit stores to them.
+specification, section 5. From release 1.2 only 32-bit stores take effect, and stores of other sizes are dropped
+without an error, so a driver must use 32-bit stores. A counter write loads its data, so a start-up test can preset
+a counter near 0xFFFF and check its saturation. Events are not ordered with the write, so a test that presets a
+counter must let older loads and stores finish first.
 
 13 Scan
 =======
@@ -314,6 +317,10 @@ latency (section 5). On run 11 the first check found the cells of the outer rows
 straps up to 23 nm past the south and north edges of the outline. From run 13 on the rows stop one row short of
 those edges, and on run 13 every pin, obstruction and drawn shape matches the LEF, and every clock arc lies within
 0.01 ps of the block's latency.
+
+Release 1.2 hands over the views of functional ECO 1 (run 14), written by ``make eco1-views``. Its pins and outline
+are those of release 1.1, and its LEF equals the committed one. Its three models and two mode files are committed
+in ``views/eco1``. The same three checks pass on it (21 of 21 layout items, 12 of 12 clock arcs).
 
 15 Figures that rest on estimates
 =================================

@@ -151,7 +151,10 @@ The figures of both releases are compared below. Run 13 is signed off by `signof
 Equivalence is proved in full by the equivalence checker for both routed netlists against their own RTL. The
 sign-off command's rtl check notes on both that 67 of 43,453 compare points rest on random cycles (section 2).
 
-RELEASE_RUNS_12
+Release 1.2 is the commit tagged `v1.2`. As for the releases before it, `make signoff` from a clean checkout of the
+tagged commit rebuilds release 1.1's layout to GDS and ECO 1 on it, and must end with SIGNOFF PASS for both
+configurations and every own step passed, and `signoff run --release` must give SIGNOFF PASS for both on that
+build. The results of these runs are recorded in `runs/runs.rst`, section 2.16.
 
 ### 3.2 Release 1.1
 
