@@ -147,7 +147,7 @@ ECO1_OWN    := $(ECO1)/own
 .PHONY: eco1-signoff-run eco1-check-floorplan eco1-check-vt eco1-check-scan-shift eco1-check-reset4 \
         eco1-check-clock-zones
 
-eco1-signoff-run:
+eco1-signoff-run: eco1-synth
 	signoff run $(ECO1_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # The layout picture of the ECO marks its new cells. A pattern that matches no cell stops the script.
