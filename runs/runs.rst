@@ -620,7 +620,66 @@ Not checked: the Murphi models are unchanged, since they model neither store siz
 Python reference model was checked by a script that was not kept. The existing bench fails a reset of exactly 3
 cycles, the minimum that the interface allows (``chk_req_ready`` is flagged high at the first edge after the
 release), so every reset test uses 4 to 7 cycles and the 3-cycle case stays untested. Whether the bench's rule or the
-RTL is at fault was not settled.
+RTL is at fault was not settled by a run (section 3).
+
+2.16 Release 1.2
+~~~~~~~~~~~~~~~~
+
+The release commit was first d6cdd79. It was cloned into an empty folder and ``make signoff`` run there with the
+default 8 threads. The flow reproduced run 13 exactly (49,346 cells, setup +71.8 ps and hold +12.0 ps at the end of
+the flow) and the ECO stage reproduced run 14 (308 cells added, 0 moved, +72.4 ps), and the pictures drawn from them
+equal the committed ones. Every step of release 1.1 passed:
+
+.. code-block:: text
+
+    signoff-run | PASS  record       31 of 31 items passed, 0 s
+    signoff-run | SIGNOFF PASS laiwu_l1d: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    equiv-final | Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate
+    power-report | virus      2751-12881       57.703 mW, workload 55.766 mW, ratio 1.035
+    PASS views, signoff-run, equiv-final, ir-maps, layout-picture, check-floorplan-final, check-vt-final,
+         check-scan-shift-final, check-reset4, check-clock-zones-final, power-report, hold-buffers,
+         hold-buffers-fault, eco1-views
+
+The ECO's sign-off step then failed at once, because the patched sources and their netlist were missing: make built
+them only in the later equivalence step, and the working tree had them from earlier runs.
+
+.. code-block:: text
+
+    FAIL  design       2 of 4 items passed, 0 s
+            fail files: 25 named files do not exist: build/eco1/src/rtl/l1d_pkg.sv, ...
+    ERROR bench        0 of 1 items passed, 0 s
+
+Commit bf07a7a makes ``make signoff`` and the ECO's sign-off step build them first, and the tag ``v1.2`` was moved
+to it. The run was stopped, the clone moved to bf07a7a, and ``make signoff`` run again on the same build with the
+ECO's steps alone (``SIGNOFF_STEPS`` set to the ten ``eco1`` and ``equiv-eco1`` steps), since the release's steps
+and everything that they read were unchanged and had passed. Every stage was taken from the build by its stamps, and
+only the patched sources and their synthesis were made anew:
+
+.. code-block:: text
+
+    eco1-signoff-run | PASS  rebuilt      6 of 6 items passed, 2 s
+    eco1-signoff-run | PASS  frozen       6 of 6 items passed, 401 s
+    eco1-signoff-run | PASS  gatesim      22 of 22 items passed, 1413 s
+    eco1-signoff-run | PASS  mutants      2 of 2 items passed, 1719 s
+    eco1-signoff-run | PASS  record       32 of 32 items passed, 0 s
+    eco1-signoff-run | SIGNOFF PASS laiwu_l1d-eco1: 30 passed; not applicable: lock, antenna, levels, faults
+    equiv-eco1-fault | Verdict: NOT-EQUIVALENT (exit 1)
+    PASS eco1-views, eco1-signoff-run, equiv-eco1, equiv-eco1-fault, eco1-layout-picture, eco1-check-floorplan,
+         eco1-check-vt, eco1-check-scan-shift, eco1-check-reset4, eco1-check-clock-zones
+
+This second run took 35 minutes, and the picture of the ECO that it drew equals the committed one.
+
+A single ``make signoff`` of bf07a7a with every step of both configurations was therefore not run end to end.
+
+``signoff run --release`` on the same build gave SIGNOFF PASS for both configurations: ``signoff/laiwu_l1d.toml``
+with 29 passed in 35 minutes (run on the build of d6cdd79, whose release steps and files are those of bf07a7a), and
+``signoff/laiwu_l1d_eco1.toml`` with 30 passed in 37 minutes, each beside another sign-off run. The lock check was
+not applicable in the clone, which has no locked files beside it. In the working tree, the sign-off runs of both
+configurations passed it (3 of 3 items for the release's configuration, 2 of 2 for the ECO's).
+
+``make ci`` in a fresh clone at commit e8e70c2, whose flow and checks are those of the release, passed 17 of 17
+steps in 16.0 minutes with 6 threads, while the clean ``make signoff`` ran beside it. The two function steps, of the
+release's RTL and of the patched RTL, took 261 s and 250 s.
 
 3 Open items
 ------------
@@ -641,6 +700,8 @@ RTL is at fault was not settled.
   after reset. A difference deep in the window logic (the release's netlist against the patched RTL) took the
   checker more than 300 s of search and was stopped, so how long such a fault takes is not known.
 - The existing bench fails a reset of exactly 3 cycles, the minimum of the interface specification, so that case is
-  untested, and whether the bench or the RTL is at fault was not settled (section 2.15).
+  untested (section 2.15). The checker's copy enters reset 2 cycles after the master's, up to 5 cycles after
+  ``rst_n`` falls, so after a 3-cycle pulse ``chk_req_ready`` can still be high at the first edge after the release,
+  which the bench's rule forbids. This reading was reasoned from the RTL and the bench, and was not run.
 - Behind a window store, every store waits out the hold-off, up to 4 cycles, which release 1.1 did not. The
   bench's workload and virus runs have no window stores, so their figures do not show it.

@@ -49,7 +49,10 @@ branches, and catches 30 of 30 drawn mutants over all modules and 20 of 20 in co
 routed to GDS with no router marker and no DRC error beyond the stock markers. The power grid is designed from
 the macros' current (specification, section 14). The clock tree is built with the lane fences lifted, so that
 every branch stands beside its registers (specification, section 11.1), and the full sign-off run on run 13 passes
-every check, SIGNOFF PASS, with nothing pending (`runs/runs.rst`, section 2.13).
+every check, SIGNOFF PASS, with nothing pending (`runs/runs.rst`, section 2.13). Release 1.2 adds functional ECO 1
+as a patch of the RTL, bench and model and a 308-cell patch of run 13's layout. Its bench passes all eleven runs
+with the same coverage and mutant figures, and the sign-off run on its layout (run 14) passes every check,
+SIGNOFF PASS, with nothing pending (section 2.15).
 
 What is closed and what stays weak:
 
@@ -66,8 +69,9 @@ What is closed and what stays weak:
   into the comparator (`runs/runs.rst`, section 2.13).
 - Every power, IR and macro timing figure rests on typical-only SRAM views and is an estimate. DRC runs on 80 of
   400 windows, as the sign-off command samples them. Mismatch latency is exactly 7 cycles, the limit.
-- The bench fails a reset of exactly 3 cycles, the interface's minimum, so that case is untested, and whether the
-  bench or the RTL is at fault was not settled. Behind a window store of release 1.2 every store waits out the
+- The bench fails a reset of exactly 3 cycles, the interface's minimum, so that case is untested. The checker's copy
+  enters reset 2 cycles after the master's, which can fall after such a short pulse ends, while the bench expects
+  `chk_req_ready` low from the release on. This reading was reasoned from the RTL and the bench, not run. Behind a window store of release 1.2 every store waits out the
   hold-off, up to 4 cycles (`runs/runs.rst`, section 3).
 
 The own checks that the sign-off command does not make are listed below, with their make targets.
@@ -154,7 +158,11 @@ sign-off command's rtl check notes on both that 67 of 43,453 compare points rest
 Release 1.2 is the commit tagged `v1.2`. As for the releases before it, `make signoff` from a clean checkout of the
 tagged commit rebuilds release 1.1's layout to GDS and ECO 1 on it, and must end with SIGNOFF PASS for both
 configurations and every own step passed, and `signoff run --release` must give SIGNOFF PASS for both on that
-build. The results of these runs are recorded in `runs/runs.rst`, section 2.16.
+build. The results of these runs are recorded in `runs/runs.rst`, section 2.16. For this release the clean-checkout
+run went in two parts on one build: every step of release 1.1 passed at d6cdd79, whose ECO sign-off step found the
+patched sources unbuilt, and after the fix in bf07a7a the ECO's ten steps passed on the same build. A single
+`make signoff` of bf07a7a with all steps was not run end to end. Both `--release` runs gave SIGNOFF PASS (29 and
+30 checks passed), and `make ci` passed 17 of 17 steps in 16 minutes.
 
 ### 3.2 Release 1.1
 
