@@ -67,7 +67,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=random +seed=4"
+      "+test=random +seed=4",
+      "+test=window"
     ]
   },
   "spec": "doc/spec.rst",

@@ -100,7 +100,7 @@ check-power-sources:
 # ----------------------------------------------------------------------------
 # Every step runs, so that one failure does not hide the next. A step that needs an earlier one's
 # output fails with it.
-CI_STEPS := ci-function ci-function-eco1 ci-flow equiv ci-early check-floorplan check-floorplan-fault check-scan-fault check-vt \
+CI_STEPS := ci-function ci-flow equiv ci-early check-floorplan check-floorplan-fault check-scan-fault check-vt \
             check-vt-fault check-power-sources check-comparator-netlist check-comparator-netlist-fault \
             check-comparator-faults check-comparator-faults-fault check-comparator-rule check-comparator-rule-fault
 

@@ -15,16 +15,12 @@ FINAL_ODB     := $(BUILD)/final/$(DESIGN).odb
 # Full run
 # ----------------------------------------------------------------------------
 # Every step runs, so that one failure does not hide the next; the target fails if any did. The views come
-# first, because sign-off compares the committed views with the ones built from this layout. The release's
-# steps come first, then those of functional ECO 1 on its layout, whose sign-off reads the patched sources and
-# their netlist.
+# first, because sign-off compares the committed views with the ones built from this layout.
 SIGNOFF_STEPS := views signoff-run equiv-final ir-maps layout-picture check-floorplan-final check-vt-final \
                  check-scan-shift-final check-reset4 check-clock-zones-final power-report hold-buffers \
-                 hold-buffers-fault \
-                 eco1-views eco1-signoff-run equiv-eco1 equiv-eco1-fault eco1-layout-picture eco1-check-floorplan eco1-check-vt \
-                 eco1-check-scan-shift eco1-check-reset4 eco1-check-clock-zones
+                 hold-buffers-fault
 
-signoff: gds eco1-gds eco1-synth
+signoff: gds
 	@mkdir -p $(CHECKS); rm -f $(CHECKS)/signoff_steps.txt; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	    if $(MAKE) --no-print-directory $$step > $(CHECKS)/signoff_$$step.log 2>&1; then \

@@ -156,7 +156,7 @@ class L1dReference:
 
     def store(self, address, size, data, uncached=False):
         if in_window(address):
-            self._window_write(address, data)
+            self._window_write(address, size, data)
             return
         if self.memory.write(address, size, data):
             self.count(CNT_AXI_ERROR)
@@ -172,7 +172,10 @@ class L1dReference:
             value = 0
         return value << (32 * ((address >> 2) & 1))
 
-    def _window_write(self, address, data):
+    # Window stores of another size than four bytes write nothing
+    def _window_write(self, address, size, data):
+        if size != 2:
+            return
         index = (address >> 2) & 0x3F
         value = (data >> (32 * ((address >> 2) & 1))) & 0xFFFF
         if index == WAY_DISABLE:
@@ -186,4 +189,4 @@ class L1dReference:
             if value & 0x10:
                 self.injections.append(value & 0xF)
         elif index in COUNTERS:
-            self.counters[index] = 0
+            self.counters[index] = value

@@ -73,13 +73,13 @@ module l1d_cfg
     end
   end
 
-  // A write clears the counter even when an event arrives in the same cycle.
+  // A write loads the counter even when an event arrives in the same cycle.
   always_ff @(posedge clk) begin
     for (int counter = 0; counter < COUNTERS; counter++) begin
       if (rst) begin
         count[counter] <= '0;
       end else if (wr_valid && (wr_index == counter_index[counter])) begin
-        count[counter] <= '0;
+        count[counter] <= wr_data;
       end else if (counter_event[counter] != 2'd0) begin
         count[counter] <= count_sum[counter][16] ? 16'hFFFF : count_sum[counter][15:0];
       end

@@ -490,6 +490,7 @@ module l1d_lane
     .fill_line         (fill_line),
     .cached_mode       (way_disable != 4'hF),
     .config_busy       (config_busy),
+    .window_settled    (window_settled),
     .engine_request    (store_request),
     .engine_addr       (store_engine_addr),
     .engine_data       (store_engine_data),

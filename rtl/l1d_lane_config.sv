@@ -33,7 +33,7 @@ module l1d_lane_config
   output logic [5:0]  cfg_wr_index,
   output logic [15:0] cfg_wr_data,
 
-  // window read hold-off
+  // window hold-off
   output logic        window_settled
 );
 
@@ -111,11 +111,12 @@ module l1d_lane_config
   end
 
   // --------------------------------------------------------------------------
-  // Window read hold-off
+  // Window hold-off
   // --------------------------------------------------------------------------
   // An INJECT write reaches CNT_MISMATCH 5 cycles after cfg_wr_valid, and a
   // window load raises cfg_rd_valid one cycle after it starts, so window loads
-  // start no earlier than 4 cycles after the strobe. The count begins with the
+  // start no earlier than 4 cycles after the strobe. Stores issue no earlier
+  // either, and raise their own strobe one cycle after they issue. The count begins with the
   // write request, a cycle ahead of the strobe. A load in S3 during the request
   // is older than the write, because a younger one still has it in its mask.
   localparam logic [2:0] SETTLE_CYCLES = 3'd4;

@@ -47,6 +47,7 @@ module l1d_lane_store_buffer
   // drain
   input  logic                  cached_mode,
   input  logic                  config_busy,
+  input  logic                  window_settled,
   output logic                  engine_request,
   output logic [31:3]           engine_addr,
   output logic [63:0]           engine_data,
@@ -136,13 +137,17 @@ module l1d_lane_store_buffer
   logic       issue_engine_path;
   logic       issue_now;
   logic       issue_window;
+  logic       issue_word;
   logic [5:0] issue_index;
   logic [15:0] issue_cfg_data;
 
+  // No store issues during the hold-off of an older window store, so that a
+  // window store lands after every effect of the one before it.
   assign issue_ready = valid[issue_pointer] && !issued[issue_pointer]
                     && (wait_loads[issue_pointer] == 8'd0)
                     && (wait_fills[issue_pointer] == '0)
-                    && !config_busy;
+                    && !config_busy
+                    && window_settled;
 
   assign issue_engine_path = cacheable[issue_pointer] && cached_mode;
   assign issue_window      = issue_ready && window[issue_pointer];
@@ -164,12 +169,15 @@ module l1d_lane_store_buffer
   assign write_strobe = mask[issue_pointer];
 
   // Configuration window
+  // A window store of another size than four bytes issues and is freed like any
+  // window store, but writes no register.
   assign issue_index     = {word_addr[issue_pointer][7:3], offset[issue_pointer][2]};
+  assign issue_word      = (size[issue_pointer] == 2'd2);
   assign issue_cfg_data  = offset[issue_pointer][2] ? data[issue_pointer][47:32]
                                                     : data[issue_pointer][15:0];
-  assign config_start    = issue_window && (issue_index == CFG_WAY_DISABLE);
+  assign config_start    = issue_window && issue_word && (issue_index == CFG_WAY_DISABLE);
   assign config_value    = issue_cfg_data[3:0];
-  assign cfg_write_valid = issue_window && (issue_index != CFG_WAY_DISABLE);
+  assign cfg_write_valid = issue_window && issue_word && (issue_index != CFG_WAY_DISABLE);
   assign cfg_write_index = issue_index;
   assign cfg_write_data  = issue_cfg_data;
 

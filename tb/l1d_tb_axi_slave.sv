@@ -244,9 +244,13 @@ module l1d_tb_axi_slave
         word    = word_of(address.address);
         slave_memory[word] = merge_bytes(slave_read(word), data.data, data.strobe);
         match_write(address.address, address.size, data.strobe, data.data);
-        response.response    = write_error_word.exists(word) ? AXI_DECERR : AXI_OKAY;
+        if (write_response_word.exists(word)) begin
+          response.response = write_response_word[word];
+        end else begin
+          response.response = write_error_word.exists(word) ? AXI_DECERR : AXI_OKAY;
+        end
         response.ready_cycle = cycle + longint'(random_latency(b_latency_min, b_latency_max)) - 1;
-        if (response.response != AXI_OKAY) begin
+        if (response.response[1]) begin
           stat_write_errors++;
         end
         write_responses.push_back(response);

@@ -112,9 +112,15 @@ package l1d_tb_pkg;
   longint unsigned inject_accept_cycle   = 0;
   bit              inject_seen           = 0;
 
+  // Counter values as the window stores set them. Loads compare them only
+  // while counters_exact is set, in runs where no event can occur.
+  logic [15:0]     reference_counters [4] = '{default: '0};
+  bit              counters_exact         = 0;
+
   longint unsigned captured_data   [int];
   longint unsigned captured_accept [int];
   bit              captured_error  [int];
+  longint unsigned captured_answer [int];
 
   // AXI slave settings
   int ar_ready_percent     = 100;
@@ -135,8 +141,9 @@ package l1d_tb_pkg;
   bit read_error_word  [logic [28:0]];
   bit write_error_word [logic [28:0]];
 
-  // RRESP of one word, ahead of the error maps above; bit 1 marks an error
-  logic [1:0] read_response_word [logic [28:0]];
+  // RRESP or BRESP of one word, ahead of the error maps above; bit 1 marks an error
+  logic [1:0] read_response_word  [logic [28:0]];
+  logic [1:0] write_response_word [logic [28:0]];
 
   // Statistics
   longint unsigned stat_loads          = 0;
@@ -267,6 +274,10 @@ package l1d_tb_pkg;
     return AXI_OKAY;
   endfunction
 
+  function automatic bit is_counter(logic [5:0] index);
+    return index >= CFG_CNT_CORRECTABLE && index <= CFG_CNT_MISMATCH;
+  endfunction
+
   function automatic access_class_t class_of(logic [31:0] address, bit uncached);
     if (is_window(address)) begin
       return CLASS_WINDOW;
@@ -288,7 +299,11 @@ package l1d_tb_pkg;
     stat_stores++;
     next_serial++;
 
+    // Window stores of another size than four bytes write nothing
     if (kind == CLASS_WINDOW) begin
+      if (request.size != 2'd2) begin
+        return;
+      end
       index = request.address[7:2];
       value = request.data[32*request.address[2] +: 16];
       if (index == CFG_WAY_DISABLE) begin
@@ -297,6 +312,9 @@ package l1d_tb_pkg;
       if (index == CFG_INJECT && value[4]) begin
         inject_accept_cycle = cycle;
         inject_seen         = 1;
+      end
+      if (is_counter(index)) begin
+        reference_counters[index - CFG_CNT_CORRECTABLE] = value;
       end
       return;
     end
@@ -331,7 +349,11 @@ package l1d_tb_pkg;
         expected = 64'(reference_way_disable) << (32 * address[2]);
       end
       CFG_CNT_CORRECTABLE, CFG_CNT_UNCORRECTABLE, CFG_CNT_AXI_ERROR, CFG_CNT_MISMATCH: begin
-        compare_mask = ~field;
+        if (counters_exact) begin
+          expected = 64'(reference_counters[index - CFG_CNT_CORRECTABLE]) << (32 * address[2]);
+        end else begin
+          compare_mask = ~field;
+        end
       end
       default: begin
         expected = '0;
@@ -430,7 +452,8 @@ package l1d_tb_pkg;
 
     if (entry.label >= 0) begin
       captured_data[entry.label]  = data;
-      captured_error[entry.label] = error;
+      captured_error[entry.label]  = error;
+      captured_answer[entry.label] = cycle;
     end
     loads[id].busy     = 0;
     loads[id].accepted = 0;
@@ -690,6 +713,7 @@ package l1d_tb_pkg;
     end
     reference_memory      = slave_memory;
     reference_way_disable = '0;
+    reference_counters    = '{default: '0};
   endfunction
 
 endpackage

@@ -8,9 +8,9 @@ pair. Every array word carries a SEC-DED code with its row address and way folde
 
 <img src="doc/layout.png" alt="Layout of laiwu_l1d: lane regions, SRAM macros, notch and bump pads" width="400">
 
-The design is **signed off** as release 1.2: functional ECO 1 (section 3.1) is patched into the signed-off layout of
-release 1.1, and the full sign-off runs of both configurations end with SIGNOFF PASS. Release 1.1 is tagged `v1.1`
-and release 1.2 `v1.2`; see section 3.
+The last signed-off release is 1.2 (tag `v1.2`): functional ECO 1 patched into the signed-off layout of release 1.1
+(tag `v1.1`). Main now holds release 1.2's function in its RTL, bench and model, and is the base of release 1.3, a
+new layout with spare cells (section 3). Release 1.2 is built from its tag: `git checkout v1.2 && make signoff`.
 
 ## 1. Targets and results
 
@@ -60,7 +60,7 @@ What is closed and what stays weak:
   crossings, DRC, LVS, the comparator's latent faults, scan_en timing, and the hand-off views with their checks
   against the layout and the block's clock (`runs/views.rst`).
 - Equivalence: the equivalence checker proves the routed netlists of release 1.1 and of ECO 1 equal to their RTL
-  in full (`make equiv-final`, `make equiv-eco1`). The sign-off command's own rtl check passes on both, but says
+  in full (`make equiv-final`, `make equiv-eco1` at tag `v1.2`). The sign-off command's own rtl check passes on both, but says
   of each: "not a full proof: 67 of 43453 compare points rest on 20000 random cycles
   (u_checker.u_engine.write_check_row[0], ... and 64 more)". A rebuild of release 1.0 printed the same note with
   71 points, which its records did not quote.
@@ -91,19 +91,6 @@ The own checks that the sign-off command does not make are listed below, with th
 | Protocol models (outside CI)                       | `make model`                 | no error: 3.2 M states in 94 s and 198 k in 20 s (at f5556b5) |
 | Routed netlist against its RTL, full proof         | `equiv-final`                | equivalent |
 
-The own checks on the layout of ECO 1 (run 14) are listed below.
-
-| Check                                              | Target                       | Result on run 14 |
-|----------------------------------------------------|------------------------------|------------------|
-| Routed netlist against the patched RTL, full proof | `equiv-eco1`                 | equivalent; a copy with one port inverted fails (`equiv-eco1-fault`) |
-| Floorplan and scan rules, new lane cells in their fences | `eco1-check-floorplan` | 52 of 52 pass |
-| Scan shift through all 16 chains at 10 ns          | `eco1-check-scan-shift`      | pass, 0 wrong bits |
-| Four-state reset on the patched RTL and the netlist | `eco1-check-reset4`         | pass on both |
-| SLVT share                                         | `eco1-check-vt`              | pass, 0.6% |
-| Clock insertion and skew by zone                   | `eco1-check-clock-zones`     | pass, skew 37.2 ps over all sinks at FF |
-| Hand-off views against the block, the layout and the clock | `eco1-views`         | pass: 21 of 21 layout items, 12 of 12 clock arcs |
-| Layout picture with the new cells marked           | `eco1-layout-picture`        | `doc/layout_eco1.png` |
-
 The design is one flat level, so its timing in the sign-off run is already flat timing across the whole block.
 
 ## 3. Releases
@@ -117,21 +104,13 @@ takes effect after every effect of the window store before it, because no store 
 hold-off that window loads already wait out. The review rows of the change are E1 to E6 in
 `doc/design_review.rst`, section 4.
 
-The change is built as an ECO on the signed-off layout of release 1.1, which `make` still rebuilds unchanged:
-
-- `eco/` holds the change as patches (`rtl.patch`, `tb.patch`, `model.patch`). `make eco1-src` applies them to a
-  copy in `build/eco1/src`, and `make eco1-synth` synthesizes the patched RTL there as the reference of the
-  equivalence checks.
-- `make eco1-layout` runs `flow/eco1.tcl` on the final database of release 1.1. It finds the points to patch by
-  query, adds 308 cells with every base cell locked, puts each new lane cell into its lane's fence group, routes
-  only the touched nets, and fills the layout again. `make eco1-gds` merges its stream, and `make eco1-views`
-  writes its views, whose models and constraints are committed in `views/eco1` (the LEF stays the release's).
-- `signoff/laiwu_l1d_eco1.toml` signs the ECO off with the specification's limits, a frozen table that starts from
-  the final DEF of release 1.1, and the goals of the ECO: at most 500 cells added and removed, no base cell moved,
-  setup in func at SS of at least +70 ps, hold of at least +10 ps and static drop of at most 2.16%.
+The change was built as an ECO on the signed-off layout of release 1.1: patches of the RTL, bench and model, a
+layout stage that added 308 cells by query with every base cell locked, and a sign-off configuration of its own with
+a frozen table. That machinery lives at tag `v1.2`, which builds release 1.2 and its records; on main the patches
+are folded into `rtl/`, `tb/` and `model/`, and the window run is one of the bench's eleven runs.
 
 The figures of both releases are compared below. Run 13 is signed off by `signoff/laiwu_l1d.toml` and run 14 by
-`signoff/laiwu_l1d_eco1.toml` (`runs/runs.rst`, section 2.15).
+`signoff/laiwu_l1d_eco1.toml` at tag `v1.2` (`runs/runs.rst`, section 2.15).
 
 | Figure                                  | Release 1.1 (run 13, 61a1411) | Release 1.2 (run 14, c46dae5) | Target of 1.2 |
 |-----------------------------------------|-------------------------------|-------------------------------|---------------|
@@ -205,19 +184,17 @@ KLayout). The tools that run synthesis, layout, simulation and the equivalence c
 step that each runs, are described in `tools/README.rst`. The scripts use Python 3 with NumPy and the KLayout
 module, which the machine's tool installation provides.
 
-The test command runs the function checks (lock, design, bench, coverage, mutants) of release 1.1 and of the
-patched RTL of ECO 1, the flow through global placement, the equivalence check of the placed netlist, the early
+The test command runs the function checks (lock, design, bench, coverage, mutants), the flow through global placement, the equivalence check of the placed netlist, the early
 sign-off run, the project's own floorplan, threshold and bump checks, and the comparator's structure, stuck-at
 fault and error pair checks:
 
     make ci
 
 It ends with a line that counts the passed and failed steps. `.ci/run` installs what the checks use on a fresh
-machine and calls it. `make signoff` rebuilds every result from a clean checkout to GDS, ECO 1 included, and runs
-for each of the two configurations the sign-off command, the equivalence check of the routed netlist, the own checks
-on the routed design and the hand-off views, and for release 1.1 also the IR maps, the layout picture, the power
-report and the hold buffer count. `make views` and `make eco1-views` write the hand-off views into `build/views/`
-and `build/eco1/views_build/views/`. `make model` runs the protocol models.
+machine and calls it. `make signoff` rebuilds every result from a clean checkout to GDS and runs the sign-off
+command, the equivalence check of the routed netlist, the own checks on the routed design, the hand-off views, the
+IR maps, the layout picture, the power report and the hold buffer count. `make views` writes the hand-off views
+into `build/views/`. `make model` runs the protocol models.
 
 ## 5. Documents
 
