@@ -112,13 +112,13 @@ $(W)/$(DESIGN).odb: $(W)/inputs.sha1
 # ----------------------------------------------------------------------------
 global-place: $(G)/$(DESIGN).odb
 
-$(G)/inputs.sha1: $(W)/$(DESIGN).odb flow/setup.tcl flow/global_place.tcl flow/scan_stitch.tcl \
+$(G)/inputs.sha1: $(W)/$(DESIGN).odb flow/setup.tcl flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl \
                   constraints/func.sdc FORCE
 	@$(stamp)
 
 $(G)/$(DESIGN).odb: $(G)/inputs.sha1
 	@$(call layout,flow/global_place.tcl,$(G)/global_place.log)
-	@grep '^scan:' $(G)/global_place.log
+	@grep '^spare:\|^scan:' $(G)/global_place.log
 
 place: $(P)/$(DESIGN).odb
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# global_place.tcl : global placement and scan stitching
+# global_place.tcl : global placement, spare cells and scan stitching
 # ============================================================================
 
 source flow/setup.tcl
@@ -35,6 +35,11 @@ global_placement -timing_driven -routability_driven -density 0.65
 foreach blockage $corner_blockages {
     odb::dbBlockage_destroy $blockage
 }
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+source flow/spares.tcl
 
 # ----------------------------------------------------------------------------
 # Scan chains

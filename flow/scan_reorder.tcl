@@ -10,7 +10,9 @@ set block [ord::get_db_block]
 
 # Flops whose SI the net reaches, directly or through the buffers and inverter pairs that placement
 # repair added. Those left without loads by the new order are removed at the end, and the repair after
-# the tree buffers the new shift paths again where they need it.
+# the tree buffers the new shift paths again where they need it. Only buffers met on the old shift paths
+# may go: the spare islands' inverters and buffers also drive nothing.
+set shift_buffers {}
 proc chain_next {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -20,6 +22,7 @@ proc chain_next {net} {
         if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
             lappend found $inst
         } elseif {[regexp {^(BUF|HB|INV)} $master] && ![string match port_buffer* [$inst getName]]} {
+            dict set ::shift_buffers [$inst getName] 1
             set out [[$inst findITerm Y] getNet]
             if {$out ne "NULL"} {
                 set below [chain_next $out]
@@ -216,16 +219,20 @@ set removed 0
 set found 1
 while {$found} {
     set found 0
-    foreach inst [$block getInsts] {
-        set master [[$inst getMaster] getName]
-        if {![regexp {^(BUF|HB|INV)} $master] ||
-            [string match port_buffer* [$inst getName]] || [string match clk* [$inst getName]]} continue
+    foreach name [dict keys $shift_buffers] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
         set out [[$inst findITerm Y] getNet]
         if {$out eq "NULL" || ([llength [$out getITerms]] == 1 && [llength [$out getBTerms]] == 0)} {
+            set in [[$inst findITerm A] getNet]
             odb::dbInst_destroy $inst
             if {$out ne "NULL"} {
                 odb::dbNet_destroy $out
             }
+            if {$in ne "NULL" && [llength [$in getITerms]] == 0 && [llength [$in getBTerms]] == 0} {
+                odb::dbNet_destroy $in
+            }
+            dict unset shift_buffers $name
             incr removed
             set found 1
         }

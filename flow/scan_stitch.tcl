@@ -9,15 +9,15 @@ set chain_count 16
 # Zones
 # ----------------------------------------------------------------------------
 # Chains never mix the lanes: the master region, the checker region and the shared logic each get
-# their own. Master chains leave on the west edge, checker chains on the south edge, and the shared
+# their own. A spare flop joins the zone of its island's region, the strip's and the corner's shared. Master chains leave on the west edge, checker chains on the south edge, and the shared
 # logic takes the ports that are left on both.
 set zone_flops {master {} checker {} shared {}}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set zone shared
-    if {[string match u_master.* [$inst getName]]} {
+    if {[regexp {^(u_master\.|spare_master_)} [$inst getName]]} {
         set zone master
-    } elseif {[string match u_checker.* [$inst getName]]} {
+    } elseif {[regexp {^(u_checker\.|spare_checker_)} [$inst getName]]} {
         set zone checker
     }
     dict lappend zone_flops $zone $inst
