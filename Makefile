@@ -37,6 +37,10 @@ export DESIGN BUILD THREADS KIT TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS LIBS_SS
 RTL_FILES := rtl/l1d_pkg.sv $(filter-out rtl/l1d_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SCAN_OUT  := scan_out
 
+# The pins of every layout are those of this abstract, the integrator's view since release 1.1.
+ABSTRACT_LEF := views/$(DESIGN).lef
+export ABSTRACT_LEF
+
 # Synthesis reads a copy of the RTL taken when it starts, and the equivalence check reads the same copy,
 # so that an edit made while the flow runs cannot pair a netlist with other sources.
 RTL_SNAPSHOT = $(addprefix $(BUILD)/synth/rtl/,$(notdir $(RTL_FILES)))
@@ -90,7 +94,7 @@ $(S)/$(DESIGN).v: $(S)/inputs.sha1
 floorplan: $(F)/$(DESIGN).odb
 
 $(F)/inputs.sha1: $(S)/$(DESIGN).v flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/picture.tcl \
-                  constraints/func.sdc FORCE
+                  constraints/func.sdc $(ABSTRACT_LEF) FORCE
 	@$(stamp)
 
 $(F)/$(DESIGN).odb: $(F)/inputs.sha1

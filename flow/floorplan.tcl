@@ -305,66 +305,46 @@ foreach span $straps {
 }
 puts "floorplan: [llength $straps] M5 strap spans closed to pins"
 
-# Pins for the neighbour sit on the notch edge y = H/2, just inside the L, with clk nearest the inner
-# corner. M5 is vertical, so these pins reach down into the south leg. Each takes the M5 track nearest
-# its place that is clear of the straps.
-set notch_pins {clk rst_n fcu_err[0] fcu_err[1]}
-set m5_tracks [[$block findTrackGrid $m5] getGridX]
-set pin_x [expr {$half_x + 1.5}]
-foreach pin $notch_pins {
-    set aim [um $pin_x]
-    set best ""
-    foreach track $m5_tracks {
-        if {abs($track - $aim) > [um 2.0] || ($best ne "" && abs($track - $aim) >= abs($best - $aim))} continue
-        set clear 1
-        foreach span $straps {
-            if {$track > [lindex $span 0] && $track < [lindex $span 1]} {
-                set clear 0
-                break
-            }
-        }
-        if {$clear} {
-            set best $track
-        }
-    }
-    if {$best eq ""} {
-        error "floorplan: no free M5 track near x = $pin_x for $pin"
-    }
-    place_pin -pin_name $pin -layer M5 -location [list [ord::dbu_to_microns $best] [expr {$half_y - 0.35}]] \
-        -pin_size {0.024 0.5}
-    set pin_x [expr {$pin_x + 3.0}]
-}
-
-proc ports {pattern {direction ""}} {
-    set found {}
-    foreach bterm [$::block getBTerms] {
-        if {[string match $pattern [$bterm getName]] &&
-            ($direction eq "" || [$bterm getIoType] eq $direction)} {
-            lappend found [$bterm getName]
-        }
-    }
-    return [lsort -dictionary $found]
-}
-
-set scan_west {scan_en}
-set scan_south {}
-for {set i 0} {$i < 16} {incr i} {
-    if {$i < 8} {
-        lappend scan_west "scan_in\[$i\]" "scan_out\[$i\]"
-    } else {
-        lappend scan_south "scan_in\[$i\]" "scan_out\[$i\]"
+# Release 1.1 placed the pins by side (core ports west and south, AXI north, clk, rst_n and fcu_err on the
+# notch edge near the inner corner), and its abstract is the integrator's view. Every later layout takes
+# each signal pin's layer and shape from that abstract, so that the abstract stays the same file.
+set abstract [open $::env(ABSTRACT_LEF)]
+set pin_name ""
+set pin_shapes {}
+while {[gets $abstract line] >= 0} {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+        set pin_name $name
+        set pin_layer ""
+    } elseif {$pin_name ne "" && [regexp {^\s*USE\s+(\w+)} $line -> use] && $use ne "SIGNAL"} {
+        set pin_name ""
+    } elseif {$pin_name ne "" && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+        set pin_layer $layer
+    } elseif {$pin_name ne "" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
+        dict lappend pin_shapes $pin_name [list $pin_layer $x0 $y0 $x1 $y1]
     }
 }
+close $abstract
 
-set quarter_x [expr {$width / 4}]
-set_io_pin_constraint -pin_names [concat [ports mst_*] $scan_west] -region left:$half_y-$height
-set_io_pin_constraint -pin_names [concat [ports chk_*] $scan_south] -region bottom:$half_x-$width
-set_io_pin_constraint -pin_names [ports axi_* OUTPUT] -region top:0-$quarter_x
-set_io_pin_constraint -pin_names [ports axi_* INPUT] -region top:$quarter_x-$half_x
-place_pins -hor_layers M4 -ver_layers M5 -exclude top:$half_x-$width -exclude right:* {*}$strap_exclusions
+set placed_pins 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    if {![dict exists $pin_shapes $name] || [llength [dict get $pin_shapes $name]] != 1} {
+        error "floorplan: the abstract gives $name no single pin shape"
+    }
+    lassign [lindex [dict get $pin_shapes $name] 0] layer x0 y0 x1 y1
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+        -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    incr placed_pins
+}
+if {$placed_pins != [dict size $pin_shapes]} {
+    error "floorplan: the abstract has [dict size $pin_shapes] signal pins and the netlist $placed_pins"
+}
+puts "floorplan: $placed_pins pins placed as in the abstract"
 
 # every port pin off the straps and on its track
 set m4 [$tech findLayer M4]
+set m5_tracks [[$block findTrackGrid $m5] getGridX]
 set m4_tracks [[$block findTrackGrid $m4] getGridY]
 set misplaced {}
 foreach bterm [$block getBTerms] {

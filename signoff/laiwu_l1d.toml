@@ -40,3 +40,20 @@ built     = "build/views/laiwu_l1d_func.sdc"
 [[rebuilt]]
 committed = "views/laiwu_l1d_shift.sdc"
 built     = "build/views/laiwu_l1d_shift.sdc"
+
+# ----------------------------------------------------------------------------
+# Goals of release 1.3
+# ----------------------------------------------------------------------------
+# Targets of the spare-cell respin beside the specification's limits: setup in func at SS, hold at every
+# corner, and static drop at the virus power on the worse rail
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.070
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.010
+
+[[goal]]
+figure = "ir_drop_pct"
+max    = 2.16
