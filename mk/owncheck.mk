@@ -9,8 +9,8 @@ OWN := $(BUILD)/own
 
 include tools/sim.mk
 
-.PHONY: own-checks check-scan-shift check-scan-shift-fault check-reset4 check-reset4-fault check-clock-zones \
-        check-clock-zones-fault
+.PHONY: own-checks check-scan-shift check-scan-shift-fault check-scan-shift-spare-fault check-reset4 check-reset4-fault \
+        check-clock-zones check-clock-zones-fault check-clock-zones-spare-fault
 
 own-checks: check-scan-shift check-reset4 check-clock-zones
 
@@ -20,7 +20,8 @@ own-checks: check-scan-shift check-reset4 check-clock-zones
 # The chains are traced in the stitched netlist (placed by default, SCAN_NETLIST=build/final/...
 # for the routed one), then every chain shifts four patterns at the shift period in the simulator. The
 # kit's combinational models are taken for every threshold class under its own cell names, and the
-# scan flops and clock gates come from tests/scan.
+# scan flops and clock gates come from tests/scan. The trace also writes the places of the spare flops,
+# whose outputs the testbench reads bit by bit.
 SCAN_NETLIST ?= $(BUILD)/place/$(DESIGN).v
 SCAN_CHAIN   := python3 tests/scan/scan_chains.py
 CELL_MODELS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -48,28 +49,47 @@ ALL_CELLS    := $(OWN)/cells/asap7_cells.v
 
 # $(call scan_shift,netlist,folder)
 scan_shift = mkdir -p $(2) && \
-    $(SIM_VERILATE) $(SCAN_OPTIONS) -Mdir $(2)/obj -o l1d_scan_tb $(CELL_LIBRARY:%=-v %) $(1) $(SCAN_SOURCES) \
+    $(SIM_VERILATE) $(SCAN_OPTIONS) +incdir+$(2) -Mdir $(2)/obj -o l1d_scan_tb $(CELL_LIBRARY:%=-v %) $(1) \
+        $(SCAN_SOURCES) \
         > $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; exit 1; }; \
     $(2)/obj/l1d_scan_tb $$(cat $(2)/plusargs.txt) > $(2)/shift.log 2>&1; status=$$?; \
-    grep -E '^(PASS|FAIL|scan chain)|Error' $(2)/shift.log; exit $$status
+    grep -E '^(PASS|FAIL|scan chain|scan spares)|Error' $(2)/shift.log; exit $$status
 
 check-scan-shift: $(CELL_LIBRARY)
 	@mkdir -p $(OWN)/scan
-	$(SCAN_CHAIN) $(SCAN_NETLIST) --plusargs $(OWN)/scan/plusargs.txt
+	$(SCAN_CHAIN) $(SCAN_NETLIST) --plusargs $(OWN)/scan/plusargs.txt --spares $(OWN)/scan/l1d_scan_spares.svh
 	@$(call scan_shift,$(SCAN_NETLIST),$(OWN)/scan)
 
-# The middle flop of chain 5 takes its own data input on its scan input, which must fail both the
-# trace and the shift.
+# A flop near the middle of chain 5 takes its own data input on its scan input, which must fail both the
+# trace and the shift, on chain 5 alone.
 check-scan-shift-fault: $(CELL_LIBRARY)
 	@mkdir -p $(OWN)/scan_fault
+	rm -f $(OWN)/scan_fault/plusargs.txt $(OWN)/scan_fault/l1d_scan_spares.svh
 	$(SCAN_CHAIN) $(SCAN_NETLIST) --break-chain 5 --out $(OWN)/scan_fault/$(DESIGN).v
 	! $(SCAN_CHAIN) $(OWN)/scan_fault/$(DESIGN).v --plusargs $(OWN)/scan_fault/plusargs.txt \
-	    > $(OWN)/scan_fault/trace.log
+	    --spares $(OWN)/scan_fault/l1d_scan_spares.svh > $(OWN)/scan_fault/trace.log
 	grep '^FAIL trace chain 5:' $(OWN)/scan_fault/trace.log
 	@! ( $(call scan_shift,$(OWN)/scan_fault/$(DESIGN).v,$(OWN)/scan_fault) ) > $(OWN)/scan_fault/report.txt
 	@cat $(OWN)/scan_fault/report.txt
 	@grep -q '^FAIL scan chain 5:' $(OWN)/scan_fault/report.txt
 	@! grep '^FAIL scan chain' $(OWN)/scan_fault/report.txt | grep -v 'chain 5:'
+	@$(MAKE) --no-print-directory check-scan-shift-spare-fault
+
+# The first spare flop is looked for one place further down its chain than traced, which must fail that
+# chain alone, on the spare flop's bits.
+SPARE_FAULT = $(OWN)/scan_spare_fault
+
+check-scan-shift-spare-fault: $(CELL_LIBRARY)
+	@mkdir -p $(SPARE_FAULT)
+	rm -f $(SPARE_FAULT)/plusargs.txt $(SPARE_FAULT)/l1d_scan_spares.svh
+	$(SCAN_CHAIN) $(SCAN_NETLIST) --plusargs $(SPARE_FAULT)/plusargs.txt \
+	    --spares $(SPARE_FAULT)/l1d_scan_spares.svh > $(SPARE_FAULT)/trace.log
+	sed -i -E "s/^(localparam int SPARE_PLACE \[SPARES\] = '\{)([0-9]+)/\1\2 + 1/" $(SPARE_FAULT)/l1d_scan_spares.svh
+	grep -q "SPARE_PLACE .*'{[0-9]* + 1," $(SPARE_FAULT)/l1d_scan_spares.svh
+	@! ( $(call scan_shift,$(SCAN_NETLIST),$(SPARE_FAULT)) ) > $(SPARE_FAULT)/report.txt
+	@cat $(SPARE_FAULT)/report.txt
+	@grep -qE '^FAIL scan chain [0-9]+: spare_[a-z]+_[0-9]+_flop \(flop [0-9]+\) wrong' $(SPARE_FAULT)/report.txt
+	@test $$(grep -c '^FAIL scan chain' $(SPARE_FAULT)/report.txt) -eq 1
 
 # ----------------------------------------------------------------------------
 # Four-state reset
@@ -135,5 +155,18 @@ check-clock-zones-fault:
 	! cmp -s $(BUILD)/cts/$(DESIGN).def $(OWN)/clock_fault/$(DESIGN).def
 	@! ( $(call clock_report,$(OWN)/clock_fault/$(DESIGN).def,$(OWN)/clock_fault) ) > $(OWN)/clock_fault/report.txt
 	@grep 'FAIL.*sinks without a clock' $(OWN)/clock_fault/report.txt
+	@$(MAKE) --no-print-directory check-clock-zones-spare-fault
+
+# The first master spare flop moves from the free tree to the first clock gate's branch, which must fail.
+check-clock-zones-spare-fault:
+	@mkdir -p $(OWN)/clock_spare_fault
+	sed -E -e 's/ \( spare_master_00_flop CLK \)//' -e '0,/\( [^ ]+ GCLK \)/s//& ( spare_master_00_flop CLK )/' \
+	    $(BUILD)/cts/$(DESIGN).def > $(OWN)/clock_spare_fault/$(DESIGN).def
+	test $$(grep -c '( spare_master_00_flop CLK )' $(OWN)/clock_spare_fault/$(DESIGN).def) -eq 1
+	grep -q 'GCLK ) ( spare_master_00_flop CLK )' $(OWN)/clock_spare_fault/$(DESIGN).def
+	@! ( $(call clock_report,$(OWN)/clock_spare_fault/$(DESIGN).def,$(OWN)/clock_spare_fault) ) \
+	    > $(OWN)/clock_spare_fault/report.txt
+	@grep 'spare sinks\|FAIL' $(OWN)/clock_spare_fault/report.txt
+	@grep -q 'FAIL.*1 spare flops off the free tree, first spare_master_00_flop below' $(OWN)/clock_spare_fault/report.txt
 
 .DEFAULT_GOAL := $(owncheck_default_goal)

@@ -9,7 +9,7 @@ POWER := $(BUILD)/power
 
 include tools/sim.mk
 
-.PHONY: power-report power-report-fault
+.PHONY: power-report power-report-fault power-report-spare-fault
 
 # ----------------------------------------------------------------------------
 # Gate-level runs
@@ -66,6 +66,7 @@ power-report: $(POWER)/workload.power $(POWER)/virus.power $(POWER)/hits.power
 	             printf "ratio virus/workload %.3f\nratio hits/virus %.3f\n", virus / workload, hits / virus; \
 	         else exit 1}' \
 	    $^ >> $(POWER)/report.txt
+	@cat $(^:.power=.spares) >> $(POWER)/report.txt
 	@cat $(POWER)/report.txt
 
 # A virus log without its start figure, or a workload log without the hits' end figure, must stop
@@ -80,5 +81,15 @@ power-report-fault:
 	! python3 tests/power/vcd_window.py hits $(POWER)/fault/workload.log $(POWER)/workload.dump.vcd \
 	    --out $(POWER)/fault/hits.window.vcd --window $(POWER)/fault/hits.window 2> $(POWER)/fault/hits.txt
 	grep 'FAIL power window: hits run printed no hits_end_ns' $(POWER)/fault/hits.txt
+	@$(MAKE) --no-print-directory power-report-spare-fault
+
+# A copy of the layout whose spare cells lost their names must stop the report.
+power-report-spare-fault:
+	@mkdir -p $(POWER)/fault
+	sed 's/spare_/spore_/g' $(POWER_DEF) > $(POWER)/fault/no_spares.def
+	! grep -q spare_ $(POWER)/fault/no_spares.def
+	@! ( export POWER_DEF=$(POWER)/fault/no_spares.def POWER_SPEF=$(POWER_SPEF) POWER_DIR=$(POWER)/fault POWER_RUN=spares; \
+	    $(call layout,tests/power/power_report.tcl,$(POWER)/fault/spares.log) ) > /dev/null
+	grep 'FAIL power: no spare cells' $(POWER)/fault/spares.log
 
 .DEFAULT_GOAL := $(power_default_goal)

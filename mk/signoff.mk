@@ -70,7 +70,8 @@ PICTURE_FAULT   = $(CHECKS)/layout_picture_fault
 layout-picture:
 	$(LAYOUT_PICTURE) --def $(FINAL_DEF) --out doc/layout.png
 
-# A copy of the DEF without its bump pins must stop the script.
+# A copy of the DEF without its bump pins must stop the script, and so must one whose spare cells lost
+# their names.
 layout-picture-fault:
 	rm -rf $(PICTURE_FAULT) && mkdir -p $(PICTURE_FAULT)
 	awk '/^ *- (VDD|VSS)_bump_[0-9]+ / { skip = 1 } !skip { print } skip && /; *$$/ { skip = 0 }' \
@@ -84,6 +85,17 @@ layout-picture-fault:
 	    echo "PASS layout-picture-fault: the missing bump pins stop the script"; \
 	else \
 	    echo "FAIL layout-picture-fault: the script failed for another reason"; exit 1; \
+	fi
+	sed 's/spare_/spore_/g' $(FINAL_DEF) > $(PICTURE_FAULT)/no_spares.def
+	@if $(LAYOUT_PICTURE) --def $(PICTURE_FAULT)/no_spares.def --out $(PICTURE_FAULT)/no_spares.png \
+	        > $(PICTURE_FAULT)/no_spares.log 2>&1; then \
+	    echo "FAIL layout-picture-fault: the DEF without spare cells was accepted"; exit 1; \
+	fi; \
+	cat $(PICTURE_FAULT)/no_spares.log; \
+	if grep -q "no spare cells" $(PICTURE_FAULT)/no_spares.log; then \
+	    echo "PASS layout-picture-fault: the missing spare cells stop the script"; \
+	else \
+	    echo "FAIL layout-picture-fault: the script failed for another reason without spare cells"; exit 1; \
 	fi
 
 # ----------------------------------------------------------------------------

@@ -27,9 +27,12 @@ if {[file exists $spef]} {
 # Sinks by zone
 # ----------------------------------------------------------------------------
 # Register clock pins behind the clock gates count as sinks, the gates themselves do not. Each lane
-# is a zone of its own, the SRAM clock pins are one, and the rest is the corner logic.
+# is a zone of its own, the SRAM clock pins are one, and the rest is the corner logic. A spare flop
+# joins its island's lane, and the flops of the strip's and the corner's islands join the corner logic.
 set zones {master {} checker {} corner {} macros {}}
 set unclocked {}
+set spares {}
+set spare_total 0
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -41,12 +44,14 @@ foreach inst [$block getInsts] {
     } else {
         set zone corner
         set pin_name CLK
-        if {[string match u_master.* [$inst getName]]} {
+        if {[regexp {^(u_master\.|spare_master_)} [$inst getName]]} {
             set zone master
-        } elseif {[string match u_checker.* [$inst getName]]} {
+        } elseif {[regexp {^(u_checker\.|spare_checker_)} [$inst getName]]} {
             set zone checker
         }
     }
+    set spare [regexp {^spare_(master|checker|strip|corner)_\d+_flop$} [$inst getName]]
+    incr spare_total $spare
 
     # a pin off the clock net has no arrival, which the timer gives as an infinite time
     set pin [sta::find_pin "[$inst getName]/$pin_name"]
@@ -56,6 +61,9 @@ foreach inst [$block getInsts] {
         continue
     }
     dict lappend zones $zone $arrivals
+    if {$spare} {
+        lappend spares [list $inst $zone [lindex $arrivals 1]]
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -167,6 +175,71 @@ dict for {kind values} $offsets {
     puts [format "clock: %-6s %-5s sinks %5d, late arrival against the mean %+6.1f to %+6.1f ps, mean %+6.1f ps" \
         $corner $kind [llength $values] [lindex $values 0] [lindex $values end] \
         [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+}
+
+# ----------------------------------------------------------------------------
+# Spare flops
+# ----------------------------------------------------------------------------
+# Every spare flop's clock is traced up through the tree's buffers to the clock port, and no clock
+# gate may stand on the way. Their late arrivals are already in the zone figures above.
+set spare_count {master 0 checker 0 corner 0}
+set spare_late {}
+set spare_gated {}
+set spare_strays {}
+foreach entry $spares {
+    lassign $entry inst zone arrival
+    dict incr spare_count $zone
+    lappend spare_late $arrival
+
+    # the island's fence, none in the corner
+    regexp {^spare_([a-z]+)_} [$inst getName] -> region
+    set group [$inst getGroup]
+    set fence [expr {$group eq "NULL" ? "corner" : [[$group getRegion] getName]}]
+    if {$fence ne $region} {
+        lappend spare_strays "[$inst getName] in $fence"
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set above ""
+    set levels 0
+    while {$net ne "NULL" && "clk" ni [lmap bterm [$net getBTerms] {$bterm getName}]} {
+        if {[incr levels] > 64} {
+            set above "a loop of buffers"
+            break
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+            set above [expr {$driver eq "" ? "no driver on [$net getName]" : "[$driver getName]"}]
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    if {$net eq "NULL" && $above eq ""} {
+        set above "an unconnected buffer input"
+    }
+    if {$above ne ""} {
+        lappend spare_gated "[$inst getName] below $above"
+    }
+}
+if {[llength $spares] == 0} {
+    lappend failures "no clocked spare flops, $spare_total in the layout"
+} else {
+    set spare_late [lsort -real $spare_late]
+    puts [format "clock: %-6s spare sinks %d of %d (master %d, checker %d, corner %d), %d on the free tree" \
+        $corner [llength $spares] $spare_total [dict get $spare_count master] [dict get $spare_count checker] \
+        [dict get $spare_count corner] [expr {[llength $spares] - [llength $spare_gated]}]]
+    puts [format "clock: %-6s spare insertion %.1f to %.1f ps, %.1f ps apart" $corner [lindex $spare_late 0] \
+        [lindex $spare_late end] [expr {[lindex $spare_late end] - [lindex $spare_late 0]}]]
+}
+if {[llength $spare_strays]} {
+    lappend failures "[llength $spare_strays] spare flops outside their region, first [lindex $spare_strays 0]"
+}
+if {[llength $spare_gated]} {
+    lappend failures "[llength $spare_gated] spare flops off the free tree, first [lindex $spare_gated 0]"
 }
 
 # ----------------------------------------------------------------------------

@@ -45,6 +45,10 @@ PHYSICAL     = re.compile(r"(FILLER|TAPCELL|DECAP)")
 PAD_COLOUR   = {"VDD": (205, 0, 70), "VSS": (0, 0, 0)}
 MARK_HALF    = 5
 MARKED       = (250, 170, 0)
+ISLAND_EDGE  = (25, 25, 25)
+ISLAND_FILL  = (255, 255, 255)
+ISLAND_PAD   = 2
+SPARE        = re.compile(r"spare_(master|checker|strip|corner)_(\d+)_")
 
 MACRO_NAME   = re.compile(r"u_(?:(data)_(b\d)_(w\d)|(check)_(b\d)|(tag)(\d))\.u_macro")
 
@@ -64,9 +68,11 @@ def group_of(name):
 
 
 def read_components(def_path, sizes, mark=None):
-    """Design name, placed standard cells by group, the named SRAM macros, and the cells whose names match mark."""
+    """Design name, placed standard cells by group, the named SRAM macros, the spare-cell islands' boxes and
+    cell counts, and the cells whose names match mark."""
     cells = {group: [] for group in GROUPS}
     macros = []
+    islands = {}
     marked = []
     design, dbu = def_path.stem, None
     with def_path.open() as lines:
@@ -109,14 +115,23 @@ def read_components(def_path, sizes, mark=None):
                 width, height = height, width
             if master.startswith("fakeram"):
                 macros.append((name, (x, y, x + width, y + height)))
-            else:
-                cells[group_of(name)].append((x + width / 2, y + height / 2, width * height))
-                if mark and mark.search(name):
-                    marked.append((x + width / 2, y + height / 2))
+                continue
+            if mark and mark.search(name):
+                marked.append((x + width / 2, y + height / 2))
+
+            # Spare cells are drawn as their island, not as the logic of the region around them.
+            spare = SPARE.match(name)
+            if spare:
+                key = spare.group(0)
+                box, count = islands.get(key, ((x, y, x + width, y + height), 0))
+                islands[key] = ((min(box[0], x), min(box[1], y), max(box[2], x + width), max(box[3], y + height)),
+                                count + 1)
+                continue
+            cells[group_of(name)].append((x + width / 2, y + height / 2, width * height))
         else:
             raise InputError(f"{def_path}: COMPONENTS section has no end")
     cells = {group: np.array(rows, dtype=float).reshape(-1, 3) for group, rows in cells.items()}
-    return design, cells, macros, marked
+    return design, cells, macros, islands, marked
 
 
 def macro_label(name):
@@ -224,7 +239,12 @@ def label_top(top, bottom, left, right, height, marks):
     return (start + end - height) / 2
 
 
-def draw_picture(design, outline, macros, pads, cells, path, marked=(), mark_label=""):
+def draw_island(canvas, left, top, right, bottom):
+    canvas.fill(left, top, right, bottom, ISLAND_FILL)
+    canvas.frame(left, top, right, bottom, ISLAND_EDGE, 1)
+
+
+def draw_picture(design, outline, macros, pads, cells, islands, path, marked=(), mark_label=""):
     die_x0 = min(x for x, _ in outline)
     die_y0 = min(y for _, y in outline)
     die_x1 = max(x for x, _ in outline)
@@ -286,6 +306,12 @@ def draw_picture(design, outline, macros, pads, cells, path, marked=(), mark_lab
         right, bottom = to_px(x1, y0)
         canvas.frame(left, top, right, bottom, MACRO_EDGE, 1)
 
+    # Spare-cell islands, each an outlined box a little larger than its cells
+    for (x0, y0, x1, y1), count in islands.values():
+        left, top = to_px(x0, y1)
+        right, bottom = to_px(x1, y0)
+        draw_island(canvas, left - ISLAND_PAD, top - ISLAND_PAD, right + ISLAND_PAD, bottom + ISLAND_PAD)
+
     # Marked cells, each a dot with a dark rim
     for x, y in marked:
         px, py = to_px(x, y)
@@ -313,7 +339,7 @@ def draw_picture(design, outline, macros, pads, cells, path, marked=(), mark_lab
     # Legend
     x, y = left + 18, top + 8
     box_right = right - 22
-    legend_height = 206 + (20 if marked else 0)
+    legend_height = 226 + (20 if marked else 0)
     canvas.fill(x - 8, y, box_right, y + legend_height, WHITE)
     canvas.frame(x - 8, y, box_right, y + legend_height, FAINT, 1)
     y += 8
@@ -333,6 +359,9 @@ def draw_picture(design, outline, macros, pads, cells, path, marked=(), mark_lab
         draw_pad_mark(canvas, rail, x + swatch / 2, y + swatch / 2)
         canvas.text(x + swatch + 8, y, f"{rail} bump pad", TEXT, 2)
         y += 20
+    draw_island(canvas, x, y + 3, x + swatch, y + swatch - 3)
+    canvas.text(x + swatch + 8, y, "spare-cell island", TEXT, 2)
+    y += 20
     if marked:
         disc(canvas, x + swatch / 2, y + swatch / 2, 3, TEXT)
         disc(canvas, x + swatch / 2, y + swatch / 2, 2, MARKED)
@@ -364,15 +393,17 @@ def main():
         outline, _, pads = read_layout(args.def_path, args.lef)
         sizes = read_macro_sizes(args.lef)
         mark = re.compile(args.mark) if args.mark else None
-        design, cells, macros, marked = read_components(args.def_path, sizes, mark)
+        design, cells, macros, islands, marked = read_components(args.def_path, sizes, mark)
         if mark and not marked:
             raise InputError(f"{args.def_path}: no cell matches {args.mark}")
+        if not islands:
+            raise InputError(f"{args.def_path}: no spare cells (spare_<region>_<NN>_<cell>)")
         if not macros:
             raise InputError(f"{args.def_path}: no SRAM macros")
         if not notch_of(outline):
             raise InputError(f"{args.def_path}: DIEAREA is not an L with one notch")
         args.out.parent.mkdir(parents=True, exist_ok=True)
-        draw_picture(design, outline, macros, pads, cells, args.out, marked, args.mark_label)
+        draw_picture(design, outline, macros, pads, cells, islands, args.out, marked, args.mark_label)
     except (InputError, OSError) as error:
         print(f"layout_picture: error: {error}", file=sys.stderr)
         return 1
@@ -380,6 +411,7 @@ def main():
     for group, rows in cells.items():
         print(f"{GROUPS[group][1]:<20} {len(rows):6d} cells")
     print(f"{'SRAM macros':<20} {len(macros):6d}")
+    print(f"{'spare-cell islands':<20} {len(islands):6d}, {sum(count for box, count in islands.values())} cells")
     for rail in RAILS:
         print(f"{rail + ' bump pads':<20} {len(pads[rail]):6d}")
     print(f"wrote {args.out}")

@@ -6,6 +6,11 @@ set ::env(CORNER) TT
 source flow/setup.tcl
 
 read_def $::env(POWER_DEF)
+set spare_cells [get_cells -quiet spare_*]
+if {![llength $spare_cells]} {
+    puts "FAIL power: no spare cells in $::env(POWER_DEF)"
+    exit 1
+}
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(POWER_SPEF)
@@ -47,6 +52,32 @@ lassign [power_row $report Total] internal switching leakage total
 set macros [expr {[lindex [power_row $report Macro] 3] + $macro_adder_mw}]
 set channel [open $folder/$run.window]
 lassign [read $channel] start_ns end_ns
+close $channel
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# report_power rows of single instances: internal, switching, leakage, total in W, then the name.
+with_output_to_variable spare_report {report_power -instances $spare_cells -digits 6}
+set spare_rows 0
+set spare_uw 0.0
+foreach line [split $spare_report \n] {
+    if {[regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(spare_\S+)$} $line -> cell_internal cell_switching cell_leakage cell_total name]} {
+        set spare_uw [expr {$spare_uw + $cell_leakage * 1e6}]
+        incr spare_rows
+    }
+}
+if {$spare_rows != [llength $spare_cells]} {
+    puts "FAIL power: report_power gave $spare_rows rows for [llength $spare_cells] spare cells"
+    exit 1
+}
+
+# Shares of the total leakage, which the SRAMs dominate, and of the standard cells' leakage alone.
+set cell_leakage_uw [expr {($leakage - [lindex [power_row $report Macro] 2]) * 1e3}]
+set channel [open $folder/$run.spares w]
+puts $channel [format "spares %-8s %d cells, leakage %.4f uW, %.4f %% of the total %.3f mW, %.2f %% of the cells' %.2f uW" \
+    $run $spare_rows $spare_uw [expr {100.0 * $spare_uw / ($leakage * 1e3)}] $leakage \
+    [expr {100.0 * $spare_uw / $cell_leakage_uw}] $cell_leakage_uw]
 close $channel
 
 # One row of the table, in mW

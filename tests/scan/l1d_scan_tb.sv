@@ -54,6 +54,9 @@ module l1d_scan_tb;
   // --------------------------------------------------------------------------
   // Expected chains
   // --------------------------------------------------------------------------
+  // The trace writes the include: the spare flops' outputs (spare_q) and their places on the chains.
+  `include "l1d_scan_spares.svh"
+
   int cycles;
   int expected_length [CHAINS];
   int expected_parity [CHAINS];
@@ -98,6 +101,7 @@ module l1d_scan_tb;
   // Inputs change and outputs are sampled at the falling edge. A bit driven in cycle t leaves a
   // chain of length L in cycle t + L, inverted when the path holds an odd number of inversions.
   bit captured [PASSES][CHAINS][MAX_CYCLES];
+  bit spare_captured [PASSES][SPARES][MAX_CYCLES];
 
   initial begin
     int failures;
@@ -105,6 +109,10 @@ module l1d_scan_tb;
     int length;
     int ones;
     int errors;
+    int spare_count;
+    int spare_errors;
+    int spares_checked;
+    int spare_bits;
 
     #1;
     for (int pass = 0; pass < PASSES; pass++) begin
@@ -114,11 +122,16 @@ module l1d_scan_tb;
           captured[pass][chain][cycle] = scan_out[chain];
           scan_in[chain] = pattern(pass, chain, cycle);
         end
+        for (int spare = 0; spare < SPARES; spare++) begin
+          spare_captured[pass][spare][cycle] = spare_q[spare];
+        end
       end
     end
     @(negedge clk);
 
     failures = 0;
+    spares_checked = 0;
+    spare_bits = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
 
       // parity from the flushed chain, length from the single one
@@ -147,14 +160,39 @@ module l1d_scan_tb;
         end
       end
 
-      $display("scan chain %2d: length %4d, %s, %0d bits wrong", chain, length,
-               parity ? "inverting" : "true", errors);
+      // A spare flop at place P holds the bit driven P cycles before, in every pass.
+      spare_count  = 0;
+      spare_errors = 0;
+      for (int spare = 0; spare < SPARES; spare++) begin
+        if (SPARE_CHAIN[spare] != chain) continue;
+        spare_count++;
+        for (int pass = 0; pass < PASSES; pass++) begin
+          for (int cycle = SPARE_PLACE[spare]; cycle < cycles; cycle++) begin
+            spare_bits++;
+            if (spare_captured[pass][spare][cycle] !=
+                (pattern(pass, chain, cycle - SPARE_PLACE[spare]) ^ SPARE_PARITY[spare])) begin
+              spare_errors++;
+              if (spare_errors == 1) begin
+                $display("FAIL scan chain %0d: %s (flop %0d) wrong in pass %0d cycle %0d", chain,
+                         SPARE_NAME[spare], SPARE_PLACE[spare], pass, cycle);
+              end
+            end
+          end
+        end
+      end
+      spares_checked += spare_count;
+
+      $display("scan chain %2d: length %4d, %s, %0d bits wrong, %0d spare flops, %0d spare bits wrong", chain,
+               length, parity ? "inverting" : "true", errors, spare_count, spare_errors);
       if (errors != 0 || length != expected_length[chain] || parity != expected_parity[chain]) begin
         $display("FAIL scan chain %0d: expected length %0d and parity %0d", chain,
                  expected_length[chain], expected_parity[chain]);
         failures++;
+      end else if (spare_errors != 0) begin
+        failures++;
       end
     end
+    $display("scan spares: %0d of %0d spare flops checked, %0d bits read", spares_checked, SPARES, spare_bits);
 
     if (failures != 0) begin
       $fatal(1, "FAIL scan: %0d of %0d chains", failures, CHAINS);
