@@ -10,8 +10,9 @@ set block [ord::get_db_block]
 
 # Flops whose SI the net reaches, directly or through the buffers and inverter pairs that placement
 # repair added. Those left without loads by the new order are removed at the end, and the repair after
-# the tree buffers the new shift paths again where they need it. Only buffers met on the old shift paths
-# may go: the spare islands' inverters and buffers also drive nothing.
+# the tree buffers the new shift paths again where they need it. A shift path can run through a repaired
+# fanout tree, the reset's among them, whose inverters may be the clock-style CKINVDC. Only buffers met on
+# the old shift paths may go: the spare islands' inverters and buffers also drive nothing.
 set shift_buffers {}
 proc chain_next {net} {
     set found {}
@@ -21,7 +22,7 @@ proc chain_next {net} {
         set master [[$inst getMaster] getName]
         if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
             lappend found $inst
-        } elseif {[regexp {^(BUF|HB|INV)} $master] && ![string match port_buffer* [$inst getName]]} {
+        } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master] && ![string match port_buffer* [$inst getName]]} {
             dict set ::shift_buffers [$inst getName] 1
             set out [[$inst findITerm Y] getNet]
             if {$out ne "NULL"} {
@@ -239,4 +240,13 @@ while {$found} {
     }
 }
 puts "scan: $removed buffers of the old shift paths removed"
+
+# A walk that stops early would restitch its chain without the flops behind the stop.
+set scan_flops 0
+foreach inst [$block getInsts] {
+    incr scan_flops [string match SDFH* [[$inst getMaster] getName]]
+}
+if {$reordered != $scan_flops} {
+    error "scan: the chains hold $reordered of $scan_flops scan flops"
+}
 puts "scan: $reordered flops reordered by clock leaf, shift paths across leaves $crossings_before -> $crossings_after"
