@@ -14,8 +14,8 @@ ODB_PYTHON     := openroad -python -exit -no_splash
 VIEWS          := --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 FLOW_SETTINGS  := $(sort $(wildcard flow/*.tcl) $(wildcard flow/*.mk))
 
-.PHONY: signoff-validate ci-function ci-early check-floorplan check-floorplan-fault check-scan-fault check-vt \
-        check-vt-fault power-sources check-power-sources ci
+.PHONY: signoff-validate ci-function ci-early check-floorplan check-floorplan-fault check-scan-fault check-spare-fault \
+        check-vt check-vt-fault power-sources check-power-sources ci
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -32,12 +32,14 @@ ci-early:
 # ----------------------------------------------------------------------------
 # Floorplan and scan
 # ----------------------------------------------------------------------------
+# Every DEF after global placement must hold the spare islands, so those runs pass --spares as the second
+# argument. The scan swap DEF comes before the spare stage.
 floorplan_check = $(ODB_PYTHON) scripts/check_floorplan.py --def $(1) --floorplan-def $(SWAP_DEF) $(VIEWS) \
-    --settings $(FLOW_SETTINGS) --chains
+    --settings $(FLOW_SETTINGS) --chains $(2)
 
 check-floorplan:
 	mkdir -p $(CHECKS)
-	$(call floorplan_check,$(CI_DEF)) > $(CHECKS)/floorplan.log 2>&1; status=$$?; \
+	$(call floorplan_check,$(CI_DEF),--spares) > $(CHECKS)/floorplan.log 2>&1; status=$$?; \
 	    grep -E '^(PASS|FAIL|NOTE)' $(CHECKS)/floorplan.log || tail -20 $(CHECKS)/floorplan.log; exit $$status
 
 # Planted in the floorplan after the scan swap, where these items do not hang on placement: a cell in
@@ -62,10 +64,35 @@ check-scan-fault:
 	mkdir -p $(CHECKS)
 	$(ODB_PYTHON) scripts/plant_floorplan_fault.py --scan --def $(CI_DEF) $(VIEWS) --out $(CHECKS)/scan_fault.def \
 	    > $(CHECKS)/scan_fault_plant.log 2>&1 || { tail -20 $(CHECKS)/scan_fault_plant.log; exit 1; }
-	-$(call floorplan_check,$(CI_DEF)) > $(CHECKS)/scan_clean.log 2>&1
-	! $(call floorplan_check,$(CHECKS)/scan_fault.def) > $(CHECKS)/scan_fault.log 2>&1
+	-$(call floorplan_check,$(CI_DEF),--spares) > $(CHECKS)/scan_clean.log 2>&1
+	! $(call floorplan_check,$(CHECKS)/scan_fault.def,--spares) > $(CHECKS)/scan_fault.log 2>&1
 	for item in $(SCAN_FAULTS); do \
 	    grep "^PASS $$item:" $(CHECKS)/scan_clean.log && grep "^FAIL $$item:" $(CHECKS)/scan_fault.log || exit 1; \
+	done
+
+# Each spare fault gets a DEF of its own, so that one cannot hide another: a gate taken out of an
+# island, a spare input moved to the next island's tie net, a spare cell taken out of its fence group and
+# an island moved 40 um along its rows, and every island's cells swapped for their largest drive, whose area
+# takes the spares over their share of the utilization.
+SPARE_FAULTS := gate tie group island
+SPARE_ITEMS  := gate:spare/masters gate:spare/islands tie:spare/ties group:spare/groups island:spare/reach_master \
+                wide:utilization/spares
+SPARE_WIDE   := s/ INVx2_/ INVx13_/;s/ NAND2x1_/ NAND2x2_/;s/ NOR2x1_/ NOR2x2_/;s/ BUFx4_/ BUFx16f_/; \
+                s/ AND2x2_/ AND2x6_/;s/ OR2x2_/ OR2x6_/;s/ XOR2xp5_/ XOR2x2_/;s/ SDFHx1_/ SDFHx4_/
+
+check-spare-fault:
+	mkdir -p $(CHECKS)
+	-$(call floorplan_check,$(CI_DEF),--spares) > $(CHECKS)/spare_clean.log 2>&1
+	for fault in $(SPARE_FAULTS); do \
+	    $(ODB_PYTHON) scripts/plant_floorplan_fault.py --spare $$fault --def $(CI_DEF) $(VIEWS) \
+	        --out $(CHECKS)/spare_$$fault.def > $(CHECKS)/spare_$${fault}_plant.log 2>&1 \
+	        || { tail -20 $(CHECKS)/spare_$${fault}_plant.log; exit 1; }; \
+	    ! $(call floorplan_check,$(CHECKS)/spare_$$fault.def,--spares) > $(CHECKS)/spare_$$fault.log 2>&1 || exit 1; \
+	done
+	sed -E '/^ *- spare_/{$(SPARE_WIDE)}' $(CI_DEF) > $(CHECKS)/spare_wide.def
+	! $(call floorplan_check,$(CHECKS)/spare_wide.def,--spares) > $(CHECKS)/spare_wide.log 2>&1
+	for pair in $(SPARE_ITEMS); do \
+	    grep "^PASS $${pair#*:}:" $(CHECKS)/spare_clean.log && grep "^FAIL $${pair#*:}:" $(CHECKS)/spare_$${pair%%:*}.log || exit 1; \
 	done
 
 # ----------------------------------------------------------------------------
@@ -100,9 +127,9 @@ check-power-sources:
 # ----------------------------------------------------------------------------
 # Every step runs, so that one failure does not hide the next. A step that needs an earlier one's
 # output fails with it.
-CI_STEPS := ci-function ci-flow equiv ci-early check-floorplan check-floorplan-fault check-scan-fault check-vt \
-            check-vt-fault check-power-sources check-comparator-netlist check-comparator-netlist-fault \
-            check-comparator-faults check-comparator-faults-fault check-comparator-rule check-comparator-rule-fault
+CI_STEPS := ci-function ci-flow equiv ci-early check-floorplan check-floorplan-fault check-scan-fault \
+            check-spare-fault check-vt check-vt-fault check-power-sources check-comparator-netlist \
+            check-comparator-netlist-fault check-comparator-faults check-comparator-faults-fault check-comparator-rule check-comparator-rule-fault
 
 ci:
 	@mkdir -p $(CHECKS); rm -f $(CHECKS)/ci_summary.txt $(CHECKS)/ci_steps.txt; passed=0; failed=0; \

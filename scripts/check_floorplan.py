@@ -1,5 +1,5 @@
 # ============================================================================
-# check_floorplan.py : outline, pins, macros, fences and scan chains
+# check_floorplan.py : outline, pins, macros, fences, scan and spares
 # ============================================================================
 # Run as: openroad -python -exit scripts/check_floorplan.py --def FILE --lef FILE... [options]
 
@@ -19,6 +19,11 @@ FENCE_GAP_UM = 30.0
 DATA_CHANNEL_UM = 10.0
 CHAIN_BALANCE = 0.10
 EDGE_TOLERANCE_UM = 0.5
+SPARE_UTILIZATION_PCT = 0.4
+SPARE_REACH_UM = 15.0
+SPARE_SPLIT_UM = 1.0
+SPARE_TOTAL = (40, 50)
+MACRO_EDGE_UM = 2.0
 
 PIN_SIDES = [
     (r"mst_", {"west"}),
@@ -107,10 +112,11 @@ def plain(name):
     return name.replace("\\", "")
 
 
+# A spare cell joins the lane of its island's region. Those of the strip and the corner are shared.
 def zone_of(name):
     name = plain(name)
     for zone in ("u_master", "u_checker"):
-        if re.match(rf"{zone}[./]", name):
+        if re.match(rf"{zone}[./]", name) or name.startswith(f"spare_{zone[2:]}_"):
             return zone
     return "shared"
 
@@ -135,22 +141,51 @@ def outline(block, dbu, report):
     return die, notch
 
 
-def utilization(block, dbu, die, notch, target, tolerance, report):
+def is_spare(inst):
+    return plain(inst.getName()).startswith("spare_")
+
+
+def areas(block, dbu, notch):
+    """Cell, spare and macro area in um2, with the L core's area."""
     core = Box.of(block.getCoreArea(), dbu)
-    core_area = core.area - core.overlap(notch)
-    cells = macros = 0.0
+    found = {"core": core.area - core.overlap(notch), "cells": 0.0, "macros": 0.0, "spares": 0.0, "spare_count": 0}
     for inst in block.getInsts():
         master = inst.getMaster()
         area = master.getWidth() * master.getHeight() / dbu / dbu
         kind = master.getType()
         if master.isBlock():
-            macros += area
+            found["macros"] += area
         elif kind.startswith("CORE") and kind != "CORE_SPACER":
-            cells += area
-    percent = 100 * (cells + macros) / core_area if core_area > 0 else float("inf")
-    report.item("utilization", abs(percent - target) <= tolerance,
-                f"{percent:.1f}% = ({cells:.0f} um2 cells and taps + {macros:.0f} um2 macros) / {core_area:.0f} um2 of L core,"
-                f" target {target:g} +- {tolerance:g}")
+            found["cells"] += area
+            if is_spare(inst):
+                found["spares"] += area
+                found["spare_count"] += 1
+    return found
+
+
+# The spare stage follows the floorplan DEF, so the placed DEF's spares are added to its cells.
+def utilization(floorplan, placed, target, tolerance, report):
+    """The specification's figure counts the cells after the scan swap, taps and macros. The spares come after
+    it, and their share is judged on its own against the planned 0.3 points."""
+    cells, spares, count = floorplan["cells"], floorplan["spares"], floorplan["spare_count"]
+    source = "floorplan"
+    if count == 0 and placed["spare_count"]:
+        cells, spares, count = cells + placed["spares"], placed["spares"], placed["spare_count"]
+        source = "placed DEF"
+    core_area, macros = floorplan["core"], floorplan["macros"]
+    if core_area <= 0:
+        report.item("utilization", False, "no L core area")
+        return
+    with_spares = 100 * (cells + macros) / core_area
+    own = 100 * (cells - spares + macros) / core_area
+    report.item("utilization", abs(own - target) <= tolerance,
+                f"{own:.1f}% = ({cells - spares:.0f} um2 cells and taps + {macros:.0f} um2 macros) / {core_area:.0f} um2"
+                f" of L core, target {target:g} +- {tolerance:g}")
+    if count:
+        share = with_spares - own
+        report.item("utilization/spares", share <= SPARE_UTILIZATION_PCT,
+                    f"{with_spares:.1f}% with {count} spare cells of the {source} ({spares:.0f} um2), {share:.2f} points"
+                    f" over the design's own (at most {SPARE_UTILIZATION_PCT:g})")
 
 
 # ----------------------------------------------------------------------------
@@ -462,10 +497,27 @@ def ports_reached(net, seen=None):
     return found
 
 
+def source_ports(net, seen=None):
+    """Ports that drive a net, back through any chain of buffers and inverters (the clock tree's)."""
+    seen = seen if seen is not None else set()
+    if net is None or net.getName() in seen:
+        return []
+    seen.add(net.getName())
+    found = [bterm.getName() for bterm in net.getBTerms()]
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal() and is_repeater(iterm.getInst()):
+            for inp in iterm.getInst().getITerms():
+                if inp.isInputSignal():
+                    found += source_ports(inp.getNet(), seen)
+    return found
+
+
 def scan_chains(block, report):
     flops = {inst.getName(): inst for inst in block.getInsts() if is_scan_flop(inst)}
     plain_flops = [inst.getName() for inst in block.getInsts() if re.match(r"(DFF|DHL|DLL)", inst.getMaster().getName())]
-    report.item("scan/full", flops and not plain_flops, f"{len(flops)} scan flops, {len(plain_flops)} flops without scan")
+    spare_flops = sum(1 for inst in flops.values() if is_spare(inst))
+    report.item("scan/full", flops and not plain_flops,
+                f"{len(flops)} scan flops ({spare_flops} of them spare), {len(plain_flops)} flops without scan")
 
     enable = block.findBTerm("scan_en")
     reached = {iterm.getInst().getName() for iterm in sinks(enable.getNet() if enable else None) if iterm.getMTerm().getName() == "SE"}
@@ -514,6 +566,278 @@ def scan_chains(block, report):
 
 
 # ----------------------------------------------------------------------------
+# Spare islands
+# ----------------------------------------------------------------------------
+SPARE_MIX = {
+    "tielo": "TIELOx1", "flop": "SDFHx1", "aoi22": "AOI22x1", "oai22": "OAI22x1", "xor": "XOR2xp5",
+    "tiehi": "TIEHIx1", "inv0": "INVx2", "inv1": "INVx2", "nand0": "NAND2x1", "nand1": "NAND2x1",
+    "nor0": "NOR2x1", "nor1": "NOR2x1", "buf": "BUFx4", "and": "AND2x2", "or": "OR2x2", "ao21": "AO21x1",
+    "oa21": "OA21x2",
+}
+SPARE_MIX = {cell: f"{master}_ASAP7_75t_R" for cell, master in SPARE_MIX.items()}
+SPARE_REGIONS = ("master", "checker", "strip", "corner")
+SPARE_COUNTS = {"master": (15, 15), "checker": (15, 15), "strip": (1, 2), "corner": (1, None)}
+SPARE_NAME = re.compile(r"spare_(master|checker|strip|corner)_(\d\d)_(\w+)")
+NOT_LOGIC = re.compile(r"(TAPCELL|FILLER|DECAP)")
+
+
+class Islands:
+    """Spare cells by island, with the corner region derived as the spare stage derives it."""
+
+    def __init__(self, block, dbu, notch):
+        self.block, self.dbu = block, dbu
+        self.cells, self.misnamed = {}, []
+        for inst in block.getInsts():
+            if not is_spare(inst):
+                continue
+            match = SPARE_NAME.fullmatch(plain(inst.getName()))
+            if match:
+                self.cells.setdefault((match[1], int(match[2])), {})[match[3]] = inst
+            else:
+                self.misnamed.append(plain(inst.getName()))
+        self.boxes = {}
+        for key, cells in self.cells.items():
+            shapes = [Box.of(inst.getBBox(), dbu) for inst in cells.values()]
+            self.boxes[key] = Box(min(b.x0 for b in shapes), min(b.y0 for b in shapes),
+                                  max(b.x1 for b in shapes), max(b.y1 for b in shapes))
+
+        self.core = Box.of(block.getCoreArea(), dbu)
+        self.notch = notch
+        self.fences = {region.getName(): [Box.of(shape, dbu) for shape in region.getBoundaries()] for region in block.getRegions()}
+        # A gap under 2 um between the macros and the core edge takes no island, so it joins the macro block.
+        # The spare stage draws the block from the core's corner in the same way.
+        blocks = [Box.of(inst.getBBox(), dbu) for inst in block.getInsts() if inst.getMaster().isBlock()]
+        self.macro_block = None
+        if blocks:
+            found = Box(min(b.x0 for b in blocks), min(b.y0 for b in blocks), max(b.x1 for b in blocks), max(b.y1 for b in blocks))
+            c = self.core
+            self.macro_block = Box(c.x0 if found.x0 - c.x0 < MACRO_EDGE_UM else found.x0,
+                                   c.y0 if found.y0 - c.y0 < MACRO_EDGE_UM else found.y0,
+                                   c.x1 if c.x1 - found.x1 < MACRO_EDGE_UM else found.x1,
+                                   c.y1 if c.y1 - found.y1 < MACRO_EDGE_UM else found.y1)
+
+    @staticmethod
+    def name(key):
+        return f"spare_{key[0]}_{key[1]:02d}"
+
+    def of(self, region):
+        return {key: box for key, box in self.boxes.items() if key[0] == region}
+
+    def in_fence(self, x, y):
+        return any(b.x0 <= x < b.x1 and b.y0 <= y < b.y1 for boxes in self.fences.values() for b in boxes)
+
+    def in_macro_block(self, x, y):
+        b = self.macro_block
+        return b is not None and b.x0 <= x < b.x1 and b.y0 <= y < b.y1
+
+    def in_corner(self, x, y):
+        c, n = self.core, self.notch
+        return (c.x0 <= x < c.x1 and c.y0 <= y < c.y1 and not self.in_fence(x, y)
+                and not (n.x0 <= x < n.x1 and n.y0 <= y < n.y1) and not self.in_macro_block(x, y))
+
+
+def none_found(report, islands):
+    if islands.cells or islands.misnamed:
+        return False
+    for name in ("masters", "islands", "groups", "ties", *(f"reach_{region}" for region in SPARE_REGIONS)):
+        report.item(f"spare/{name}", False, "no spare cells in the DEF")
+    return True
+
+
+def spare_masters(islands, report):
+    wanted = Counter(SPARE_MIX.values())
+    by_region = {region: Counter() for region in SPARE_REGIONS}
+    odd = []
+    for key, cells in sorted(islands.cells.items()):
+        found = Counter(inst.getMaster().getName() for inst in cells.values())
+        by_region[key[0]] += found
+        missing = sorted(set(SPARE_MIX) - set(cells))
+        extra = sorted(set(cells) - set(SPARE_MIX))
+        wrong = sorted(f"{cell} is {inst.getMaster().getName()}" for cell, inst in cells.items()
+                       if cell in SPARE_MIX and inst.getMaster().getName() != SPARE_MIX[cell])
+        if missing or extra or wrong:
+            parts = [f"no {', '.join(missing)}"] * bool(missing) + [f"extra {', '.join(extra)}"] * bool(extra) + wrong
+            odd.append(f"{islands.name(key)} {'; '.join(parts)}")
+
+    # Masters by region
+    counts = {region: len(islands.of(region)) for region in SPARE_REGIONS}
+    report.note(f"{'spare master':22} {'island':>6} " + " ".join(f"{region:>7}" for region in SPARE_REGIONS))
+    for master in sorted(set(wanted) | {m for c in by_region.values() for m in c}):
+        report.note(f"{master:22} {wanted.get(master, 0):6d} " + " ".join(f"{by_region[region][master]:7d}" for region in SPARE_REGIONS))
+    report.note(f"{'islands':22} {'':6} " + " ".join(f"{counts[region]:7d}" for region in SPARE_REGIONS))
+    for line in odd:
+        report.note(f"spare island differs: {line}")
+    report.item("spare/masters", bool(islands.cells) and not odd and not islands.misnamed,
+                f"{len(islands.cells)} islands, {len(odd)} differ from the mix of {len(SPARE_MIX)} cells,"
+                f" {len(islands.misnamed)} spare cells of no island" + (f": {odd[0]}" if odd else f": {islands.misnamed[0]}" if islands.misnamed else ""))
+
+
+def spare_islands(islands, report):
+    faults = []
+    for key, cells in sorted(islands.cells.items()):
+        name = islands.name(key)
+        if set(SPARE_MIX) - set(cells):
+            faults.append(f"{name} has {len(cells)} cells")
+        loose = [cell for cell, inst in cells.items() if inst.getPlacementStatus() not in ("FIRM", "LOCKED")]
+        if loose:
+            faults.append(f"{name} {loose[0]} is {cells[loose[0]].getPlacementStatus()}")
+        rows = {}
+        for inst in cells.values():
+            shape = Box.of(inst.getBBox(), islands.dbu)
+            rows.setdefault(round(shape.y0, 3), []).append(shape)
+        heights = {round(shape.height, 3) for row in rows.values() for shape in row}
+        ys = sorted(rows)
+        if len(ys) != 2 or len(heights) != 1 or abs(ys[1] - ys[0] - heights.pop()) > 0.001:
+            faults.append(f"{name} stands in {len(ys)} rows at y {', '.join(f'{y:.2f}' for y in ys)}")
+            continue
+
+        # Split: a row spans more than its cells, or the rows do not stand over each other.
+        spans = [max(b.x1 for b in row) - min(b.x0 for b in row) for row in rows.values()]
+        widths = [sum(b.width for b in row) for row in rows.values()]
+        box = islands.boxes[key]
+        if any(span > width + SPARE_SPLIT_UM for span, width in zip(spans, widths)) or box.width > max(widths) + SPARE_SPLIT_UM:
+            faults.append(f"{name} is split over {box.width:.2f} um for {max(widths):.2f} um of cells")
+
+    counts = {region: sorted(index for reg, index in islands.cells if reg == region) for region in SPARE_REGIONS}
+    for region, (least, most) in SPARE_COUNTS.items():
+        count = len(counts[region])
+        if count < least or (most is not None and count > most):
+            faults.append(f"{count} {region} islands")
+        if counts[region] != list(range(count)):
+            faults.append(f"{region} islands numbered {', '.join(f'{index:02d}' for index in counts[region])}")
+    total = len(islands.cells)
+    if not SPARE_TOTAL[0] <= total <= SPARE_TOTAL[1]:
+        faults.append(f"{total} islands in all")
+    report.item("spare/islands", not faults,
+                f"{total} islands ({', '.join(f'{region} {len(counts[region])}' for region in SPARE_REGIONS)}),"
+                f" {len(faults)} faults" + (f": {'; '.join(faults[:3])}" if faults else ", each whole and fixed in two neighbouring rows"))
+
+
+def spare_groups(islands, report):
+    outside, astray = [], []
+    for key, cells in sorted(islands.cells.items()):
+        region = key[0]
+        for cell, inst in sorted(cells.items()):
+            group = inst.getGroup()
+            group_name = group.getName() if group is not None else None
+            wanted = None if region == "corner" else region
+            if group_name != wanted or (region == "corner" and inst.getRegion() is not None):
+                outside.append(f"{plain(inst.getName())} in {group_name or 'no group'}")
+            box = Box.of(inst.getBBox(), islands.dbu)
+            if region == "corner":
+                ok = all(islands.in_corner(x, y) for x, y in ((box.x0, box.y0), (box.x1 - 0.001, box.y1 - 0.001), box.centre))
+            else:
+                ok = any(box.inside(fence) for fence in islands.fences.get(region, []))
+            if not ok:
+                astray.append(plain(inst.getName()))
+    report.item("spare/groups", not outside and not astray,
+                f"{len(outside)} spare cells outside their region's group, {len(astray)} outside their region's area"
+                + (f": {outside[0]}" if outside else f": {astray[0]}" if astray else ""))
+
+
+def spare_ties(islands, report):
+    clock = islands.block.findBTerm("clk")
+    off_tie, driving, flop_faults, tie_faults = [], [], [], []
+    for key, cells in sorted(islands.cells.items()):
+        name = islands.name(key)
+        nets = {kind: islands.block.findNet(f"{name}_{kind}") for kind in ("lo", "hi")}
+        members = {inst.getName() for inst in cells.values()}
+        own = {net.getName() for net in nets.values() if net is not None}
+
+        # Tie nets
+        for kind, cell in (("lo", "tielo"), ("hi", "tiehi")):
+            net = nets[kind]
+            tie = cells.get(cell)
+            out = next((iterm for iterm in tie.getITerms() if iterm.isOutputSignal()), None) if tie else None
+            if net is None or out is None or out.getNet() is None or out.getNet().getName() != net.getName():
+                tie_faults.append(f"{name}_{kind} not driven by its {cell}")
+            if net is not None:
+                tie_faults += [f"{name}_{kind} reaches {plain(iterm.getInst().getName())}" for iterm in net.getITerms()
+                               if iterm.getInst().getName() not in members]
+                tie_faults += [f"{name}_{kind} reaches port {plain(bterm.getName())}" for bterm in net.getBTerms()]
+
+        # Gates and flop
+        for cell, inst in sorted(cells.items()):
+            if cell in ("tielo", "tiehi"):
+                continue
+            for iterm in inst.getITerms():
+                pin = iterm.getMTerm().getName()
+                net = iterm.getNet()
+                if cell == "flop":
+                    if pin == "D" and (net is None or nets["lo"] is None or net.getName() != nets["lo"].getName()):
+                        flop_faults.append(f"{plain(inst.getName())} D on {plain(net.getName()) if net else 'no net'}")
+                    if pin == "CLK" and (clock is None or "clk" not in {plain(port) for port in source_ports(net)}):
+                        flop_faults.append(f"{plain(inst.getName())} CLK off the clock tree")
+                elif iterm.isInputSignal() and (net is None or net.getName() not in own):
+                    off_tie.append(f"{plain(inst.getName())}/{pin} on {plain(net.getName()) if net else 'no net'}")
+                elif iterm.isOutputSignal() and net is not None and (net.getBTerms() or any(other.getInst().getName() != inst.getName()
+                                                                                            for other in net.getITerms())):
+                    driving.append(f"{plain(inst.getName())}/{pin} drives {plain(net.getName())}")
+
+    faults = off_tie + driving + flop_faults + tie_faults
+    report.item("spare/ties", bool(islands.cells) and not faults,
+                f"{len(off_tie)} spare inputs off their island's tie nets, {len(driving)} gate outputs driving a load,"
+                f" {len(flop_faults)} flop faults (D on lo, CLK on the tree), {len(tie_faults)} tie net faults"
+                + (f": {faults[0]}" if faults else ""))
+
+
+def logic_cells(block, dbu):
+    """Placed logic cells as (name, x, y, group); spares, taps, fill, decap and macros are not logic."""
+    found = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or is_spare(inst) or NOT_LOGIC.match(master.getName()) or not inst.isPlaced():
+            continue
+        group = inst.getGroup()
+        x, y = Box.of(inst.getBBox(), dbu).centre
+        found.append((plain(inst.getName()), x, y, group.getName() if group is not None else None))
+    return found
+
+
+def nearest(x, y, boxes):
+    point = Box(x, y, x, y)
+    return min((point.distance(box) for box in boxes), default=math.inf)
+
+
+def spare_reach(islands, report):
+    cells = logic_cells(islands.block, islands.dbu)
+    for region in SPARE_REGIONS:
+        if region == "corner":
+            members = [cell for cell in cells if cell[3] is None and islands.in_corner(cell[1], cell[2])]
+        else:
+            members = [cell for cell in cells if cell[3] == region]
+        boxes = list(islands.of(region).values())
+        worst, worst_name = 0.0, "none"
+        for name, x, y, _ in members:
+            distance = nearest(x, y, boxes)
+            if distance > worst:
+                worst, worst_name = distance, name
+        report.item(f"spare/reach_{region}", bool(members) and bool(boxes) and worst <= SPARE_REACH_UM,
+                    f"{len(members)} logic cells, {len(boxes)} islands, farthest {worst:.2f} um from one"
+                    f" (at most {SPARE_REACH_UM:g}): {worst_name}")
+
+    # Macro channels are not judged.
+    channel = [cell for cell in cells if cell[3] is None and islands.in_macro_block(cell[1], cell[2])]
+    elsewhere = [cell for cell in cells if cell[3] is None and not islands.in_macro_block(cell[1], cell[2])
+                 and not islands.in_corner(cell[1], cell[2])]
+    boxes = list(islands.boxes.values())
+    worst = max(((nearest(x, y, boxes), name) for name, x, y, _ in channel), default=(0.0, "none"))
+    report.note(f"spare channels: {len(channel)} logic cells in the macro channels, farthest {worst[0]:.1f} um from any island"
+                f" ({worst[1]}); {len(elsewhere)} unfenced cells outside both corner and macro block")
+
+
+def spares(block, dbu, notch, report):
+    islands = Islands(block, dbu, notch)
+    if none_found(report, islands):
+        return
+    spare_masters(islands, report)
+    spare_islands(islands, report)
+    spare_groups(islands, report)
+    spare_ties(islands, report)
+    spare_reach(islands, report)
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 def main():
@@ -525,6 +849,7 @@ def main():
     parser.add_argument("--utilization", type=float, default=53.0)
     parser.add_argument("--tolerance", type=float, default=1.0)
     parser.add_argument("--chains", action="store_true", help="judge stitched scan chains")
+    parser.add_argument("--spares", action="store_true", help="judge the spare islands, which a DEF after global placement must have")
     args = parser.parse_args()
 
     floorplan = args.floorplan_def or args.def_file
@@ -539,13 +864,14 @@ def main():
         tech.readLef(str(lef))
 
     # Utilization at the floorplan, before placement adds buffers
+    early = None
     if floorplan != args.def_file:
-        early = Design(tech)
-        early.readDef(str(floorplan))
-        early_block = early.getBlock()
+        early_design = Design(tech)
+        early_design.readDef(str(floorplan))
+        early_block = early_design.getBlock()
         early_dbu = early_block.getDbUnitsPerMicron()
-        die, notch = outline(early_block, early_dbu, Report(quiet=True))
-        utilization(early_block, early_dbu, die, notch, args.utilization, args.tolerance, report)
+        _, early_notch = outline(early_block, early_dbu, Report(quiet=True))
+        early = areas(early_block, early_dbu, early_notch)
         odb.dbChip_destroy(tech.getDB().getChip())
 
     design = Design(tech)
@@ -553,8 +879,8 @@ def main():
     block = design.getBlock()
     dbu = block.getDbUnitsPerMicron()
     die, notch = outline(block, dbu, report)
-    if floorplan == args.def_file:
-        utilization(block, dbu, die, notch, args.utilization, args.tolerance, report)
+    placed = areas(block, dbu, notch)
+    utilization(early or placed, placed, args.utilization, args.tolerance, report)
     keep_out(block, dbu, notch, report)
     pins = pin_sides(block, dbu, die, notch, report)
     macros(block, dbu, die, notch, report)
@@ -564,6 +890,10 @@ def main():
         scan_chains(block, report)
     else:
         report.note("scan chains not judged: --chains not given")
+    if args.spares:
+        spares(block, dbu, notch, report)
+    else:
+        report.note("spare cells not judged: --spares not given")
 
     verdict = "PASS" if report.failed == 0 else "FAIL"
     print(f"{verdict} check_floorplan: {report.passed} items passed, {report.failed} failed, on {args.def_file}")

@@ -1,7 +1,8 @@
 # ============================================================================
-# plant_floorplan_fault.py : floorplan and scan faults for check_floorplan
+# plant_floorplan_fault.py : floorplan, scan and spare faults
 # ============================================================================
-# Run as: openroad -python -exit scripts/plant_floorplan_fault.py --def GOOD --lef FILE... --out BAD [--scan]
+# Run as: openroad -python -exit scripts/plant_floorplan_fault.py --def GOOD --lef FILE... --out BAD
+#         [--scan | --spare gate|tie|group|island]
 
 import argparse
 import sys
@@ -12,11 +13,12 @@ from openroad import Design, Tech
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write a copy of a DEF with three floorplan faults, or two scan faults.")
+    parser = argparse.ArgumentParser(description="Write a copy of a DEF with three floorplan faults, two scan faults or one spare fault.")
     parser.add_argument("--def", dest="def_file", type=Path, required=True)
     parser.add_argument("--lef", type=Path, nargs="+", required=True)
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--scan", action="store_true", help="cut a chain and a scan enable instead")
+    parser.add_argument("--spare", choices=SPARE_FAULTS, help="one fault in the spare islands instead")
     args = parser.parse_args()
 
     tech = Tech()
@@ -27,6 +29,8 @@ def main():
     block = design.getBlock()
     if args.scan:
         plant_scan(block)
+    elif args.spare:
+        SPARE_FAULTS[args.spare](block)
     else:
         plant_floorplan(block)
 
@@ -75,6 +79,63 @@ def plant_floorplan(block):
         if obstruction.getBBox().getTechLayer() is not None and obstruction.getBBox().getTechLayer().getName() == "M3":
             odb.dbObstruction_destroy(obstruction)
     print("removed the M3 routing blockages")
+
+
+def spare_cell(block, name):
+    inst = block.findInst(name)
+    if inst is None:
+        raise SystemExit(f"no spare cell {name}")
+    return inst
+
+
+def plant_gate(block):
+    inst = spare_cell(block, "spare_corner_03_nor1")
+    odb.dbInst_destroy(inst)
+    print("removed spare_corner_03_nor1")
+
+
+# The input goes to the next island's tie net, which is still a tie net, only not its own.
+def plant_tie(block):
+    pin = spare_cell(block, "spare_checker_04_nand0").findITerm("A")
+    net = block.findNet("spare_checker_05_hi")
+    if net is None:
+        raise SystemExit("no net spare_checker_05_hi")
+    pin.disconnect()
+    pin.connect(net)
+    print("moved spare_checker_04_nand0/A to spare_checker_05_hi")
+
+
+def plant_group(block):
+    inst = spare_cell(block, "spare_strip_00_xor")
+    group = inst.getGroup()
+    if group is None:
+        raise SystemExit("spare_strip_00_xor is in no group")
+    group.removeInst(inst)
+    print(f"took spare_strip_00_xor out of group {group.getName()}")
+
+
+# The island moves 40 um along the row, east or west, whichever stays inside its fence.
+def plant_island(block):
+    dbu = block.getDbUnitsPerMicron()
+    cells = [inst for inst in block.getInsts() if inst.getName().startswith("spare_master_00_")]
+    if not cells:
+        raise SystemExit("no island spare_master_00")
+    fence = block.findRegion("master").getBoundaries()[0]
+    west = min(inst.getBBox().xMin() for inst in cells)
+    east = max(inst.getBBox().xMax() for inst in cells)
+    step = 40 * dbu if east + 40 * dbu <= fence.xMax() else -40 * dbu
+    if west + step < fence.xMin():
+        raise SystemExit("spare_master_00 cannot move 40 um inside its fence")
+    for inst in cells:
+        status = inst.getPlacementStatus()
+        x, y = inst.getLocation()
+        inst.setPlacementStatus("PLACED")
+        inst.setLocation(x + step, y)
+        inst.setPlacementStatus(status)
+    print(f"moved island spare_master_00 by {step / dbu:+.0f} um")
+
+
+SPARE_FAULTS = {"gate": plant_gate, "tie": plant_tie, "group": plant_group, "island": plant_island}
 
 
 if __name__ == "__main__":
