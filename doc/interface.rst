@@ -304,7 +304,7 @@ outputs are as follows:
 
 * ``req_ready`` is 0, and ``rsp_valid`` is 0 from the second cycle of reset, with the response payload zero.
 * ``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid``, ``axi_rready`` and ``axi_bready`` are 0, with every payload zero.
-* ``fcu_err`` shows the error code.
+* ``fcu_err`` shows the error code from the second cycle of reset, as it is a register (section 6).
 
 After the release each copy invalidates every line in a tag walk of 256 steps and keeps ``req_ready`` low until
 the walk has ended. The release is timed below from edge 0, the first rising edge of ``clk`` at which the

@@ -169,4 +169,43 @@ check-clock-zones-spare-fault:
 	@grep 'spare sinks\|FAIL' $(OWN)/clock_spare_fault/report.txt
 	@grep -q 'FAIL.*1 spare flops off the free tree, first spare_master_00_flop below' $(OWN)/clock_spare_fault/report.txt
 
+# ----------------------------------------------------------------------------
+# Directed runs
+# ----------------------------------------------------------------------------
+# The shortest reset at both core ports, idle and in traffic, against the interface's reset table, and
+# the cost of a window store's hold-off to a burst of plain stores. Sign-off runs the same bench for
+# coverage and mutants only, so its checks and figures are read here.
+DIRECTED_BENCH := tb/l1d_fault_pkg.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv \
+                  tb/models/fakeram7_64x28.sv tb/l1d_tb_pkg.sv tb/l1d_tb_core.sv tb/l1d_tb_axi_slave.sv \
+                  tb/l1d_tb_directed.sv
+DIRECTED_RUNS  := reset3 store_burst
+
+# $(call directed,RTL files,folder,runs)
+directed = mkdir -p $(2) && printf '%s\n' $(1) -v $(ALL_CELLS) $(DIRECTED_BENCH) > $(2)/sources.f && \
+    failed=0; for run in $(3); do \
+        $(call simulate,$(2)/sources.f,l1d_tb_directed,1,$(2)/$$run.log,+test=$$run) || failed=1; \
+        grep -E '^(FIGURE|BENCH|NOTE)|FAIL$$' $(2)/$$run.log; \
+        test "$$(tail -n 1 $(2)/$$run.log)" = "BENCH PASS" || failed=1; \
+    done; test $$failed -eq 0
+
+.PHONY: directed-runs directed-runs-fault
+
+directed-runs: $(ALL_CELLS)
+	@$(call directed,$(RTL_FILES),$(OWN)/directed,$(DIRECTED_RUNS))
+
+# A checker copy that enters reset one cycle later than the interface states must fail the reset run.
+directed-runs-fault: $(ALL_CELLS)
+	@mkdir -p $(OWN)/directed_fault/rtl
+	@cp $(RTL_FILES) $(OWN)/directed_fault/rtl/
+	@sed -i -e 's/^\( *\)logic rst_stage;/&\n\1logic rst_stage_extra;/' \
+	    -e 's/^\( *\)rst_checker <= rst_stage;/\1rst_stage_extra <= rst_stage;\n\1rst_checker <= rst_stage_extra;/' \
+	    $(OWN)/directed_fault/rtl/l1d_delay.sv
+	@grep -q 'rst_checker <= rst_stage_extra' $(OWN)/directed_fault/rtl/l1d_delay.sv
+	@if ( $(call directed,$(addprefix $(OWN)/directed_fault/rtl/,$(notdir $(RTL_FILES))),$(OWN)/directed_fault,reset3) ) \
+	        > $(OWN)/directed_fault/report.txt 2>&1; then \
+	    echo "FAIL directed-runs-fault: the late checker reset passed"; exit 1; \
+	fi; \
+	grep -m3 'chk_.*FAIL$$' $(OWN)/directed_fault/report.txt && \
+	    echo "PASS directed-runs-fault: the late checker reset fails the reset run"
+
 .DEFAULT_GOAL := $(owncheck_default_goal)

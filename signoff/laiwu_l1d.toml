@@ -42,6 +42,18 @@ committed = "views/laiwu_l1d_shift.sdc"
 built     = "build/views/laiwu_l1d_shift.sdc"
 
 # ----------------------------------------------------------------------------
+# Directed bench
+# ----------------------------------------------------------------------------
+# The shortest reset (3 cycles) at both core ports and a store burst behind a window store. The sign-off
+# command counts these runs for coverage and mutants; make directed-runs reads their checks and figures.
+[[extra_bench]]
+top      = "l1d_tb_directed"
+files    = ["tb/l1d_fault_pkg.sv", "tb/models/fakeram_256x64.sv", "tb/models/fakeram7_256x32.sv",
+            "tb/models/fakeram7_64x28.sv", "tb/l1d_tb_pkg.sv", "tb/l1d_tb_core.sv", "tb/l1d_tb_axi_slave.sv",
+            "tb/l1d_tb_directed.sv"]
+plusargs = ["+test=reset3", "+test=store_burst"]
+
+# ----------------------------------------------------------------------------
 # Goals of release 1.3
 # ----------------------------------------------------------------------------
 # Targets of the spare-cell respin beside the specification's limits: setup in func at SS, hold at every
