@@ -281,7 +281,7 @@ root as an error, and that the injection, reset and latency rules still hold.
 ============================
 
 Release 1.2 changes the configuration window as a functional ECO on the layout of release 1.1 (specification,
-section 16). The plan of the change was reviewed in the same way before it was built, and the rows below answer
+sections 9.1 and 17). The plan of the change was reviewed in the same way before it was built, and the rows below answer
 each case that the review showed. The last column names the test or run that covers it.
 
 .. list-table::

@@ -64,7 +64,8 @@ Instance                        Module              Content
 ==============================  ==================  ===================================================
 
 The reset synchronizer ``l1d_reset_sync`` and the clock gate ``l1d_clock_gate`` are wrappers. Inside each SRAM
-wrapper the macro instance is ``u_macro``. The planned cell count is 48,000 placed cells, 17,000 for each lane and
+wrapper the macro instance is ``u_macro``. The layout adds 765 spare cells (section 16), which are counted apart
+from the design's own cells. The planned cell count is 48,000 placed cells, 17,000 for each lane and
 14,000 for the delay line, comparator and configuration. A lane's share is planned as follows.
 
 ==================  ===================================================================  =========
@@ -729,8 +730,8 @@ hold-off with the write request, one cycle ahead of the strobe, and a window loa
 too, and its strobe follows one cycle later.
 
 Release 1.1 acted on window stores of every size, cleared a counter on any write, and issued window stores back to
-back, so that a counter write could land ahead of the count of an older ``INJECT``. Release 1.2 changes these three
-points as functional ECO 1 (section 16).
+back, so that a counter write could land ahead of the count of an older ``INJECT``. Release 1.2 changed these three
+points as functional ECO 1, and release 1.3 carries them in its RTL (section 17).
 
 9.2 Way disable
 ---------------
@@ -813,7 +814,9 @@ Checker region           6       ``scan_in/out[15:10]``  south, beside the check
 =======================  ======  ======================  =============================
 
 The shared logic is the delay line, the comparator, the configuration block and the synchronizer. Its flops
-nearer the west edge than the south edge go to the west chains. After the clock tree is built, each chain keeps
+nearer the west edge than the south edge go to the west chains. Each spare flop (section 16) is stitched into a
+chain of its island's zone, the strip's and the corner's into the shared chains, and chain lengths stay within 10%
+of each other. After the clock tree is built, each chain keeps
 its flops and ends and is put in order of clock gate and leaf, so that most shift paths join two flops of one
 leaf.
 
@@ -908,7 +911,9 @@ example by moving the check macros off the line and the second delay stage next 
 13.5 Pins
 ---------
 
-The pin sides are fixed below. Pins on the north and south edges are on M5, pins on the west edge on M4, and the
+The pin sides are fixed below. Release 1.1 placed the pins by these rules, and its abstract is the integrator's
+view. Every later layout takes each signal pin's layer and shape from that abstract, so the abstract of a respin is
+the same file. Pins on the north and south edges are on M5, pins on the west edge on M4, and the
 pins for the neighbour on the notch edge y = H/2 on M5, reaching down into the south leg. The spans are those of the
 194.4 um box.
 
@@ -1080,47 +1085,93 @@ clock skew (the 50 ps hold with 10% added, plus the 10 ps uncertainty).
 At the trial netlist, the placed slack at SS with scan flops, clock gates, derates and uncertainty must be within 5%
 of the period (-62 ps). SLVT cells may be at most 35% of all cells, and LVT and RVT are free.
 
-16 Functional ECO 1
-===================
+16 Spare cells
+==============
 
-16.1 Change
------------
+16.1 Islands
+------------
 
-Release 1.2 takes three changes of the configuration window into the signed-off layout of release 1.1 as a
-functional ECO (section 9.1 and the interface specification, section 5). The RTL of release 1.1 stays as it is,
-and the change is a patch to a copy of it, which synthesis reads on its own only to give the equivalence checks
-their reference. The table below lists where each change sits in the RTL.
+The layout carries spare cells so that a fix after tape-out changes metal and via masks only. They stand in
+islands of fixed cells, each with its own tie cells. An island holds the cells below, 15 logic cells and 2 tie cells
+in two neighbouring rows, 3.62 um wide and 1.81 um2 in all.
 
-=========================================  ============================  ======================================
-Change                                     RTL                           Lanes
-=========================================  ============================  ======================================
-Size test on ``config_start`` and          ``l1d_lane_store_buffer``     both
-``cfg_write_valid`` at issue
-No store issues during the window          ``l1d_lane_store_buffer``,    both
-hold-off                                   ``l1d_lane``
-A counter write loads its data             ``l1d_cfg``                   shared (``u_cfg``)
-=========================================  ============================  ======================================
+=========================================================  ====  ===========
+Cells                                                      Each  Inputs tied
+=========================================================  ====  ===========
+``INVx2``                                                  2     low
+``NAND2x1``, ``NOR2x1``                                    2     high
+``BUFx4``, ``AND2x2``, ``OR2x2``, ``AO21x1``, ``OA21x2``   1     low
+``XOR2xp5``                                                1     low
+``AOI22x1``, ``OAI22x1``                                   1     high
+``SDFHx1`` scan flop                                       1     D low
+``TIELOx1``, ``TIEHIx1``                                   1     none
+=========================================================  ====  ===========
 
-16.2 Netlist patch
-------------------
+Every cell is RVT, as are the design's flops and most of its logic. The mix covers inverters, buffers, AND, OR, AND-OR and OR-AND functions, NAND and NOR, and an XOR for a parity or
+compare fix. The pool of one lane, 15 islands, serves fixes of up to about 30 gates in that lane.
 
-The patch is built on the final database of release 1.1, after its hold repair and fill, and every base cell keeps
-its place. New cells are found by query from register names, which synthesis keeps, and from two decodes that the
-base netlist holds: the idle decode of the way-disable sequence (an AND of the two state registers' inverted
-outputs) and the hold-off's end (an AND of the three count registers' inverted outputs).
+16.2 Placement
+--------------
 
-* The hold-off gates the idle decode on its way into the issue logic. The decode's other loads, which belong to the
-  sequence's own next state, keep it ungated.
-* The ready term of the issue logic, the cell that the gated decode enters, is ANDed with an entry term: the
-  entry at the issue pointer is a window store whose size is not 4 bytes. Where this ignored issue is true, the
-  registers that a window store writes are patched at their D pins. Those left at rest (``cfg_wr_*``, the
-  hold-off count, the sequence state and the entry's busy flag) take an AND with its inverse, because an issue
-  waits for the sequence and the hold-off to end. ``WAY_DISABLE`` takes an OR with its held value, and the
-  sequence's pending ways and the store buffer's sequence entry take their held value by a multiplexer.
-* Each counter's D pin takes an OR with its data bit under its own write select. The counter's old next state is
-  zero under a write, and its clock gate already opens on one.
+Islands are created after the first global placement and before the scan chains are stitched, at legal sites, as
+fixed cells, so that later legalization neither moves nor splits them. Each box below gets the fewest grid points
+that keep every spot within 13.5 um of an island's edge, which is a pitch of about 20 um, and each island stands at
+the free site pair nearest its point. No island stands in a macro channel.
 
-A new cell of a lane is named under the lane and joins the group of the register that it serves, so that
-legalization keeps it inside the lane's exclusive region. The patch then routes only the nets whose pins it
-touched, fills the layout again and writes its own views.
+=======  ==============================================  ======  =======
+Region   Box                                             Grid    Islands
+=======  ==============================================  ======  =======
+Master   master fence, x 0 to 90.7, y 129.6 to 194.1     5 x 3   15
+Checker  checker fence, x 129.6 to 194.4, y 0.3 to 97.2  3 x 5   15
+Strip    strip fence, over the AXI input stage           1 x 2   2
+Corner   x 0 to 97.2, y 98.0 to 129.6                    4 x 2   8
+Corner   x 107.6 to 129.6, y 0.3 to 97.2                 1 x 5   5
+=======  ==============================================  ======  =======
 
+The corner is the unfenced core outside the macro block (the bounding box of the SRAMs) and the neighbour's
+quarter. The strip's logic is the AXI input stage beside the north pins, so its islands are spread over the span
+of the strip's cells, one for up to 24 um and two beyond. An island of a fenced region is a member of that fence's
+group, so that a lane's fix stays in its lane.
+
+The figure of merit is, for each region on its own, the largest distance from a logic cell's centre to the nearest
+edge of an island of that region. It must be at most 15 um. Logic cells in the macro channels belong to no region
+and are reported apart.
+
+16.3 Connections
+----------------
+
+The tie nets are ``spare_<region>_<n>_lo`` and ``_hi``, routed from M2 up, so that a metal change can cut one
+input off. Gate outputs are unconnected. Spare gates, tie cells and tie nets are ``dont_touch``, so that repair
+neither sizes, removes nor buffers them. The clean-up at the end of the scan reorder removes only the buffers that it
+met on the old shift paths, since the islands' inverters and buffers also drive nothing.
+
+A spare flop stays free of ``dont_touch``, because the tree builder refuses such a sink. Its clock is the root net
+before the tree, so it becomes a sink of its region's ungated branch, its scan enable is ``scan_en``, and it is
+stitched into a chain of its own region. Every flop, spare or used, therefore stays scanned after a metal-only fix.
+With ``scan_en`` low a spare flop reaches only the scan input of the flop after it, so it changes no output, and
+the equivalence proof needs no exception for it.
+
+16.4 Metal-only fix
+-------------------
+
+A fix takes the nearest spare of the needed function in an island of the same region, a lane's fix in its own lane.
+The input's branch of the tie net is cut at its via, the input is joined to the design's net, and the output is
+routed to its load, in metal and via layers alone. A spare flop is used in the same way through its D pin and
+output, and it keeps its clock and chain. The fix's sign-off starts from this release's final database and keeps
+ports, pins, pin order, outline, placement, clock tree and base layers, with M8 and M9 held.
+
+17 Releases
+===========
+
+The releases are listed below.
+
+=======  ===========================================================================================
+Release  Content
+=======  ===========================================================================================
+1.0      first signed-off layout
+1.1      clock tree inside the lane fences, fewer hold buffers and lower power
+1.2      functional ECO 1 on release 1.1's layout, a netlist patch of 308 cells (configuration window,
+         section 9.1), kept at its tag
+1.3      ECO 1 folded into the RTL, a new layout from synthesis with the spare cells of section 16, and
+         the pins and outline of release 1.1
+=======  ===========================================================================================

@@ -37,6 +37,39 @@ signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # ----------------------------------------------------------------------------
+# Equivalence of the routed netlist
+# ----------------------------------------------------------------------------
+# The spare flops stay in the netlist. With scan_en held low their outputs reach only the scan inputs
+# of the flops after them, which the scan multiplexers shut off, so no output depends on them.
+.PHONY: equiv-final equiv-final-fault equiv-final-tied
+EQUIV_FAULT_NETLIST := $(BUILD)/final/equiv_fault/$(DESIGN).v
+
+equiv-final: $(FINAL_DEF)
+	@export EQUIV_DB=$(FINAL_ODB) EQUIV_NETLIST=$(BUILD)/final/$(DESIGN).equiv.v; \
+	    $(call layout,flow/equiv_netlist.tcl,$(BUILD)/final/equiv_netlist.log)
+	$(call equivalence,$(BUILD)/final/$(DESIGN).equiv.v,equiv_final)
+
+equiv-final-tied:
+	$(call equivalence,$(EQUIV_FAULT_NETLIST),equiv_final_fault)
+
+# A copy of the routed netlist whose fcu_err[0] is driven from a spare island's tie-low net, as a metal fix
+# gone wrong would do, must fail with the checker's own verdict.
+equiv-final-fault: equiv-final
+	@mkdir -p $(dir $(EQUIV_FAULT_NETLIST))
+	@awk '/^ *wire / && !declared { print " wire fcu_err_cut;"; declared = 1 } \
+	    /\.Y\(fcu_err\[0\]\)\);/ { sub(/fcu_err\[0\]/, "fcu_err_cut"); found = 1 } \
+	    /^endmodule/ && found { print " BUFx2_ASAP7_75t_R fcu_err_spare_tie (.A(spare_corner_00_lo), .Y(fcu_err[0]));" } \
+	    { print }' $(BUILD)/final/$(DESIGN).equiv.v > $(EQUIV_FAULT_NETLIST)
+	@grep -q fcu_err_spare_tie $(EQUIV_FAULT_NETLIST) && grep -q 'spare_corner_00_lo' $(BUILD)/final/$(DESIGN).equiv.v \
+	    || { echo "FAIL equiv-final-fault: no port driver or no spare tie net found"; exit 1; }
+	@if $(MAKE) --no-print-directory equiv-final-tied > $(dir $(EQUIV_FAULT_NETLIST))/check.log 2>&1; then \
+	    echo "FAIL equiv-final-fault: the netlist with the tied port passed"; exit 1; \
+	fi; \
+	grep -m1 -o 'Verdict: NOT-EQUIVALENT[^:]*' $(BUILD)/equiv_final_fault/run.log \
+	    && echo "PASS equiv-final-fault: the netlist with the tied port fails" \
+	    || { echo "FAIL equiv-final-fault: the check stopped for another reason"; tail -5 $(dir $(EQUIV_FAULT_NETLIST))/check.log; exit 1; }
+
+# ----------------------------------------------------------------------------
 # IR drop maps
 # ----------------------------------------------------------------------------
 IR_DIR   := $(BUILD)/signoff/$(DESIGN)/ir
@@ -103,7 +136,7 @@ layout-picture-fault:
 # ----------------------------------------------------------------------------
 check-floorplan-final:
 	mkdir -p $(CHECKS)
-	$(call floorplan_check,$(FINAL_DEF)) > $(CHECKS)/floorplan_final.log 2>&1; status=$$?; \
+	$(call floorplan_check,$(FINAL_DEF),--spares) > $(CHECKS)/floorplan_final.log 2>&1; status=$$?; \
 	    grep -E '^(PASS|FAIL|NOTE)' $(CHECKS)/floorplan_final.log || tail -20 $(CHECKS)/floorplan_final.log; \
 	    exit $$status
 
