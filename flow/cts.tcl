@@ -93,6 +93,22 @@ foreach inst [$block getInsts] {
 puts "cts: [dict size $sram_clocks] SRAM clock pins taken off the tree"
 
 # ----------------------------------------------------------------------------
+# Spare flops
+# ----------------------------------------------------------------------------
+# The spare flops stand on a fixed grid apart from the registers around them, and as sinks of the tree
+# builder they pulled the lanes' leaf clusters apart (lane skew at FF 15.0 and 18.6 ps against 12.3 and
+# 12.8 without spares, and 1,550 hold buffers against 1,024). They are taken off the net here and hung on
+# the nearest leaf of the ungated tree in their own region once it is built.
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_\w+_flop$} [$inst getName]]} continue
+    set pin [$inst findITerm CLK]
+    lappend spare_flops [list $inst [[$pin getNet] getName]]
+    $pin disconnect
+}
+puts "cts: [llength $spare_flops] spare flops taken off the tree"
+
+# ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
 # The lane fences take only their own cells, and the tree builder keeps its buffers out of every region,
@@ -210,6 +226,51 @@ foreach fence $fences {
     }
 }
 puts "cts: $joined tree buffers joined the fence they stand in"
+
+# spare flops onto the nearest ungated leaf that stands in or clocks registers of their own fence, or of no
+# fence in the corner
+proc serves_group {leaf group} {
+    if {[$leaf getGroup] eq $group} {
+        return 1
+    }
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [[$inst getMaster] isSequential] && [$inst getGroup] eq $group} {
+            return 1
+        }
+    }
+    return 0
+}
+set free_leaves {}
+foreach entry $spare_flops {
+    set root [lindex $entry 1]
+    if {![dict exists $free_leaves $root]} {
+        dict set free_leaves $root [leaf_buffers [$block findNet $root]]
+    }
+}
+set farthest 0
+foreach entry $spare_flops {
+    lassign $entry inst root
+    set group [$inst getGroup]
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 0
+    foreach leaf [dict get $free_leaves $root] {
+        if {![serves_group $leaf $group]} continue
+        set distance [expr {abs([lindex [$leaf getLocation] 0] - $x) + abs([lindex [$leaf getLocation] 1] - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no ungated leaf in the region of [$inst getName]"
+    }
+    [$inst findITerm CLK] connect [[$best findITerm Y] getNet]
+    set farthest [expr {max($farthest, $best_distance)}]
+}
+puts [format "cts: %d spare flops on the nearest ungated leaf of their region, at most %.1f um away" \
+    [llength $spare_flops] [ord::dbu_to_microns $farthest]]
 detailed_placement
 
 # ----------------------------------------------------------------------------
