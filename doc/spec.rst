@@ -1145,9 +1145,10 @@ input off. Gate outputs are unconnected. Spare gates, tie cells and tie nets are
 neither sizes, removes nor buffers them. The clean-up at the end of the scan reorder removes only the buffers that it
 met on the old shift paths, since the islands' inverters and buffers also drive nothing.
 
-A spare flop stays free of ``dont_touch``, because the tree builder refuses such a sink. Its clock is the root net
-before the tree, so it becomes a sink of its region's ungated branch, its scan enable is ``scan_en``, and it is
-stitched into a chain of its own region. Every flop, spare or used, therefore stays scanned after a metal-only fix.
+A spare flop stays free of ``dont_touch``, because the tree builder refuses such a sink. It is taken off the clock
+while the tree is built, since as a sink on a fixed grid it pulls the lanes' leaf clusters apart, and then hangs on
+the nearest ungated leaf of its own region. Its scan enable is ``scan_en``, and it is stitched into a chain of its
+own region. Every flop, spare or used, therefore stays scanned after a metal-only fix.
 With ``scan_en`` low a spare flop reaches only the scan input of the flop after it, so it changes no output, and
 the equivalence proof needs no exception for it.
 
