@@ -228,18 +228,24 @@ foreach fence $fences {
 puts "cts: $joined tree buffers joined the fence they stand in"
 
 # spare flops onto the nearest ungated leaf that stands in or clocks registers of their own fence, or of no
-# fence in the corner
+# fence in the corner. A leaf here drives at least 8 registers and nothing else: a buffer that also feeds
+# clock gates, other buffers or an SRAM sits a level higher and clocks up to 65 ps earlier at FF.
 proc serves_group {leaf group} {
-    if {[$leaf getGroup] eq $group} {
-        return 1
-    }
+    set registers 0
+    set own [expr {[$leaf getGroup] eq $group}]
     foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [[$inst getMaster] isSequential] && [$inst getGroup] eq $group} {
-            return 1
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
+            return 0
+        }
+        incr registers
+        if {[$inst getGroup] eq $group} {
+            set own 1
         }
     }
-    return 0
+    expr {$own && $registers >= 8}
 }
 set free_leaves {}
 foreach entry $spare_flops {
