@@ -16,9 +16,10 @@ FINAL_ODB     := $(BUILD)/final/$(DESIGN).odb
 # ----------------------------------------------------------------------------
 # Every step runs, so that one failure does not hide the next; the target fails if any did. The views come
 # first, because sign-off compares the committed views with the ones built from this layout.
-SIGNOFF_STEPS := views signoff-run equiv-final ir-maps layout-picture check-floorplan-final check-vt-final \
-                 check-scan-shift-final check-reset4 check-clock-zones-final power-report hold-buffers \
-                 hold-buffers-fault
+SIGNOFF_STEPS := views signoff-run equiv-final equiv-final-fault ir-maps layout-picture layout-picture-fault \
+                 check-floorplan-final check-spare-fault-final check-vt-final check-scan-shift-final \
+                 check-scan-shift-fault check-reset4 check-clock-zones-final check-clock-zones-fault power-report \
+                 power-report-fault hold-buffers hold-buffers-fault directed-runs directed-runs-fault
 
 signoff: gds
 	@mkdir -p $(CHECKS); rm -f $(CHECKS)/signoff_steps.txt; failed=0; \
@@ -139,6 +140,9 @@ check-floorplan-final:
 	$(call floorplan_check,$(FINAL_DEF),--spares) > $(CHECKS)/floorplan_final.log 2>&1; status=$$?; \
 	    grep -E '^(PASS|FAIL|NOTE)' $(CHECKS)/floorplan_final.log || tail -20 $(CHECKS)/floorplan_final.log; \
 	    exit $$status
+
+check-spare-fault-final:
+	$(MAKE) --no-print-directory check-spare-fault CI_DEF=$(FINAL_DEF) CHECKS=$(CHECKS)/spare_final
 
 check-vt-final:
 	python3 scripts/vt_mix.py $(FINAL_DEF)

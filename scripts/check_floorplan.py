@@ -459,7 +459,7 @@ def is_scan_flop(inst):
 
 
 def is_repeater(inst):
-    return re.match(r"(BUF|HB|INV)\w*_ASAP7", inst.getMaster().getName()) is not None
+    return re.match(r"(BUF|HB|INV|CKINV)\w*_ASAP7", inst.getMaster().getName()) is not None
 
 
 def sinks(net, seen=None):

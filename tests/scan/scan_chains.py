@@ -10,7 +10,7 @@ import sys
 CHAINS = 16
 SCAN_FLOP = re.compile(r"SDFHx\d+_ASAP7_75t_\w+$")
 REPEATER = re.compile(r"(BUF|HB)\w*_ASAP7_75t_\w+$")
-INVERTER = re.compile(r"INV\w*_ASAP7_75t_\w+$")
+INVERTER = re.compile(r"(CK)?INV\w*_ASAP7_75t_\w+$")
 SPARE_FLOP = re.compile(r"spare_(master|checker|strip|corner)_\d+_flop$")
 MAX_SPREAD = 0.10
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
