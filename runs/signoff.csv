@@ -15,46 +15,16 @@ laiwu_l1d,bench_virus_start_ns,2751
 laiwu_l1d,bench_virus_store_rate,0.062
 laiwu_l1d,bench_virus_tag_access_rate,0.601
 laiwu_l1d,bench_workload_cycles,18367
-laiwu_l1d,cell_area_um2,9069.36
+laiwu_l1d,cell_area_um2,9162.16
 laiwu_l1d,core_area_um2,37686.4
 laiwu_l1d,die_area_um2,37791.4
 laiwu_l1d,excepted_endpoints,4
 laiwu_l1d,exceptions,5
-laiwu_l1d,hold_slack_ns,0.011409
+laiwu_l1d,hold_slack_ns,0.011804
 laiwu_l1d,max_delays_ns,11.25
 laiwu_l1d,period_ns,1.25
-laiwu_l1d,power_mw,57.7176
-laiwu_l1d,setup_slack_ns,0.08185
-laiwu_l1d,synth_cells,43862
-laiwu_l1d,timed_endpoints,73652
-laiwu_l1d,wire_length_um,667374
-laiwu_l1d-eco1,bench_hit_latency_cycles,4
-laiwu_l1d-eco1,bench_hit_load_cycles,1000
-laiwu_l1d-eco1,bench_hits_end_ns,2023
-laiwu_l1d-eco1,bench_hits_start_ns,774
-laiwu_l1d-eco1,bench_mismatch_latency_cycles,7
-laiwu_l1d-eco1,bench_reset_ready_cycles,261
-laiwu_l1d-eco1,bench_virus_beat_rate,0.246
-laiwu_l1d-eco1,bench_virus_check_access_rate,0.57
-laiwu_l1d-eco1,bench_virus_cycles,8104
-laiwu_l1d-eco1,bench_virus_data_access_rate,0.362
-laiwu_l1d-eco1,bench_virus_end_ns,12881
-laiwu_l1d-eco1,bench_virus_load_rate,0.524
-laiwu_l1d-eco1,bench_virus_start_ns,2751
-laiwu_l1d-eco1,bench_virus_store_rate,0.062
-laiwu_l1d-eco1,bench_virus_tag_access_rate,0.601
-laiwu_l1d-eco1,bench_workload_cycles,18367
-laiwu_l1d-eco1,cell_area_um2,9094.73
-laiwu_l1d-eco1,core_area_um2,37686.4
-laiwu_l1d-eco1,die_area_um2,37791.4
-laiwu_l1d-eco1,eco_cells_changed,308
-laiwu_l1d-eco1,excepted_endpoints,4
-laiwu_l1d-eco1,exceptions,5
-laiwu_l1d-eco1,hold_slack_ns,0.01141
-laiwu_l1d-eco1,max_delays_ns,11.25
-laiwu_l1d-eco1,period_ns,1.25
-laiwu_l1d-eco1,power_mw,57.7241
-laiwu_l1d-eco1,setup_slack_ns,0.082356
-laiwu_l1d-eco1,synth_cells,43885
-laiwu_l1d-eco1,timed_endpoints,73652
-laiwu_l1d-eco1,wire_length_um,671344
+laiwu_l1d,power_mw,57.9544
+laiwu_l1d,setup_slack_ns,0.096672
+laiwu_l1d,synth_cells,43885
+laiwu_l1d,timed_endpoints,73787
+laiwu_l1d,wire_length_um,674996
