@@ -334,3 +334,89 @@ each case that the review showed. The last column names the test or run that cov
      - The ECO starts from the final database, and has its own build folder, sign-off configuration with a
        frozen table, targets and views.
      - sign-off ``frozen`` of the ECO's configuration
+
+5 Review of release 1.2 and of the spare-cell plan
+==================================================
+
+Release 1.3 is a new layout with spare cells, on release 1.2's function folded into the RTL (specification,
+sections 16 and 17). Its rows answer two readings: R1 to R4 are findings from reading release 1.2, numbered
+afresh in this section, and S1 to S6 come from the review of the spare-cell plan before it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - The clean-checkout ``make signoff`` of release 1.2 went in two parts: the ECO's sign-off step found its
+       patched sources unbuilt, and after the fix only the ECO's ten steps were run again on the same build.
+     - minor
+     - Release 1.3 is signed off by one ``make signoff`` from a clean checkout of its tagged commit, every own
+       step included, and ``signoff run --release`` on that build.
+     - release record of 1.3 (``runs/runs.rst``)
+   * - R2
+     - The interface allows ``rst_n`` low for 3 cycles, but every reset of the bench holds it 4 to 8 cycles. The
+       checker's copy enters reset 2 cycles after the master's, which may fall after such a pulse has ended.
+     - serious
+     - A directed run holds ``rst_n`` low for exactly 3 cycles, idle and in traffic, and judges both core ports
+       against the reset table. The block keeps to the table: the checker copy's reset is the master's delayed by
+       2 cycles, so it sees a whole 3-cycle pulse. The run showed one sentence of the interface to be loose
+       (``fcu_err`` shows the error code from the second cycle of reset, not the first), which is corrected.
+     - ``make directed-runs``, ``+test=reset3`` of ``l1d_tb_directed``; ``directed-runs-fault``
+   * - R3
+     - Every store issue waits for ``window_settled``, so plain stores behind a window store wait up to 4
+       cycles that release 1.1 did not spend, and no figure gives the cost.
+     - minor
+     - A directed run measures 8 plain uncached stores from the first acceptance to the last W beat, behind a
+       window store and without one, as the baseline of a later fix.
+     - ``+test=store_burst``: ``store_burst_cycles`` and ``store_burst_after_window_cycles``
+   * - R4
+     - The ECO's planted equivalence fault inverted an output port, which does not show that the proof tells
+       patched logic from unpatched.
+     - minor
+     - The next ECO plants its fault inside the patched cone. Release 1.3 has no patch, and its planted fault
+       drives ``fcu_err[0]`` from a spare island's tie net, the mistake that a metal fix could make.
+     - ``equiv-final-fault``; the next ECO's fault run
+   * - S1
+     - The clean-up at the end of the scan reorder removes every unloaded BUF, HB or INV cell, which would
+       delete the islands' inverters and buffer, or stop the tree step on a ``dont_touch`` cell.
+     - serious
+     - The clean-up removes only the buffers met on the old shift paths. The reorder also fails when a chain
+       loses flops, which it did once when a shift path ran through a ``CKINVDC`` inverter of the reset tree.
+     - ``spare/masters`` and ``scan/coverage`` of ``check-floorplan-final``
+   * - S2
+     - The window run is listed only in the ECO's design file, so folding ECO 1 would drop it with the covers of
+       E2 to E4.
+     - serious
+     - ``+test=window`` is one of the base design file's eleven runs, in the fold's commit.
+     - sign-off ``bench``
+   * - S3
+     - The AXI strip is an exclusive fence, so no island beside it can serve the AXI input stage, and a corner
+       island is about 65 um from its flops.
+     - serious
+     - Two islands stand inside the strip as members of its group, over the span of the strip's cells, and
+       the reach figure is computed for each region on its own.
+     - ``spare/reach_strip``
+   * - S4
+     - Detailed placement runs about nine more times after placement and moves every placed cell, so an island
+       of placed cells would be split.
+     - minor
+     - Islands are created after the first global placement and before stitching, at legal sites, as fixed
+       cells.
+     - ``spare/islands``
+   * - S5
+     - The 16 chains split over four zones of unequal flop counts cannot be balanced within one flop.
+     - minor
+     - The 10% rule stays, and the record lists the chain lengths with the spare flops in them.
+     - ``scan/balance``; ``check-scan-shift-final``
+   * - S6
+     - The plan's utilization figure mixed the cell area after the scan swap with the routed area, overstated
+       the island's area, and was judged before the spares existed.
+     - minor
+     - An island is 1.81 um2 from the cell LEF. The floorplan check judges the design's own cells against 53%
+       and the spares' share, read from the database after the spares, against 0.4 points.
+     - ``utilization`` and ``utilization/spares`` of ``check-floorplan-final``
