@@ -73,13 +73,13 @@ of every pad. The chip must land every bump on the straps under its pad.
 ===================
 
 The block's power at TT, from a zero-delay simulation of the routed netlist, and its static IR drop at the virus
-power are listed below (run 13).
+power are listed below (run 17).
 
 ============================  ======================  ======================
 Figure                        Result                  Limit
 ============================  ======================  ======================
-Power, power virus            57.7 mW at TT
-Power, sustained workload     55.8 mW at TT
+Power, power virus            57.9 mW at TT
+Power, sustained workload     56.0 mW at TT
 IR drop VDD, virus power      1.57% (11.0 mV)         2.4% (16.8 mV)
 IR drop VSS, virus power      1.61% (11.2 mV)         2.4% (16.8 mV)
 ============================  ======================  ======================
@@ -104,7 +104,7 @@ both cores run on it, so no port crosses a clock domain. The block has no divide
 starts at the ``clk`` pin on the notch edge, next to the clock monitor, and the macros and clock gates hang on the
 register tree.
 
-The tree's latency and port-register skew in ``func`` are listed below for each corner (run 13). Min and max are
+The tree's latency and port-register skew in ``func`` are listed below for each corner (run 17). Min and max are
 the earliest and the latest arrival of the rising edge at any flop or SRAM clock pin, counted from the ``clk`` pin
 without derates and with an ideal transition on ``clk``. They are the first point of the timing models' clock tree
 arcs, and the views check measures them on the block. Mean is the mean arrival at the flops' clock pins, midway
@@ -114,12 +114,12 @@ largest distance of a register on a port path from that mean, which sign-off hol
 ======  ==============  ===========  ============  ===========  ===================  ==========
 Corner  Conditions      Min latency  Mean latency  Max latency  Port-register skew   Skew limit
 ======  ==============  ===========  ============  ===========  ===================  ==========
-SS      0.63 V, 100 C   201.9 ps     238.8 ps      267.5 ps     25.4 ps              62.5 ps
-TT      0.70 V, 25 C    150.1 ps     177.3 ps      200.8 ps     20.1 ps              62.5 ps
-FF      0.77 V, 0 C     121.5 ps     142.9 ps      164.0 ps     17.3 ps              62.5 ps
+SS      0.63 V, 100 C   206.1 ps     243.7 ps      254.4 ps     11.6 ps              62.5 ps
+TT      0.70 V, 25 C    153.6 ps     181.7 ps      192.7 ps     10.2 ps              62.5 ps
+FF      0.77 V, 0 C     124.5 ps     146.9 ps      158.5 ps     10.4 ps              62.5 ps
 ======  ==============  ===========  ============  ===========  ===================  ==========
 
-Min and max grow with the transition on ``clk``, by 11.6 ps each at SS for a 40 ps transition, and the
+Min and max grow with the transition on ``clk``, by 11.6 ps and 11.5 ps at SS for a 40 ps transition, and the
 models carry them as tables of that transition. A top that times the block with its models adds its own derates to
 these arcs, as to any cell's delays.
 
@@ -276,7 +276,8 @@ Shared logic    2       ``scan_in/out[9:8]``      south
 Checker region  6       ``scan_in/out[15:10]``    south
 ==============  ======  ========================  ======
 
-The chains hold 825 to 901 flops, and a full load takes as many shift cycles as the longest holds. The
+The chains hold 829 to 903 flops, 45 spare flops among them, and a full load takes as many shift cycles as the
+longest holds. The
 shared logic is the delay line, the comparator, the configuration block and the reset synchronizer. The shift clock
 is 100 MHz. ``scan_en`` is timed in ``shift`` like any input, with the budget of section 6, so a cycle in which it
 changes, and so the capture cycle after a shift, must last a full shift period (10 ns). In ``func`` ``scan_en`` must
@@ -307,20 +308,24 @@ outside the pins. Each model's setup and hold arcs carry the block's derates (5%
 clock-to-output arcs take the top's derates as a cell's delays do. The constraints source the sign-off procedure
 that picks the register at the mean clock arrival, and a chip flow that reads them needs that procedure or a
 reference register of its own. The views check compares the LEF with the RTL ports and the pin table, and each
-model's port slacks with the block's within 5 ps. On run 13 it gave a pass, with every arc within 2.6 ps of the
-block's own timing (hold at ``axi_wready``, SS).
+model's port slacks with the block's within 5 ps. On run 17 it gave a pass, with every arc within 0.8 ps of the
+block's own timing (clock to output at ``axi_awaddr[17]``, SS).
 
 The LEF, the three models and the two mode files are committed in ``views/``, each under a header line that names
 ``make views`` as its generator, and sign-off compares them with the ones built from the layout. Two further checks
 compare the LEF's pins and obstructions with the merged layout, and the models' clock tree arcs with the block's
 latency (section 5). On run 11 the first check found the cells of the outer rows and the ends of the M5 supply
 straps up to 23 nm past the south and north edges of the outline. From run 13 on the rows stop one row short of
-those edges, and on run 13 every pin, obstruction and drawn shape matches the LEF, and every clock arc lies within
+those edges, and on run 17 every pin, obstruction and drawn shape matches the LEF, and every clock arc lies within
 0.01 ps of the block's latency.
 
-Release 1.2 hands over the views of functional ECO 1 (run 14), written by ``make eco1-views``. Its pins and outline
-are those of release 1.1, and its LEF equals the committed one. Its three models and two mode files are committed
-in ``views/eco1``. The same three checks pass on it (21 of 21 layout items, 12 of 12 clock arcs).
+From release 1.3 on the floorplan places every signal pin as the committed LEF draws it, so the abstract is the
+file of release 1.1 and a chip floorplan built on it needs no change. The models and mode files of release 1.3 are
+those of run 17. Release 1.2's views are kept at its tag.
+
+The block carries 45 islands of spare cells for later metal-only fixes (specification, section 16). They are
+fixed cells with tied inputs, and the spare flops are clocked and scanned like the others, so they change neither
+the timing models nor the scan load. A metal-only release keeps the LEF, pins and base layers of this one.
 
 15 Figures that rest on estimates
 =================================

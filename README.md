@@ -6,99 +6,156 @@ arrays and the AXI4 port, and the checker lane runs two cycles behind on delayed
 in a self-checking two-rail checker, and a mismatch is reported to the fault collection unit on a dual-rail error
 pair. Every array word carries a SEC-DED code with its row address and way folded into the check bits.
 
-<img src="doc/layout.png" alt="Layout of laiwu_l1d: lane regions, SRAM macros, notch and bump pads" width="400">
+<img src="doc/layout.png" alt="Layout of laiwu_l1d: lane regions, SRAM macros, spare-cell islands, notch and bump pads" width="400">
 
-The last signed-off release is 1.2 (tag `v1.2`): functional ECO 1 patched into the signed-off layout of release 1.1
-(tag `v1.1`). Main now holds release 1.2's function in its RTL, bench and model, and is the base of release 1.3, a
-new layout with spare cells (section 3). Release 1.2 is built from its tag: `git checkout v1.2 && make signoff`.
+Release 1.3 is a new layout from synthesis with release 1.2's function in the RTL and 45 islands of spare cells,
+so that a fix after tape-out changes metal and via masks alone (section 3.1). Its pins, outline and abstract are
+those of release 1.1. The full sign-off run on its layout (run 17) ends with SIGNOFF PASS and nothing pending.
+Release 1.2 (functional ECO 1 on release 1.1's layout) is built from tag `v1.2` (commit bf07a7a), and release 1.1
+from tag `v1.1` (commit ea0c62d).
 
 ## 1. Targets and results
 
 The targets below are the specification's. Each measured figure names the run and the commit that it came from.
-Run 13 is the routed design of release 1.1 in the runs table (`runs/runs.rst`), built from commit 61a1411, and
-"sign-off" is the full `signoff run` on it, recorded in `runs/signoff.csv`. Run 14 is release 1.2, functional ECO 1
-on run 13. Its figures, compared with run 13's in section 3.1, lie within 0.6 ps of these, and it adds 308 cells.
+Run 17 is the routed design of release 1.3 in the runs table (`runs/runs.rst`), built from commit 24b8dbc, and
+"sign-off" is the full `signoff run` on it, recorded in `runs/signoff.csv`.
 
 | Target                               | Limit                                   | Measured                          | Run, commit            |
 |--------------------------------------|-----------------------------------------|-----------------------------------|------------------------|
-| Clock, functional mode, setup at SS  | 1.25 ns, 0.63 V, 100 C, 5% OCV, 30 ps   | +81.9 ps slack                    | sign-off, run 13, 61a1411 |
-| Clock, scan shift, setup at SS       | 10 ns                                   | +7,289 ps slack (scan_en timed)   | sign-off, run 13, 61a1411 |
-| Hold, both modes at SS, TT and FF    | 10 ps uncertainty                       | +11.4 ps least slack (FF)         | sign-off, run 13, 61a1411 |
-| Core port budgets                    | 500 ps input and output                 | held (sdc and slack checks)       | sign-off, run 13, 61a1411 |
-| AXI port budgets                     | 625 ps input and output                 | held (sdc and slack checks)       | sign-off, run 13, 61a1411 |
-| Port register skew                   | 62.5 ps (5% of the period)              | 25.4 ps at SS, 20.1 TT, 17.3 FF   | sign-off, run 13, 61a1411 |
-| Clock slew                           | 60 ps                                   | 37.6 ps                           | sign-off, run 13, 61a1411 |
-| Placed cells                         | about 48,000 (at most 96,000)           | 49,346 routed (47,159 before the clock tree), 43,862 synthesized | sign-off, run 13, 61a1411 |
-| Outline                              | 194.4 um box, at most 37,800 um2        | 37,791 um2                        | sign-off goals, run 13, 61a1411 |
-| Starting utilization of the L        | 53%                                     | 53.9% of the L's rows (53.6% of 0.75 W^2) | floorplan check, run 13, 61a1411 |
-| SLVT share of cells                  | at most 35%                             | 0.6% of cells                     | `check-vt-final`, run 13, 61a1411 |
-| Separation of the lane regions       | at least 30 um                          | 50.6 um                           | floorplan check, run 13, 61a1411 |
-| Load hit latency                     | at most 4 cycles                        | 4                                 | sign-off bench, 61a1411 |
-| 1,000 back-to-back hitting loads     | at most 1,000 cycles                    | 1,000                             | sign-off bench, 61a1411 |
-| Mismatch to error pair               | at most 7 cycles                        | 7                                 | sign-off bench, 61a1411 |
+| Clock, functional mode, setup at SS  | 1.25 ns, 0.63 V, 100 C, 5% OCV, 30 ps   | +96.7 ps slack                    | sign-off, run 17, 24b8dbc |
+| Clock, scan shift, setup at SS       | 10 ns                                   | +7,672 ps slack (scan_en timed)   | sign-off, run 17, 24b8dbc |
+| Hold, both modes at SS, TT and FF    | 10 ps uncertainty                       | +11.8 ps least slack (FF)         | sign-off, run 17, 24b8dbc |
+| Core port budgets                    | 500 ps input and output                 | held (sdc and slack checks)       | sign-off, run 17, 24b8dbc |
+| AXI port budgets                     | 625 ps input and output                 | held (sdc and slack checks)       | sign-off, run 17, 24b8dbc |
+| Port register skew                   | 62.5 ps (5% of the period)              | 11.6 ps at SS, 10.2 TT, 10.4 FF   | sign-off, run 17, 24b8dbc |
+| Clock slew                           | 60 ps                                   | 40.7 ps                           | sign-off, run 17, 24b8dbc |
+| Placed cells                         | about 48,000 (at most 96,000)           | 50,321 routed, of which 765 spare cells (47,726 before the clock tree), 43,885 synthesized | sign-off, run 17, 24b8dbc |
+| Outline                              | 194.4 um box, at most 37,800 um2        | 37,791 um2, abstract equal to release 1.1's | sign-off, run 17, 24b8dbc |
+| Starting utilization of the L        | 53%                                     | 53.9% of the L core, 54.2% with the spare cells | floorplan check, run 17, 24b8dbc |
+| SLVT share of cells                  | at most 35%                             | 0.9% of cells                     | `check-vt-final`, run 17, 24b8dbc |
+| Separation of the lane regions       | at least 30 um                          | 50.6 um                           | floorplan check, run 17, 24b8dbc |
+| Load hit latency                     | at most 4 cycles                        | 4                                 | sign-off bench, run 17 |
+| 1,000 back-to-back hitting loads     | at most 1,000 cycles                    | 1,000                             | sign-off bench, run 17 |
+| Mismatch to error pair               | at most 7 cycles                        | 7                                 | sign-off bench, run 17 |
 | Comparator stuck-at faults           | every one detected                      | 5,484 of 5,484, within 501 idle cycles | `check-comparator-faults`, CI at 5876f11 |
-| Static IR drop, each rail            | 3% at 1.25 times the virus power (2.4% at it) | VDD 1.57%, VSS 1.61% at the virus power (1.97%, 2.01% at 1.25 times) | sign-off, run 13, 61a1411 |
-| Virus power against the workload     | report both                             | 57.7 mW against 55.8 mW at TT (1.035) | `power-report`, run 13, 61a1411 |
+| Static IR drop, each rail            | 3% at 1.25 times the virus power (2.4% at it) | VDD 1.57%, VSS 1.61% at the virus power (1.96%, 2.01% at 1.25 times) | sign-off, run 17, 24b8dbc |
+| Virus power against the workload     | report both                             | 57.9 mW against 56.0 mW at TT (1.034) | `power-report`, run 17, 24b8dbc |
 
 ## 2. Status
 
-RTL was frozen and then changed once, for a safety reason: the comparator is now a self-checking two-rail checker
-whose every single stuck-at fault is detected (specification, section 8.4, and the review in
-`doc/design_review.rst`, section 3). The testbench passes all ten runs, covers 99.6% of RTL lines and 99.4% of
-branches, and catches 30 of 30 drawn mutants over all modules and 20 of 20 in control logic. The layout is
-routed to GDS with no router marker and no DRC error beyond the stock markers. The power grid is designed from
-the macros' current (specification, section 14). The clock tree is built with the lane fences lifted, so that
-every branch stands beside its registers (specification, section 11.1), and the full sign-off run on run 13 passes
-every check, SIGNOFF PASS, with nothing pending (`runs/runs.rst`, section 2.13). Release 1.2 adds functional ECO 1
-as a patch of the RTL, bench and model and a 308-cell patch of run 13's layout. Its bench passes all eleven runs
-with the same coverage and mutant figures, and the sign-off run on its layout (run 14) passes every check,
-SIGNOFF PASS, with nothing pending (section 2.15).
+RTL was frozen and then changed twice: once for a safety reason, the self-checking two-rail comparator
+(specification, section 8.4, and `doc/design_review.rst`, section 3), and once for functional ECO 1 of release
+1.2, which release 1.3 carries in its RTL (specification, sections 9.1 and 17). The testbench passes all eleven
+runs, covers 99.6% of RTL lines and 99.4% of branches, and catches 30 of 30 drawn mutants over all modules and 20 of
+20 in control logic. A directed bench beside it runs the interface's shortest reset and a store burst behind a
+window store. The layout is routed to GDS with no router marker and no DRC error beyond the stock markers. The
+power grid is designed from the macros' current (specification, section 14), and the clock tree is built with the
+lane fences lifted (section 11.1). The spare cells stand in 45 fixed islands over both lane fences, the AXI strip and
+the corner, every logic cell within 13.4 um of an island of its own region (specification, section 16). The full
+sign-off run on run 17 passes every check, SIGNOFF PASS, with nothing pending (`runs/runs.rst`, section 2.17).
 
 What is closed and what stays weak:
 
 - Closed: static IR drop on both rails, setup and hold in both modes at every corner, port budgets and skew,
-  crossings, DRC, LVS, the comparator's latent faults, scan_en timing, and the hand-off views with their checks
-  against the layout and the block's clock (`runs/views.rst`).
-- Equivalence: the equivalence checker proves the routed netlists of release 1.1 and of ECO 1 equal to their RTL
-  in full (`make equiv-final`, `make equiv-eco1` at tag `v1.2`). The sign-off command's own rtl check passes on both, but says
-  of each: "not a full proof: 67 of 43453 compare points rest on 20000 random cycles
-  (u_checker.u_engine.write_check_row[0], ... and 64 more)". A rebuild of release 1.0 printed the same note with
-  71 points, which its records did not quote.
+  crossings, DRC, LVS, the comparator's latent faults, scan_en timing, the hand-off views with their checks
+  against the layout and the block's clock (`runs/views.rst`), and the interface's shortest reset (3 cycles), which
+  the block meets at both core ports.
+- Equivalence: the equivalence checker proves the routed netlist of run 17, spare flops included, equal to the RTL
+  in full (`make equiv-final`). The sign-off command's own rtl check passes, but says: "not a full proof: 66 of
+  43497 compare points rest on 20000 random cycles (u_checker.u_engine.write_check_row[10],
+  u_checker.u_engine.write_check_row[11], u_checker.u_engine.write_check_row[12] and 63 more)".
 - The worst IR drop lies in the tag macros, with 0.8 points of the 2.4% limit left on each rail.
-- 1,263 hold buffers remain, mostly on outputs and SRAM inputs. The third worst setup path carries two of them
-  into the comparator (`runs/runs.rst`, section 2.13).
+- 1,352 hold buffers remain against the target of 1,400, most on outputs and on the delay line. The count moved
+  by up to 200 between layouts, so the margin is thin.
+- The macro channels hold 2,229 logic cells with no island of their own, up to 83.3 um from the nearest island.
+- Utilization of the design's own cells is 53.9%, and 54.2% with the spare cells, against the 53% that sized the
+  outline. The outline is release 1.1's and stays.
 - Every power, IR and macro timing figure rests on typical-only SRAM views and is an estimate. DRC runs on 80 of
   400 windows, as the sign-off command samples them. Mismatch latency is exactly 7 cycles, the limit.
-- The bench fails a reset of exactly 3 cycles, the interface's minimum, so that case is untested. The checker's copy
-  enters reset 2 cycles after the master's, which can fall after such a short pulse ends, while the bench expects
-  `chk_req_ready` low from the release on. This reading was reasoned from the RTL and the bench, not run. Behind a window store of release 1.2 every store waits out the
-  hold-off, up to 4 cycles (`runs/runs.rst`, section 3).
+- Behind a window store every store waits out the hold-off: a burst of 8 plain stores takes 21 cycles to its last
+  W beat, against 17 without the window store (`make directed-runs`). This is the baseline of a later fix.
 
-The own checks that the sign-off command does not make are listed below, with their make targets.
+The own checks that the sign-off command does not make are listed below, with their make targets. Each has a
+planted fault that must fail, which `make signoff` runs beside it.
 
-| Check                                              | Target                       | Result on run 13 |
+| Check                                              | Target                       | Result on run 17 |
 |----------------------------------------------------|------------------------------|------------------|
-| Floorplan and scan rules on the routed design      | `check-floorplan-final`      | 52 of 52 pass |
-| Scan shift through all 16 chains at 10 ns          | `check-scan-shift-final`     | pass, 0 wrong bits |
+| Floorplan, scan and spare rules on the routed design | `check-floorplan-final`    | 61 of 61 pass: 45 whole islands, 0 spares outside their group, 0 inputs untied, reach 12.7 / 13.4 / 7.5 / 13.0 um (master, checker, strip, corner) |
+| Planted spare faults (gate, tie, group, island, area) | `check-spare-fault-final` | each fails its item |
+| Scan shift through all 16 chains at 10 ns          | `check-scan-shift-final`     | pass, 0 wrong bits, 45 spare flops read, chains 829 to 903 flops |
 | Four-state reset, no unknown control output        | `check-reset4`               | pass on RTL and netlist |
-| SLVT share                                         | `check-vt-final`             | pass, 0.6%       |
-| Clock insertion and skew by zone, gated branches   | `check-clock-zones-final`    | pass, skew 37.1 ps over all sinks at FF |
-| Hold buffers by load                               | `hold-buffers`               | 1,263 (`runs/runs.rst`, section 2.13) |
+| Shortest reset and store burst (directed bench)    | `directed-runs`              | pass at both ports; 17 and 21 cycles |
+| SLVT share                                         | `check-vt-final`             | pass, 0.9%       |
+| Clock insertion and skew by zone, spare flops on the free tree | `check-clock-zones-final` | pass, skew 28.8 ps over all sinks at FF, spare flops 150.6 to 172.8 ps |
+| Hold buffers by load                               | `hold-buffers`               | 1,352 |
 | Comparator cells kept, stuck-at faults, pair rule  | `check-comparator-*`         | pass: 532 cells, 5,484 of 5,484 faults, 0 wrong cycles (CI at 5876f11) |
-| Power of the sustained workload beside the virus   | `power-report`               | workload 55.8 mW, virus 57.7 mW (1.035) at TT |
-| IR maps at 1.25 times the virus power              | `ir-maps`                    | VDD 1.97%, VSS 2.01% worst |
-| Hand-off views against the block, the layout and the clock | `views`              | pass: arcs within 2.6 ps, 21 of 21 layout items, clock arcs within 0.01 ps |
+| Power of the sustained workload beside the virus, spare leakage | `power-report`  | workload 56.0 mW, virus 57.9 mW (1.034) at TT; spare cells 0.081 uW of leakage |
+| IR maps at 1.25 times the virus power              | `ir-maps`                    | VDD 1.96%, VSS 2.01% worst |
+| Hand-off views against the block, the layout and the clock | `views`              | pass: LEF equal to release 1.1's, 21 of 21 layout items, clock arcs within 0.01 ps |
 | Protocol models (outside CI)                       | `make model`                 | no error: 3.2 M states in 94 s and 198 k in 20 s (at f5556b5) |
-| Routed netlist against its RTL, full proof         | `equiv-final`                | equivalent |
+| Routed netlist against its RTL, full proof         | `equiv-final`                | equivalent; a copy with `fcu_err[0]` on a spare tie net fails |
 
 The design is one flat level, so its timing in the sign-off run is already flat timing across the whole block.
 
 ## 3. Releases
 
-### 3.1 Release 1.2: functional ECO 1
+### 3.1 Release 1.3: spare cells
+
+Release 1.3 is a base respin. ECO 1's patches are applied to `rtl/`, `tb/` and `model/`, and the window run is one of
+the bench's eleven runs. The flow of release 1.1 builds the layout from synthesis with three changes:
+
+- The floorplan places every signal pin as the committed abstract `views/laiwu_l1d.lef` draws it, so the abstract
+  stays that file byte for byte.
+- A spare stage after global placement (`flow/spares.tcl`) places 45 islands of 17 fixed cells (2 INVx2, 2
+  NAND2x1, 2 NOR2x1, one each of BUFx4, AND2x2, OR2x2, AO21x1, OA21x2, AOI22x1, OAI22x1, XOR2xp5 and SDFHx1, and a
+  TIELOx1 and TIEHIx1): 15 in each lane fence, 2 in the AXI strip and 13 in the corner. Inputs are tied through the
+  island's tie cells, and spare gates are dont_touch. The spare flops are stitched into chains of their own zone.
+- The clock tree is built without the spare flops, which then hang on the nearest true leaf of the ungated tree in
+  their region. As sinks of the tree builder they spread the lanes' clock arrivals and took the hold buffers to
+  1,550 (run 15, `runs/runs.rst`, section 2.17).
+
+The scan reorder's clean-up removes only buffers of the old shift paths, and the reorder stops if a chain loses
+flops. How a later metal-only fix takes a spare is in the specification, section 16.4. The review rows of the
+release are R1 to R4 and S1 to S6 in `doc/design_review.rst`, section 5.
+
+The figures of releases 1.2 and 1.3 are compared below, from the full sign-off runs of run 14 (at tag `v1.2`) and
+run 17 (commit 24b8dbc). The record of run 17 is `runs/runs.rst`, section 2.17.
+
+| Figure                                  | Release 1.2 (run 14) | Release 1.3 (run 17) | Target of 1.3 |
+|-----------------------------------------|----------------------|----------------------|---------------|
+| Setup, func SS, sign-off                | +82.4 ps             | +96.7 ps             | at least +70 ps |
+| Hold, least over corners (FF)           | +11.4 ps             | +11.8 ps             | at least +10 ps |
+| Setup, shift SS                         | +7,273 ps            | +7,672 ps            | met |
+| Port register skew, SS / TT / FF        | 25.3 / 20.1 / 17.3 ps | 11.6 / 10.2 / 10.4 ps | at most 62.5 ps |
+| Clock slew                              | 37.6 ps              | 40.7 ps              | at most 60 ps |
+| Static drop at the virus power, VDD     | 1.57%                | 1.57%                | at most 2.16% |
+| Static drop at the virus power, VSS     | 1.61%                | 1.61%                | at most 2.16% |
+| Power of the virus run at TT, sign-off  | 57.72 mW             | 57.95 mW             | reported |
+| Leakage of the spare cells at TT        | -                    | 0.081 uW (0.44% of the standard cells') | reported |
+| Cells routed, own and spare             | 49,654 and 0         | 49,556 and 765       | own within 3% of 49,654 (-0.2%) |
+| Standard-cell area                      | 9,094.7 um2          | 9,162.2 um2 (81 um2 spare) | |
+| Utilization, own cells and with spares  | 53.9%                | 53.9% and 54.2%      | judged after the spares |
+| Hold buffers                            | 1,263                | 1,352                | at most 1,400 |
+| Global route overflow                   | 0 (incremental)      | 0 (2,742 tracks over 75%) | 0 |
+| Clock tree buffers                      | 920                  | 834                  | |
+| Spare islands, reach                    | -                    | 45, at most 13.4 um  | about 45, at most 15 um |
+| DRC, LVS, router markers                | clean, clean, 0      | clean, clean, 0      | clean |
+| Bench runs, lines, branches             | 11, 99.6%, 99.4%     | 11, 99.6%, 99.4%     | all pass, 99% |
+| Mutants, all / control                  | 30 of 30, 20 of 20   | 30 of 30, 20 of 20   | every one caught |
+| Die, LEF                                | 37,791 um2, release 1.1's | 37,791 um2, equal to `views/laiwu_l1d.lef` | equal |
+
+The shortest reset that the interface allows, 3 cycles, was run idle and in traffic at both core ports, and the
+block meets the interface's reset table. The run found one loose sentence in the interface (section 7), which now
+says that `fcu_err` shows the error code from the second cycle of reset, as its rule in section 6 already did.
+
+Release 1.3 is the commit tagged `v1.3`. `make signoff` from a clean checkout of that commit rebuilds the layout
+from synthesis to GDS, and must end with SIGNOFF PASS and every own step passed, and `signoff run --release` must
+give SIGNOFF PASS on that build. The results of these runs are recorded in `runs/runs.rst`, section 2.18.
+
+### 3.2 Release 1.2: functional ECO 1
 
 Release 1.2 changes the configuration window in three ways, as the interface specification (section 5) and the
-specification (sections 9.1 and 16) describe. Only 4-byte window stores take effect, and stores of 1, 2 or 8 bytes
+specification (sections 9.1 and 17) describe. Only 4-byte window stores take effect, and stores of 1, 2 or 8 bytes
 are freed without writing anything. A counter write loads its data instead of clearing the counter. A window store
 takes effect after every effect of the window store before it, because no store leaves the store buffer during the
 hold-off that window loads already wait out. The review rows of the change are E1 to E6 in
@@ -132,9 +189,10 @@ The figures of both releases are compared below. Run 13 is signed off by `signof
 | ECO stage time                          | -                             | 34 s on 8 threads             | |
 
 Equivalence is proved in full by the equivalence checker for both routed netlists against their own RTL. The
-sign-off command's rtl check notes on both that 67 of 43,453 compare points rest on random cycles (section 2).
+sign-off command's rtl check notes on both that 67 of 43,453 compare points rest on random cycles (`runs/runs.rst`,
+section 2.15).
 
-Release 1.2 is the commit tagged `v1.2`. As for the releases before it, `make signoff` from a clean checkout of the
+Release 1.2 is the commit tagged `v1.2` (bf07a7a). As for the releases before it, `make signoff` from a clean checkout of the
 tagged commit rebuilds release 1.1's layout to GDS and ECO 1 on it, and must end with SIGNOFF PASS for both
 configurations and every own step passed, and `signoff run --release` must give SIGNOFF PASS for both on that
 build. The results of these runs are recorded in `runs/runs.rst`, section 2.16. For this release the clean-checkout
@@ -143,7 +201,7 @@ patched sources unbuilt, and after the fix in bf07a7a the ECO's ten steps passed
 `make signoff` of bf07a7a with all steps was not run end to end. Both `--release` runs gave SIGNOFF PASS (29 and
 30 checks passed), and `make ci` passed 17 of 17 steps in 16 minutes.
 
-### 3.2 Release 1.1
+### 3.3 Release 1.1
 
 Release 1.1 takes the weak points of release 1.0 at their cause, the clock tree's buffers outside the lane fences.
 The figures of the two releases are compared below.
@@ -184,16 +242,18 @@ KLayout). The tools that run synthesis, layout, simulation and the equivalence c
 step that each runs, are described in `tools/README.rst`. The scripts use Python 3 with NumPy and the KLayout
 module, which the machine's tool installation provides.
 
-The test command runs the function checks (lock, design, bench, coverage, mutants), the flow through global placement, the equivalence check of the placed netlist, the early
-sign-off run, the project's own floorplan, threshold and bump checks, and the comparator's structure, stuck-at
-fault and error pair checks:
+The test command runs the function checks (lock, design, bench, coverage, mutants), the flow through global
+placement with the spare stage, the equivalence check of the placed netlist, the early sign-off run, the project's
+own floorplan, spare, threshold and bump checks, and the comparator's structure, stuck-at fault and error pair
+checks:
 
     make ci
 
 It ends with a line that counts the passed and failed steps. `.ci/run` installs what the checks use on a fresh
 machine and calls it. `make signoff` rebuilds every result from a clean checkout to GDS and runs the sign-off
-command, the equivalence check of the routed netlist, the own checks on the routed design, the hand-off views, the
-IR maps, the layout picture, the power report and the hold buffer count. `make views` writes the hand-off views
+command, the equivalence check of the routed netlist, the own checks on the routed design with their planted
+faults, the directed runs, the hand-off views, the IR maps, the layout picture, the power report and the hold
+buffer count. `make views` writes the hand-off views
 into `build/views/`. `make model` runs the protocol models.
 
 ## 5. Documents
