@@ -385,8 +385,9 @@ afresh in this section, and S1 to S6 come from the review of the spare-cell plan
      - The clean-up at the end of the scan reorder removes every unloaded BUF, HB or INV cell, which would
        delete the islands' inverters and buffer, or stop the tree step on a ``dont_touch`` cell.
      - serious
-     - The clean-up removes only the buffers met on the old shift paths. The reorder also fails when a chain
-       loses flops, which it did once when a shift path ran through a ``CKINVDC`` inverter of the reset tree.
+     - The clean-up removes only the buffers met on the old shift paths. The reorder also stops when a chain
+       loses flops, as one did in the first spare layout, whose shift path ran through a ``CKINVDC`` inverter
+       of the reset tree.
      - ``spare/masters`` and ``scan/coverage`` of ``check-floorplan-final``
    * - S2
      - The window run is listed only in the ECO's design file, so folding ECO 1 would drop it with the covers of
