@@ -1129,8 +1129,9 @@ Corner   x 107.6 to 129.6, y 0.3 to 97.2                 1 x 5   5
 =======  ==============================================  ======  =======
 
 The corner is the unfenced core outside the macro block (the bounding box of the SRAMs) and the neighbour's
-quarter. The strip's logic is the AXI input stage beside the north pins, so its islands are spread over the span
-of the strip's cells, one for up to 24 um and two beyond. An island of a fenced region is a member of that fence's
+quarter. The strip holds the AXI input stage, whose cells the placer draws toward the logic that they feed, to the
+strip's south end in release 1.3 (y 129.6 to 160 um). Its islands are therefore spread over the span of the
+strip's cells, one for up to 24 um and two beyond, and not at the north end. An island of a fenced region is a member of that fence's
 group, so that a lane's fix stays in its lane.
 
 The figure of merit is, for each region on its own, the largest distance from a logic cell's centre to the nearest

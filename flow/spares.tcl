@@ -120,8 +120,8 @@ proc grid_points {box} {
     return $points
 }
 
-# The strip's logic is the AXI input stage beside the north pins, so its islands follow its cells: one
-# for up to 24 um of them, else two.
+# The strip's logic is the AXI input stage, which the placer puts wherever its loads pull it, so its islands
+# follow its cells: one for up to 24 um of them, else two.
 proc strip_points {box} {
     lassign $box x0 y0 x1 y1
     set ys {}
