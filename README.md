@@ -37,7 +37,7 @@ Run 17 is the routed design of release 1.3 in the runs table (`runs/runs.rst`), 
 | Load hit latency                     | at most 4 cycles                        | 4                                 | sign-off bench, run 17 |
 | 1,000 back-to-back hitting loads     | at most 1,000 cycles                    | 1,000                             | sign-off bench, run 17 |
 | Mismatch to error pair               | at most 7 cycles                        | 7                                 | sign-off bench, run 17 |
-| Comparator stuck-at faults           | every one detected                      | 5,484 of 5,484, within 501 idle cycles | `check-comparator-faults`, CI at 5876f11 |
+| Comparator stuck-at faults           | every one detected                      | 5,484 of 5,484, within 501 idle cycles | `check-comparator-faults`, CI at 823c4fa |
 | Static IR drop, each rail            | 3% at 1.25 times the virus power (2.4% at it) | VDD 1.57%, VSS 1.61% at the virus power (1.96%, 2.01% at 1.25 times) | sign-off, run 17, 24b8dbc |
 | Virus power against the workload     | report both                             | 57.9 mW against 56.0 mW at TT (1.034) | `power-report`, run 17, 24b8dbc |
 
@@ -88,11 +88,11 @@ planted fault that must fail, which `make signoff` runs beside it.
 | SLVT share                                         | `check-vt-final`             | pass, 0.9%       |
 | Clock insertion and skew by zone, spare flops on the free tree | `check-clock-zones-final` | pass, skew 28.8 ps over all sinks at FF, spare flops 150.6 to 172.8 ps |
 | Hold buffers by load                               | `hold-buffers`               | 1,352 |
-| Comparator cells kept, stuck-at faults, pair rule  | `check-comparator-*`         | pass: 532 cells, 5,484 of 5,484 faults, 0 wrong cycles (CI at 5876f11) |
+| Comparator cells kept, stuck-at faults, pair rule  | `check-comparator-*`         | pass: 532 cells, 5,484 of 5,484 faults, 0 wrong cycles (CI at 823c4fa) |
 | Power of the sustained workload beside the virus, spare leakage | `power-report`  | workload 56.0 mW, virus 57.9 mW (1.034) at TT; spare cells 0.081 uW of leakage |
 | IR maps at 1.25 times the virus power              | `ir-maps`                    | VDD 1.96%, VSS 2.01% worst |
 | Hand-off views against the block, the layout and the clock | `views`              | pass: LEF equal to release 1.1's, 21 of 21 layout items, clock arcs within 0.01 ps |
-| Protocol models (outside CI)                       | `make model`                 | no error: 3.2 M states in 94 s and 198 k in 20 s (at f5556b5) |
+| Protocol models (outside CI)                       | `make model`                 | no error: 3.2 M states in 111 s and 198 k in 24 s (at 1a8184e) |
 | Routed netlist against its RTL, full proof         | `equiv-final`                | equivalent; a copy with `fcu_err[0]` on a spare tie net fails |
 
 The design is one flat level, so its timing in the sign-off run is already flat timing across the whole block.
