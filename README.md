@@ -67,7 +67,7 @@ What is closed and what stays weak:
 - The worst IR drop lies in the tag macros, with 0.8 points of the 2.4% limit left on each rail.
 - 1,352 hold buffers remain against the target of 1,400, most on outputs and on the delay line. The count moved
   by up to 200 between layouts, so the margin is thin.
-- The macro channels hold 2,229 logic cells with no island of their own, up to 83.3 um from the nearest island.
+- The macro channels hold 2,299 logic cells with no island of their own, up to 69.0 um from the nearest island.
 - Utilization of the design's own cells is 53.9%, and 54.2% with the spare cells, against the 53% that sized the
   outline. The outline is release 1.1's and stays.
 - Every power, IR and macro timing figure rests on typical-only SRAM views and is an estimate. DRC runs on 80 of
@@ -150,7 +150,11 @@ says that `fcu_err` shows the error code from the second cycle of reset, as its 
 
 Release 1.3 is the commit tagged `v1.3`. `make signoff` from a clean checkout of that commit rebuilds the layout
 from synthesis to GDS, and must end with SIGNOFF PASS and every own step passed, and `signoff run --release` must
-give SIGNOFF PASS on that build. The results of these runs are recorded in `runs/runs.rst`, section 2.18.
+give SIGNOFF PASS on that build. Both were run on a clean clone of tag `v1.3` (commit 4f94a94): the flow reproduced
+run 17, all 21 steps of `make signoff` passed (SIGNOFF PASS, 30 passed, lock 3 of 3, record 31 of 31) in 94
+minutes, and `signoff run --release` gave SIGNOFF PASS in 32 minutes. `make ci` in a fresh clone of the tag passed
+17 of 17 steps in 19.0 minutes. Release 1.2 was rebuilt from tag `v1.2` to both layouts, and both views checks
+passed. The record of these runs is `runs/runs.rst`, section 2.18.
 
 ### 3.2 Release 1.2: functional ECO 1
 
