@@ -10,7 +10,8 @@ pair. Every array word carries a SEC-DED code with its row address and way folde
 
 Release 1.3 is a new layout from synthesis with release 1.2's function in the RTL and 45 islands of spare cells,
 so that a fix after tape-out changes metal and via masks alone (section 3.1). Its pins, outline and abstract are
-those of release 1.1. The full sign-off run on its layout (run 17) ends with SIGNOFF PASS and nothing pending.
+those of release 1.1. The full sign-off run on its layout (run 17) ends with SIGNOFF PASS and nothing pending,
+and one `make signoff` from a clean clone of tag `v1.3` rebuilt that layout and passed every step.
 Release 1.2 (functional ECO 1 on release 1.1's layout) is built from tag `v1.2` (commit bf07a7a), and release 1.1
 from tag `v1.1` (commit ea0c62d).
 
@@ -68,6 +69,11 @@ What is closed and what stays weak:
 - 1,352 hold buffers remain against the target of 1,400, most on outputs and on the delay line. The count moved
   by up to 200 between layouts, so the margin is thin.
 - The macro channels hold 2,299 logic cells with no island of their own, up to 69.0 um from the nearest island.
+- The strip's two islands stand at its south end, over the span of the strip's cells, and not near its north end
+  as the plan said: the cells stand there. A hold buffer that a later layout puts elsewhere in the strip comes
+  farther; one layout (run 15's first tree) put one 15.0 um away.
+- The planted equivalence fault of this release drives a port from a spare tie net. The next ECO's fault must lie
+  inside its patched cone (review row R4).
 - Utilization of the design's own cells is 53.9%, and 54.2% with the spare cells, against the 53% that sized the
   outline. The outline is release 1.1's and stays.
 - Every power, IR and macro timing figure rests on typical-only SRAM views and is an estimate. DRC runs on 80 of
