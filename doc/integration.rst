@@ -261,6 +261,12 @@ without an error, so a driver must use 32-bit stores. A counter write loads its 
 a counter near 0xFFFF and check its saturation. Events are not ordered with the write, so a test that presets a
 counter must let older loads and stores finish first.
 
+A window store takes effect 5 cycles after an older 32-bit window store at the earliest. From release 1.4 cacheable
+and uncached stores behind a 32-bit window store keep their usual timing, unless a younger window store is accepted
+before they leave the store buffer, in which case they wait up to 4 cycles with it. Release 1.3 held every store
+behind a window store, so a burst of 8 plain uncached stores took 21 cycles to its last W beat behind a window
+store, against 17 alone. A store to ``WAY_DISABLE`` still holds every later store for its whole sequence.
+
 13 Scan
 =======
 

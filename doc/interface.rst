@@ -211,13 +211,19 @@ counter holds the written value             4
 ==========================================  ==================================================================
 
 A later window store takes effect at least 5 cycles after the one before it, once that store's injected count has
-landed. While that hold-off lasts no store of any class leaves the store buffer, so the next store behind a window
-store leaves it 5 cycles after the window store at the earliest.
+landed. From release 1.4 a cacheable or uncached store behind a 32-bit window store does not wait for this hold-off
+and reaches AXI as with no window store ahead, unless a younger window store has been accepted by the time it would
+leave the store buffer. It then leaves the store buffer 5 cycles after the older window store at the earliest,
+because issued at once its B error response could reach ``CNT_AXI_ERROR`` before or with a write of that counter
+behind it and be lost. A store to ``WAY_DISABLE`` still holds every later store until its sequence ends
+(section 5.3).
 
 Release 1.1 wrote every window store whatever its size, so a byte store to the upper half of a counter's slot
 cleared the counter and an 8-byte store wrote the lower register of the two with the upper word's data. It also
 issued window stores back to back, so an ``INJECT`` followed at once by a counter write had the injected count land
-after the write.
+after the write. Release 1.3 held every store behind a window store until the hold-off ended, so 8 plain uncached
+stores accepted on consecutive edges behind a window store took 21 cycles from the first acceptance to the last W
+beat, against 17 alone.
 
 5.2 Register map
 ----------------

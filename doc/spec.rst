@@ -392,10 +392,13 @@ access is one with ``addr[31:8]`` = 0xFFFFF0, whatever ``req_uncached`` says.
 
 Entries issue in order. The oldest entry not yet issued starts when its ``wait_loads`` and ``wait_fills`` are empty,
 no way disable (section 9.2) is in progress, the AW and W channels are free and, for a cacheable entry, the engine
-grants its store update. A cacheable entry issues AW and W in the cycle in which the engine grants the update. An
-uncached entry, and a cacheable one while every way is disabled, issues AW and W only. A window entry takes its
-configuration effect (section 9) and issues nothing on AXI. An entry can issue while older entries wait for B.
-Writes use one AXI ID, so B responses return in order, and each B belongs to the oldest issued entry without one.
+grants its store update. A window entry also waits out the hold-off of an older window store (section 9.1). From
+release 1.4 an entry of another class waits out that hold-off only while a younger window store is pending, which is
+a window entry not yet issued or a valid window store in the input queue. A cacheable entry issues AW and W in the
+cycle in which the engine grants the update. An uncached entry, and a cacheable one while every way is disabled,
+issues AW and W only. A window entry takes its configuration effect (section 9) and issues nothing on AXI. An entry
+can issue while older entries wait for B. Writes use one AXI ID, so B responses return in order, and each B belongs
+to the oldest issued entry without one.
 
 An entry is freed when it has its B and its store update has written, whichever comes last, so a load that waits for
 it never reads the word before the arrays hold it. A window entry is freed when it issues, or for a way disable when
@@ -721,17 +724,24 @@ leave the counter at the written value.
 
 A window load raises ``cfg_rd_valid``, and a window store its ``cfg_wr_valid``, no earlier than 5 cycles after the
 ``cfg_wr_valid`` strobe of an older window store, so that a counter read or write comes after every event that the
-older store causes. No store of any class issues while this hold-off lasts. Holding back the other classes costs
-at most 4 cycles behind a window store, and the issue logic needs no test of the entry's class for it. For an ``INJECT`` write with its strobe in
-cycle c, ``u_cfg`` sets the injection in cycle c + 1, the comparator's leaf, middle and mismatch registers
-follow in cycles c + 2 to c + 4, and ``CNT_MISMATCH`` holds the new count from cycle c + 5. The lane starts the
-hold-off with the write request, one cycle ahead of the strobe, and a window load starts in S3 at the earliest
-4 cycles after the strobe, one cycle ahead of its ``cfg_rd_valid``. A store issues at the earliest in that cycle
-too, and its strobe follows one cycle later.
+older store causes. From release 1.4 a window store at the head of the store buffer still waits out this hold-off,
+but a store of another class issues during it unless a younger window store is pending (section 5.2). Stores pass no
+pipeline stage, so the buffer and the input queue hold every younger window store. Without that condition, an
+uncached store between a window store and a write of ``CNT_AXI_ERROR`` would issue at once while the write waits,
+and its B error could reach the counter before or with the write and be lost, against the counting rule of the
+interface specification, section 5.2. For an ``INJECT`` write with its strobe in cycle c, ``u_cfg`` sets the
+injection in cycle c + 1, the comparator's leaf, middle and mismatch registers follow in cycles c + 2 to c + 4, and
+``CNT_MISMATCH`` holds the new count from cycle c + 5. The lane starts the hold-off with the write request, one
+cycle ahead of the strobe, and a window load starts in S3 at the earliest 4 cycles after the strobe, one cycle ahead
+of its ``cfg_rd_valid``. A store held by the hold-off issues at the earliest in that cycle too, and a window store's
+strobe follows one cycle later.
 
 Release 1.1 acted on window stores of every size, cleared a counter on any write, and issued window stores back to
 back, so that a counter write could land ahead of the count of an older ``INJECT``. Release 1.2 changed these three
-points as functional ECO 1, and release 1.3 carries them in its RTL (section 17).
+points as functional ECO 1, and release 1.3 carries them in its RTL (section 17). Release 1.3 also held every store
+of any class until the hold-off ended, which cost up to 4 cycles behind a window store. A burst of 8 plain uncached
+stores then took 21 cycles from its first acceptance to its last W beat behind a window store, against 17 alone.
+Release 1.4 lets the other classes pass as functional ECO 2.
 
 9.2 Way disable
 ---------------
