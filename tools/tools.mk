@@ -9,9 +9,10 @@ EQUIVALENCE := eqcheck
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-# $(call synthesize,log) reads the RTL snapshot that the synthesis rule takes
+# $(call synthesize,log[,RTL files]) reads the RTL snapshot that the synthesis rule takes, unless other
+# sources are given
 synthesize = echo "synthesis: tools/synth.tcl, log $(1)" && SYNTH_DIR=$(@D) SDC=constraints/func.sdc \
-    RTL_FILES="$(RTL_SNAPSHOT)" \
+    RTL_FILES="$(if $(2),$(2),$(RTL_SNAPSHOT))" \
     CELL_LIBS="$$LIBS_SS" \
     $(SYNTHESIS) tools/synth.tcl > $(1) 2>&1 || { tail -20 $(1); exit 1; }
 
