@@ -421,3 +421,66 @@ afresh in this section, and S1 to S6 come from the review of the spare-cell plan
      - An island is 1.81 um2 from the cell LEF. The floorplan check judges the design's own cells against 53%
        and the spares' share, read from the database after the spares, against 0.4 points.
      - ``utilization`` and ``utilization/spares`` of ``check-floorplan-final``
+
+6 Review of release 1.3 and of the ECO 2 plan
+=============================================
+
+Release 1.4 is metal-only ECO 2 on release 1.3's routed database (specification, section 9.1). T1 and T2 are
+findings from reading release 1.3, and U1 to U4 come from the review of the ECO 2 plan before it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - T1
+     - The macro channels hold 2,299 logic cells (array-side buffers and repair cells) up to 69.0 um from the
+       nearest island, so a metal fix there needs a wire of about 70 um whose delay and hold effect no run has
+       measured.
+     - minor
+     - None in metal. The ECO 2 record gives the pool left by lane and region with the channels' reach, and a
+       later base respin places islands in channels wide enough for one.
+     - ``spares-eco2``; channel figure of ``check-floorplan-final``
+   * - T2
+     - The store-burst figures come from the directed bench, which the sign-off command counts only for
+       coverage and mutants, so a fix aimed at store throughput would have no goal that the command binds.
+     - minor
+     - The patched window run prints ``FIGURE store_wait_behind_window_cycles``, and the ECO's sign-off
+       configuration holds it at 0 with a goal. ``directed-eco2`` keeps the burst figures.
+     - goal ``bench_store_wait_behind_window_cycles`` of the ECO's sign-off
+   * - U1
+     - Window store W1, uncached store U to an erroring address and a write W2 of ``CNT_AXI_ERROR``, accepted on
+       consecutive edges at B latency 1 or 2: if only the head entry's class decides, U issues at once while
+       W2 waits out the hold-off, and U's error event lands before or with W2's write and is lost.
+     - serious
+     - A plain store passes the hold-off only while no younger window store is buffered or queued. A planted
+       RTL without that term loses the event in 4 of the 24 cases of ``error_then_write``.
+     - ``error_then_write`` and ``write_then_error`` of ``directed-eco2``; ``directed-eco2-fault``
+   * - U2
+     - The released window run requires a store behind a counter write or an ``INJECT`` to wait exactly the
+       hold-off, so it fails on the patched RTL, and specification section 9.1 still says that no store of any
+       class issues during the hold-off.
+     - serious
+     - The patched window run checks no wait with no younger window store, the whole hold-off with one right
+       behind, and keeps ECO 1's window-after-window check. Specification and interface state the new rule and
+       release 1.3's.
+     - sign-off ``bench`` of the ECO; window run of ``directed-eco2-fault`` on release 1.3's RTL
+   * - U3
+     - An ECO round on the routed database rips up neighbours and clock trunks, can use M6 and M7, and stops
+       at old guides when the top layer is lowered; a moved trunk shifts hold with no cell allowed to mend it.
+     - serious
+     - The new branches are routed in a scratch session from the DEF with every other net special with its
+       shapes, on M2 to M5, and spliced into the patched DEF. M1, M6 to M9 and V5 to V8 are held, and a goal
+       bounds the nets rerouted.
+     - ``[frozen]`` of the ECO's sign-off; ``masks-eco2``
+   * - U4
+     - The routed equivalence runs with free registers after an 8-cycle reset, and a wrong polarity on the new
+       gate shows only about 265 cycles after reset, so the planted fault would end without a verdict.
+     - serious
+     - The ECO's netlist and its faults are also proved with every register paired by name against the patched
+       synthesis. Only NOT-EQUIVALENT passes a fault step, and release 1.3's netlist is a second fault.
+     - ``equiv-eco2-paired``; ``equiv-eco2-fault``

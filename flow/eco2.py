@@ -1026,17 +1026,77 @@ def write_final(design, routed, touched, graphs, taps, tap_nets, new_nets, path,
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
+def check(args):
+    """Rule faults of the spliced DEF that touch the patch, and wiring faults."""
+    record = json.load(open(args.plan))
+    patched = set(record["new_nets"]) | set(record["joined"]) | {move[2] for move in record["moves"]}
+    faults = []
+    kind = sources = None
+    count = 0
+    for line in open(args.drc):
+        if line.startswith("violation type:"):
+            kind = line.split(":", 1)[1].strip()
+        elif line.strip().startswith("srcs:"):
+            sources = [word[4:] for word in line.split() if word.startswith("net:")]
+        elif line.strip().startswith("bbox"):
+            count += 1
+            names = {name.replace("\\", "") for name in sources or []}
+            if names & patched:
+                faults.append(f"{kind} {sorted(names)} {line.strip()}")
+    log = open(args.drc_log).read()
+    wiring = re.search(r"check_wiring: (\d+) faults", log)
+    if wiring is None:
+        fail(f"{args.drc_log}: no check_wiring count")
+    for fault in faults:
+        print(f"eco2: rule fault on a patched net: {fault}")
+    print(f"eco2: {count} rule faults in the spliced DEF, {len(faults)} on patched nets; "
+          f"{wiring.group(1)} wiring faults")
+    if faults or int(wiring.group(1)) != 0:
+        fail("the spliced DEF has faults on the patch")
+
+
+def verilog_name(name):
+    return name if re.match(r"^[A-Za-z_][A-Za-z0-9_]*$", name) else "\\" + name + " "
+
+
+def polarity(args):
+    """Netlist copy whose last new gate of the master lane reads the settled term for its complement."""
+    record = json.load(open(args.plan))
+    lane = record["lanes"]["u_master"]
+    gate = lane["gates"][-1]
+    text = open(args.netlist).read()
+    found = re.search(r"^\s*\w+\s+%s\s*\((.*?)\);" % re.escape(gate["spare"]), text, re.M | re.S)
+    if found is None:
+        fail(f"{gate['spare']} not in {args.netlist}")
+    block = found.group(0)
+    old = "(%s)" % verilog_name(lane["complement"])
+    if block.count(old) != 2:
+        fail(f"{gate['spare']} does not read {lane['complement']} twice")
+    text = text.replace(block, block.replace(old, "(%s)" % verilog_name(lane["settled"])))
+    open(args.out, "w").write(text)
+    print(f"eco2: {gate['spare']} reads {lane['settled']} in place of {lane['complement']} in {args.out}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="spare-cell patch of ECO 2")
-    parser.add_argument("step", choices=["scratch", "splice"])
-    parser.add_argument("--def", dest="def_path", required=True, help="release 1.3's final DEF")
-    parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--lib", nargs="+", required=True)
-    parser.add_argument("--scratch", required=True, help="scratch DEF, written by scratch and read routed by splice")
+    parser.add_argument("step", choices=["scratch", "splice", "check", "polarity"])
+    parser.add_argument("--netlist", help="routed netlist, for the planted polarity fault")
+    parser.add_argument("--drc", help="rule check report of the spliced DEF")
+    parser.add_argument("--drc-log", help="log of that check, with the wiring count")
+    parser.add_argument("--def", dest="def_path", help="release 1.3's final DEF")
+    parser.add_argument("--lef", nargs="+")
+    parser.add_argument("--lib", nargs="+")
+    parser.add_argument("--scratch", help="scratch DEF, written by scratch and read routed by splice")
     parser.add_argument("--routed", help="routed scratch DEF")
     parser.add_argument("--plan", required=True, help="JSON record of the patch")
     parser.add_argument("--out", help="patched DEF")
     args = parser.parse_args()
+    if args.step == "check":
+        check(args)
+        return
+    if args.step == "polarity":
+        polarity(args)
+        return
 
     macros, layers, vias = read_lefs(args.lef)
     functions = read_functions(args.lib)

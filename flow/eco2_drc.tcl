@@ -9,3 +9,4 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(DRC_DEF)
 drt::check_drc -output_file $::env(DRC_REPORT)
+check_wiring

@@ -129,7 +129,8 @@ check-power-sources:
 # output fails with it.
 CI_STEPS := ci-function ci-flow equiv ci-early check-floorplan check-floorplan-fault check-scan-fault \
             check-spare-fault check-vt check-vt-fault check-power-sources check-comparator-netlist \
-            check-comparator-netlist-fault check-comparator-faults check-comparator-faults-fault check-comparator-rule check-comparator-rule-fault
+            check-comparator-netlist-fault check-comparator-faults check-comparator-faults-fault check-comparator-rule check-comparator-rule-fault \
+            ci-eco2
 
 ci:
 	@mkdir -p $(CHECKS); rm -f $(CHECKS)/ci_summary.txt $(CHECKS)/ci_steps.txt; passed=0; failed=0; \

@@ -19,9 +19,12 @@ FINAL_ODB     := $(BUILD)/final/$(DESIGN).odb
 SIGNOFF_STEPS := views signoff-run equiv-final equiv-final-fault ir-maps layout-picture layout-picture-fault \
                  check-floorplan-final check-spare-fault-final check-vt-final check-scan-shift-final \
                  check-scan-shift-fault check-reset4 check-clock-zones-final check-clock-zones-fault power-report \
-                 power-report-fault hold-buffers hold-buffers-fault directed-runs directed-runs-fault
+                 power-report-fault hold-buffers hold-buffers-fault directed-runs directed-runs-fault \
+                 eco2-views signoff-run-eco2 equiv-eco2 equiv-eco2-paired equiv-eco2-fault masks-eco2 masks-eco2-fault \
+                 spares-eco2 spares-eco2-fault directed-eco2 directed-eco2-fault
 
-signoff: gds
+# Release 1.3 to GDS and the ECO on it, then both sign-offs and every own check.
+signoff: gds eco2-gds
 	@mkdir -p $(CHECKS); rm -f $(CHECKS)/signoff_steps.txt; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	    if $(MAKE) --no-print-directory $$step > $(CHECKS)/signoff_$$step.log 2>&1; then \
