@@ -90,3 +90,38 @@ endef
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# $(call paired,candidate netlist,folder) proves a netlist of ECO 2 against its patched synthesis, every register
+# paired by name; the scan outputs leave the reference as they leave the netlist.
+define paired
+	@rm -rf $(2) && mkdir -p $(2)/in
+	@python3 scripts/drop_spare_flops.py $(1) $(2)/in/net.v
+	@sed -e 's/, scan_out);$$/);/' -e 's/^\( *\)output \[15:0\] scan_out;/\1wire [15:0] scan_out;/' \
+	    $(ECO2_SYNTH)/$(DESIGN).v > $(2)/in/golden.v
+	@grep -q '^ *wire \[15:0\] scan_out;' $(2)/in/golden.v && ! grep -q 'output.*scan_out' $(2)/in/golden.v \
+	    || { echo "equivalence: the reference synthesis keeps its scan outputs"; exit 1; }
+	@printf '%s\n' \
+	    "input_paths: ['in/golden.v', 'in/net.v']" \
+	    "verilog_design1_top: '$(DESIGN)'" \
+	    "verilog_design2_top: '$(DESIGN)'" \
+	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(LIBS_SS) $(MACRO_LIBS),'$(lib)'))]" \
+	    "registers: paired" \
+	    "coarse_cells: true" \
+	    "clock: ['clk']" \
+	    "constants: {scan_en: 0}" \
+	    "clock_gates: as_enables" \
+	    "control_rule: off" \
+	    "threads: $(THREADS)" \
+	    "budget_wall_s: 1800" \
+	    "report_json: 'equiv.json'" \
+	    "log_file: 'equiv.log'" \
+	    > $(2)/job.yaml
+	@cd $(2) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; tail -3 run.log; exit $$status
+endef
+
+# $(call equivalence_refuted,log) and $(call equivalence_first_difference,log) read a run's verdict
+equivalence_refuted = grep -q 'Verdict: NOT-EQUIVALENT' $(1)
+equivalence_first_difference = grep -m1 -o 'diagnosis: points that differ[^:]*: [^,]*' $(1) || true
+
+# $(call wiring_faults,log) prints the router's count of wiring faults (opens, dead ends, overlaps)
+wiring_faults = sed -n 's/.*check_wiring: \([0-9]*\) faults.*/\1/p' $(1)
