@@ -1043,15 +1043,13 @@ def check(args):
             names = {name.replace("\\", "") for name in sources or []}
             if names & patched:
                 faults.append(f"{kind} {sorted(names)} {line.strip()}")
-    log = open(args.drc_log).read()
-    wiring = re.search(r"check_wiring: (\d+) faults", log)
-    if wiring is None:
-        fail(f"{args.drc_log}: no check_wiring count")
+    if not re.match(r"^\d+$", args.wiring or ""):
+        fail(f"no count of wiring faults ({args.wiring!r})")
     for fault in faults:
         print(f"eco2: rule fault on a patched net: {fault}")
     print(f"eco2: {count} rule faults in the spliced DEF, {len(faults)} on patched nets; "
-          f"{wiring.group(1)} wiring faults")
-    if faults or int(wiring.group(1)) != 0:
+          f"{args.wiring} wiring faults")
+    if faults or int(args.wiring) != 0:
         fail("the spliced DEF has faults on the patch")
 
 
@@ -1082,7 +1080,7 @@ def main():
     parser.add_argument("step", choices=["scratch", "splice", "check", "polarity"])
     parser.add_argument("--netlist", help="routed netlist, for the planted polarity fault")
     parser.add_argument("--drc", help="rule check report of the spliced DEF")
-    parser.add_argument("--drc-log", help="log of that check, with the wiring count")
+    parser.add_argument("--wiring", help="count of wiring faults in the spliced DEF")
     parser.add_argument("--def", dest="def_path", help="release 1.3's final DEF")
     parser.add_argument("--lef", nargs="+")
     parser.add_argument("--lib", nargs="+")

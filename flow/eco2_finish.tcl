@@ -62,14 +62,14 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco/elec
 set lines {}
 foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {![string match spare_* $name] || [$inst isDoNotTouch]} continue
+    if {![string match spare_* $name] || [$inst isDoNotTouch] || [string match *_flop $name]} continue
     set pin [get_pins $name/Y]
     set slacks {}
     foreach {delay scene} {max SS min FF} {
         if {[catch {lindex [find_timing_paths -through $pin -path_delay $delay -scenes $scene] 0} path] || $path eq ""} {
             lappend slacks "   none"
         } else {
-            lappend slacks [format %7.1f [sta::time_sta_ui [get_property $path slack]]]
+            lappend slacks [format %7.1f [get_property $path slack]]
         }
     }
     lappend lines [format "eco2: path %-24s setup SS %s  hold FF %s ps" $name {*}$slacks]

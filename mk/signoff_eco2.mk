@@ -64,7 +64,7 @@ ECO2_TOOL   = python3 flow/eco2.py --def $(FINAL_DEF) --lef $(TECH_LEF) $(CELL_L
 
 eco2-route: $(ECO2_PATCH)/$(DESIGN).def
 
-$(ECO2_PATCH)/inputs.sha1: $(FINAL_DEF) flow/eco2.py flow/eco2_route.tcl flow/eco2_drc.tcl FORCE
+$(ECO2_PATCH)/inputs.sha1: $(FINAL_DEF) flow/eco2.py flow/eco2_route.tcl tools/eco2_drc.tcl FORCE
 	@$(stamp)
 
 # The router's rule check of the spliced DEF must name none of the nets that the patch touched.
@@ -77,8 +77,9 @@ $(ECO2_PATCH)/$(DESIGN).def: $(ECO2_PATCH)/inputs.sha1
 	@$(ECO2_TOOL) splice --routed $(ECO2_PATCH)/routed.def --out $@.new > $(ECO2_PATCH)/splice.log 2>&1 \
 	    || { tail -5 $(ECO2_PATCH)/splice.log; rm -f $@.new; exit 1; }
 	@tail -n 1 $(ECO2_PATCH)/splice.log
-	@export DRC_DEF=$@.new DRC_REPORT=$(ECO2_PATCH)/drc.rpt; $(call layout,flow/eco2_drc.tcl,$(ECO2_PATCH)/drc.log)
-	@$(ECO2_TOOL) check --drc $(ECO2_PATCH)/drc.rpt --drc-log $(ECO2_PATCH)/drc.log || { rm -f $@.new; exit 1; }
+	@export DRC_DEF=$@.new DRC_REPORT=$(ECO2_PATCH)/drc.rpt; $(call layout,tools/eco2_drc.tcl,$(ECO2_PATCH)/drc.log)
+	@$(ECO2_TOOL) check --drc $(ECO2_PATCH)/drc.rpt --wiring "$$($(call wiring_faults,$(ECO2_PATCH)/drc.log))" \
+	    || { rm -f $@.new; exit 1; }
 	@mv $@.new $@
 
 # ----------------------------------------------------------------------------
@@ -152,32 +153,6 @@ $(ECO2_NETLIST): $(ECO2_FINAL)/$(DESIGN).odb flow/equiv_netlist.tcl
 equiv-eco2: $(ECO2_NETLIST) $(ECO2_SYNTH)/$(DESIGN).v
 	$(call equivalence,$(ECO2_NETLIST),eco2_equiv,$(ECO2_SNAPSHOT),$(ECO2_SYNTH)/hints)
 
-# $(call paired,candidate netlist,folder) proves a netlist against the patched synthesis, registers paired
-define paired
-	@rm -rf $(2) && mkdir -p $(2)/in
-	@python3 scripts/drop_spare_flops.py $(1) $(2)/in/net.v
-	@sed -e 's/, scan_out);$$/);/' -e 's/^\( *\)output \[15:0\] scan_out;/\1wire [15:0] scan_out;/' \
-	    $(ECO2_SYNTH)/$(DESIGN).v > $(2)/in/golden.v
-	@grep -q '^ *wire \[15:0\] scan_out;' $(2)/in/golden.v && ! grep -q 'output.*scan_out' $(2)/in/golden.v \
-	    || { echo "equivalence: the reference synthesis keeps its scan outputs"; exit 1; }
-	@printf '%s\n' \
-	    "input_paths: ['in/golden.v', 'in/net.v']" \
-	    "verilog_design1_top: '$(DESIGN)'" \
-	    "verilog_design2_top: '$(DESIGN)'" \
-	    "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(LIBS_SS) $(MACRO_LIBS),'$(lib)'))]" \
-	    "registers: paired" \
-	    "coarse_cells: true" \
-	    "clock: ['clk']" \
-	    "constants: {scan_en: 0}" \
-	    "clock_gates: as_enables" \
-	    "control_rule: off" \
-	    "threads: $(THREADS)" \
-	    "budget_wall_s: 1800" \
-	    "report_json: 'equiv.json'" \
-	    "log_file: 'equiv.log'" \
-	    > $(2)/job.yaml
-	@cd $(2) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; tail -3 run.log; exit $$status
-endef
 
 equiv-eco2-paired: $(ECO2_NETLIST) $(ECO2_SYNTH)/$(DESIGN).v
 	$(call paired,$(ECO2_NETLIST),$(realpath $(BUILD))/eco2/paired)
@@ -199,9 +174,9 @@ equiv-eco2-fault: $(ECO2_NETLIST) $(ECO2_SYNTH)/$(DESIGN).v
 	@failed=0; for fault in polarity release13; do \
 	    if $(MAKE) --no-print-directory equiv-eco2-$$fault > $(ECO2)/fault_$$fault.log 2>&1; then \
 	        echo "FAIL equiv-eco2-fault: the $$fault netlist passed"; failed=1; \
-	    elif grep -q 'Verdict: NOT-EQUIVALENT' $(ECO2)/paired_$$fault/run.log; then \
+	    elif $(call equivalence_refuted,$(ECO2)/paired_$$fault/run.log); then \
 	        echo "PASS equiv-eco2-fault: the $$fault netlist is NOT-EQUIVALENT"; \
-	        grep -m1 -o 'diagnosis: points that differ[^:]*: [^,]*' $(ECO2)/paired_$$fault/run.log || true; \
+	        $(call equivalence_first_difference,$(ECO2)/paired_$$fault/run.log); \
 	    else \
 	        echo "FAIL equiv-eco2-fault: the $$fault netlist ended without a verdict"; tail -3 $(ECO2)/fault_$$fault.log; failed=1; \
 	    fi; \
