@@ -327,7 +327,10 @@ those edges, and on run 17 every pin, obstruction and drawn shape matches the LE
 
 From release 1.3 on the floorplan places every signal pin as the committed LEF draws it, so the abstract is the
 file of release 1.1 and a chip floorplan built on it needs no change. The models and mode files of release 1.3 are
-those of run 17. Release 1.2's views are kept at its tag.
+those of run 17. Release 1.4 keeps that LEF, and its own models and mode files stand in ``views/eco2/``, written
+by ``make eco2-views`` from the ECO's layout. Its mode files equal release 1.3's. Its models are written from the
+ECO's own extraction, so their table values differ from release 1.3's throughout, and the views check holds each
+of them within 5 ps of the ECO's block timing at its ports. Release 1.2's views are kept at its tag.
 
 The block carries 45 islands of spare cells for later metal-only fixes (specification, section 16). They are
 fixed cells with tied inputs, and the spare flops are clocked and scanned like the others, so they change neither

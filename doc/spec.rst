@@ -1167,10 +1167,16 @@ the equivalence proof needs no exception for it.
 -------------------
 
 A fix takes the nearest spare of the needed function in an island of the same region, a lane's fix in its own lane.
-The input's branch of the tie net is cut at its via, the input is joined to the design's net, and the output is
-routed to its load, in metal and via layers alone. A spare flop is used in the same way through its D pin and
-output, and it keeps its clock and chain. The fix's sign-off starts from this release's final database and keeps
-ports, pins, pin order, outline, placement, clock tree and base layers, with M8 and M9 held.
+The input leaves its tie net, is joined to the design's net, and the output is routed to its load, in metal and via
+layers alone. A spare flop is used in the same way through its D pin and output, and it keeps its clock and chain.
+The fix's sign-off starts from this release's final database and keeps ports, pins, pin order, outline, placement,
+clock tree and base layers.
+
+ECO 2 (release 1.4) is such a fix. Its stage finds the store buffer's issue term by register names, takes 23 spare
+gates in each lane, and routes only the new branches, on M2 to M5, in a scratch session in which every other net is
+fixed with its shapes. A joined net keeps its wires and gains a branch that lands on one of them. A tie net that
+gives up inputs is routed again whole, because its old wires would shut in the freed pins. M1, M6 to M9 and V5 to
+V8 stay as released, and the masks that change are V1 to M5.
 
 17 Releases
 ===========
@@ -1186,4 +1192,6 @@ Release  Content
          section 9.1), kept at its tag
 1.3      ECO 1 folded into the RTL, a new layout from synthesis with the spare cells of section 16, and
          the pins and outline of release 1.1
+1.4      metal-only ECO 2 on release 1.3's layout (store issue behind window stores, sections 5.2 and
+         9.1), 46 spare gates joined by new wiring on V1 to M5, the RTL change kept as a patch
 =======  ===========================================================================================

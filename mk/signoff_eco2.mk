@@ -126,7 +126,7 @@ eco2-views-commit:
 # Sign-off of release 1.4
 # ----------------------------------------------------------------------------
 .PHONY: signoff-run-eco2 ci-eco2
-signoff-run-eco2:
+signoff-run-eco2: eco2-sources eco2-synth
 	signoff run signoff/$(DESIGN)_eco2.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # The patched design and bench in CI, without a layout
@@ -192,7 +192,8 @@ ECO2_FAULT := $(ECO2)/fault
 .PHONY: masks-eco2 masks-eco2-fault spares-eco2 spares-eco2-fault
 
 masks-eco2: $(ECO2_FINAL)/$(DESIGN).gds
-	$(MASK_LIST) $(BUILD)/final/$(DESIGN).gds $(ECO2_FINAL)/$(DESIGN).gds | tee $(ECO2)/mask_list.txt
+	@$(MASK_LIST) $(BUILD)/final/$(DESIGN).gds $(ECO2_FINAL)/$(DESIGN).gds > $(ECO2)/mask_list.txt 2>&1; \
+	    status=$$?; cat $(ECO2)/mask_list.txt; exit $$status
 
 # A copy with one spare cell moved by one site must list a base layer.
 masks-eco2-fault: $(ECO2_FINAL)/$(DESIGN).gds
@@ -208,7 +209,8 @@ masks-eco2-fault: $(ECO2_FINAL)/$(DESIGN).gds
 	    echo "PASS masks-eco2-fault: the moved spare changes base layers"
 
 spares-eco2: $(ECO2_DEF)
-	$(SPARE_POOL) --eco-def $(ECO2_DEF) | tee $(ECO2)/spare_pool.txt
+	@$(SPARE_POOL) --eco-def $(ECO2_DEF) > $(ECO2)/spare_pool.txt 2>&1; status=$$?; cat $(ECO2)/spare_pool.txt; \
+	    exit $$status
 
 # A copy with one more spare input taken off its tie net must count that spare as used.
 spares-eco2-fault: $(ECO2_DEF)
