@@ -53,6 +53,24 @@ $(ECO2_SYNTH)/$(DESIGN).v: $(ECO2_SYNTH)/inputs.sha1
 	@$(call synthesize,$(ECO2_SYNTH)/synth.log,$(ECO2_SNAPSHOT))
 	@grep -E '^(cells|area)' $(ECO2_SYNTH)/synth.log | head -4 || true
 
+# The sign-off command compares the ECO's routed netlist with files.synth register by register, and a
+# fresh synthesis of the patched RTL restructures the engine's check-bit trees so that two of its registers
+# stay undecided there. files.synth is therefore release 1.3's synthesis with the ECO's gates patched in by
+# the same queries as the stage; the rtl check and equiv-eco2 compare with the patched RTL itself.
+ECO2_SYNTH_PATCHED := $(ECO2)/synth_patched
+
+.PHONY: eco2-synth-patched
+eco2-synth-patched: $(ECO2_SYNTH_PATCHED)/$(DESIGN).v
+
+$(ECO2_SYNTH_PATCHED)/inputs.sha1: $(BUILD)/synth/$(DESIGN).v flow/eco2.py flow/eco2_synth.py FORCE
+	@$(stamp)
+
+$(ECO2_SYNTH_PATCHED)/$(DESIGN).v: $(ECO2_SYNTH_PATCHED)/inputs.sha1
+	@python3 flow/eco2_synth.py --netlist $(BUILD)/synth/$(DESIGN).v --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	    --lib $(LIBS_SS) --out $@.new > $(ECO2_SYNTH_PATCHED)/patch.log 2>&1 \
+	    || { tail -5 $(ECO2_SYNTH_PATCHED)/patch.log; rm -f $@.new; exit 1; }
+	@mv $@.new $@ && cat $(ECO2_SYNTH_PATCHED)/patch.log
+
 # ----------------------------------------------------------------------------
 # Spare-cell patch on release 1.3's routed DEF
 # ----------------------------------------------------------------------------
@@ -126,7 +144,7 @@ eco2-views-commit:
 # Sign-off of release 1.4
 # ----------------------------------------------------------------------------
 .PHONY: signoff-run-eco2 ci-eco2
-signoff-run-eco2: eco2-sources eco2-synth
+signoff-run-eco2: eco2-sources eco2-synth eco2-synth-patched
 	signoff run signoff/$(DESIGN)_eco2.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # The patched design and bench in CI, without a layout

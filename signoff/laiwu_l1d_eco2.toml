@@ -8,9 +8,11 @@ design  = "design_eco2.json"
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
-# The patched RTL is synthesized only as the reference of the equivalence checks.
+# files.synth is release 1.3's synthesis with the ECO's gates patched in (make eco2-synth-patched): a fresh
+# synthesis of the patched RTL restructures the engine's check-bit trees, and two of their registers stay
+# undecided against the routed netlist. The rtl check compares with the patched RTL.
 [files]
-synth = "build/eco2/synth/laiwu_l1d.v"
+synth = "build/eco2/synth_patched/laiwu_l1d.v"
 def   = "build/eco2/final/laiwu_l1d.def"
 gds   = "build/eco2/final/laiwu_l1d.gds"
 
@@ -20,27 +22,27 @@ gds   = "build/eco2/final/laiwu_l1d.gds"
 # The abstract is release 1.3's; the timing models and constraints are the ECO's own.
 [[rebuilt]]
 committed = "views/laiwu_l1d.lef"
-built     = "build/eco2/views/laiwu_l1d.lef"
+built     = "build/eco2/build/views/laiwu_l1d.lef"
 
 [[rebuilt]]
 committed = "views/eco2/laiwu_l1d_SS.lib"
-built     = "build/eco2/views/laiwu_l1d_SS.lib"
+built     = "build/eco2/build/views/laiwu_l1d_SS.lib"
 
 [[rebuilt]]
 committed = "views/eco2/laiwu_l1d_TT.lib"
-built     = "build/eco2/views/laiwu_l1d_TT.lib"
+built     = "build/eco2/build/views/laiwu_l1d_TT.lib"
 
 [[rebuilt]]
 committed = "views/eco2/laiwu_l1d_FF.lib"
-built     = "build/eco2/views/laiwu_l1d_FF.lib"
+built     = "build/eco2/build/views/laiwu_l1d_FF.lib"
 
 [[rebuilt]]
 committed = "views/eco2/laiwu_l1d_func.sdc"
-built     = "build/eco2/views/laiwu_l1d_func.sdc"
+built     = "build/eco2/build/views/laiwu_l1d_func.sdc"
 
 [[rebuilt]]
 committed = "views/eco2/laiwu_l1d_shift.sdc"
-built     = "build/eco2/views/laiwu_l1d_shift.sdc"
+built     = "build/eco2/build/views/laiwu_l1d_shift.sdc"
 
 # ----------------------------------------------------------------------------
 # Directed bench
