@@ -28,3 +28,33 @@ laiwu_l1d,setup_slack_ns,0.096672
 laiwu_l1d,synth_cells,43885
 laiwu_l1d,timed_endpoints,73787
 laiwu_l1d,wire_length_um,674996
+laiwu_l1d_eco2,bench_hit_latency_cycles,4
+laiwu_l1d_eco2,bench_hit_load_cycles,1000
+laiwu_l1d_eco2,bench_hits_end_ns,2023
+laiwu_l1d_eco2,bench_hits_start_ns,774
+laiwu_l1d_eco2,bench_mismatch_latency_cycles,7
+laiwu_l1d_eco2,bench_reset_ready_cycles,261
+laiwu_l1d_eco2,bench_store_wait_behind_window_cycles,0
+laiwu_l1d_eco2,bench_virus_beat_rate,0.246
+laiwu_l1d_eco2,bench_virus_check_access_rate,0.57
+laiwu_l1d_eco2,bench_virus_cycles,8104
+laiwu_l1d_eco2,bench_virus_data_access_rate,0.362
+laiwu_l1d_eco2,bench_virus_end_ns,12881
+laiwu_l1d_eco2,bench_virus_load_rate,0.524
+laiwu_l1d_eco2,bench_virus_start_ns,2751
+laiwu_l1d_eco2,bench_virus_store_rate,0.062
+laiwu_l1d_eco2,bench_virus_tag_access_rate,0.601
+laiwu_l1d_eco2,bench_workload_cycles,18367
+laiwu_l1d_eco2,cell_area_um2,9162.16
+laiwu_l1d_eco2,core_area_um2,37686.4
+laiwu_l1d_eco2,die_area_um2,37791.4
+laiwu_l1d_eco2,excepted_endpoints,4
+laiwu_l1d_eco2,exceptions,5
+laiwu_l1d_eco2,hold_slack_ns,0.011688
+laiwu_l1d_eco2,max_delays_ns,11.25
+laiwu_l1d_eco2,period_ns,1.25
+laiwu_l1d_eco2,power_mw,57.9582
+laiwu_l1d_eco2,setup_slack_ns,0.096515
+laiwu_l1d_eco2,synth_cells,43931
+laiwu_l1d_eco2,timed_endpoints,73787
+laiwu_l1d_eco2,wire_length_um,676493

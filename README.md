@@ -8,8 +8,11 @@ pair. Every array word carries a SEC-DED code with its row address and way folde
 
 <img src="doc/layout.png" alt="Layout of laiwu_l1d: lane regions, SRAM macros, spare-cell islands, notch and bump pads" width="400">
 
-Release 1.3 is a new layout from synthesis with release 1.2's function in the RTL and 45 islands of spare cells,
-so that a fix after tape-out changes metal and via masks alone (section 3.1). Its pins, outline and abstract are
+Release 1.4 is metal-only ECO 2 on release 1.3's layout: 46 spare gates joined by new wiring on V1 to M5 let a
+plain store pass the hold-off of a window store unless a younger window store is pending (section 3.1). Its
+sign-off ends SIGNOFF OPEN on one frozen-layer item that the sign-off command counts for every new V1 via, with the
+mask list showing M1 unchanged. Release 1.3 is a new layout from synthesis with release 1.2's function in the RTL
+and 45 islands of spare cells, so that a fix after tape-out changes metal and via masks alone (section 3.2). Its pins, outline and abstract are
 those of release 1.1. The full sign-off run on its layout (run 17) ends with SIGNOFF PASS and nothing pending,
 and one `make signoff` from a clean clone of tag `v1.3` rebuilt that layout and passed every step.
 Release 1.2 (functional ECO 1 on release 1.1's layout) is built from tag `v1.2` (commit bf07a7a), and release 1.1
@@ -78,8 +81,9 @@ What is closed and what stays weak:
   outline. The outline is release 1.1's and stays.
 - Every power, IR and macro timing figure rests on typical-only SRAM views and is an estimate. DRC runs on 80 of
   400 windows, as the sign-off command samples them. Mismatch latency is exactly 7 cycles, the limit.
-- Behind a window store every store waits out the hold-off: a burst of 8 plain stores takes 21 cycles to its last
-  W beat, against 17 without the window store (`make directed-runs`). This is the baseline of a later fix.
+- Behind a window store every store of release 1.3 waits out the hold-off: a burst of 8 plain stores takes 21
+  cycles to its last W beat, against 17 without the window store (`make directed-runs`). Release 1.4 removes that
+  wait (section 3.1).
 
 The own checks that the sign-off command does not make are listed below, with their make targets. Each has a
 planted fault that must fail, which `make signoff` runs beside it.
@@ -105,7 +109,84 @@ The design is one flat level, so its timing in the sign-off run is already flat 
 
 ## 3. Releases
 
-### 3.1 Release 1.3: spare cells
+### 3.1 Release 1.4: metal-only ECO 2
+
+Release 1.4 changes when a plain store may leave the store buffer behind a window store, as the interface
+specification (section 5.1) and the specification (sections 5.2, 9.1 and 16.4) describe. A window store at the
+head still waits out the hold-off of the window store before it. A cacheable or uncached store passes that hold-off
+unless a younger window store is pending in the store buffer or the input queue; release 1.3 held every store. The
+younger-store term keeps the interface's counting rule: without it, an uncached store between a window store and a
+write of `CNT_AXI_ERROR` would issue at once, and its B error could land before or with the write and be lost
+(review row U1). The review rows are T1, T2 and U1 to U4 in `doc/design_review.rst`, section 6.
+
+The fix is made on release 1.3's routed database as if its base layers were on silicon. The RTL, bench and model
+stay as released, and the change is `eco/rtl.patch` and `eco/tb.patch`, which `make eco2-sources` applies to a copy
+(the model needs no change). The ECO stage (`flow/eco2.py`, `make eco2-route`) finds the store buffer's issue term
+by register names, takes 23 spare gates in each lane from its own islands, routes only the new branches on M2 to M5
+in a scratch session in which every other net is fixed with its shapes, and splices them into the DEF. No cell is
+added, removed, moved or resized. The patched RTL is synthesized as the reference of the equivalence checks, and
+sign-off's `files.synth` is release 1.3's synthesis with the same gates patched in (`make eco2-synth-patched`),
+because against a fresh synthesis two of the engine's check-bit registers stay undecided in the sign-off command's
+own equivalence check.
+
+The figures of both releases are compared below. Release 1.3 is run 17 (`signoff/laiwu_l1d.toml`), and release 1.4
+is run 18 (`signoff/laiwu_l1d_eco2.toml`), built and signed off at commit 54d5aca, with its figures recorded in
+`runs/signoff.csv`. Its record is `runs/runs.rst`, section 2.19.
+
+| Figure                                  | Release 1.3 (run 17) | Release 1.4 (run 18) | Target of 1.4 |
+|-----------------------------------------|----------------------|----------------------|---------------|
+| Setup, func SS, sign-off                | +96.7 ps             | +96.5 ps            | at least +70 ps |
+| Hold, least over corners (FF)           | +11.8 ps             | +11.7 ps             | at least +10 ps |
+| Setup, shift SS                         | +7,672 ps            | +7,669 ps            | met |
+| Port register skew, SS / TT / FF        | 11.6 / 10.2 / 10.4 ps | 11.6 / 10.2 / 10.3 ps            | at most 62.5 ps |
+| Clock slew                              | 40.7 ps              | 40.7 ps             | at most 60 ps |
+| Static drop at the virus power, VDD     | 1.571%               | 1.571%              | at most 2.16% |
+| Static drop at the virus power, VSS     | 1.606%               | 1.606%              | at most 2.16% |
+| Power of the virus run at TT, sign-off  | 57.95 mW             | 57.96 mW            | reported |
+| Cells routed                            | 50,321               | 50,321               | unchanged |
+| Cells added, removed, resized, moved    | -                    | 0, 0, 0, 0           | 0 each |
+| Spare gates in use (master, checker)    | 0                    | 46 (23, 23)          | |
+| Nets rerouted (sign-off), new nets      | -                    | 139 (93 rerouted, 46 new)             | at most 139, the stage's count |
+| Masks changed                           | -                    | V1, M2, V2, M3, V3, M4, V4, M5 | V1 to M5 only |
+| New paths, worst setup SS / hold FF (flow) | -                 | +135.5 / +110.9 ps   | |
+| Store wait behind a window store        | 4 cycles             | 0 cycles             | 0 |
+| 8 plain stores, alone / behind a window store | 17 / 21 cycles | 17 / 17 cycles       | at most 17, equal |
+| Counter orders, B latency 1 to 8        | -                    | 48 of 48, 24 of 24 cases | all pass |
+| Bench runs, lines, branches             | 11, 99.6%, 99.4%     | 11, 99.6%, 99.4%            | all pass, 99% |
+| Mutants, all / control                  | 30 of 30, 20 of 20   | 30 of 30, 20 of 20          | every one caught |
+| Die, LEF                                | 37,791 um2           | 37,791 um2, equal to `views/laiwu_l1d.lef` | equal |
+
+Equivalence: the equivalence checker proves the ECO's routed netlist equal to the patched RTL in full, with free
+registers from reset as for release 1.3 (`make equiv-eco2`), and equal to the patched synthesis with every register
+paired by name (`make equiv-eco2-paired`). Both planted faults end NOT-EQUIVALENT with registers paired: the last
+new gate of the master lane reading the settled term for its complement, and release 1.3's routed netlist
+(`make equiv-eco2-fault`). The sign-off command's equiv check passes, and its rtl check says: "not a full proof: 67
+of 43497 compare points rest on 20000 random cycles (u_checker.u_engine.write_check_row[10],
+u_checker.u_engine.write_check_row[11], u_checker.u_engine.write_check_row[12] and 64 more)".
+
+Closed: the store wait behind a window store (0 cycles, bound by a sign-off goal), the burst behind a window store
+(17 cycles, as alone), both counter orders at every B latency from 1 to 8 behind a window store and without one,
+the held masks (V1 to M5 changed and nothing else, by the mask list), and every timing, drop and cell goal.
+
+Open:
+
+- The sign-off of release 1.4 ends SIGNOFF OPEN, not PASS. Its frozen check counts every V1 via that lands on a
+  spare's M1 pin as an M1 change (116 of them), so no spare gate can be joined while M1 is held, as the plan
+  requires. The row stands in `signoff/pending` as a tool row, and the mask list stands in for it: the merged GDS's
+  M1 equals release 1.3's. The other 29 checks pass, and the frozen check's 15 other items (ports, pins, pin
+  order, outline, placement, clock tree, base layers, M6 to M9 and V5 to V8) pass.
+- The spare pool left is 719 cells in 34 untouched islands; the master and checker lanes have 10 and 9 untouched
+  islands. The macro channels still hold 2,299 logic cells up to 69.0 um from an island (review row T1).
+- The patched directed runs count toward coverage and mutants in the sign-off, and `make directed-eco2` judges
+  them. The planted RTL without the younger-store term fails only at B latencies 1 and 2 behind a window store
+  (4 of 24 cases); `write_then_error` passes on every RTL tried and has no planted fault of its own.
+- The release's own weak items of release 1.3 stand (section 2), since the layout is the same.
+
+Release 1.4 is the commit tagged `v1.4`. `make signoff` from a clean checkout rebuilds release 1.3 to GDS and ECO 2
+on it, and signs off both configurations with every own step; release 1.3 still builds from main and from tag
+`v1.3`.
+
+### 3.2 Release 1.3: spare cells
 
 Release 1.3 is a base respin. ECO 1's patches are applied to `rtl/`, `tb/` and `model/`, and the window run is one of
 the bench's eleven runs. The flow of release 1.1 builds the layout from synthesis with three changes:
@@ -162,7 +243,7 @@ minutes, and `signoff run --release` gave SIGNOFF PASS in 32 minutes. `make ci` 
 17 of 17 steps in 19.0 minutes. Release 1.2 was rebuilt from tag `v1.2` to both layouts, and both views checks
 passed. The record of these runs is `runs/runs.rst`, section 2.18.
 
-### 3.2 Release 1.2: functional ECO 1
+### 3.3 Release 1.2: functional ECO 1
 
 Release 1.2 changes the configuration window in three ways, as the interface specification (section 5) and the
 specification (sections 9.1 and 17) describe. Only 4-byte window stores take effect, and stores of 1, 2 or 8 bytes
@@ -211,7 +292,7 @@ patched sources unbuilt, and after the fix in bf07a7a the ECO's ten steps passed
 `make signoff` of bf07a7a with all steps was not run end to end. Both `--release` runs gave SIGNOFF PASS (29 and
 30 checks passed), and `make ci` passed 17 of 17 steps in 16 minutes.
 
-### 3.3 Release 1.1
+### 3.4 Release 1.1
 
 Release 1.1 takes the weak points of release 1.0 at their cause, the clock tree's buffers outside the lane fences.
 The figures of the two releases are compared below.
@@ -255,13 +336,14 @@ module, which the machine's tool installation provides.
 The test command runs the function checks (lock, design, bench, coverage, mutants), the flow through global
 placement with the spare stage, the equivalence check of the placed netlist, the early sign-off run, the project's
 own floorplan, spare, threshold and bump checks, and the comparator's structure, stuck-at fault and error pair
-checks:
+checks, and release 1.4's patched sources with the sign-off command's design and bench checks and the patched
+directed runs:
 
     make ci
 
 It ends with a line that counts the passed and failed steps. `.ci/run` installs what the checks use on a fresh
-machine and calls it. `make signoff` rebuilds every result from a clean checkout to GDS and runs the sign-off
-command, the equivalence check of the routed netlist, the own checks on the routed design with their planted
+machine and calls it. `make signoff` rebuilds every result from a clean checkout to GDS, release 1.3 and ECO 2 on it, and runs the
+sign-off command on both, the equivalence check of the routed netlist, the own checks on the routed design with their planted
 faults, the directed runs, the hand-off views, the IR maps, the layout picture, the power report and the hold
 buffer count. `make views` writes the hand-off views
 into `build/views/`. `make model` runs the protocol models.
