@@ -684,26 +684,26 @@ TAP_GAP    = {"M2": 72, "M3": 72, "M4": 96, "M5": 96}
 TAP_EDGE   = 80
 
 
-# Taps where the scratch route of this layout left a rule fault near the joined net's wire
+# Taps where the scratch route of this layout left a rule fault near the joined net's wire, by the register
+# that drives the net
 AVOID_TAPS = {
-    "u_master._03712_": [(15400, 160190)],
-    "u_checker._03722_": [(178300, 46740)],
+    "u_master.u_store_buffer.window[0]": [(15400, 160190)],
+    "u_checker.u_store_buffer.valid[6]": [(178300, 46740)],
 }
 AVOID_DISTANCE = 400
 
 
-def choose_tap(net, graph, layers, points):
+def choose_tap(net, graph, layers, points, avoid):
     # a joined net with short wires takes a tighter window
     for edge, scale in ((TAP_EDGE, 1.0), (TAP_EDGE // 2, 0.75)):
-        tap = choose_tap_with(net, graph, layers, points, edge, scale)
+        tap = choose_tap_with(net, graph, layers, points, edge, scale, avoid)
         if tap is not None:
             return tap
     fail(f"net {net}: no wire on M2 to M5 long enough for a tap")
 
 
-def choose_tap_with(net, graph, layers, points, edge, scale):
+def choose_tap_with(net, graph, layers, points, edge, scale, avoid):
     want = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
-    avoid = AVOID_TAPS.get(net, [])
     best = None
     nodes = [node for node, numbers in graph.incident.items() if graph.degree(node) > 0]
     for number, element in enumerate(graph.elements):
@@ -846,6 +846,7 @@ def apply_patch(design, macros, vias, layers, netlist, moves, new_nets):
         touched.setdefault(old, {"removed": [], "added": []})["removed"].append((inst, pin))
         if new not in new_nets:
             touched.setdefault(new, {"removed": [], "added": []})["added"].append((inst, pin))
+    avoid = {netlist.register(register)[1]: places for register, places in AVOID_TAPS.items()}
     taps = {}
     for net, change in touched.items():
         if not change["added"]:
@@ -853,7 +854,7 @@ def apply_patch(design, macros, vias, layers, netlist, moves, new_nets):
         if net not in graphs:
             graphs[net] = WireGraph(design, vias, design.nets[net])
         points = [pin_centre(design, macros, inst, pin) for inst, pin in change["added"]]
-        taps[net] = choose_tap(net, graphs[net], layers, points)
+        taps[net] = choose_tap(net, graphs[net], layers, points, avoid.get(net, []))
     return touched, graphs, taps
 
 
