@@ -12,7 +12,8 @@ SWAP_DEF       := $(BUILD)/swap/$(DESIGN).def
 SOURCES        := signoff/$(DESIGN).sources.toml
 ODB_PYTHON     := openroad -python -exit -no_splash
 VIEWS          := --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
-FLOW_SETTINGS  := $(sort $(wildcard flow/*.tcl) $(wildcard flow/*.mk))
+# ECO 2's scratch route holds its new branches to M2 to M5 on purpose; it sets no layer of the base flow.
+FLOW_SETTINGS  := $(sort $(filter-out flow/eco2_%,$(wildcard flow/*.tcl) $(wildcard flow/*.mk)))
 
 .PHONY: signoff-validate ci-function ci-early check-floorplan check-floorplan-fault check-scan-fault check-spare-fault \
         check-vt check-vt-fault power-sources check-power-sources ci
