@@ -141,6 +141,20 @@ eco2-views-commit:
 	cmp $(ECO2_VIEWS)/$(DESIGN).lef views/$(DESIGN).lef
 
 # ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+# Release 1.3's picture, drawn from the ECO's DEF, with a dot on each spare that the stage joined, as its
+# plan names them.
+ECO2_PICTURE := doc/layout_eco2.png
+ECO2_USED_SPARES = python3 -c 'import json, sys; plan = json.load(open(sys.argv[1])); \
+    print("^(" + "|".join(sorted({gate["spare"] for lane in plan["lanes"].values() for gate in lane["gates"]})) + ")$$")'
+
+.PHONY: eco2-picture
+eco2-picture: $(ECO2_DEF)
+	$(LAYOUT_PICTURE) --def $(ECO2_DEF) --out $(ECO2_PICTURE) \
+	    --mark "$$($(ECO2_USED_SPARES) $(ECO2_PATCH)/plan.json)" --mark-label "spare joined by ECO 2"
+
+# ----------------------------------------------------------------------------
 # Sign-off of release 1.4
 # ----------------------------------------------------------------------------
 .PHONY: signoff-run-eco2 ci-eco2
@@ -151,6 +165,7 @@ signoff-run-eco2: eco2-sources eco2-synth eco2-synth-patched
 ci-eco2: eco2-sources
 	signoff run signoff/$(DESIGN)_eco2.toml -j $(THREADS) --only design,bench --out $(BUILD)/signoff/ci-eco2
 	@$(MAKE) --no-print-directory directed-eco2
+	@$(MAKE) --no-print-directory directed-eco2-fault
 
 # ----------------------------------------------------------------------------
 # Equivalence
@@ -262,7 +277,11 @@ directed_bench = mkdir -p $(3) && printf '%s\n' $(1) -v $(ALL_CELLS) $(2) > $(3)
 directed-eco2: $(ALL_CELLS) $(ECO2_SRC)/patched
 	@$(call directed_bench,$(ECO2_RTL),$(addprefix $(ECO2_SRC)/,$(DIRECTED_BENCH)),$(ECO2)/directed,$(ECO2_DIRECTED_RUNS))
 
-directed-eco2-fault: $(ALL_CELLS) $(ECO2_SRC)/patched
+# A planted fault of its own for each new directed run: release 1.3 for the burst and the window run, the
+# older-store term left out for error_then_write, and a counter write that lands late for write_then_error.
+ECO2_LATE_FAULT := eco/faults/late_counter_write.patch
+
+directed-eco2-fault: $(ALL_CELLS) $(ECO2_SRC)/patched $(ECO2_LATE_FAULT)
 	@rm -rf $(ECO2_FAULT)/bench && mkdir -p $(ECO2_FAULT)/bench/planted
 	@cp $(ECO2_RTL) $(ECO2_FAULT)/bench/planted/
 	@sed -i 's/^\( *assign window_store_pending = \).*/\1window[issue_pointer];/' \
@@ -277,11 +296,17 @@ directed-eco2-fault: $(ALL_CELLS) $(ECO2_SRC)/patched
 	        > $(ECO2_FAULT)/bench/planted.txt 2>&1; then \
 	    echo "FAIL directed-eco2-fault: the lost B error passed"; failed=1; \
 	else grep -m2 'FAIL$$' $(ECO2_FAULT)/bench/planted.txt; fi; \
+	mkdir -p $(ECO2_FAULT)/bench/late && cp -r $(ECO2_SRC)/rtl $(ECO2_FAULT)/bench/late/ && \
+	patch -p1 -s -N --no-backup-if-mismatch -d $(ECO2_FAULT)/bench/late < $(ECO2_LATE_FAULT) || failed=1; \
+	if ( $(call directed_bench,$(addprefix $(ECO2_FAULT)/bench/late/,$(RTL_FILES)),$(addprefix $(ECO2_SRC)/,$(DIRECTED_BENCH)),$(ECO2_FAULT)/bench/late_runs,write_then_error) ) \
+	        > $(ECO2_FAULT)/bench/late.txt 2>&1; then \
+	    echo "FAIL directed-eco2-fault: the late counter write passed write_then_error"; failed=1; \
+	else grep -m2 'FAIL$$' $(ECO2_FAULT)/bench/late.txt; fi; \
 	mkdir -p $(ECO2_FAULT)/bench/window; printf '%s\n' $(RTL_FILES) -v $(ALL_CELLS) $(ECO2_BENCH) > $(ECO2_FAULT)/bench/window/sources.f; \
 	if $(call simulate,$(ECO2_FAULT)/bench/window/sources.f,l1d_tb,1,$(ECO2_FAULT)/bench/window/window.log,+test=window) \
 	        && test "$$(tail -n 1 $(ECO2_FAULT)/bench/window/window.log)" = "BENCH PASS"; then \
 	    echo "FAIL directed-eco2-fault: the patched window run passed on release 1.3"; failed=1; \
 	else grep -m1 'BENCH FAIL' $(ECO2_FAULT)/bench/window/window.log; fi; \
-	test $$failed -eq 0 && echo "PASS directed-eco2-fault: release 1.3 fails the store burst and the window run, the planted RTL loses the B error"
+	test $$failed -eq 0 && echo "PASS directed-eco2-fault: release 1.3 fails the store burst and the window run, the planted RTL loses the B error, the late counter write fails write_then_error"
 
 .DEFAULT_GOAL := $(eco2_default_goal)
