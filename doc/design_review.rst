@@ -458,7 +458,8 @@ findings from reading release 1.3, and U1 to U4 come from the review of the ECO 
        W2 waits out the hold-off, and U's error event lands before or with W2's write and is lost.
      - serious
      - A plain store passes the hold-off only while no younger window store is buffered or queued. A planted
-       RTL without that term loses the event in 4 of the 24 cases of ``error_then_write``.
+       RTL without that term loses the event in 4 of the 24 cases of ``error_then_write``; one whose counters
+       take a configuration write four cycles late fails ``write_then_error``.
      - ``error_then_write`` and ``write_then_error`` of ``directed-eco2``; ``directed-eco2-fault``
    * - U2
      - The released window run requires a store behind a counter write or an ``INJECT`` to wait exactly the

@@ -129,6 +129,11 @@ sign-off's `files.synth` is release 1.3's synthesis with the same gates patched 
 because against a fresh synthesis two of the engine's check-bit registers stay undecided in the sign-off command's
 own equivalence check.
 
+<img src="doc/layout_eco2.png" alt="Layout of release 1.4: release 1.3's layout with the 46 spare gates joined by ECO 2 marked" width="400">
+
+The picture (`make eco2-picture`, drawn from the ECO's DEF by the script of the layout picture above) marks the 46
+spare gates that ECO 2 joined: 23 from five islands of the master fence and 23 from six islands of the checker fence.
+
 The figures of both releases are compared below. Release 1.3 is run 17 (`signoff/laiwu_l1d.toml`), and release 1.4
 is run 18 (`signoff/laiwu_l1d_eco2.toml`), built and signed off at commit 54d5aca, with its figures recorded in
 `runs/signoff.csv`. Its record is `runs/runs.rst`, section 2.19.
@@ -179,7 +184,8 @@ Open:
   islands. The macro channels still hold 2,299 logic cells up to 69.0 um from an island (review row T1).
 - The patched directed runs count toward coverage and mutants in the sign-off, and `make directed-eco2` judges
   them. The planted RTL without the younger-store term fails only at B latencies 1 and 2 behind a window store
-  (4 of 24 cases); `write_then_error` passes on every RTL tried and has no planted fault of its own.
+  (4 of 24 cases). `write_then_error` passes on release 1.3's RTL and on that planted RTL; its own planted fault, a
+  counter write that lands four cycles late (`eco/faults/late_counter_write.patch`), fails 21 of its cases.
 - The release's own weak items of release 1.3 stand (section 2), since the layout is the same.
 
 Release 1.4 is the commit tagged `v1.4`. `make signoff` from a clean checkout rebuilds release 1.3 to GDS and ECO 2
