@@ -179,18 +179,29 @@ Open:
   spare's M1 pin as an M1 change (116 of them), so no spare gate can be joined while M1 is held, as the plan
   requires. The row stands in `signoff/pending` as a tool row, and the mask list stands in for it: the merged GDS's
   M1 equals release 1.3's. The other 29 checks pass, and the frozen check's 15 other items (ports, pins, pin
-  order, outline, placement, clock tree, base layers, M6 to M9 and V5 to V8) pass.
+  order, outline, placement, clock tree, base layers, M6 to M9 and V5 to V8) pass. The row was tried again with
+  signoff 1.6d on the clean build of the tag and found the same 116 vias, and `signoff run --release` on
+  `signoff/laiwu_l1d_eco2.toml` therefore ends SIGNOFF FAIL.
 - The spare pool left is 719 cells in 34 untouched islands; the master and checker lanes have 10 and 9 untouched
   islands. The macro channels still hold 2,299 logic cells up to 69.0 um from an island (review row T1).
 - The patched directed runs count toward coverage and mutants in the sign-off, and `make directed-eco2` judges
   them. The planted RTL without the younger-store term fails only at B latencies 1 and 2 behind a window store
   (4 of 24 cases). `write_then_error` passes on release 1.3's RTL and on that planted RTL; its own planted fault, a
-  counter write that lands four cycles late (`eco/faults/late_counter_write.patch`), fails 21 of its cases.
+  counter write that lands four cycles late (`eco/faults/late_counter_write.patch`), fails 20 checks before the
+  bench stops the run.
 - The release's own weak items of release 1.3 stand (section 2), since the layout is the same.
 
-Release 1.4 is the commit tagged `v1.4`. `make signoff` from a clean checkout rebuilds release 1.3 to GDS and ECO 2
-on it, and signs off both configurations with every own step; release 1.3 still builds from main and from tag
-`v1.3`.
+Release 1.4 is the commit tagged `v1.4` (c3a2eca). `make signoff` from a clean checkout rebuilds release 1.3 to GDS
+and ECO 2 on it, and signs off both configurations with every own step; release 1.3 still builds from main and from
+tag `v1.3`. In a clean clone of the tag, all 33 steps of `make signoff` passed in 99 minutes: release 1.3's
+sign-off ended SIGNOFF PASS (30 passed) and release 1.4's SIGNOFF OPEN (30 passed, the frozen M1 row open), which
+the step takes as passed since nothing else is open. Both final DEFs equal those of an earlier clean run of d54b251
+byte for byte, and the views and pictures built equal the committed files. On that build `signoff run --release`
+gave SIGNOFF PASS for `signoff/laiwu_l1d.toml` (30 passed, 38 minutes) and SIGNOFF FAIL for
+`signoff/laiwu_l1d_eco2.toml` (30 passed, the frozen check failed on its M1 item alone, 38 minutes), so the
+release target "SIGNOFF PASS for both, nothing pending" is missed on that one tool row. `make ci` in a fresh clone
+of the tag passed 18 of 18 steps in 11.0 minutes beside the release runs. The runs are recorded in
+`runs/runs.rst`, section 2.20.
 
 ### 3.2 Release 1.3: spare cells
 
