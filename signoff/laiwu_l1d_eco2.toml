@@ -61,11 +61,14 @@ plusargs = ["+test=reset3", "+test=store_burst", "+test=write_then_error", "+tes
 # ----------------------------------------------------------------------------
 # Frozen layout
 # ----------------------------------------------------------------------------
-# Release 1.3's base layers stand as if on silicon, so only metal and vias from V1 to M5 may change.
+# Release 1.3's base layers stand as if on silicon, so only metal and vias from V1 to M5 may change. M1 is
+# not held here: the command counts the wires, vias and fill on a held layer, and every spare pin is an M1
+# shape, so each V1 via that joins a spare is an M1 change by its rule. The M1 mask is judged by the mask
+# list (make masks-eco2), which must show M1 unchanged, with a planted M1 fault that it must catch.
 [frozen]
 start  = "build/final/laiwu_l1d.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
-layers = ["M1", "M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
+layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
 reason = "a metal-only fix on release 1.3 changes masks from V1 to M5 alone"
 
 # ----------------------------------------------------------------------------
