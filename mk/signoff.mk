@@ -21,7 +21,7 @@ SIGNOFF_STEPS := views signoff-run equiv-final equiv-final-fault ir-maps layout-
                  check-scan-shift-fault check-reset4 check-clock-zones-final check-clock-zones-fault power-report \
                  power-report-fault hold-buffers hold-buffers-fault directed-runs directed-runs-fault \
                  eco2-views signoff-run-eco2 equiv-eco2 equiv-eco2-paired equiv-eco2-fault masks-eco2 masks-eco2-fault \
-                 spares-eco2 spares-eco2-fault directed-eco2 directed-eco2-fault eco2-picture
+                 masks-eco2-fault-m1 spares-eco2 spares-eco2-fault directed-eco2 directed-eco2-fault eco2-picture
 
 # Release 1.3 to GDS and the ECO on it, then both sign-offs and every own check.
 signoff: gds eco2-gds

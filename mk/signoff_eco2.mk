@@ -222,7 +222,7 @@ MASK_LIST  = $(PYTHON_EXE) scripts/mask_list.py --tech $(KIT)/KLayout/asap7.lyt 
 SPARE_POOL = $(ODB_PYTHON) scripts/spare_pool.py --base-def $(FINAL_DEF) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 ECO2_FAULT := $(ECO2)/fault
 
-.PHONY: masks-eco2 masks-eco2-fault spares-eco2 spares-eco2-fault
+.PHONY: masks-eco2 masks-eco2-fault masks-eco2-fault-m1 spares-eco2 spares-eco2-fault
 
 masks-eco2: $(ECO2_FINAL)/$(DESIGN).gds
 	@$(MASK_LIST) $(BUILD)/final/$(DESIGN).gds $(ECO2_FINAL)/$(DESIGN).gds > $(ECO2)/mask_list.txt 2>&1; \
@@ -240,6 +240,23 @@ masks-eco2-fault: $(ECO2_FINAL)/$(DESIGN).gds
 	fi; \
 	grep -E '^BAD .* base ' $(ECO2_FAULT)/moved/mask_list.txt | head -3 && tail -n 1 $(ECO2_FAULT)/moved/mask_list.txt && \
 	    echo "PASS masks-eco2-fault: the moved spare changes base layers"
+
+# A copy of the ECO's GDS with one M1 rectangle added inside the data check macro u_check_b0, where the top
+# cell draws no M1, must list M1: with M1 out of the sign-off's held layers, the mask list alone judges it.
+ECO2_M1_BOX := 110 10 110.5 10.072
+
+masks-eco2-fault-m1: $(ECO2_FINAL)/$(DESIGN).gds
+	@rm -rf $(ECO2_FAULT)/m1 && mkdir -p $(ECO2_FAULT)/m1
+	@$(PYTHON_EXE) scripts/plant_gds_shape.py $(ECO2_FINAL)/$(DESIGN).gds --out $(ECO2_FAULT)/m1/$(DESIGN).gds \
+	    --layer 19/0 --box $(ECO2_M1_BOX)
+	@if $(MASK_LIST) $(BUILD)/final/$(DESIGN).gds $(ECO2_FAULT)/m1/$(DESIGN).gds > $(ECO2_FAULT)/m1/mask_list.txt 2>&1; then \
+	    echo "FAIL masks-eco2-fault-m1: the copy with an added M1 shape passed"; exit 1; \
+	fi; \
+	grep -E '^BAD +M1 ' $(ECO2_FAULT)/m1/mask_list.txt && tail -n 1 $(ECO2_FAULT)/m1/mask_list.txt && \
+	    { grep -E '^BAD ' $(ECO2_FAULT)/m1/mask_list.txt | grep -vqE '^BAD +M1 ' \
+	        && { echo "FAIL masks-eco2-fault-m1: layers other than M1 listed"; exit 1; } || true; } && \
+	    echo "PASS masks-eco2-fault-m1: the added M1 shape is listed, and M1 alone" \
+	    || { echo "FAIL masks-eco2-fault-m1: the copy failed for another reason"; tail -3 $(ECO2_FAULT)/m1/mask_list.txt; exit 1; }
 
 spares-eco2: $(ECO2_DEF)
 	@$(SPARE_POOL) --eco-def $(ECO2_DEF) > $(ECO2)/spare_pool.txt 2>&1; status=$$?; cat $(ECO2)/spare_pool.txt; \
