@@ -21,6 +21,11 @@ set barred {
 read_liberty -dont_use $barred {*}$::env(CELL_LIBS) {*}$::env(MACRO_LIBS)
 read_lef {*}$::env(TECH_LEF) {*}$::env(CELL_LEFS) {*}$::env(MACRO_LEFS)
 
+# A grade may bring a threshold plan of its own (SYNTH_VT_PLAN); release 1.3 mixes every flavour.
+if {[info exists ::env(SYNTH_VT_PLAN)] && $::env(SYNTH_VT_PLAN) ne ""} {
+    source $::env(SYNTH_VT_PLAN)
+}
+
 # ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------

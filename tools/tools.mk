@@ -9,9 +9,12 @@ EQUIVALENCE := eqcheck
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
+# A grade may name its threshold plan for synthesis (tools/synth_vt_937.tcl); release 1.3 names none.
+SYNTH_VT_PLAN :=
+
 # $(call synthesize,log[,RTL files]) reads the RTL snapshot that the synthesis rule takes, unless other
 # sources are given
-synthesize = echo "synthesis: tools/synth.tcl, log $(1)" && SYNTH_DIR=$(@D) SDC=constraints/func.sdc \
+synthesize = echo "synthesis: tools/synth.tcl, log $(1)" && SYNTH_DIR=$(@D) SDC=$(FUNC_SDC) SYNTH_VT_PLAN="$(SYNTH_VT_PLAN)" \
     RTL_FILES="$(if $(2),$(2),$(RTL_SNAPSHOT))" \
     CELL_LIBS="$$LIBS_SS" \
     $(SYNTHESIS) tools/synth.tcl > $(1) 2>&1 || { tail -20 $(1); exit 1; }
