@@ -37,6 +37,17 @@ export DESIGN BUILD THREADS KIT TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS LIBS_SS
 RTL_FILES := rtl/l1d_pkg.sv $(filter-out rtl/l1d_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SCAN_OUT  := scan_out
 
+# Constraints and settings of the configuration built: release 1.3 at 800 MHz by default. The 937.5 MHz grade
+# (mk/grade.mk) runs this Makefile again with its own build folder, constraints, sources and settings.
+SDC_DIR    := constraints
+FUNC_SDC   := $(SDC_DIR)/func.sdc
+SHIFT_SDC  := $(SDC_DIR)/shift.sdc
+GRADE_TCL  :=
+export FUNC_SDC SHIFT_SDC GRADE_TCL
+
+# Every layout stage reads the kit set-up and the grade's settings, if any.
+SETUP := flow/setup.tcl $(GRADE_TCL)
+
 # The pins of every layout are those of this abstract, the integrator's view since release 1.1.
 ABSTRACT_LEF := views/$(DESIGN).lef
 export ABSTRACT_LEF
@@ -78,7 +89,7 @@ C := $(BUILD)/ci
 # ----------------------------------------------------------------------------
 synth: $(S)/$(DESIGN).v
 
-$(S)/inputs.sha1: $(RTL_FILES) constraints/func.sdc tools/synth.tcl flow/setup.tcl flow/report_cells.tcl FORCE
+$(S)/inputs.sha1: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(SYNTH_VT_PLAN) $(SETUP) flow/report_cells.tcl FORCE
 	@$(stamp)
 
 $(S)/$(DESIGN).v: $(S)/inputs.sha1
@@ -93,8 +104,8 @@ $(S)/$(DESIGN).v: $(S)/inputs.sha1
 # ----------------------------------------------------------------------------
 floorplan: $(F)/$(DESIGN).odb
 
-$(F)/inputs.sha1: $(S)/$(DESIGN).v flow/setup.tcl flow/floorplan.tcl flow/pdn.tcl flow/picture.tcl \
-                  constraints/func.sdc $(ABSTRACT_LEF) FORCE
+$(F)/inputs.sha1: $(S)/$(DESIGN).v $(SETUP) flow/floorplan.tcl flow/pdn.tcl flow/picture.tcl \
+                  $(FUNC_SDC) $(ABSTRACT_LEF) FORCE
 	@$(stamp)
 
 $(F)/$(DESIGN).odb: $(F)/inputs.sha1
@@ -104,7 +115,7 @@ $(F)/$(DESIGN).odb: $(F)/inputs.sha1
 
 swap: $(W)/$(DESIGN).odb
 
-$(W)/inputs.sha1: $(F)/$(DESIGN).odb flow/setup.tcl flow/scan_swap.tcl FORCE
+$(W)/inputs.sha1: $(F)/$(DESIGN).odb $(SETUP) flow/scan_swap.tcl FORCE
 	@$(stamp)
 
 $(W)/$(DESIGN).odb: $(W)/inputs.sha1
@@ -116,8 +127,8 @@ $(W)/$(DESIGN).odb: $(W)/inputs.sha1
 # ----------------------------------------------------------------------------
 global-place: $(G)/$(DESIGN).odb
 
-$(G)/inputs.sha1: $(W)/$(DESIGN).odb flow/setup.tcl flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl \
-                  constraints/func.sdc FORCE
+$(G)/inputs.sha1: $(W)/$(DESIGN).odb $(SETUP) flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl \
+                  $(FUNC_SDC) FORCE
 	@$(stamp)
 
 $(G)/$(DESIGN).odb: $(G)/inputs.sha1
@@ -126,7 +137,7 @@ $(G)/$(DESIGN).odb: $(G)/inputs.sha1
 
 place: $(P)/$(DESIGN).odb
 
-$(P)/inputs.sha1: $(G)/$(DESIGN).odb flow/setup.tcl flow/place.tcl flow/picture.tcl constraints/func.sdc FORCE
+$(P)/inputs.sha1: $(G)/$(DESIGN).odb $(SETUP) flow/place.tcl flow/picture.tcl $(FUNC_SDC) FORCE
 	@$(stamp)
 
 $(P)/$(DESIGN).odb: $(P)/inputs.sha1
@@ -139,7 +150,7 @@ $(P)/$(DESIGN).odb: $(P)/inputs.sha1
 # ----------------------------------------------------------------------------
 groute: $(R)/$(DESIGN).odb
 
-$(R)/inputs.sha1: $(P)/$(DESIGN).odb flow/setup.tcl flow/groute.tcl flow/picture.tcl FORCE
+$(R)/inputs.sha1: $(P)/$(DESIGN).odb $(SETUP) flow/groute.tcl flow/picture.tcl FORCE
 	@$(stamp)
 
 $(R)/$(DESIGN).odb: $(R)/inputs.sha1
@@ -149,7 +160,7 @@ $(R)/$(DESIGN).odb: $(R)/inputs.sha1
 
 timing: $(P)/timing.rpt
 
-$(P)/timing.sha1: $(P)/$(DESIGN).odb flow/setup.tcl flow/report_timing.tcl constraints/func.sdc FORCE
+$(P)/timing.sha1: $(P)/$(DESIGN).odb $(SETUP) flow/report_timing.tcl $(FUNC_SDC) FORCE
 	@$(stamp)
 
 $(P)/timing.rpt: $(P)/timing.sha1
@@ -157,6 +168,16 @@ $(P)/timing.rpt: $(P)/timing.sha1
 	@export CORNER=FF; $(call layout,flow/report_timing.tcl,$(P)/timing_ff.log)
 	@cat $(P)/timing_SS.rpt $(P)/timing_FF.rpt > $@
 	@grep -A3 '^Summary' $@
+
+# Worst path of each path group of the grade's plan, at placement or after the tree
+.PHONY: groups-place groups-cts
+groups-place: $(P)/$(DESIGN).odb
+	@export CORNER=SS GROUPS_STAGE=place; $(call layout,flow/report_groups.tcl,$(P)/groups_ss.log)
+	@cat $(P)/groups_SS.rpt
+
+groups-cts: $(BUILD)/cts/$(DESIGN).odb
+	@export CORNER=SS GROUPS_STAGE=cts; $(call layout,flow/report_groups.tcl,$(BUILD)/cts/groups_ss.log)
+	@cat $(BUILD)/cts/groups_SS.rpt
 
 # ----------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL

@@ -31,7 +31,7 @@ proc verdict {name problems} {
 # The make rule fails on any warning printed between these two lines, which is how a name that matches
 # nothing shows.
 puts "check: constraints read begin"
-read_sdc constraints/func.sdc
+read_sdc $::env(FUNC_SDC)
 puts "check: constraints read end"
 
 check_setup -verbose > $build/ci/check_setup.rpt

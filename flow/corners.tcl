@@ -52,7 +52,7 @@ proc read_extracted {spef} {
     write_spef $spef
     read_spef  $spef
     set ::clock_tree_built 1
-    read_sdc constraints/func.sdc
+    read_sdc $::env(FUNC_SDC)
     set_propagated_clock [all_clocks]
 }
 
@@ -61,9 +61,19 @@ proc read_extracted {spef} {
 # ----------------------------------------------------------------------------
 # The HB delay cells fall under the bar on the kit's weak cells, but hold repair is what they are for:
 # one of them takes the place of two or three buffers. They are free for this repair alone.
+# A grade may name cells that hold repair must not use (::hold_dont_use) and cells that it alone may use
+# (::hold_use), as grade_937.tcl does.
 proc repair_hold {margin} {
     set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
     unset_dont_use $delay_cells
+    if {[info exists ::hold_dont_use]} {
+        set_dont_use $::hold_dont_use
+        unset_dont_use $::hold_use
+    }
     repair_timing -hold -hold_margin $margin
+    if {[info exists ::hold_dont_use]} {
+        set_dont_use $::hold_use
+        unset_dont_use $::hold_dont_use
+    }
     set_dont_use $delay_cells
 }

@@ -6,7 +6,7 @@ source flow/setup.tcl
 source flow/corners.tcl
 
 read_db $build/place/$design.odb
-read_sdc constraints/func.sdc
+read_sdc $::env(FUNC_SDC)
 
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -289,7 +289,7 @@ source flow/scan_reorder.tcl
 # ----------------------------------------------------------------------------
 # The SDC is read again so that every port delay follows the mean clock arrival at the registers.
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage cts tree
@@ -300,7 +300,8 @@ report_stage cts tree
 # Slew and load keep a margin, because extracted wires come out heavier than estimated ones. Hold
 # keeps 10 ps, and the rest is repaired on extracted wires after routing.
 repair_design -case_ports -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin [expr {[info exists ::setup_margin] ? $::setup_margin : 0}]
+grade_hook repaired
 repair_hold 10
 detailed_placement
 check_placement

@@ -7,7 +7,7 @@ source flow/corners.tcl
 
 read_db $build/eco/$design.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]

@@ -6,7 +6,7 @@ source flow/setup.tcl
 
 read_verilog $build/synth/$design.v
 link_design $design
-read_sdc constraints/func.sdc
+read_sdc $::env(FUNC_SDC)
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]

@@ -5,7 +5,7 @@
 source flow/setup.tcl
 
 read_db $build/swap/$design.odb
-read_sdc constraints/func.sdc
+read_sdc $::env(FUNC_SDC)
 
 # ----------------------------------------------------------------------------
 # Layers
@@ -30,6 +30,7 @@ set corner_blockages [list \
     [create_blockage -region [list $half_x [expr {$half_y - $relief}] [expr {$half_x + $relief}] $half_y] \
         -max_density 50]]
 
+grade_hook global_place
 global_placement -timing_driven -routability_driven -density 0.65
 
 foreach blockage $corner_blockages {

@@ -5,7 +5,7 @@
 source flow/setup.tcl
 
 read_db $build/global/$design.odb
-read_sdc constraints/func.sdc
+read_sdc $::env(FUNC_SDC)
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -23,7 +23,12 @@ detailed_placement
 # Timing repair
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
-repair_timing -setup
+if {[info exists ::place_setup_margin]} {
+    repair_timing -setup -setup_margin $::place_setup_margin
+} else {
+    repair_timing -setup
+}
+grade_hook repaired
 detailed_placement
 check_placement
 global_connect

@@ -8,7 +8,7 @@ source flow/corners.tcl
 read_db $build/final/$design.odb
 read_spef $build/final/$design.spef
 set ::clock_tree_built 1
-read_sdc constraints/shift.sdc
+read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------

@@ -5,7 +5,7 @@
 source flow/setup.tcl
 
 read_db $build/place/$design.odb
-read_sdc constraints/func.sdc
+read_sdc $::env(FUNC_SDC)
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -placement

@@ -7,7 +7,7 @@ source flow/corners.tcl
 
 read_db $build/cts/$design.odb
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
@@ -29,7 +29,8 @@ report_stage route global
 # The timing repairs can leave new slew misses, so the design repair runs again last.
 global_route -start_incremental
 repair_design -case_ports -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin [expr {[info exists ::setup_margin] ? $::setup_margin : 0}]
+grade_hook repaired
 repair_hold 10
 repair_design -case_ports -slew_margin 20 -cap_margin 20
 detailed_placement
@@ -65,7 +66,8 @@ report_stage route detailed
 
 global_route -start_incremental
 repair_design -case_ports -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin [expr {[info exists ::setup_margin] ? $::setup_margin : 0}]
+grade_hook repaired
 # Sign-off's own extraction reads hold up to 6 ps worse than this one (run 7: -1.5 ps on a port path), so
 # the margin here is 12 ps.
 repair_hold 12

@@ -5,7 +5,7 @@
 source flow/setup.tcl
 
 read_db $build/floorplan/$design.odb
-read_sdc constraints/func.sdc
+read_sdc $::env(FUNC_SDC)
 
 set block [ord::get_db_block]
 set db    [ord::get_db]

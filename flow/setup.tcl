@@ -42,3 +42,13 @@ set_dont_use {
     DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*
     ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8* ICGx1_ASAP7_75t_L ICGx1_ASAP7_75t_SL
 }
+
+# ----------------------------------------------------------------------------
+# Configuration
+# ----------------------------------------------------------------------------
+# A grade other than release 1.3 brings its own settings (GRADE_TCL), which may redefine grade_hook; each
+# stage calls it at fixed points, and release 1.3's build reads no such file.
+proc grade_hook {point} {}
+if {[info exists ::env(GRADE_TCL)] && $::env(GRADE_TCL) ne ""} {
+    source $::env(GRADE_TCL)
+}

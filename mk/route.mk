@@ -18,8 +18,8 @@ KIT_GDS   := $(foreach vt,$(VT),$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 # ----------------------------------------------------------------------------
 cts: $(CTS_DIR)/$(DESIGN).odb
 
-$(CTS_DIR)/inputs.sha1: $(PLACE_DIR)/$(DESIGN).odb flow/setup.tcl flow/corners.tcl flow/cts.tcl flow/scan_reorder.tcl \
-                        constraints/func.sdc FORCE
+$(CTS_DIR)/inputs.sha1: $(PLACE_DIR)/$(DESIGN).odb $(SETUP) flow/corners.tcl flow/cts.tcl flow/scan_reorder.tcl \
+                        $(FUNC_SDC) FORCE
 	@$(stamp)
 
 $(CTS_DIR)/$(DESIGN).odb: $(CTS_DIR)/inputs.sha1
@@ -33,7 +33,7 @@ $(CTS_DIR)/$(DESIGN).odb: $(CTS_DIR)/inputs.sha1
 # names of their own.
 route: $(ROUTE_DIR)/$(DESIGN).routed.odb
 
-$(ROUTE_DIR)/routed.sha1: $(CTS_DIR)/$(DESIGN).odb flow/setup.tcl flow/corners.tcl flow/route.tcl constraints/func.sdc FORCE
+$(ROUTE_DIR)/routed.sha1: $(CTS_DIR)/$(DESIGN).odb $(SETUP) flow/corners.tcl flow/route.tcl $(FUNC_SDC) FORCE
 	@$(stamp)
 
 $(ROUTE_DIR)/$(DESIGN).routed.odb: $(ROUTE_DIR)/routed.sha1
@@ -48,8 +48,8 @@ ECO_DIR := $(BUILD)/eco
 
 eco: $(ECO_DIR)/$(DESIGN).odb
 
-$(ECO_DIR)/inputs.sha1: $(ROUTE_DIR)/$(DESIGN).routed.odb flow/setup.tcl flow/corners.tcl flow/eco_hold.tcl \
-                        constraints/func.sdc FORCE
+$(ECO_DIR)/inputs.sha1: $(ROUTE_DIR)/$(DESIGN).routed.odb $(SETUP) flow/corners.tcl flow/eco_hold.tcl \
+                        $(FUNC_SDC) FORCE
 	@$(stamp)
 
 $(ECO_DIR)/$(DESIGN).odb: $(ECO_DIR)/inputs.sha1
@@ -61,8 +61,8 @@ $(ECO_DIR)/$(DESIGN).odb: $(ECO_DIR)/inputs.sha1
 # ----------------------------------------------------------------------------
 final: $(FINAL_DIR)/$(DESIGN).def
 
-$(FINAL_DIR)/inputs.sha1: $(ECO_DIR)/$(DESIGN).odb flow/setup.tcl flow/corners.tcl flow/finish.tcl \
-                          flow/final_pictures.tcl flow/report_shift.tcl constraints/func.sdc constraints/shift.sdc FORCE
+$(FINAL_DIR)/inputs.sha1: $(ECO_DIR)/$(DESIGN).odb $(SETUP) flow/corners.tcl flow/finish.tcl \
+                          flow/final_pictures.tcl flow/report_shift.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
 	@$(stamp)
 
 $(FINAL_DIR)/$(DESIGN).def: $(FINAL_DIR)/inputs.sha1

@@ -10,7 +10,7 @@ if {[file extension $database] eq ".def"} {
 } else {
     read_db $database
 }
-read_sdc constraints/func.sdc
+read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 
 # A routed layout has its extracted parasitics beside it, an earlier one is estimated from placement.

@@ -1,21 +1,11 @@
 # ============================================================================
-# laiwu_l1d.common.toml : modes, ports, macros and rules of both builds
+# laiwu_l1d.common.toml : ports, macros and rules of every configuration
 # ============================================================================
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Port budgets beyond the specification's
 # ----------------------------------------------------------------------------
+# The modes and their constraints stand in each configuration, since the 937.5 MHz grade has its own.
 # The specification budgets the core and AXI ports in func. The same budgets hold in shift, and the
 # error pair and scan ports take the core ports' 500 ps, since the specification names none for them.
 [[timing.port]]

@@ -6,6 +6,17 @@ include = ["signoff/laiwu_l1d.limits.toml", "signoff/laiwu_l1d.common.toml", "si
 design  = "design.json"
 
 # ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 [files]

@@ -6,6 +6,17 @@ include = ["signoff/laiwu_l1d.limits.toml", "signoff/laiwu_l1d.common.toml", "si
 design  = "design_eco2.json"
 
 # ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
 # files.synth is release 1.3's synthesis with the ECO's gates patched in (make eco2-synth-patched): a fresh
