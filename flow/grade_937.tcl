@@ -1,12 +1,6 @@
 # ============================================================================
-# grade_937.tcl : settings of the 937.5 MHz grade, sourced by setup.tcl
+# grade_937.tcl : settings of the 937.5 MHz grade
 # ============================================================================
-# Release 1.3's build reads none of this. The grade keeps release 1.3's floorplan, fences, islands, grid
-# and tree plan; what differs is the threshold plan (specification, section on the grade):
-#   - synthesis maps combinational logic to LVT, flops and clock gates to RVT (tools/synth_vt_937.tcl);
-#   - the cones of the three AXI ready inputs take SLVT before global placement;
-#   - hold is repaired with RVT cells alone, so that hold paths do not grow with faster buffers;
-#   - setup repair may use every flavour, and the SLVT share is read on every layout.
 
 set ::grade 937
 

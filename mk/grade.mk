@@ -1,14 +1,12 @@
 # ============================================================================
-# grade.mk : the 937.5 MHz grade, built by this Makefile in a folder of its own
+# grade.mk : the 937.5 MHz grade in a build folder of its own
 # ============================================================================
-# The grade is release 1.4's function (the RTL with eco/rtl.patch, as ECO 2's sign-off reads it) laid out
-# again from synthesis in release 1.3's floorplan, at a 1.066 ns period. Each target grade-NAME runs target
-# NAME of this Makefile with the grade's build folder, constraints, sources and settings, so that release
-# 1.3's build is left as it is.
 
 # Targets here must not become the default goal of the Makefile that includes this file.
 grade_default_goal := $(.DEFAULT_GOAL)
 
+# Each target grade-NAME runs target NAME of this Makefile with the grade's build folder, constraints,
+# patched sources and settings, so that release 1.3's build is left as it is.
 GRADE        := 937
 GRADE_BUILD  := $(BUILD)/$(GRADE)
 GRADE_CONFIG := signoff/laiwu_l1d_$(GRADE).toml
