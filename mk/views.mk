@@ -194,7 +194,14 @@ views-clock-fault: $(VIEW_CLOCK_TABLES) $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN)_
 # compares them with the ones just built.
 views-commit: $(VIEW_HANDOFF)
 	@mkdir -p $(VIEW_COMMITTED)
+ifeq ($(VIEW_COMMITTED),views)
 	@cp $^ $(VIEW_COMMITTED)/
 	@echo "views-commit: $(notdir $^) copied into $(VIEW_COMMITTED)/"
+else
+	@# A grade keeps the abstract of views/, so its own folder takes the models and mode files alone.
+	@cp $(filter-out %.lef,$^) $(VIEW_COMMITTED)/
+	@echo "views-commit: $(notdir $(filter-out %.lef,$^)) copied into $(VIEW_COMMITTED)/"
+	@cmp $(filter %.lef,$^) $(ABSTRACT_LEF) && echo "views-commit: $(notdir $(filter %.lef,$^)) equals $(ABSTRACT_LEF)"
+endif
 
 .DEFAULT_GOAL := $(views_default_goal)
