@@ -127,11 +127,11 @@ check-power-sources:
 # CI
 # ----------------------------------------------------------------------------
 # Every step runs, so that one failure does not hide the next. A step that needs an earlier one's
-# output fails with it.
+# output fails with it. The 937.5 MHz grade is taken through global placement with its own constraints.
 CI_STEPS := ci-function ci-flow equiv ci-early check-floorplan check-floorplan-fault check-scan-fault \
             check-spare-fault check-vt check-vt-fault check-power-sources check-comparator-netlist \
             check-comparator-netlist-fault check-comparator-faults check-comparator-faults-fault check-comparator-rule check-comparator-rule-fault \
-            ci-eco2
+            ci-eco2 grade-ci-flow grade-ci-early
 
 ci:
 	@mkdir -p $(CHECKS); rm -f $(CHECKS)/ci_summary.txt $(CHECKS)/ci_steps.txt; passed=0; failed=0; \
