@@ -94,13 +94,15 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-# $(call paired,candidate netlist,folder) proves a netlist of ECO 2 against its patched synthesis, every register
-# paired by name; the scan outputs leave the reference as they leave the netlist.
+# $(call paired,candidate netlist,folder[,reference synthesis]) proves a netlist against a synthesis of the
+# patched RTL, ECO 2's unless another is given, every register paired by name; the scan outputs leave the
+# reference as they leave the netlist.
 define paired
+	$(eval paired_golden := $(if $(3),$(3),$(ECO2_SYNTH)/$(DESIGN).v))
 	@rm -rf $(2) && mkdir -p $(2)/in
 	@python3 scripts/drop_spare_flops.py $(1) $(2)/in/net.v
 	@sed -e 's/, scan_out);$$/);/' -e 's/^\( *\)output \[15:0\] scan_out;/\1wire [15:0] scan_out;/' \
-	    $(ECO2_SYNTH)/$(DESIGN).v > $(2)/in/golden.v
+	    $(paired_golden) > $(2)/in/golden.v
 	@grep -q '^ *wire \[15:0\] scan_out;' $(2)/in/golden.v && ! grep -q 'output.*scan_out' $(2)/in/golden.v \
 	    || { echo "equivalence: the reference synthesis keeps its scan outputs"; exit 1; }
 	@printf '%s\n' \
@@ -125,6 +127,11 @@ endef
 # $(call equivalence_refuted,log) and $(call equivalence_first_difference,log) read a run's verdict
 equivalence_refuted = grep -q 'Verdict: NOT-EQUIVALENT' $(1)
 equivalence_first_difference = grep -m1 -o 'diagnosis: points that differ[^:]*: [^,]*' $(1) || true
+
+# $(call equivalence_verdict,log) prints a run's verdict, and $(call equivalence_differing_point,log) the first
+# compared point that differs
+equivalence_verdict = grep -m1 -o 'Verdict: [A-Z-]* ([^)]*)' $(1)
+equivalence_differing_point = grep -m1 -o 'Found difference for PO: [^ ]*' $(1) || true
 
 # $(call wiring_faults,log) prints the router's count of wiring faults (opens, dead ends, overlaps)
 wiring_faults = sed -n 's/.*check_wiring: \([0-9]*\) faults.*/\1/p' $(1)
