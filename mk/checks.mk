@@ -15,6 +15,13 @@ VIEWS          := --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 # ECO 2's scratch route holds its new branches to M2 to M5 on purpose; it sets no layer of the base flow.
 FLOW_SETTINGS  := $(sort $(filter-out flow/eco2_%,$(wildcard flow/*.tcl) $(wildcard flow/*.mk)))
 
+# The own checks read the bench and models from the tree that holds the configuration's RTL: rtl/ and
+# tb/ for release 1.3, the patched copies (build/eco2/src) for a configuration built from them.
+SOURCE_ROOT    := $(patsubst %rtl/,%,$(dir $(firstword $(RTL_FILES))))
+RTL_DIR        := $(SOURCE_ROOT)rtl
+TB_DIR         := $(SOURCE_ROOT)tb
+TB_FILES       := $(addprefix $(SOURCE_ROOT),$(shell sed -n '/^tb/p' $(TB_DIR)/l1d_tb.f))
+
 .PHONY: signoff-validate ci-function ci-early check-floorplan check-floorplan-fault check-scan-fault check-spare-fault \
         check-vt check-vt-fault power-sources check-power-sources ci
 

@@ -23,7 +23,7 @@ COMPARATOR_SEED  := 1
 # leaf, middle and pair registers, both counters, their fan-out stems and their clears, each stuck at
 # 0 and at 1. The master delay stages and the data inputs of the pattern gates are left out, because
 # they are exercised only while their bit changes (the specification, section 8.4).
-FAULT_BENCH := tb/l1d_fault_pkg.sv $(wildcard tb/models/*.sv) tests/comparator/l1d_pair_rule.sv \
+FAULT_BENCH := $(TB_DIR)/l1d_fault_pkg.sv $(wildcard $(TB_DIR)/models/*.sv) tests/comparator/l1d_pair_rule.sv \
                tests/comparator/l1d_compare_faults_tb.sv
 
 # $(call fault_run,folder,log name,plusargs)
@@ -55,7 +55,7 @@ check-comparator-faults-fault: $(COMPARATOR_CELLS)
 # The pair rule monitor is bound into the top-level testbench and predicts fcu_err in every cycle from
 # both lanes' outputs, the injection and a model of the pattern counter. The testbench itself may not
 # look inside the design, so this runs beside the sign-off bench and not in it.
-RULE_BENCH := $(shell sed -n '/^tb/p' tb/l1d_tb.f) tests/comparator/l1d_pair_rule.sv \
+RULE_BENCH := $(TB_FILES) tests/comparator/l1d_pair_rule.sv \
               tests/comparator/l1d_pair_rule_bind.sv
 RULE_TESTS := workload virus lockstep errors reset ordering random
 
@@ -80,9 +80,9 @@ RULE_FAULT := $(COMPARATOR_FAULTS)/rule_fault/l1d_compare.sv
 
 check-comparator-rule-fault: $(COMPARATOR_CELLS)
 	@mkdir -p $(dir $(RULE_FAULT))
-	sed 's/PATTERN_BIT = pattern_bit(index);/PATTERN_BIT = pattern_bit(index + 1);/' rtl/l1d_compare.sv > $(RULE_FAULT)
-	! cmp -s rtl/l1d_compare.sv $(RULE_FAULT)
-	@! ( $(call rule_run,$(patsubst rtl/l1d_compare.sv,$(RULE_FAULT),$(RTL_FILES)),$(COMPARATOR_FAULTS)/rule_fault,reset) )
+	sed 's/PATTERN_BIT = pattern_bit(index);/PATTERN_BIT = pattern_bit(index + 1);/' $(RTL_DIR)/l1d_compare.sv > $(RULE_FAULT)
+	! cmp -s $(RTL_DIR)/l1d_compare.sv $(RULE_FAULT)
+	@! ( $(call rule_run,$(patsubst $(RTL_DIR)/l1d_compare.sv,$(RULE_FAULT),$(RTL_FILES)),$(COMPARATOR_FAULTS)/rule_fault,reset) )
 	@grep -E '^(BENCH|pair rule|PASS pair|FAIL pair)' $(COMPARATOR_FAULTS)/rule_fault/reset.log
 	@grep -q '^BENCH PASS' $(COMPARATOR_FAULTS)/rule_fault/reset.log
 	@grep -q '^FAIL pair rule' $(COMPARATOR_FAULTS)/rule_fault/reset.log

@@ -27,7 +27,8 @@ SCAN_CHAIN   := python3 tests/scan/scan_chains.py
 CELL_MODELS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_FILES   := AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_TT_201020
 SEQ_MODELS   := $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
-SCAN_SOURCES := tests/scan/l1d_scan_cells.sv tb/l1d_fault_pkg.sv $(wildcard tb/models/*.sv) tests/scan/l1d_scan_tb.sv
+SCAN_SOURCES := tests/scan/l1d_scan_cells.sv $(TB_DIR)/l1d_fault_pkg.sv $(wildcard $(TB_DIR)/models/*.sv) \
+                tests/scan/l1d_scan_tb.sv
 SCAN_OPTIONS := --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --top-module l1d_scan_tb
 
 # Each threshold class gets a copy under its own cell names, without the sequential tables. The
@@ -97,7 +98,7 @@ check-scan-shift-spare-fault: $(CELL_LIBRARY)
 # The SRAM models power up unknown (+sram_unknown), and no control output may be unknown once reset
 # has acted. Both the RTL, for its clock gates, and the synthesized netlist read the kit's cell models.
 RESET4_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
-RESET4_BENCH   := tb/l1d_fault_pkg.sv $(wildcard tb/models/*.sv) tests/reset4/l1d_reset4_tb.sv
+RESET4_BENCH   := $(TB_DIR)/l1d_fault_pkg.sv $(wildcard $(TB_DIR)/models/*.sv) tests/reset4/l1d_reset4_tb.sv
 RESET4_SEED    := 1
 
 # $(call reset4,design files,folder,log name,more options)
@@ -118,10 +119,10 @@ RESET4_FAULT := $(OWN)/reset4_fault/l1d_lane_response.sv
 
 check-reset4-fault: $(ALL_CELLS)
 	@mkdir -p $(OWN)/reset4_fault
-	sed '/if (rst) begin/,/end else begin/ s/^ *rsp_valid_q <= 1.b0;$$//' rtl/l1d_lane_response.sv > $(RESET4_FAULT)
-	! cmp -s rtl/l1d_lane_response.sv $(RESET4_FAULT)
+	sed '/if (rst) begin/,/end else begin/ s/^ *rsp_valid_q <= 1.b0;$$//' $(RTL_DIR)/l1d_lane_response.sv > $(RESET4_FAULT)
+	! cmp -s $(RTL_DIR)/l1d_lane_response.sv $(RESET4_FAULT)
 	@-( $(call reset4,$(RTL_FILES),$(OWN)/reset4_fault,clean) ) > $(OWN)/reset4_fault/clean.txt
-	@! ( $(call reset4,$(patsubst rtl/l1d_lane_response.sv,$(RESET4_FAULT),$(RTL_FILES)),$(OWN)/reset4_fault,fault) ) \
+	@! ( $(call reset4,$(patsubst $(RTL_DIR)/l1d_lane_response.sv,$(RESET4_FAULT),$(RTL_FILES)),$(OWN)/reset4_fault,fault) ) \
 	    > $(OWN)/reset4_fault/report.txt
 	@cat $(OWN)/reset4_fault/report.txt
 	@grep -q '^clean: cycle .*: tag walk done' $(OWN)/reset4_fault/clean.txt
@@ -175,9 +176,8 @@ check-clock-zones-spare-fault:
 # The shortest reset at both core ports, idle and in traffic, against the interface's reset table, and
 # the cost of a window store's hold-off to a burst of plain stores. Sign-off runs the same bench for
 # coverage and mutants only, so its checks and figures are read here.
-DIRECTED_BENCH := tb/l1d_fault_pkg.sv tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv \
-                  tb/models/fakeram7_64x28.sv tb/l1d_tb_pkg.sv tb/l1d_tb_core.sv tb/l1d_tb_axi_slave.sv \
-                  tb/l1d_tb_directed.sv
+DIRECTED_BENCH := $(addprefix $(TB_DIR)/,l1d_fault_pkg.sv models/fakeram_256x64.sv models/fakeram7_256x32.sv \
+                  models/fakeram7_64x28.sv l1d_tb_pkg.sv l1d_tb_core.sv l1d_tb_axi_slave.sv l1d_tb_directed.sv)
 DIRECTED_RUNS  := reset3 store_burst
 
 # $(call directed,RTL files,folder,runs)
