@@ -19,10 +19,14 @@ include tools/sim.mk
 POWER_NETLIST ?= $(BUILD)/final/$(DESIGN).v
 POWER_SEED    := 1
 POWER_CELLS   := $(BUILD)/own/cells/asap7_cells.v
-POWER_SOURCES := rtl/l1d_pkg.sv $(POWER_NETLIST) -v $(POWER_CELLS) $(shell sed -n '/^tb/p' tb/l1d_tb.f) \
-                 tests/power/l1d_power_dump.sv
+POWER_SOURCES := $(RTL_DIR)/l1d_pkg.sv $(POWER_NETLIST) -v $(POWER_CELLS) $(TB_FILES) tests/power/l1d_power_dump.sv
 
-$(POWER)/sources.f: $(filter-out -v,$(POWER_SOURCES)) tb/l1d_tb.f
+# The bench and the window cut assume release 1.3's clock of 1.25 ns, and another configuration passes its
+# own period through these two (mk/grade_checks.mk).
+POWER_BENCH_OPTIONS := $(SIM_POWER_OPTIONS)
+POWER_WINDOW        := python3 tests/power/vcd_window.py
+
+$(POWER)/sources.f: $(filter-out -v,$(POWER_SOURCES)) $(TB_DIR)/l1d_tb.f
 	@mkdir -p $(@D)
 	printf '%s\n' $(POWER_SOURCES) > $@
 
@@ -31,29 +35,32 @@ $(POWER)/sources.f: $(filter-out -v,$(POWER_SOURCES)) tb/l1d_tb.f
 
 $(POWER)/%.dump.vcd: $(POWER)/sources.f
 	$(call simulate,$<,l1d_tb,$(POWER_SEED),$(POWER)/$*.log,+test=$* +vcd=$@ $(SIM_NETLIST_OPTIONS) \
-	    $(SIM_POWER_OPTIONS)) || { rm -f $@; tail -20 $(POWER)/$*.log; exit 1; }
+	    $(POWER_BENCH_OPTIONS)) || { rm -f $@; tail -20 $(POWER)/$*.log; exit 1; }
 	grep -E '^(FIGURE|BENCH)' $(POWER)/$*.log
 
 # ----------------------------------------------------------------------------
 # Windows
 # ----------------------------------------------------------------------------
 $(POWER)/%.window.vcd: $(POWER)/%.dump.vcd tests/power/vcd_window.py
-	python3 tests/power/vcd_window.py $* $(POWER)/$*.log $< --out $@ --window $(POWER)/$*.window
+	$(POWER_WINDOW) $* $(POWER)/$*.log $< --out $@ --window $(POWER)/$*.window
 
 # The 1,000 back-to-back hits have no run of their own and are cut from the workload run.
 $(POWER)/hits.window.vcd: $(POWER)/workload.dump.vcd tests/power/vcd_window.py
-	python3 tests/power/vcd_window.py hits $(POWER)/workload.log $< --out $@ --window $(POWER)/hits.window
+	$(POWER_WINDOW) hits $(POWER)/workload.log $< --out $@ --window $(POWER)/hits.window
 
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 # The sign-off run's typical extraction is taken where it exists, the routed layout's otherwise.
 POWER_DEF  ?= $(BUILD)/final/$(DESIGN).def
-POWER_SPEF ?= $(firstword $(wildcard $(BUILD)/signoff/$(DESIGN)/parasitics/TT.spef) $(BUILD)/final/$(DESIGN).spef)
+POWER_SPEF ?= $(firstword $(wildcard $(SIGNOFF_DIR)/parasitics/TT.spef) $(BUILD)/final/$(DESIGN).spef)
+
+# The data SRAM's adder is the specification's, in the configuration's limits.
+export POWER_LIMITS := $(SIGNOFF_CONFIG:.toml=.limits.toml)
 
 # One session a window on one thread, so that `make -j 3` reads the three windows side by side.
 $(POWER)/%.power: THREADS := 1
-$(POWER)/%.power: $(POWER)/%.window.vcd tests/power/power_report.tcl
+$(POWER)/%.power: $(POWER)/%.window.vcd tests/power/power_report.tcl $(FUNC_SDC) $(POWER_LIMITS)
 	@test -f $(POWER_SPEF) || { echo "FAIL power: no parasitics $(POWER_SPEF)"; exit 1; }
 	@export POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_DIR=$(POWER) POWER_RUN=$*; \
 	$(call layout,tests/power/power_report.tcl,$(POWER)/$*.report.log)
@@ -74,11 +81,11 @@ power-report: $(POWER)/workload.power $(POWER)/virus.power $(POWER)/hits.power
 power-report-fault:
 	@mkdir -p $(POWER)/fault
 	grep -v '^FIGURE virus_start_ns' $(POWER)/virus.log > $(POWER)/fault/virus.log
-	! python3 tests/power/vcd_window.py virus $(POWER)/fault/virus.log $(POWER)/virus.dump.vcd \
+	! $(POWER_WINDOW) virus $(POWER)/fault/virus.log $(POWER)/virus.dump.vcd \
 	    --out $(POWER)/fault/virus.window.vcd --window $(POWER)/fault/virus.window 2> $(POWER)/fault/report.txt
 	grep 'FAIL power window: virus run printed no virus_start_ns' $(POWER)/fault/report.txt
 	grep -v '^FIGURE hits_end_ns' $(POWER)/workload.log > $(POWER)/fault/workload.log
-	! python3 tests/power/vcd_window.py hits $(POWER)/fault/workload.log $(POWER)/workload.dump.vcd \
+	! $(POWER_WINDOW) hits $(POWER)/fault/workload.log $(POWER)/workload.dump.vcd \
 	    --out $(POWER)/fault/hits.window.vcd --window $(POWER)/fault/hits.window 2> $(POWER)/fault/hits.txt
 	grep 'FAIL power window: hits run printed no hits_end_ns' $(POWER)/fault/hits.txt
 	@$(MAKE) --no-print-directory power-report-spare-fault

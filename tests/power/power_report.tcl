@@ -11,7 +11,7 @@ if {![llength $spare_cells]} {
     puts "FAIL power: no spare cells in $::env(POWER_DEF)"
     exit 1
 }
-read_sdc constraints/func.sdc
+read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(POWER_SPEF)
 puts "power: $::env(POWER_DEF), parasitics $::env(POWER_SPEF)"
@@ -20,8 +20,20 @@ puts "power: $::env(POWER_DEF), parasitics $::env(POWER_SPEF)"
 # Macro adders
 # ----------------------------------------------------------------------------
 # The data SRAM's view leaves out part of its access power, so the specification's figure for each
-# fakeram_256x64 is added to what its view gives. The other SRAMs count as their views give.
-set adder_mw {fakeram_256x64 0.72}
+# fakeram_256x64 is added to what its view gives. The other SRAMs count as their views give. The adder
+# grows with the clock, so it is read from the configuration's limits ([power] macro_mw).
+set channel [open $::env(POWER_LIMITS)]
+set limits [read $channel]
+close $channel
+if {![regexp -line {^macro_mw\s*=\s*\{([^\}]*)\}} $limits -> adder_text]} {
+    puts "FAIL power: no macro_mw in $::env(POWER_LIMITS)"
+    exit 1
+}
+set adder_mw [dict create {*}[regsub -all {[=,]} $adder_text " "]]
+if {![dict exists $adder_mw fakeram_256x64] || ![string is double -strict [dict get $adder_mw fakeram_256x64]]} {
+    puts "FAIL power: no figure for fakeram_256x64 in macro_mw of $::env(POWER_LIMITS)"
+    exit 1
+}
 set macro_adder_mw 0.0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
