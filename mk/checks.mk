@@ -6,6 +6,8 @@
 checks_default_goal := $(.DEFAULT_GOAL)
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+# The sign-off command writes its reports under build/signoff/NAME, whatever the build folder.
+SIGNOFF_DIR    := build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 CHECKS         := $(BUILD)/checks
 CI_DEF         := $(BUILD)/ci/$(DESIGN).def
 SWAP_DEF       := $(BUILD)/swap/$(DESIGN).def

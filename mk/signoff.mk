@@ -8,6 +8,7 @@ signoff_default_goal := $(.DEFAULT_GOAL)
 FINAL_DEF     := $(BUILD)/final/$(DESIGN).def
 FINAL_NETLIST := $(BUILD)/final/$(DESIGN).v
 FINAL_ODB     := $(BUILD)/final/$(DESIGN).odb
+DOC_PREFIX    := doc/
 
 .PHONY: signoff signoff-run signoff-own ir-maps ir-maps-fault layout-picture layout-picture-fault
 
@@ -76,12 +77,12 @@ equiv-final-fault: equiv-final
 # ----------------------------------------------------------------------------
 # IR drop maps
 # ----------------------------------------------------------------------------
-IR_DIR   := $(BUILD)/signoff/$(DESIGN)/ir
+IR_DIR   := $(SIGNOFF_DIR)/ir
 IR_MAP   := python3 scripts/ir_map.py --def $(FINAL_DEF) --lef $(MACRO_LEFS)
 IR_FAULT  = $(CHECKS)/ir_map_fault
 
 ir-maps:
-	$(IR_MAP) --ir $(IR_DIR) --out doc
+	$(IR_MAP) --ir $(IR_DIR) --out $(patsubst %/,%,$(DOC_PREFIX))
 
 # Line 1000 of the VDD file gets a voltage that is not a number, which must stop the script.
 ir-maps-fault:
@@ -105,7 +106,7 @@ LAYOUT_PICTURE := python3 scripts/layout_picture.py --lef $(TECH_LEF) $(CELL_LEF
 PICTURE_FAULT   = $(CHECKS)/layout_picture_fault
 
 layout-picture:
-	$(LAYOUT_PICTURE) --def $(FINAL_DEF) --out doc/layout.png
+	$(LAYOUT_PICTURE) --def $(FINAL_DEF) --out $(DOC_PREFIX)layout.png
 
 # A copy of the DEF without its bump pins must stop the script, and so must one whose spare cells lost
 # their names.
