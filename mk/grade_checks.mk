@@ -1,8 +1,6 @@
 # ============================================================================
 # grade_checks.mk : own checks of the 937.5 MHz grade
 # ============================================================================
-# Each step is release 1.3's target of the same name, run by make grade-NAME on the grade's build, its
-# patched sources and constraints.
 
 # Targets here must not become the default goal of the Makefile that includes this file.
 grade_checks_default_goal := $(.DEFAULT_GOAL)
@@ -10,7 +8,7 @@ grade_checks_default_goal := $(.DEFAULT_GOAL)
 # ----------------------------------------------------------------------------
 # Settings of the checks inside the grade's make
 # ----------------------------------------------------------------------------
-# These override the files included after this one, which hold release 1.3's values.
+# Release 1.3's values stand where the checks define them, and these take their place in the grade's make.
 ifeq ($(SDC_DIR),constraints/$(GRADE))
 
 # The period of the functional clock, in ns, from the grade's constraints (given there in ps)
@@ -32,7 +30,9 @@ endif
 # ----------------------------------------------------------------------------
 # Steps for make signoff
 # ----------------------------------------------------------------------------
-# The drop maps read the grade's own sign-off run, so they follow it.
+# Each step is release 1.3's target of the same name, run by make grade-NAME on the grade's build, its
+# patched sources and constraints. The drop maps and the power report read the grade's own sign-off run,
+# so they follow it.
 GRADE_SIGNOFF_STEPS := $(addprefix grade-, \
     ir-maps ir-maps-fault layout-picture layout-picture-fault \
     check-floorplan-final check-spare-fault-final check-vt-final check-vt-fault \
