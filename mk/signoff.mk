@@ -24,10 +24,15 @@ SIGNOFF_STEPS := views signoff-run equiv-final equiv-final-fault ir-maps layout-
                  eco2-views signoff-run-eco2 equiv-eco2 equiv-eco2-paired equiv-eco2-fault masks-eco2 masks-eco2-fault \
                  masks-eco2-fault-m1 spares-eco2 spares-eco2-fault directed-eco2 directed-eco2-fault eco2-picture
 
-# Release 1.3 to GDS and the ECO on it, then both sign-offs and every own check.
-signoff: gds eco2-gds
+# The 937.5 MHz grade's steps run in its own build folder (mk/grade.mk); the own checks of the grade are
+# listed in mk/grade_checks.mk.
+GRADE_STEPS := grade-views grade-signoff-run grade-equiv-final grade-equiv-final-fault grade-equiv-grade-paired \
+               grade-equiv-grade-fault $(GRADE_SIGNOFF_STEPS)
+
+# Release 1.3 to GDS, the ECO on it and the grade, then the three sign-offs and every own check.
+signoff: gds eco2-gds grade-gds
 	@mkdir -p $(CHECKS); rm -f $(CHECKS)/signoff_steps.txt; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(SIGNOFF_STEPS) $(GRADE_STEPS); do \
 	    if $(MAKE) --no-print-directory $$step > $(CHECKS)/signoff_$$step.log 2>&1; then \
 	        verdict=PASS; \
 	    else \
