@@ -10,7 +10,7 @@ FINAL_NETLIST := $(BUILD)/final/$(DESIGN).v
 FINAL_ODB     := $(BUILD)/final/$(DESIGN).odb
 DOC_PREFIX    := doc/
 
-.PHONY: signoff signoff-run signoff-own ir-maps ir-maps-fault layout-picture layout-picture-fault
+.PHONY: signoff signoff-sequence signoff-run signoff-own ir-maps ir-maps-fault layout-picture layout-picture-fault
 
 # ----------------------------------------------------------------------------
 # Full run
@@ -29,17 +29,30 @@ SIGNOFF_STEPS := views signoff-run equiv-final equiv-final-fault ir-maps layout-
 GRADE_STEPS := grade-views grade-signoff-run grade-equiv-final grade-equiv-final-fault grade-equiv-grade-paired \
                grade-equiv-grade-fault $(GRADE_SIGNOFF_STEPS)
 
-# Release 1.3 to GDS, the ECO on it and the grade, then the three sign-offs and every own check.
+# Release 1.3 to GDS, the ECO on it and the grade, then the three sign-offs and every own check. The grade's
+# steps run beside the others in a sequence of their own, so that two sign-off runs at most share the machine
+# and the whole run takes about the time of the longer sequence.
 signoff: gds eco2-gds grade-gds
-	@mkdir -p $(CHECKS); rm -f $(CHECKS)/signoff_steps.txt; failed=0; \
-	for step in $(SIGNOFF_STEPS) $(GRADE_STEPS); do \
+	@mkdir -p $(CHECKS); rm -f $(CHECKS)/signoff_steps.txt $(CHECKS)/signoff_steps_*.txt
+	@$(MAKE) --no-print-directory signoff-sequence SEQUENCE=base STEPS="$(SIGNOFF_STEPS)" > $(CHECKS)/signoff_base.log 2>&1 & \
+	$(MAKE) --no-print-directory signoff-sequence SEQUENCE=grade STEPS="$(GRADE_STEPS)" > $(CHECKS)/signoff_grade.log 2>&1 & \
+	wait
+	@cat $(CHECKS)/signoff_base.log $(CHECKS)/signoff_grade.log
+	@cat $(CHECKS)/signoff_steps_base.txt $(CHECKS)/signoff_steps_grade.txt > $(CHECKS)/signoff_steps.txt
+	@test $$(grep -c '^PASS ' $(CHECKS)/signoff_steps.txt) -eq $(words $(SIGNOFF_STEPS) $(GRADE_STEPS)) && \
+	    ! grep -q '^FAIL ' $(CHECKS)/signoff_steps.txt && \
+	    echo "make signoff: $(words $(SIGNOFF_STEPS) $(GRADE_STEPS)) of $(words $(SIGNOFF_STEPS) $(GRADE_STEPS)) steps passed"
+
+# Every step of a sequence runs, so that one failure does not hide the next.
+signoff-sequence:
+	@failed=0; for step in $(STEPS); do \
 	    if $(MAKE) --no-print-directory $$step > $(CHECKS)/signoff_$$step.log 2>&1; then \
 	        verdict=PASS; \
 	    else \
 	        verdict=FAIL; failed=$$((failed + 1)); \
 	    fi; \
 	    tail -n 6 $(CHECKS)/signoff_$$step.log | sed "s/^/  $$step | /"; \
-	    echo "$$verdict $$step" | tee -a $(CHECKS)/signoff_steps.txt; \
+	    echo "$$verdict $$step" | tee -a $(CHECKS)/signoff_steps_$(SEQUENCE).txt; \
 	done; \
 	test $$failed -eq 0
 
