@@ -169,8 +169,8 @@ $(P)/timing.rpt: $(P)/timing.sha1
 	@cat $(P)/timing_SS.rpt $(P)/timing_FF.rpt > $@
 	@grep -A3 '^Summary' $@
 
-# Worst path of each path group of the grade's plan, at placement or after the tree
-.PHONY: groups-place groups-cts
+# Worst path of each path group of the grade's plan, at placement, after the tree or on the final layout
+.PHONY: groups-place groups-cts groups-final
 groups-place: $(P)/$(DESIGN).odb
 	@export CORNER=SS GROUPS_STAGE=place; $(call layout,flow/report_groups.tcl,$(P)/groups_ss.log)
 	@cat $(P)/groups_SS.rpt
@@ -178,6 +178,10 @@ groups-place: $(P)/$(DESIGN).odb
 groups-cts: $(BUILD)/cts/$(DESIGN).odb
 	@export CORNER=SS GROUPS_STAGE=cts; $(call layout,flow/report_groups.tcl,$(BUILD)/cts/groups_ss.log)
 	@cat $(BUILD)/cts/groups_SS.rpt
+
+groups-final: $(BUILD)/final/$(DESIGN).def
+	@export CORNER=SS GROUPS_STAGE=final; $(call layout,flow/report_groups.tcl,$(BUILD)/final/groups_ss.log)
+	@cat $(BUILD)/final/groups_SS.rpt
 
 # ----------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL

@@ -1,10 +1,6 @@
 # ============================================================================
-# report_groups.tcl : worst setup path of each path group, func mode at SS
+# report_groups.tcl : worst setup path of each path group
 # ============================================================================
-# The groups that the grade's plan names (specification, section on the grade): each lane's queue into
-# the comparator, the lanes into the comparator's master stage, the three ready inputs, SRAM read data
-# into the lanes and the delay line, the delay line, the store buffers and the fill buffers. GROUPS_STAGE
-# names the stage folder, and GROUPS_PATHS the groups whose full paths follow the table; the clock is ideal before the tree and propagated after it.
 
 source flow/setup.tcl
 
@@ -18,8 +14,18 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 if {$stage ni {place global}} {
     set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+# The port budgets follow the register nearest the mean clock arrival, so the final stage reads the SDC
+# again once its extracted wires are in.
+if {$stage eq "final"} {
+    read_spef $build/final/$design.spef
+    read_sdc $::env(FUNC_SDC)
+    set_propagated_clock [all_clocks]
+} else {
+    estimate_parasitics -placement
+}
 
+# Groups of the grade's plan: each lane's queue into the comparator, the lanes into its master stage, the
+# ready inputs, SRAM read data, the delay line, the store buffers and the fill buffers
 set macros [get_cells -quiet {u_data_b*.u_macro u_tag*.u_macro u_check_b*.u_macro}]
 set groups [list \
     {"master queue -> comparator master stage"} [get_cells {u_master.u_queue.read_pointer*}] [get_cells {u_compare.master_stage*}] \
@@ -50,7 +56,8 @@ proc depth {path_end} {
 }
 
 set report [open $build/$stage/groups_SS.rpt w]
-puts $report "Worst setup path of each group, func mode at SS, stage $stage, placement parasitics,\
+puts $report "Worst setup path of each group, func mode at SS, stage $stage,\
+    [expr {$stage eq {final} ? {extracted} : {placement}}] parasitics,\
     [expr {$stage in {place global} ? {ideal} : {propagated}}] clock"
 puts $report [format "%-40s %9s %5s  %-58s %s" group "slack ps" cells start end]
 set missing 0
