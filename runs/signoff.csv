@@ -28,6 +28,36 @@ laiwu_l1d,setup_slack_ns,0.096672
 laiwu_l1d,synth_cells,43885
 laiwu_l1d,timed_endpoints,73787
 laiwu_l1d,wire_length_um,674996
+laiwu_l1d_937,bench_hit_latency_cycles,4
+laiwu_l1d_937,bench_hit_load_cycles,1000
+laiwu_l1d_937,bench_hits_end_ns,1725
+laiwu_l1d_937,bench_hits_start_ns,660
+laiwu_l1d_937,bench_mismatch_latency_cycles,7
+laiwu_l1d_937,bench_reset_ready_cycles,261
+laiwu_l1d_937,bench_store_wait_behind_window_cycles,0
+laiwu_l1d_937,bench_virus_beat_rate,0.246
+laiwu_l1d_937,bench_virus_check_access_rate,0.57
+laiwu_l1d_937,bench_virus_cycles,8104
+laiwu_l1d_937,bench_virus_data_access_rate,0.362
+laiwu_l1d_937,bench_virus_end_ns,10985
+laiwu_l1d_937,bench_virus_load_rate,0.524
+laiwu_l1d_937,bench_virus_start_ns,2346
+laiwu_l1d_937,bench_virus_store_rate,0.062
+laiwu_l1d_937,bench_virus_tag_access_rate,0.601
+laiwu_l1d_937,bench_workload_cycles,18367
+laiwu_l1d_937,cell_area_um2,9184.34
+laiwu_l1d_937,core_area_um2,37686.4
+laiwu_l1d_937,die_area_um2,37791.4
+laiwu_l1d_937,excepted_endpoints,4
+laiwu_l1d_937,exceptions,5
+laiwu_l1d_937,hold_slack_ns,0.011685
+laiwu_l1d_937,max_delays_ns,11.066
+laiwu_l1d_937,period_ns,1.066
+laiwu_l1d_937,power_mw,68.2929
+laiwu_l1d_937,setup_slack_ns,0.070747
+laiwu_l1d_937,synth_cells,44113
+laiwu_l1d_937,timed_endpoints,73787
+laiwu_l1d_937,wire_length_um,707505
 laiwu_l1d_eco2,bench_hit_latency_cycles,4
 laiwu_l1d_eco2,bench_hit_load_cycles,1000
 laiwu_l1d_eco2,bench_hits_end_ns,2023
