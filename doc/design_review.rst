@@ -475,8 +475,8 @@ findings from reading release 1.3, and U1 to U4 come from the review of the ECO 
        at old guides when the top layer is lowered; a moved trunk shifts hold with no cell allowed to mend it.
      - serious
      - The new branches are routed in a scratch session from the DEF with every other net special with its
-       shapes, on M2 to M5, and spliced into the patched DEF. M1, M6 to M9 and V5 to V8 are held, and a goal
-       bounds the nets rerouted.
+       shapes, on M2 to M5, and spliced into the patched DEF. M6 to M9 and V5 to V8 are held by the ECO's
+       ``[frozen]`` table and M1 by the mask list (row W1), and a goal bounds the nets rerouted.
      - ``[frozen]`` of the ECO's sign-off; ``masks-eco2``
    * - U4
      - The routed equivalence runs with free registers after an 8-cycle reset, and a wrong polarity on the new
@@ -485,3 +485,55 @@ findings from reading release 1.3, and U1 to U4 come from the review of the ECO 
      - The ECO's netlist and its faults are also proved with every register paired by name against the patched
        synthesis. Only NOT-EQUIVALENT passes a fault step, and release 1.3's netlist is a second fault.
      - ``equiv-eco2-paired``; ``equiv-eco2-fault``
+
+7 Review of release 1.4
+=======================
+
+Release 1.4.1 changes no layout, RTL or bench. W1 to W3 are findings from reading release 1.4; X8 comes from
+the review of the 937.5 MHz grade's plan and is settled here, since it concerns ECO 2's masks. The other rows
+of that review (X1 to X7) belong to release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - W1
+     - The plan held M1 in the ECO's ``[frozen]`` table. The sign-off command counts the wires, vias and fill
+       on a held layer, and every spare pin is an M1 shape, so each of ECO 2's 116 new V1 vias is an M1 change
+       by its rule and no spare-cell fix can pass with M1 held. Release 1.4 listed the row as a fault of the
+       command, which it is not, and its ``--release`` run failed on it. The M1 mask itself is unchanged.
+     - serious
+     - ``[frozen]`` holds ports, pins, pin order, outline, placement, clock tree and base layers with M6 to M9
+       and V5 to V8, and no ``except``; its comment says why M1 is not listed. The M1 mask is judged by the
+       mask list, which must show M1 unchanged. The pending row is removed.
+     - ``frozen`` in release 1.4.1's sign-off and ``--release`` runs; ``masks-eco2`` and its two faults
+   * - W2
+     - ``files.synth`` of the ECO's configuration is release 1.3's synthesis with the ECO's gates patched in
+       by the ECO stage's own queries, so the command's equiv check shows only that route and splice kept the
+       stage's logic. The tie to the patched RTL is the equivalence checker's full proof and the rtl check,
+       67 of whose 43,497 points rest on random cycles.
+     - minor
+     - None in release 1.4.1; the README lists it among the weak items. The 937.5 MHz grade synthesizes the
+       patched RTL itself, so its ``files.synth`` is the netlist that its layout comes from.
+     - ``equiv-eco2`` (full proof of the ECO's routed netlist against the patched RTL)
+   * - W3
+     - The planted RTL without row U1's younger-store term fails only at B latencies 1 and 2 behind a window
+       store (4 of 24 cases). From latency 3 the B error lands after the counter write, so the directed runs
+       would miss a change that lost the term only at longer latencies.
+     - minor
+     - None in release 1.4.1; the README lists it among the weak items.
+     - ``error_then_write`` at B latencies 1 and 2, in ``directed-eco2-fault``
+   * - X8
+     - With M1 out of the ``[frozen]`` table (row W1), only the mask list judges M1, and its one planted fault
+       moves a spare, which changes base layers as well, so a mask list blind to M1 would still have passed
+       its fault step; ``signoff run --release`` alone would pass a release whose mask list fails.
+     - minor
+     - The mask list has a second planted fault: a copy of the ECO's GDS with one M1 rectangle added inside
+       a macro, where the top cell draws no M1, must fail with M1 alone listed. The README names the mask list
+       beside the sign-off as release 1.4's bar.
+     - ``masks-eco2-fault-m1`` in ``make signoff``

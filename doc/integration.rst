@@ -336,6 +336,12 @@ The block carries 45 islands of spare cells for later metal-only fixes (specific
 fixed cells with tied inputs, and the spare flops are clocked and scanned like the others, so they change neither
 the timing models nor the scan load. A metal-only release keeps the LEF, pins and base layers of this one.
 
+ECO 2 (release 1.4, signed off again as release 1.4.1) changes the masks V1, M2, V2, M3, V3, M4, V4 and M5 alone.
+Every base layer, M1 and every layer from V5 up equal release 1.3's. The sign-off's frozen check holds M6 to M9 and
+V5 to V8 with the base layers, and M1 is judged by the mask list, a layer-by-layer comparison of the two merged GDS
+files, because each new V1 via lands on a spare's M1 pin. A chip that takes release 1.4 after release 1.3 orders
+those eight masks again and keeps the rest.
+
 15 Figures that rest on estimates
 =================================
 

@@ -1176,7 +1176,11 @@ ECO 2 (release 1.4) is such a fix. Its stage finds the store buffer's issue term
 gates in each lane, and routes only the new branches, on M2 to M5, in a scratch session in which every other net is
 fixed with its shapes. A joined net keeps its wires and gains a branch that lands on one of them. A tie net that
 gives up inputs is routed again whole, because its old wires would shut in the freed pins. M1, M6 to M9 and V5 to
-V8 stay as released, and the masks that change are V1 to M5.
+V8 stay as released, and the masks that change are V1 to M5. The fix's sign-off holds M6 to M9 and V5 to V8 with
+the base layers. M1 is judged by the mask list, a layer-by-layer comparison of the two releases' merged GDS, since
+every spare pin is an M1 shape and the sign-off counts each V1 via that lands on one as an M1 change. The mask list
+must show M1 and every layer from V5 up unchanged, and it is seen to fail on a copy with one M1 shape added and on
+one with a spare moved by a site.
 
 17 Releases
 ===========
@@ -1194,4 +1198,5 @@ Release  Content
          the pins and outline of release 1.1
 1.4      metal-only ECO 2 on release 1.3's layout (store issue behind window stores, sections 5.2 and
          9.1), 46 spare gates joined by new wiring on V1 to M5, the RTL change kept as a patch
+1.4.1    release 1.4's layout, signed off with M1 judged by the mask list (section 16.4)
 =======  ===========================================================================================

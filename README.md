@@ -9,9 +9,9 @@ pair. Every array word carries a SEC-DED code with its row address and way folde
 <img src="doc/layout.png" alt="Layout of laiwu_l1d: lane regions, SRAM macros, spare-cell islands, notch and bump pads" width="400">
 
 Release 1.4 is metal-only ECO 2 on release 1.3's layout: 46 spare gates joined by new wiring on V1 to M5 let a
-plain store pass the hold-off of a window store unless a younger window store is pending (section 3.1). Its
-sign-off ends SIGNOFF OPEN on one frozen-layer item that the sign-off command counts for every new V1 via, with the
-mask list showing M1 unchanged. Release 1.3 is a new layout from synthesis with release 1.2's function in the RTL
+plain store pass the hold-off of a window store unless a younger window store is pending (section 3.1). Release
+1.4.1 signs off the same layout again with M6 to M9 and V5 to V8 held by the sign-off's frozen check and M1 judged
+by the mask list, and both sign-offs end SIGNOFF PASS with nothing pending. Release 1.3 is a new layout from synthesis with release 1.2's function in the RTL
 and 45 islands of spare cells, so that a fix after tape-out changes metal and via masks alone (section 3.2). Its pins, outline and abstract are
 those of release 1.1. The full sign-off run on its layout (run 17) ends with SIGNOFF PASS and nothing pending,
 and one `make signoff` from a clean clone of tag `v1.3` rebuilt that layout and passed every step.
@@ -109,7 +109,7 @@ The design is one flat level, so its timing in the sign-off run is already flat 
 
 ## 3. Releases
 
-### 3.1 Release 1.4: metal-only ECO 2
+### 3.1 Releases 1.4 and 1.4.1: metal-only ECO 2
 
 Release 1.4 changes when a plain store may leave the store buffer behind a window store, as the interface
 specification (section 5.1) and the specification (sections 5.2, 9.1 and 16.4) describe. A window store at the
@@ -175,13 +175,15 @@ the held masks (V1 to M5 changed and nothing else, by the mask list), and every 
 
 Open:
 
-- The sign-off of release 1.4 ends SIGNOFF OPEN, not PASS. Its frozen check counts every V1 via that lands on a
-  spare's M1 pin as an M1 change (116 of them), so no spare gate can be joined while M1 is held, as the plan
-  requires. The row stands in `signoff/pending` as a tool row, and the mask list stands in for it: the merged GDS's
-  M1 equals release 1.3's. The other 29 checks pass, and the frozen check's 15 other items (ports, pins, pin
-  order, outline, placement, clock tree, base layers, M6 to M9 and V5 to V8) pass. The row was tried again with
-  signoff 1.6d on the clean build of the tag and found the same 116 vias, and `signoff run --release` on
-  `signoff/laiwu_l1d_eco2.toml` therefore ends SIGNOFF FAIL.
+- Release 1.4's sign-off counted every V1 via that lands on a spare's M1 pin as an M1 change, because its frozen
+  check held M1 as the plan asked, and a held layer covers its wires, vias and fill (review row W1). Release
+  1.4.1 holds M6 to M9 and V5 to V8 with the base layers and judges M1 by the mask list, so its sign-off bar is
+  the sign-off command's SIGNOFF PASS and the mask list's PASS together. The mask list has two planted faults, a
+  spare moved by one site (base layers listed) and one M1 rectangle added inside a macro (M1 alone listed, review
+  row X8).
+- `files.synth` of the ECO's configuration is release 1.3's synthesis with the ECO's gates patched in, so the
+  sign-off command's equiv check ties the route and splice to the ECO stage's own logic (review row W2). The tie to
+  the patched RTL is the equivalence checker's full proof (`make equiv-eco2`).
 - The spare pool left is 719 cells in 34 untouched islands; the master and checker lanes have 10 and 9 untouched
   islands. The macro channels still hold 2,299 logic cells up to 69.0 um from an island (review row T1).
 - The patched directed runs count toward coverage and mutants in the sign-off, and `make directed-eco2` judges
@@ -202,6 +204,14 @@ gave SIGNOFF PASS for `signoff/laiwu_l1d.toml` (30 passed, 38 minutes) and SIGNO
 release target "SIGNOFF PASS for both, nothing pending" is missed on that one tool row. `make ci` in a fresh clone
 of the tag passed 18 of 18 steps in 11.0 minutes beside the release runs. The runs are recorded in
 `runs/runs.rst`, section 2.20.
+
+Release 1.4.1 is the commit tagged `v1.4.1`: release 1.4's layout and sources, with the frozen table holding M6 to
+M9 and V5 to V8 and the mask list's M1 fault. Its bar is the sign-off command's SIGNOFF PASS for both configurations
+together with the mask list's PASS, since the mask list alone judges M1. In a clean clone of its code (0dfea39), all
+34 steps of `make signoff` passed in 102 minutes: both sign-offs ended SIGNOFF PASS with nothing pending (30 and 31
+passed, the frozen check 15 of 15 items), the mask list showed 8 layers changed, all V1 to M5, and both its planted
+faults failed it. On that build `signoff run --release` gave SIGNOFF PASS for both configurations in 37 minutes,
+side by side. The runs are recorded in `runs/runs.rst`, section 2.21.
 
 ### 3.2 Release 1.3: spare cells
 
