@@ -537,3 +537,73 @@ of that review (X1 to X7) belong to release 1.5.
        a macro, where the top cell draws no M1, must fail with M1 alone listed. The README names the mask list
        beside the sign-off as release 1.4's bar.
      - ``masks-eco2-fault-m1`` in ``make signoff``
+
+8 Review of the 937.5 MHz grade plan
+====================================
+
+Release 1.5 is a grade of the block at 937.5 MHz (specification, section 18). X1 to X7 come from the review of
+its plan before it was built, and X8 is settled in release 1.4.1 (section 7). The figures in the last column are
+those of the grade's sign-off and own checks on run 19 (``runs/runs.rst``, section 2.22).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - X1
+     - ``axi_arready`` reaches the store buffer's fill waits through the AR load and the fill grants, ten RVT
+       cells and 452 ps at SS in run 13. At 1.066 ns, with 625 ps outside the block and 30 ps of uncertainty,
+       the cells have about 297 ps for a +53 ps margin, and the plan put the decode in the AXI strip, about
+       55 um from the master lane's pin.
+     - serious
+     - The three ready-input cones take SLVT before global placement and again after each setup repair, with
+       their port buffers, and stay in the master fence under the pins. The path is set by the RTL; the change
+       that it would need (the AR load from a register, with a skid entry on AR) is named in the README. Run 19
+       meets the margin on it (+70.7 ps at sign-off), so nothing is pending.
+     - trial group report; worst path of the sign-off's setup report (``axi_arready`` to ``wait_fills``)
+   * - X2
+     - The setup margin was called release 1.3's scaled, which it is not: +70 ps is 5.6% of 1.25 ns.
+     - minor
+     - The margin is 5% of the period, +53 ps, in the specification and the grade's goal.
+     - goal ``setup_slack_func_SS_ns`` of ``laiwu_l1d_937``
+   * - X3
+     - The plan's leading groups were release 1.1's. Run 17's worst path runs from the checker's queue read
+       pointer through the S1 array control and the comparator's pattern XOR into its leaf registers.
+     - minor
+     - The group report (``make groups-place``, ``groups-cts``, ``groups-final``) names each lane's queue into
+       the comparator and the lanes into its master stage beside the ready inputs, the SRAM read data, the
+       delay line, the store buffers and the fill buffers.
+     - ``groups-final`` of both grades
+   * - X4
+     - SLVT twins behind clock gates are not release 1.3's tree. Putting them back in the shared tree script
+       would change release 1.3's rebuild, its power and ECO 2's start database.
+     - minor
+     - The tree script is shared and unchanged. Every setting of the grade is switched on by its own settings
+       file, constraints and threshold plan, which release 1.3's build does not read, and release 1.3's final
+       DEF stays byte-equal to release 1.4.1's.
+     - DEF comparison of the release run
+   * - X5
+     - A trial gate of "within 5% of the period" admits -53 ps at placement against a +53 ps goal, while runs
+       11 to 13 moved by -26 to +16 ps from placement to sign-off.
+     - minor
+     - The full pass started only once placed slack reached +53 ps on every group (+74.7 ps worst, the
+       ready input).
+     - trial table of the run record
+   * - X6
+     - Hold buffers may pass their goal: release 1.3 has 1,352 against 1,400, and LVT logic is faster at FF too.
+     - minor
+     - Flops and hold cells stay RVT, hold repair uses RVT cells alone, and the count is read on every layout.
+       Run 19 has 1,262.
+     - ``hold-buffers`` of the grade
+   * - X7
+     - The grade's planted equivalence fault would end undecided with free registers, since a fault in the
+       patched cone shows only after the tag walk (about 265 cycles).
+     - minor
+     - The fault (the gate joining an input queue entry's write and window flags reading the window flag
+       inverted) is proved with registers paired by name against the grade's synthesis, and ends
+       NOT-EQUIVALENT. The full proof against the patched RTL runs with free registers from reset.
+     - ``equiv-grade-fault``, ``equiv-final`` of the grade

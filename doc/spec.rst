@@ -1199,4 +1199,121 @@ Release  Content
 1.4      metal-only ECO 2 on release 1.3's layout (store issue behind window stores, sections 5.2 and
          9.1), 46 spare gates joined by new wiring on V1 to M5, the RTL change kept as a patch
 1.4.1    release 1.4's layout, signed off with M1 judged by the mask list (section 16.4)
+1.5      the 937.5 MHz grade: release 1.4's function laid out again from synthesis in release 1.3's
+         outline and floorplan, signed off at 1.066 ns (section 18)
 =======  ===========================================================================================
+
+18 Speed grade at 937.5 MHz
+===========================
+
+Release 1.5 is a grade of the block at 937.5 MHz, the command clock of LPDDR5X-7500, so that refills keep no clock
+ratio beside that memory. It has release 1.4's function (the RTL with ECO 2's patch) and is laid out again from
+synthesis in release 1.3's outline, with its pins, abstract, lane fences, macro places, grid, bumps and spare
+islands. Its sign-off configuration is ``laiwu_l1d_937``, its constraints stand in ``constraints/937/`` and its
+hand-off views in ``views/937/``. The 800 MHz releases build from the same sources as before, byte for byte.
+
+18.1 Targets
+------------
+
+The functional clock is 1.066 ns, 937.5 MHz rounded down so that no check is kinder than the clock. The other
+limits are those of the 800 MHz grade, with the port budgets kept in absolute time, because the wires to the cores
+and the interconnect across the cluster do not shorten with the clock. The margins are listed below.
+
+===========================================  ===============================================
+Item                                         Margin of the grade
+===========================================  ===============================================
+Setup, ``func`` at SS, 5% OCV, 30 ps         at least +53 ps (5% of the period)
+Hold, both modes at every corner, 10 ps      at least +10 ps
+Port register skew                           at most 53 ps (5% of the period)
+Clock slew                                   at most 60 ps
+Static drop at this grade's virus power      at most 2.16% on each rail (limit 2.4%)
+Hold buffers                                 at most 1,400
+SLVT share                                   at most 35% of cells, planned under 10%
+Outline                                      37,791 um2, abstract equal to release 1.3's
+===========================================  ===============================================
+
+The bench figures are release 1.4's: hit latency 4 cycles, 1,000 hitting loads in 1,000 cycles, mismatch latency
+7 cycles (7.5 ns, inside the 8.75 ns of the 800 MHz grade) and no store wait behind a window store.
+
+18.2 Timing budgets
+-------------------
+
+Port delays count from the mean clock arrival at the registers, as in section 15.1. The part of the cycle left
+inside the block after the 30 ps uncertainty is given below.
+
+==============================================  ===========  ============  =====================
+Ports                                           Input delay  Output delay  Left inside the block
+==============================================  ===========  ============  =====================
+``mst_*``, ``chk_*``                            500 ps       500 ps        536 ps
+``axi_*``                                       625 ps       625 ps        411 ps
+``fcu_err``                                                  500 ps        536 ps
+``scan_in``, ``scan_out``, ``scan_en`` (shift)  500 ps       500 ps        9,470 ps
+==============================================  ===========  ============  =====================
+
+The macro read in S2 keeps the derivation of section 15.2 at the shorter period. Its budget is listed below.
+
+=============================================  =====
+Item                                           ps
+=============================================  =====
+Clock period                                   1,066
+Setup uncertainty                              -30
+Macro clock to output, 218 ps typical + 10%    -240
+Setup of the capturing scan flop at SS         -30
+Left for wires and logic, derated              766
+Left for wires and logic before the 5% derate  730
+=============================================  =====
+
+Into the macros in S1, the address and enables must arrive 1,066 - 30 - 55 = 981 ps after the launching edge. The
+hold requirement into a macro pin (65 ps beyond the clock skew) does not change with the period.
+
+18.3 Threshold plan
+-------------------
+
+Release 1.3 is about 96% RVT and was sized for 1.25 ns, so most of the 184 ps taken off the period comes from the
+threshold and from synthesis at the new period. At SS an LVT cell takes about 0.78 of an RVT cell's delay and an
+SLVT cell about 0.64. The grade uses the flavours as follows.
+
+=============================================  ======  ====================================================
+Cells                                          Vt      Reason
+=============================================  ======  ====================================================
+Combinational logic from synthesis             LVT     the bulk of the time
+Scan flops, clock gates, tie cells             RVT     shift and hold paths keep their clock-to-Q
+Hold buffers and delay cells                   RVT     a faster hold cell would need more of them
+Clock tree buffers                             LVT     as in release 1.3
+Cones of the three AXI ready inputs            SLVT    the only ports not registered beside their pins
+Setup repair on the worst paths                any     SLVT where a path is below the repair margin
+=============================================  ======  ====================================================
+
+RVT logic is barred in every layout stage, because the repairs would otherwise size LVT cells back to their RVT
+twins of the same footprint. Setup is repaired to +70 ps at placement and to +60 ps after the tree and on routed
+wires, against zero in release 1.3, so that the paths below the margin take SLVT or stronger cells where they
+stand. The SLVT share is read on every layout.
+
+18.4 Ready inputs
+-----------------
+
+``axi_arready`` reaches the store buffer's fill waits through the AR load and the fill grants, about twelve cells,
+and ``axi_awready`` and ``axi_wready`` reach the AXI unit's valid registers through two or three. With 625 ps
+outside the block and 30 ps of uncertainty, the cone and its wires have 411 ps less the capturing flop's setup. The
+cells of the three cones take SLVT before global placement and again after each setup repair, and stay in the
+master lane's fence, which lies under the pins, rather than in the AXI strip. The port buffers of the three inputs
+take their SLVT twins too. Should the path miss the margin at a later layout, the change that it needs is in the
+RTL: the AR load taken from a register, with a skid entry on AR.
+
+18.5 Clock tree and hold
+------------------------
+
+The tree plan of release 1.3 stays (section 11.1): built with the lane fences lifted, spare flops on true leaves and
+no SLVT twins behind clock gates. A shorter period leaves the same skew a larger share of it, so port register skew
+and the clock slew are read on every layout. Hold gets harder as combinational cells get faster. It is repaired at
+its cause as in release 1.1, with RVT delay cells on the short branch of a path, and the hold-buffer count is read
+on every layout.
+
+18.6 Power and drop
+-------------------
+
+Dynamic power scales with the clock. The virus run drew 57.95 mW at 800 MHz and draws 68.29 mW at 937.5 MHz in
+run 19, of which 45.03 mW is the macros' and 1.88 mW is leakage at TT. Each macro is charged its per-access energy
+at 937.5 MHz: a data SRAM accessed every cycle draws 3.52 mW, of which its view gives 2.65 mW, so the sign-off adds
+0.87 mW to each. The grid of release 1.3 is kept and judged again at this power. The worst static drop is 1.83% on
+VDD and 1.87% on VSS at the virus power, in the tag macros as before, against the 2.16% planned and the 2.4% allowed.
