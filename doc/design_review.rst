@@ -597,7 +597,8 @@ those of the grade's sign-off and own checks on run 19 (``runs/runs.rst``, secti
      - Hold buffers may pass their goal: release 1.3 has 1,352 against 1,400, and LVT logic is faster at FF too.
      - minor
      - Flops and hold cells stay RVT, hold repair uses RVT cells alone, and the count is read on every layout.
-       Run 19 has 1,262.
+       Run 19 has 1,262, of which 1,211 are RVT; 43 were resized to LVT by later slew repairs and 8 stand in
+       the ready cones, whose swap takes them to SLVT, which the README lists as a weak item.
      - ``hold-buffers`` of the grade
    * - X7
      - The grade's planted equivalence fault would end undecided with free registers, since a fault in the

@@ -1285,7 +1285,9 @@ Setup repair on the worst paths                any     SLVT where a path is belo
 =============================================  ======  ====================================================
 
 RVT logic is barred in every layout stage, because the repairs would otherwise size LVT cells back to their RVT
-twins of the same footprint. Setup is repaired to +70 ps at placement and to +60 ps after the tree and on routed
+twins of the same footprint. Hold repair alone may use RVT buffers, and it may not use LVT or SLVT ones. A later
+slew repair can still resize a hold buffer to LVT, and the cone swap takes the hold cells that stand in a ready
+cone to SLVT: in run 19, 1,211 of the 1,262 hold cells are RVT, 43 LVT and 8 SLVT. Setup is repaired to +70 ps at placement and to +60 ps after the tree and on routed
 wires, against zero in release 1.3, so that the paths below the margin take SLVT or stronger cells where they
 stand. The SLVT share is read on every layout.
 
@@ -1296,9 +1298,10 @@ stand. The SLVT share is read on every layout.
 and ``axi_awready`` and ``axi_wready`` reach the AXI unit's valid registers through two or three. With 625 ps
 outside the block and 30 ps of uncertainty, the cone and its wires have 411 ps less the capturing flop's setup. The
 cells of the three cones take SLVT before global placement and again after each setup repair, and stay in the
-master lane's fence, which lies under the pins, rather than in the AXI strip. The port buffers of the three inputs
-take their SLVT twins too. Should the path miss the margin at a later layout, the change that it needs is in the
-RTL: the AR load taken from a register, with a skid entry on AR.
+master lane's fence, which lies under the pins, rather than in the AXI strip. Cells that a repair inserts in a
+cone, port buffers and repair buffers among them, take their SLVT twins at the next swap, which runs after each
+setup repair and ahead of hold repair. Should the path miss the margin at a later layout, the change that it needs
+is in the RTL: the AR load taken from a register, with a skid entry on AR.
 
 18.5 Clock tree and hold
 ------------------------
