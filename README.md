@@ -8,11 +8,15 @@ pair. Every array word carries a SEC-DED code with its row address and way folde
 
 <img src="doc/layout.png" alt="Layout of laiwu_l1d: lane regions, SRAM macros, spare-cell islands, notch and bump pads" width="400">
 
+Release 1.5 is a grade of the block at 937.5 MHz (1.066 ns): release 1.4's function laid out again from synthesis
+in release 1.3's outline, pins and floorplan, with LVT logic, SLVT on its worst cones and RVT flops and hold cells,
+signed off with SIGNOFF PASS and nothing pending (section 3.1).
+
 Release 1.4 is metal-only ECO 2 on release 1.3's layout: 46 spare gates joined by new wiring on V1 to M5 let a
-plain store pass the hold-off of a window store unless a younger window store is pending (section 3.1). Release
+plain store pass the hold-off of a window store unless a younger window store is pending (section 3.2). Release
 1.4.1 signs off the same layout again with M6 to M9 and V5 to V8 held by the sign-off's frozen check and M1 judged
 by the mask list, and both sign-offs end SIGNOFF PASS with nothing pending. Release 1.3 is a new layout from synthesis with release 1.2's function in the RTL
-and 45 islands of spare cells, so that a fix after tape-out changes metal and via masks alone (section 3.2). Its pins, outline and abstract are
+and 45 islands of spare cells, so that a fix after tape-out changes metal and via masks alone (section 3.3). Its pins, outline and abstract are
 those of release 1.1. The full sign-off run on its layout (run 17) ends with SIGNOFF PASS and nothing pending,
 and one `make signoff` from a clean clone of tag `v1.3` rebuilt that layout and passed every step.
 Release 1.2 (functional ECO 1 on release 1.1's layout) is built from tag `v1.2` (commit bf07a7a), and release 1.1
@@ -20,7 +24,9 @@ from tag `v1.1` (commit ea0c62d).
 
 ## 1. Targets and results
 
-The targets below are the specification's. Each measured figure names the run and the commit that it came from.
+The targets below are the specification's, for the 800 MHz grade (release 1.3, and release 1.4 on its layout).
+The 937.5 MHz grade is compared with it figure by figure in section 3.1. Each measured figure names the run and the
+commit that it came from.
 Run 17 is the routed design of release 1.3 in the runs table (`runs/runs.rst`), built from commit 24b8dbc, and
 "sign-off" is the full `signoff run` on it, recorded in `runs/signoff.csv`.
 
@@ -57,6 +63,7 @@ power grid is designed from the macros' current (specification, section 14), and
 lane fences lifted (section 11.1). The spare cells stand in 45 fixed islands over both lane fences, the AXI strip and
 the corner, every logic cell within 13.4 um of an island of its own region (specification, section 16). The full
 sign-off run on run 17 passes every check, SIGNOFF PASS, with nothing pending (`runs/runs.rst`, section 2.17).
+The 937.5 MHz grade of release 1.5 passes the same sign-off and own checks on its own layout (run 19, section 3.1).
 
 What is closed and what stays weak:
 
@@ -83,7 +90,7 @@ What is closed and what stays weak:
   400 windows, as the sign-off command samples them. Mismatch latency is exactly 7 cycles, the limit.
 - Behind a window store every store of release 1.3 waits out the hold-off: a burst of 8 plain stores takes 21
   cycles to its last W beat, against 17 without the window store (`make directed-runs`). Release 1.4 removes that
-  wait (section 3.1).
+  wait (section 3.2).
 
 The own checks that the sign-off command does not make are listed below, with their make targets. Each has a
 planted fault that must fail, which `make signoff` runs beside it.
@@ -109,7 +116,118 @@ The design is one flat level, so its timing in the sign-off run is already flat 
 
 ## 3. Releases
 
-### 3.1 Releases 1.4 and 1.4.1: metal-only ECO 2
+### 3.1 Release 1.5: the 937.5 MHz grade
+
+Release 1.5 is a grade of the block at 937.5 MHz (1.066 ns), the command clock of LPDDR5X-7500 (specification,
+section 18). It has release 1.4's function, the RTL with `eco/rtl.patch` tested with the patched bench, and is laid
+out again from synthesis in release 1.3's outline with its pins, abstract, lane fences, macro places, grid, bumps
+and spare islands. Its sign-off configuration is `signoff/laiwu_l1d_937.toml` (`laiwu_l1d_937`), its constraints
+`constraints/937/`, its views `views/937/` and its pictures `doc/937/`. Every target of the Makefile runs on the
+grade as `make grade-NAME`, in `build/937`, with the grade's constraints, patched sources and settings
+(`flow/grade_937.tcl`, `tools/synth_vt_937.tcl`); release 1.3's build reads none of these, and its final DEF is
+byte-equal to release 1.4.1's. The review rows are X1 to X8 in `doc/design_review.rst`, section 8.
+
+The threshold plan gives the time: synthesis maps combinational logic to LVT and keeps flops, clock gates and tie
+cells RVT, RVT logic is barred in the layout, hold is repaired with RVT cells alone, the cones of the three AXI
+ready inputs take SLVT, and setup is repaired to a margin (+70 ps at placement, +60 ps after the tree and on routed
+wires) so that the worst paths take SLVT where they stand. The trial reached +74.7 ps at placement on every group
+before the full pass started (`runs/runs.rst`, section 2.22).
+
+<img src="doc/937/layout.png" alt="Layout of the 937.5 MHz grade: lane regions, SRAM macros, spare-cell islands, notch and bump pads" width="400">
+
+The two grades are compared below, figure by figure. Release 1.3 is run 17 at 800 MHz; the grade is run 19 at
+937.5 MHz, built at commit 9dfded2, whose figures `signoff run --record` wrote into `runs/signoff.csv` (c39c7b6);
+its record is `runs/runs.rst`, section 2.22. Sign-off figures are the sign-off command's; the own checks' are named.
+
+| Figure                                        | 800 MHz (release 1.3, run 17) | 937.5 MHz (release 1.5, run 19) | Target of the grade |
+|-----------------------------------------------|-------------------------------|---------------------------------|---------------------|
+| Period, func                                  | 1.25 ns                       | 1.066 ns                        | 1.066 ns |
+| Setup, func SS, sign-off                      | +96.7 ps                      | +70.7 ps                        | at least +53 ps |
+| Hold, least over modes and corners (FF)       | +11.8 ps                      | +11.7 ps                        | at least +10 ps |
+| Setup, shift SS (scan_en timed)               | +7,672 ps                     | +7,719 ps                       | met |
+| Port register skew, SS / TT / FF              | 11.6 / 10.2 / 10.4 ps         | 23.7 / 17.8 / 14.3 ps           | at most 53 ps |
+| Clock slew                                    | 40.7 ps                       | 39.4 ps                         | at most 60 ps |
+| SLVT / LVT / RVT share of cells               | 0.9 / 3.1 / 96.0%             | 6.8 / 60.3 / 33.0%              | SLVT at most 35%, planned under 10% |
+| Cells synthesized / routed                    | 43,885 / 50,321               | 44,113 / 50,768                 | about 48,000, at most 96,000 |
+| Cell area, routed                             | 9,162.2 um2                   | 9,184.3 um2                     | reported |
+| Utilization of the L core, own cells / with spares | 53.9% / 54.2%            | 54.0% / 54.3%                   | reported |
+| Power of the virus run at TT, sign-off        | 57.95 mW                      | 68.29 mW                        | reported |
+| Power of the sustained workload at TT (`power-report`) | 56.0 mW              | 65.75 mW                        | reported |
+| Leakage at TT, sign-off                       | 1.82 mW                       | 1.88 mW                         | reported |
+| Static drop at the virus power, VDD / VSS     | 1.571 / 1.606%                | 1.834 / 1.871%                  | at most 2.16% each |
+| Hold buffers (`hold-buffers`)                 | 1,352                         | 1,262                           | at most 1,400 |
+| Outline, LEF                                  | 37,791 um2                    | 37,791 um2, equal to `views/laiwu_l1d.lef` | equal |
+| Bench runs, hit latency, 1,000 hits, mismatch | 11, 4, 1,000, 7 cycles        | 11, 4, 1,000, 7 cycles          | 11 pass, 4, 1,000, 7 |
+| Store wait behind a window store              | 4 cycles (release 1.3's rule) | 0 cycles                        | 0 |
+
+The worst setup path of each group on the final layout at SS (`make groups-final` and `make grade-groups-final`,
+the flow's own extraction, whose worst path reads 6 ps below the sign-off's for the grade and 13 ps below for
+release 1.3) is listed below.
+
+| Group                                         | 800 MHz, slack and cells | 937.5 MHz, slack and cells |
+|-----------------------------------------------|--------------------------|----------------------------|
+| Master queue into the comparator's master stage | +172.2 ps, 24          | +192.5 ps, 21 |
+| Checker queue into the comparator leaves      | +83.8 ps, 23             | +220.1 ps, 20 |
+| Checker lane into the comparator              | +83.8 ps, 23             | +172.9 ps, 21 |
+| `axi_arready` into the store buffer's fill waits | +135.4 ps, 13         | +65.0 ps, 10 |
+| `axi_awready`, `axi_wready`                   | +332.7, +328.9 ps        | +135.5, +151.3 ps |
+| SRAM read data into the master lane           | +158.8 ps, 13            | +190.7 ps, 11 |
+| SRAM read data into the delay line            | +726.4 ps                | +462.0 ps |
+| Delay line into the checker lane              | +130.4 ps, 16            | +171.2 ps, 17 |
+| Registers into the store buffers              | +124.3 ps, 34            | +114.2 ps, 33 |
+| Registers into the fill buffers               | +176.6 ps, 20            | +170.4 ps, 22 |
+
+Equivalence: the equivalence checker proves the grade's routed netlist equal to the patched RTL in full, with free
+registers from reset (`make grade-equiv-final`), and equal to the grade's own synthesis with every register paired
+by name (`make grade-equiv-grade-paired`). Its planted fault lies in the patched cone: the gate that joins the write
+and window flags of one input queue entry of the master lane reads the window flag inverted, found by register
+names, and the paired proof ends NOT-EQUIVALENT at the store buffer's issue pointer (`make grade-equiv-grade-fault`).
+The tied `fcu_err[0]` of release 1.3 is a second fault (`make grade-equiv-final-fault`). The sign-off command's rtl
+check passes, and says that 86 of 43,493 compare points (`u_checker.u_engine.write_check_row`) rest on 20,000
+random cycles. Since the grade is synthesized from the patched RTL, its `files.synth` is the netlist that its
+layout comes from, and the sign-off's equiv check proves route against that synthesis (review row W2).
+
+Every own step of release 1.3 runs on the grade with its planted fault (`make grade-NAME`; `GRADE_SIGNOFF_STEPS` in
+`mk/grade_checks.mk`). On run 19: floorplan and spare rules 61 of 61, scan shift through all 16 chains at 10 ns,
+four-state reset on the patched RTL and the netlist, release 1.4's four directed runs (`write_then_error` 48 of 48,
+`error_then_write` 24 of 24), SLVT 6.8%, clock zones with 14,165 sinks, 1,262 hold buffers, 532 comparator cells
+with 5,484 of 5,484 stuck-at faults detected and no wrong cycle of the pair rule, the power report (workload
+65.75 mW, virus 68.28 mW at TT, 1.038, with 1.88 mW of leakage) and the drop maps (`doc/937/ir_map_vdd.png`, `doc/937/ir_map_vss.png`: 2.29% and 2.34%
+worst at 1.25 times the virus power). The power runs take the grade's period from its constraints, and each data
+SRAM is charged 0.87 mW beside its view's energy at 937.5 MHz. CI takes the grade through global placement with
+its own constraints and runs its early sign-off (`grade-ci-flow`, `grade-ci-early`).
+
+Closed: every target of the grade, with nothing pending. The ready input `axi_arready`, which review row X1 expected
+to miss the margin, meets it with SLVT in its cone (+70.7 ps at sign-off, the grade's worst path).
+
+Weak and open:
+
+- The grade's worst path is the ready input into the store buffer's fill waits, at +17.7 ps over the margin. More
+  time there needs an RTL change, the AR load taken from a register with a skid entry on AR, which is left for a
+  later release.
+- The sign-off's rtl check rests 86 compare points on random cycles (67 for release 1.4); the equivalence
+  checker's full proof covers the routed netlist.
+- The ready cones grow from 127 cells at global placement to 189 on routed wires as repairs buffer them; each is
+  swapped to SLVT again after every setup repair, so a later repair stage must keep that step.
+- Of the grade's 1,262 hold cells, 1,211 are RVT as planned, 43 were resized to LVT by the slew repairs that
+  follow hold repair, and 8 stand in the ready cones and were swapped to SLVT with them. Hold holds at +11.7 ps,
+  but those 51 cells do not keep the plan's rule; leaving hold cells out of the swap and the resizing is the fix.
+- The reset4 and comparator fault benches run at the 800 MHz grade's bench period; they are zero-delay runs, so
+  their verdicts do not depend on it.
+- Release 1.3's weak items stand for the grade too: SRAM views are typical only, DRC is sampled on 80 of 400
+  windows, and the mismatch latency is exactly 7 cycles, the limit.
+
+Release 1.5 is the commit tagged `v1.5`. Its build inputs are those of c39c7b6, which was cloned into an empty
+folder beside the locked files, with an empty build, and run with `make signoff SIGNOFF_FLAGS=--release`, so that
+each of the three sign-offs is a release run. The grade's 32 steps ran beside the 34 of release 1.3 and ECO 2, and
+all 66 passed in 93 minutes. Release 1.3's and ECO 2's final DEFs equal release 1.4.1's byte for byte, and the
+grade's equals run 19's; the views, pictures and drop maps that the run built equal the committed files. The three
+release runs ended SIGNOFF PASS with nothing pending: `laiwu_l1d` 30 passed, `laiwu_l1d_eco2` 31 passed with the
+frozen check at 15 of 15 items, and `laiwu_l1d_937` 30 passed, each with its record (31, 32 and 32 items) and the
+lock (3 of 3 items). `make ci` in a fresh clone of 4aa7c0d, whose code is the tag's (the later commits change
+documents alone), with an empty `HOME` and only `PATH` in the environment, passed 20 of 20 steps in 9.2 minutes. The runs are recorded in `runs/runs.rst`, section 2.22.
+
+### 3.2 Releases 1.4 and 1.4.1: metal-only ECO 2
 
 Release 1.4 changes when a plain store may leave the store buffer behind a window store, as the interface
 specification (section 5.1) and the specification (sections 5.2, 9.1 and 16.4) describe. A window store at the
@@ -213,7 +331,7 @@ passed, the frozen check 15 of 15 items), the mask list showed 8 layers changed,
 faults failed it. On that build `signoff run --release` gave SIGNOFF PASS for both configurations in 37 minutes,
 side by side. The runs are recorded in `runs/runs.rst`, section 2.21.
 
-### 3.2 Release 1.3: spare cells
+### 3.3 Release 1.3: spare cells
 
 Release 1.3 is a base respin. ECO 1's patches are applied to `rtl/`, `tb/` and `model/`, and the window run is one of
 the bench's eleven runs. The flow of release 1.1 builds the layout from synthesis with three changes:
@@ -270,7 +388,7 @@ minutes, and `signoff run --release` gave SIGNOFF PASS in 32 minutes. `make ci` 
 17 of 17 steps in 19.0 minutes. Release 1.2 was rebuilt from tag `v1.2` to both layouts, and both views checks
 passed. The record of these runs is `runs/runs.rst`, section 2.18.
 
-### 3.3 Release 1.2: functional ECO 1
+### 3.4 Release 1.2: functional ECO 1
 
 Release 1.2 changes the configuration window in three ways, as the interface specification (section 5) and the
 specification (sections 9.1 and 17) describe. Only 4-byte window stores take effect, and stores of 1, 2 or 8 bytes
@@ -319,7 +437,7 @@ patched sources unbuilt, and after the fix in bf07a7a the ECO's ten steps passed
 `make signoff` of bf07a7a with all steps was not run end to end. Both `--release` runs gave SIGNOFF PASS (29 and
 30 checks passed), and `make ci` passed 17 of 17 steps in 16 minutes.
 
-### 3.4 Release 1.1
+### 3.5 Release 1.1
 
 Release 1.1 takes the weak points of release 1.0 at their cause, the clock tree's buffers outside the lane fences.
 The figures of the two releases are compared below.
@@ -363,21 +481,23 @@ module, which the machine's tool installation provides.
 The test command runs the function checks (lock, design, bench, coverage, mutants), the flow through global
 placement with the spare stage, the equivalence check of the placed netlist, the early sign-off run, the project's
 own floorplan, spare, threshold and bump checks, and the comparator's structure, stuck-at fault and error pair
-checks, and release 1.4's patched sources with the sign-off command's design and bench checks and the patched
-directed runs:
+checks, release 1.4's patched sources with the sign-off command's design and bench checks and the patched
+directed runs, and the 937.5 MHz grade through global placement with its early sign-off run:
 
     make ci
 
 It ends with a line that counts the passed and failed steps. `.ci/run` installs what the checks use on a fresh
-machine and calls it. `make signoff` rebuilds every result from a clean checkout to GDS, release 1.3 and ECO 2 on it, and runs the
-sign-off command on both, the equivalence check of the routed netlist, the own checks on the routed design with their planted
+machine and calls it. `make signoff` rebuilds every result from a clean checkout to GDS, release 1.3, ECO 2 on it and the
+937.5 MHz grade, and runs the sign-off command on all three (with `SIGNOFF_FLAGS=--release` as release runs), the equivalence check of the routed netlist, the own checks on the routed design with their planted
 faults, the directed runs, the hand-off views, the IR maps, the layout picture, the power report and the hold
 buffer count. `make views` writes the hand-off views
-into `build/views/`. `make model` runs the protocol models.
+into `build/views/`. `make model` runs the protocol models. Every target runs on the 937.5 MHz grade as
+`make grade-NAME`, in `build/937/`.
 
 ## 5. Documents
 
 The specification (`doc/spec.rst`), the interface (`doc/interface.rst`), the review table
 (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`) describe the design. The IR drop maps
-at 1.25 times the virus power are `doc/ir_map_vdd.png` and `doc/ir_map_vss.png`. The runs and their records are
+at 1.25 times the virus power are `doc/ir_map_vdd.png` and `doc/ir_map_vss.png`, and the 937.5 MHz grade's
+pictures stand in `doc/937/`. The runs and their records are
 in `runs/`.
