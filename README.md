@@ -210,22 +210,24 @@ Weak and open:
 - The ready cones grow from 127 cells at global placement to 189 on routed wires as repairs buffer them; each is
   swapped to SLVT again after every setup repair, so a later repair stage must keep that step.
 - Of the grade's 1,262 hold cells, 1,211 are RVT as planned, 43 were resized to LVT by the slew repairs that
-  follow hold repair, and 8 stand in the ready cones and were swapped to SLVT with them. Hold holds at +11.7 ps,
+  follow hold repair, and 8 stand in the ready cones and were swapped to SLVT with them. Hold is met at +11.7 ps,
   but those 51 cells do not keep the plan's rule; leaving hold cells out of the swap and the resizing is the fix.
 - The reset4 and comparator fault benches run at the 800 MHz grade's bench period; they are zero-delay runs, so
   their verdicts do not depend on it.
 - Release 1.3's weak items stand for the grade too: SRAM views are typical only, DRC is sampled on 80 of 400
   windows, and the mismatch latency is exactly 7 cycles, the limit.
 
-Release 1.5 is the commit tagged `v1.5`. Its build inputs are those of c39c7b6, which was cloned into an empty
-folder beside the locked files, with an empty build, and run with `make signoff SIGNOFF_FLAGS=--release`, so that
+Release 1.5 is the commit tagged `v1.5`. Its code, constraints and configurations are those of c39c7b6; the later
+commits change documents alone, the specification among them, whose design check passes on all three
+configurations at the tag. c39c7b6 was cloned into an empty folder beside the locked files, with an empty build, and run with `make signoff SIGNOFF_FLAGS=--release`, so that
 each of the three sign-offs is a release run. The grade's 32 steps ran beside the 34 of release 1.3 and ECO 2, and
 all 66 passed in 93 minutes. Release 1.3's and ECO 2's final DEFs equal release 1.4.1's byte for byte, and the
 grade's equals run 19's; the views, pictures and drop maps that the run built equal the committed files. The three
 release runs ended SIGNOFF PASS with nothing pending: `laiwu_l1d` 30 passed, `laiwu_l1d_eco2` 31 passed with the
 frozen check at 15 of 15 items, and `laiwu_l1d_937` 30 passed, each with its record (31, 32 and 32 items) and the
-lock (3 of 3 items). `make ci` in a fresh clone of 4aa7c0d, whose code is the tag's (the later commits change
-documents alone), with an empty `HOME` and only `PATH` in the environment, passed 20 of 20 steps in 9.2 minutes. The runs are recorded in `runs/runs.rst`, section 2.22.
+lock (3, 2 and 3 items). `make ci` in a fresh clone of 4aa7c0d, whose code is the tag's (the later commits change
+documents alone), with an empty `HOME` and only `PATH` in the environment, passed 20 of 20 steps in 9.2 minutes.
+The runs are recorded in `runs/runs.rst`, section 2.22.
 
 ### 3.2 Releases 1.4 and 1.4.1: metal-only ECO 2
 
