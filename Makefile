@@ -45,6 +45,12 @@ SHIFT_SDC  := $(SDC_DIR)/shift.sdc
 GRADE_TCL  :=
 export FUNC_SDC SHIFT_SDC GRADE_TCL
 
+# A layout file gives a configuration its own outline, macro places, fences, pins, bumps and spare islands
+# (the compact derivative, mk/compact.mk). Without one, the floorplan is release 1.3's.
+LAYOUT_FILE :=
+LAYOUT_ARG   = $(if $(LAYOUT_FILE),--layout $(LAYOUT_FILE))
+export LAYOUT_FILE
+
 # Every layout stage reads the kit set-up and the grade's settings, if any.
 SETUP := flow/setup.tcl $(GRADE_TCL)
 
@@ -105,7 +111,7 @@ $(S)/$(DESIGN).v: $(S)/inputs.sha1
 floorplan: $(F)/$(DESIGN).odb
 
 $(F)/inputs.sha1: $(S)/$(DESIGN).v $(SETUP) flow/floorplan.tcl flow/pdn.tcl flow/picture.tcl \
-                  $(FUNC_SDC) $(ABSTRACT_LEF) FORCE
+                  $(FUNC_SDC) $(ABSTRACT_LEF) $(LAYOUT_FILE) FORCE
 	@$(stamp)
 
 $(F)/$(DESIGN).odb: $(F)/inputs.sha1
@@ -128,7 +134,7 @@ $(W)/$(DESIGN).odb: $(W)/inputs.sha1
 global-place: $(G)/$(DESIGN).odb
 
 $(G)/inputs.sha1: $(W)/$(DESIGN).odb $(SETUP) flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl \
-                  $(FUNC_SDC) FORCE
+                  $(FUNC_SDC) $(LAYOUT_FILE) FORCE
 	@$(stamp)
 
 $(G)/$(DESIGN).odb: $(G)/inputs.sha1

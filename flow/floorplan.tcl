@@ -52,8 +52,8 @@ foreach inst [$block getInsts] {
 set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
 set tap_area_each [master_area $tap_master]
 # The outline was fixed at RTL freeze: 53% starting utilization of the frozen netlist gave W = 194.4 um.
-# Later netlists keep it and report the utilization that results.
-set width 194.4
+# Later netlists keep it and report the utilization that results. A layout file may give another width.
+set width [layout_value width 194.4]
 set rows [expr {int($width / 0.27)}]
 set taps [expr {$rows * (2 + 0.75 * $width / 50.0)}]
 set tap_area [expr {$taps * $tap_area_each}]
@@ -137,29 +137,34 @@ proc macro {master pattern x y orientation} {
 
 set data_width [ord::dbu_to_microns [[[ord::get_db] findMaster fakeram_256x64] getWidth]]
 set tag_width  [ord::dbu_to_microns [[[ord::get_db] findMaster fakeram7_64x28] getWidth]]
-set channel    10.0
+set channel    [layout_value data_channel 10.0]
+set pair_gap   [layout_value data_pair_gap 2.0]
 
 # data and check, one row for each bank; the check macros stand just east of x = W/2, so that no macro
 # blocks the M4 tracks of the corner cut
 set check_x [expr {ceil(($half_x + 2.0) / 0.054) * 0.054}]
-foreach bank {0 1} y {1.008 46.032} {
-    set x 1.026
+set check_x [layout_value check_x [list $check_x $check_x]]
+set check_y [layout_value check_y {1.008 46.032}]
+set check_orient [layout_value check_orient {MY MY}]
+foreach bank {0 1} y [layout_value data_y {1.008 46.032}] {
+    set x [layout_value data_x 1.026]
     foreach {west east} {0 1 2 3} {
         macro fakeram_256x64 u_data_b${bank}_w$west $x $y MY
         set x [expr {$x + $data_width + $channel}]
         macro fakeram_256x64 u_data_b${bank}_w$east $x $y R0
-        set x [expr {$x + $data_width + 2.0}]
+        set x [expr {$x + $data_width + $pair_gap}]
     }
-    macro fakeram7_256x32 u_check_b$bank $check_x $y MY
+    macro fakeram7_256x32 u_check_b$bank [lindex $check_x $bank] [lindex $check_y $bank] [lindex $check_orient $bank]
 }
 
 # tags, above the data rows
-set x 1.026
+set x     [layout_value tag_x 1.026]
+set tag_y [layout_value tag_y 92.016]
 foreach {west east} {0 1 2 3} {
-    macro fakeram7_64x28 u_tag$west $x 92.016 MY
-    set x [expr {$x + $tag_width + 6.0}]
-    macro fakeram7_64x28 u_tag$east $x 92.016 R0
-    set x [expr {$x + $tag_width + 4.0}]
+    macro fakeram7_64x28 u_tag$west $x $tag_y MY
+    set x [expr {$x + $tag_width + [layout_value tag_channel 6.0]}]
+    macro fakeram7_64x28 u_tag$east $x $tag_y R0
+    set x [expr {$x + $tag_width + [layout_value tag_pair_gap 4.0]}]
 }
 
 # pins face open room
@@ -250,6 +255,15 @@ set strip_x1 [expr {90.0 * $scale}]
 set lane_y0  [expr {120.0 * $scale}]
 set lane_x0  [expr {120.0 * $scale}]
 
+# A layout file gives each fence as a list of boxes.
+proc fence_boxes {name default} {
+    set boxes {}
+    foreach {x0 y0 x1 y1} [layout_value fence_$name [concat {*}$default]] {
+        lappend boxes [list $x0 $y0 $x1 $y1]
+    }
+    return $boxes
+}
+
 set axi_stage {}
 foreach bterm [$block getBTerms] {
     if {[string match axi_* [$bterm getName]] && [$bterm getIoType] eq "INPUT"} {
@@ -261,17 +275,23 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-fence master  [list [list 0 $lane_y0 $strip_x0 $height]] [instances_under u_master.]
-fence checker [list [list $lane_x0 0 $width $half_y]] [instances_under u_checker.]
-fence strip   [list [list $strip_x0 $lane_y0 $strip_x1 $height]] [lsort -unique $axi_stage]
+fence master  [fence_boxes master [list [list 0 $lane_y0 $strip_x0 $height]]] [instances_under u_master.]
+fence checker [fence_boxes checker [list [list $lane_x0 0 $width $half_y]]] [instances_under u_checker.]
+fence strip   [fence_boxes strip [list [list $strip_x0 $lane_y0 $strip_x1 $height]]] [lsort -unique $axi_stage]
+
+# Hard placement blockages where a layout file closes narrow gaps between macros to logic
+foreach {x0 y0 x1 y1} [layout_value blockage {}] {
+    create_blockage -region [list $x0 $y0 $x1 $y1]
+}
 
 # ----------------------------------------------------------------------------
 # Taps
 # ----------------------------------------------------------------------------
 # A distance of 25 keeps every site within 25 um of a tap in its own row and the rows beside it, under
 # the kit's 30 um rule. End caps are taps too, so the short rows in the channels get one at each end.
+set macro_halo [layout_value macro_halo 2]
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-    -halo_width_x 2 -halo_width_y 2
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -324,6 +344,121 @@ while {[gets $abstract line] >= 0} {
     }
 }
 close $abstract
+
+# A layout of another width takes the abstract's pins on the same sides, in the same order and on the same
+# layers, at positions scaled by the ratio of the widths. Each pin then moves to the nearest free track of
+# its layer off the M5 straps, at least two tracks past the pin before it along its edge.
+set reference_width [layout_value pin_reference_width $width]
+if {$reference_width != $width} {
+    set ratio [expr {$width / $reference_width}]
+    set edges {}
+    dict for {name shapes} $pin_shapes {
+        lassign [lindex $shapes 0] layer x0 y0 x1 y1
+        if {$layer eq "M4"} {
+            set edge west
+            set along [expr {($y0 + $y1) / 2.0}]
+        } elseif {$y1 >= $reference_width - 0.5} {
+            set edge north
+            set along [expr {($x0 + $x1) / 2.0}]
+        } elseif {$y0 <= 0.5} {
+            set edge south
+            set along [expr {($x0 + $x1) / 2.0}]
+        } else {
+            set edge notch
+            set along [expr {($x0 + $x1) / 2.0}]
+        }
+        dict lappend edges $edge [list $along $name]
+    }
+    set m4_grid [[$block findTrackGrid [$tech findLayer M4]] getGridY]
+    set m5_grid [[$block findTrackGrid [$tech findLayer M5]] getGridX]
+    set m5_free {}
+    foreach track $m5_grid {
+        set free 1
+        foreach span $straps {
+            if {$track + [um 0.012] > [lindex $span 0] && $track - [um 0.012] < [lindex $span 1]} {
+                set free 0
+                break
+            }
+        }
+        if {$free} {
+            lappend m5_free $track
+        }
+    }
+    # Runs of pins at the closest spacing grow as they are pushed apart, so a second pass from the far end
+    # pulls them back inside their edge's span (north x 0 to W/2, the others W/2 to W or H/2 to H).
+    set moved {}
+    dict for {edge pins} $edges {
+        set tracks [expr {$edge eq "west" ? $m4_grid : $m5_free}]
+        set limit [um [expr {($edge eq "north" ? $half_x : $width) - 0.1}]]
+        set pins [lsort -real -index 0 $pins]
+        set next 0
+        set chosen {}
+        foreach entry $pins {
+            lassign $entry along name
+            set aim [um [expr {$along * $ratio}]]
+            set best ""
+            foreach track $tracks {
+                if {$track < $next} continue
+                if {$best eq "" || abs($track - $aim) < abs($best - $aim)} {
+                    set best $track
+                } elseif {$track > $aim} {
+                    break
+                }
+            }
+            if {$best eq ""} {
+                error "floorplan: no free track for $name on the $edge edge"
+            }
+            set next [expr {$best + [um 0.096]}]
+            lappend chosen $best
+        }
+        set bound $limit
+        for {set index [expr {[llength $pins] - 1}]} {$index >= 0} {incr index -1} {
+            set track [lindex $chosen $index]
+            if {$track > $bound} {
+                set track ""
+                foreach candidate $tracks {
+                    if {$candidate > $bound} break
+                    set track $candidate
+                }
+                if {$track eq ""} {
+                    error "floorplan: no free track for [lindex $pins $index 1] on the $edge edge"
+                }
+                lset chosen $index $track
+            }
+            set bound [expr {$track - [um 0.096]}]
+        }
+        foreach entry $pins best $chosen {
+            lassign $entry along name
+            lassign [lindex [dict get $pin_shapes $name] 0] layer x0 y0 x1 y1
+            set centre [expr {$best / double($dbu)}]
+            switch -- $edge {
+                west {
+                    set half [expr {($y1 - $y0) / 2.0}]
+                    set shape [list $layer $x0 [expr {$centre - $half}] $x1 [expr {$centre + $half}]]
+                }
+                north {
+                    set half [expr {($x1 - $x0) / 2.0}]
+                    set shape [list $layer [expr {$centre - $half}] [expr {$height - ($y1 - $y0)}] \
+                        [expr {$centre + $half}] $height]
+                }
+                south {
+                    set half [expr {($x1 - $x0) / 2.0}]
+                    set shape [list $layer [expr {$centre - $half}] $y0 [expr {$centre + $half}] $y1]
+                }
+                notch {
+                    set half [expr {($x1 - $x0) / 2.0}]
+                    set shift [expr {$half_y - $reference_width / 2.0}]
+                    set shape [list $layer [expr {$centre - $half}] [expr {$y0 + $shift}] \
+                        [expr {$centre + $half}] [expr {$y1 + $shift}]]
+                }
+            }
+            dict set moved $name [list $shape]
+        }
+        puts [format "floorplan: %d pins on the %s edge scaled by %.4f, from %.3f to %.3f um" [llength $pins] $edge \
+            $ratio [expr {[lindex $chosen 0] / double($dbu)}] [expr {[lindex $chosen end] / double($dbu)}]]
+    }
+    set pin_shapes $moved
+}
 
 set placed_pins 0
 foreach bterm [$block getBTerms] {

@@ -90,6 +90,35 @@ cut_usage "corner cut" [expr {[$die xMax] / 2}]
 set check [[$block findInst u_check_b0.u_macro] getBBox]
 cut_usage "check macros" [expr {([$check xMin] + [$check xMax]) / 2}]
 
+# The same count just outside each macro face within 24 um of the line, where the macros close M2 and M4.
+# A face that abuts another macro is no face.
+set line_x [expr {[$die xMax] / 2}]
+set reach  [expr {24 * [$tech getDbUnitsPerMicron]}]
+set south_macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] < $top_y} {
+        lappend south_macros [$inst getBBox]
+    }
+}
+set faces {}
+foreach box $south_macros {
+    foreach x [list [expr {[$box xMin] - 1}] [expr {[$box xMax] + 1}]] {
+        if {abs($x - $line_x) > $reach} continue
+        set inside 0
+        foreach other $south_macros {
+            if {$x > [$other xMin] && $x < [$other xMax]} {
+                set inside 1
+            }
+        }
+        if {!$inside} {
+            dict set faces $x 1
+        }
+    }
+}
+foreach x [lsort -integer [dict keys $faces]] {
+    cut_usage [format "face at x %.2f" [expr {double($x) / [$tech getDbUnitsPerMicron]}]] $x
+}
+
 # ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------

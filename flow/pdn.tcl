@@ -19,6 +19,36 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set bump_pitch 50.0
 set bump_pad   16.0
 set bump_first {VDD {9.7 22.2} VSS {34.7 22.2}}
+set half_pad   [expr {$bump_pad / 2.0}]
+
+# pad centres of each rail wholly over the L
+set pads {VDD {} VSS {}}
+set bump_lattice [layout_value bump_lattice {}]
+if {$bump_lattice eq ""} {
+    foreach net_name {VDD VSS} {
+        lassign [dict get $bump_first $net_name] first_x first_y
+        for {set x $first_x} {$x + $half_pad <= $width} {set x [expr {$x + $bump_pitch}]} {
+            for {set y $first_y} {$y + $half_pad <= $height} {set y [expr {$y + $bump_pitch}]} {
+                if {$x + $half_pad > $half_x && $y + $half_pad > $half_y} continue
+                dict lappend pads $net_name [list $x $y]
+            }
+        }
+    }
+} else {
+    # A layout file gives a lattice of pads at half the pitch along each row, the rails alternating along
+    # each row and from row to row, so that pads of one rail stay a pitch apart in x and about 56 um
+    # apart between rows.
+    lassign $bump_lattice first_x first_y
+    set step [expr {$bump_pitch / 2.0}]
+    for {set j 0} {$first_y + $j * $bump_pitch + $half_pad <= $height} {incr j} {
+        set y [expr {$first_y + $j * $bump_pitch}]
+        for {set i 0} {$first_x + $i * $step + $half_pad <= $width} {incr i} {
+            set x [expr {$first_x + $i * $step}]
+            if {$x + $half_pad > $half_x && $y + $half_pad > $half_y} continue
+            dict lappend pads [expr {($i + $j) % 2 ? "VSS" : "VDD"}] [list $x $y]
+        }
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Core grid
@@ -40,6 +70,13 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 5.706 -pitch 12.5 -off
 set m9_pitch [expr {$bump_pitch / 9.0}]
 set m9_width [expr {$m9_pitch / 2.0 - 1.0}]
 set m9_offset [expr {fmod([lindex [dict get $bump_first VDD] 0] - $m9_width / 2.0, $m9_pitch)}]
+
+# With the rails alternating along each pad row, a pattern centred on the pad columns would put half the
+# pads on the other rail's strap. A quarter pitch further, every pad stands midway between a VDD and a VSS
+# strap and covers three of its own.
+if {$bump_lattice ne ""} {
+    set m9_offset [expr {fmod([lindex $bump_lattice 0] + $m9_pitch / 4.0 - $m9_width / 2.0, $m9_pitch)}]
+}
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.5
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing 1.0 -pitch $m9_pitch -offset $m9_offset
 
@@ -79,9 +116,7 @@ pdngen
 # is fed where the bumps are. The pin is drawn as the strap metal of its net under the pad, one box a
 # strap, since a pin shape with no metal of its net beneath it is a port that is not drawn.
 set pad_layer [$tech findLayer M9]
-set half_pad  [expr {$bump_pad / 2.0}]
 foreach net_name {VDD VSS} {
-    lassign [dict get $bump_first $net_name] first_x first_y
     set net [$block findNet $net_name]
     set straps {}
     foreach swire [$net getSWires] {
@@ -92,33 +127,31 @@ foreach net_name {VDD VSS} {
         }
     }
     set count 0
-    for {set x $first_x} {$x + $half_pad <= $width} {set x [expr {$x + $bump_pitch}]} {
-        for {set y $first_y} {$y + $half_pad <= $height} {set y [expr {$y + $bump_pitch}]} {
-            if {$x + $half_pad > $half_x && $y + $half_pad > $half_y} continue
-            set pad [list [um [expr {$x - $half_pad}]] [um [expr {$y - $half_pad}]] \
-                [um [expr {$x + $half_pad}]] [um [expr {$y + $half_pad}]]]
-            set bterm [odb::dbBTerm_create $net "${net_name}_bump_$count"]
-            $bterm setIoType INOUT
-            $bterm setSigType [$net getSigType]
-            set bpin [odb::dbBPin_create $bterm]
-            set boxes 0
-            foreach strap $straps {
-                set x0 [expr {max([lindex $pad 0], [lindex $strap 0])}]
-                set y0 [expr {max([lindex $pad 1], [lindex $strap 1])}]
-                set x1 [expr {min([lindex $pad 2], [lindex $strap 2])}]
-                set y1 [expr {min([lindex $pad 3], [lindex $strap 3])}]
-                if {$x1 - $x0 >= [um 1.0] && $y1 > $y0} {
-                    odb::dbBox_create $bpin $pad_layer $x0 $y0 $x1 $y1
-                    incr boxes
-                }
+    foreach centre [dict get $pads $net_name] {
+        lassign $centre x y
+        set pad [list [um [expr {$x - $half_pad}]] [um [expr {$y - $half_pad}]] \
+            [um [expr {$x + $half_pad}]] [um [expr {$y + $half_pad}]]]
+        set bterm [odb::dbBTerm_create $net "${net_name}_bump_$count"]
+        $bterm setIoType INOUT
+        $bterm setSigType [$net getSigType]
+        set bpin [odb::dbBPin_create $bterm]
+        set boxes 0
+        foreach strap $straps {
+            set x0 [expr {max([lindex $pad 0], [lindex $strap 0])}]
+            set y0 [expr {max([lindex $pad 1], [lindex $strap 1])}]
+            set x1 [expr {min([lindex $pad 2], [lindex $strap 2])}]
+            set y1 [expr {min([lindex $pad 3], [lindex $strap 3])}]
+            if {$x1 - $x0 >= [um 1.0] && $y1 > $y0} {
+                odb::dbBox_create $bpin $pad_layer $x0 $y0 $x1 $y1
+                incr boxes
             }
-            if {$boxes == 0} {
-                error "floorplan: no $net_name strap under the bump at ($x, $y)"
-            }
-            $bpin setPlacementStatus FIRM
-            puts [format "floorplan: %s bump %2d at (%5.1f, %5.1f) on %d straps" $net_name $count $x $y $boxes]
-            incr count
         }
+        if {$boxes == 0} {
+            error "floorplan: no $net_name strap under the bump at ($x, $y)"
+        }
+        $bpin setPlacementStatus FIRM
+        puts [format "floorplan: %s bump %2d at (%5.1f, %5.1f) on %d straps" $net_name $count $x $y $boxes]
+        incr count
     }
     puts "floorplan: $count $net_name bumps over the L"
 }

@@ -46,6 +46,27 @@ set_dont_use {
 # ----------------------------------------------------------------------------
 # Configuration
 # ----------------------------------------------------------------------------
+# A layout file (LAYOUT_FILE) holds one key and its values a line. The floorplan, grid and spare scripts
+# take each entry that it gives in place of release 1.3's value.
+set ::layout {}
+if {[info exists ::env(LAYOUT_FILE)] && $::env(LAYOUT_FILE) ne ""} {
+    set layout_file [open $::env(LAYOUT_FILE)]
+    while {[gets $layout_file line] >= 0} {
+        set line [string trim [regsub {#.*} $line ""]]
+        if {$line ne ""} {
+            dict set ::layout [lindex $line 0] [lrange $line 1 end]
+        }
+    }
+    close $layout_file
+}
+
+proc layout_value {key default} {
+    if {[dict exists $::layout $key]} {
+        return [dict get $::layout $key]
+    }
+    return $default
+}
+
 # A grade other than release 1.3 brings its own settings (GRADE_TCL), which may redefine grade_hook; each
 # stage calls it at fixed points, and release 1.3's build reads no such file.
 proc grade_hook {point} {}

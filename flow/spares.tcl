@@ -53,7 +53,7 @@ set site_width    [[[lindex [$block getRows] 0] getSite] getWidth]
 # ----------------------------------------------------------------------------
 # Lanes and strip are the fences. The corner is the unfenced logic outside the macro block and the
 # neighbour's quarter: a band between the tag row and the master fence, and a column between the check
-# macros and the checker fence. Macro channels get no island.
+# macros and the checker fence. Macro channels get no island unless a layout file names them.
 proc region_box {name} {
     set region [$::block findRegion $name]
     set box [lindex [$region getBoundaries] 0]
@@ -87,6 +87,34 @@ lset checker_box 1 [expr {max([lindex $checker_box 1], [$core yMin])}]
 set corner_boxes [list \
     [list [$core xMin] $macro_y1 $half_x [lindex $master_box 1]] \
     [list $macro_x1 [$core yMin] [lindex $checker_box 0] $half_y]]
+set master_boxes  [list $master_box]
+set checker_boxes [list $checker_box]
+
+# A layout file names the corner's boxes, and the macro channels that hold logic, whose islands join the
+# corner's. Its fences may have several boxes, each of which gets a grid of its own.
+proc um_boxes {values} {
+    set boxes {}
+    foreach {x0 y0 x1 y1} $values {
+        lappend boxes [list [expr {round($x0 * $::dbu)}] [expr {round($y0 * $::dbu)}] \
+                            [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}]]
+    }
+    return $boxes
+}
+
+proc region_boxes {name} {
+    set boxes {}
+    foreach box [[$::block findRegion $name] getBoundaries] {
+        lappend boxes [list [$box xMin] [expr {max([$box yMin], [[$::block getCoreArea] yMin])}] \
+                            [$box xMax] [expr {min([$box yMax], [[$::block getCoreArea] yMax])}]]
+    }
+    return $boxes
+}
+
+if {[dict exists $::layout spare_corner]} {
+    set corner_boxes  [concat [um_boxes [layout_value spare_corner {}]] [um_boxes [layout_value spare_channel {}]]]
+    set master_boxes  [region_boxes master]
+    set checker_boxes [region_boxes checker]
+}
 
 # ----------------------------------------------------------------------------
 # Grid
@@ -287,8 +315,8 @@ proc island {region index group spot} {
 }
 
 set plan [list \
-    master  [[lindex [[$block findRegion master]  getGroups] 0] getName] [list $master_box]  grid \
-    checker [[lindex [[$block findRegion checker] getGroups] 0] getName] [list $checker_box] grid \
+    master  [[lindex [[$block findRegion master]  getGroups] 0] getName] $master_boxes  grid \
+    checker [[lindex [[$block findRegion checker] getGroups] 0] getName] $checker_boxes grid \
     strip   [[lindex [[$block findRegion strip]   getGroups] 0] getName] [list $strip_box]   strip \
     corner  ""                                                           $corner_boxes      grid]
 
