@@ -45,7 +45,7 @@ ci-early:
 # Every DEF after global placement must hold the spare islands, so those runs pass --spares as the second
 # argument. The scan swap DEF comes before the spare stage.
 floorplan_check = $(ODB_PYTHON) scripts/check_floorplan.py --def $(1) --floorplan-def $(SWAP_DEF) $(VIEWS) \
-    --settings $(FLOW_SETTINGS) --chains $(2)
+    --settings $(FLOW_SETTINGS) --chains $(LAYOUT_ARG) $(2)
 
 check-floorplan:
 	mkdir -p $(CHECKS)
@@ -57,9 +57,15 @@ check-floorplan:
 # item into a failing one.
 FLOORPLAN_FAULTS := notch/cells pins/mst notch/routing_blockages
 
+# A layout file adds its own: a checker fence box 33 um from the master fence, a VDD bump pin taken out and
+# a check macro moved into the band along x = W/2 and the pin room below the notch edge.
+ifneq ($(LAYOUT_FILE),)
+FLOORPLAN_FAULTS += fence/separation_plan bumps/count macros/band macros/notch_pins
+endif
+
 check-floorplan-fault:
 	mkdir -p $(CHECKS)
-	$(ODB_PYTHON) scripts/plant_floorplan_fault.py --def $(SWAP_DEF) $(VIEWS) --out $(CHECKS)/floorplan_fault.def \
+	$(ODB_PYTHON) scripts/plant_floorplan_fault.py --def $(SWAP_DEF) $(VIEWS) --out $(CHECKS)/floorplan_fault.def $(LAYOUT_ARG) \
 	    > $(CHECKS)/floorplan_fault_plant.log 2>&1 || { tail -20 $(CHECKS)/floorplan_fault_plant.log; exit 1; }
 	-$(call floorplan_check,$(SWAP_DEF)) > $(CHECKS)/floorplan_clean.log 2>&1
 	! $(call floorplan_check,$(CHECKS)/floorplan_fault.def) > $(CHECKS)/floorplan_fault.log 2>&1
@@ -72,7 +78,7 @@ SCAN_FAULTS := scan/enable scan/stitched
 
 check-scan-fault:
 	mkdir -p $(CHECKS)
-	$(ODB_PYTHON) scripts/plant_floorplan_fault.py --scan --def $(CI_DEF) $(VIEWS) --out $(CHECKS)/scan_fault.def \
+	$(ODB_PYTHON) scripts/plant_floorplan_fault.py --scan --def $(CI_DEF) $(VIEWS) --out $(CHECKS)/scan_fault.def $(LAYOUT_ARG) \
 	    > $(CHECKS)/scan_fault_plant.log 2>&1 || { tail -20 $(CHECKS)/scan_fault_plant.log; exit 1; }
 	-$(call floorplan_check,$(CI_DEF),--spares) > $(CHECKS)/scan_clean.log 2>&1
 	! $(call floorplan_check,$(CHECKS)/scan_fault.def,--spares) > $(CHECKS)/scan_fault.log 2>&1
@@ -90,11 +96,17 @@ SPARE_ITEMS  := gate:spare/masters gate:spare/islands tie:spare/ties group:spare
 SPARE_WIDE   := s/ INVx2_/ INVx13_/;s/ NAND2x1_/ NAND2x2_/;s/ NOR2x1_/ NOR2x2_/;s/ BUFx4_/ BUFx16f_/; \
                 s/ AND2x2_/ AND2x6_/;s/ OR2x2_/ OR2x6_/;s/ XOR2xp5_/ XOR2x2_/;s/ SDFHx1_/ SDFHx4_/
 
+# A layout file's data channels hold corner islands. Those of one channel taken out must fail the corner's reach.
+ifneq ($(LAYOUT_FILE),)
+SPARE_FAULTS += channel
+SPARE_ITEMS  += channel:spare/reach_corner
+endif
+
 check-spare-fault:
 	mkdir -p $(CHECKS)
 	-$(call floorplan_check,$(CI_DEF),--spares) > $(CHECKS)/spare_clean.log 2>&1
 	for fault in $(SPARE_FAULTS); do \
-	    $(ODB_PYTHON) scripts/plant_floorplan_fault.py --spare $$fault --def $(CI_DEF) $(VIEWS) \
+	    $(ODB_PYTHON) scripts/plant_floorplan_fault.py --spare $$fault --def $(CI_DEF) $(VIEWS) $(LAYOUT_ARG) \
 	        --out $(CHECKS)/spare_$$fault.def > $(CHECKS)/spare_$${fault}_plant.log 2>&1 \
 	        || { tail -20 $(CHECKS)/spare_$${fault}_plant.log; exit 1; }; \
 	    ! $(call floorplan_check,$(CHECKS)/spare_$$fault.def,--spares) > $(CHECKS)/spare_$$fault.log 2>&1 || exit 1; \
@@ -124,11 +136,11 @@ check-vt-fault:
 # ----------------------------------------------------------------------------
 # The committed sources follow the grid and the outline, so CI writes them again and compares.
 power-sources:
-	$(ODB_PYTHON) scripts/power_sources.py --def $(CI_DEF) $(VIEWS) --out $(SOURCES)
+	$(ODB_PYTHON) scripts/power_sources.py --def $(CI_DEF) $(VIEWS) --out $(SOURCES) $(LAYOUT_ARG)
 
 check-power-sources:
 	mkdir -p $(CHECKS)
-	$(ODB_PYTHON) scripts/power_sources.py --def $(CI_DEF) $(VIEWS) --out $(CHECKS)/$(notdir $(SOURCES)) \
+	$(ODB_PYTHON) scripts/power_sources.py --def $(CI_DEF) $(VIEWS) --out $(CHECKS)/$(notdir $(SOURCES)) $(LAYOUT_ARG) \
 	    > $(CHECKS)/power_sources.log 2>&1; status=$$?; grep -v '^\[' $(CHECKS)/power_sources.log; exit $$status
 	diff $(SOURCES) $(CHECKS)/$(notdir $(SOURCES))
 
@@ -136,11 +148,13 @@ check-power-sources:
 # CI
 # ----------------------------------------------------------------------------
 # Every step runs, so that one failure does not hide the next. A step that needs an earlier one's
-# output fails with it. The 937.5 MHz grade is taken through global placement with its own constraints.
+# output fails with it. The 937.5 MHz grade is taken through global placement with its own constraints, and
+# the compact derivative with its own outline, whose floorplan, feed points and floorplan faults are checked.
 CI_STEPS := ci-function ci-flow equiv ci-early check-floorplan check-floorplan-fault check-scan-fault \
             check-spare-fault check-vt check-vt-fault check-power-sources check-comparator-netlist \
             check-comparator-netlist-fault check-comparator-faults check-comparator-faults-fault check-comparator-rule check-comparator-rule-fault \
-            ci-eco2 grade-ci-flow grade-ci-early
+            ci-eco2 grade-ci-flow grade-ci-early compact-ci-flow compact-ci-early compact-check-floorplan \
+            compact-check-floorplan-fault compact-check-power-sources
 
 ci:
 	@mkdir -p $(CHECKS); rm -f $(CHECKS)/ci_summary.txt $(CHECKS)/ci_steps.txt; passed=0; failed=0; \

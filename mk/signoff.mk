@@ -29,19 +29,27 @@ SIGNOFF_STEPS := views signoff-run equiv-final equiv-final-fault ir-maps layout-
 GRADE_STEPS := grade-views grade-signoff-run grade-equiv-final grade-equiv-final-fault grade-equiv-grade-paired \
                grade-equiv-grade-fault $(GRADE_SIGNOFF_STEPS)
 
-# Release 1.3 to GDS, the ECO on it and the grade, then the three sign-offs and every own check. The grade's
-# steps run beside the others in a sequence of their own, so that two sign-off runs at most share the machine
-# and the whole run takes about the time of the longer sequence.
-signoff: gds eco2-gds grade-gds
+# The compact derivative's steps run in its own build folder too (mk/compact.mk, mk/compact_checks.mk).
+COMPACT_STEPS := compact-views compact-signoff-run compact-equiv-final compact-equiv-final-fault \
+                 compact-equiv-grade-paired compact-equiv-grade-fault $(COMPACT_SIGNOFF_STEPS)
+
+ALL_STEPS = $(SIGNOFF_STEPS) $(GRADE_STEPS) $(COMPACT_STEPS)
+
+# Release 1.3 to GDS, the ECO on it, the grade and the derivative, then the four sign-offs and every own
+# check. The grade's and the derivative's steps run beside the others in sequences of their own, so that
+# the whole run takes about the time of the longest sequence.
+signoff: gds eco2-gds grade-gds compact-gds
 	@mkdir -p $(CHECKS); rm -f $(CHECKS)/signoff_steps.txt $(CHECKS)/signoff_steps_*.txt
 	@$(MAKE) --no-print-directory signoff-sequence SEQUENCE=base STEPS="$(SIGNOFF_STEPS)" > $(CHECKS)/signoff_base.log 2>&1 & \
 	$(MAKE) --no-print-directory signoff-sequence SEQUENCE=grade STEPS="$(GRADE_STEPS)" > $(CHECKS)/signoff_grade.log 2>&1 & \
+	$(MAKE) --no-print-directory signoff-sequence SEQUENCE=compact STEPS="$(COMPACT_STEPS)" > $(CHECKS)/signoff_compact.log 2>&1 & \
 	wait
-	@cat $(CHECKS)/signoff_base.log $(CHECKS)/signoff_grade.log
-	@cat $(CHECKS)/signoff_steps_base.txt $(CHECKS)/signoff_steps_grade.txt > $(CHECKS)/signoff_steps.txt
-	@test $$(grep -c '^PASS ' $(CHECKS)/signoff_steps.txt) -eq $(words $(SIGNOFF_STEPS) $(GRADE_STEPS)) && \
+	@cat $(CHECKS)/signoff_base.log $(CHECKS)/signoff_grade.log $(CHECKS)/signoff_compact.log
+	@cat $(CHECKS)/signoff_steps_base.txt $(CHECKS)/signoff_steps_grade.txt $(CHECKS)/signoff_steps_compact.txt \
+	    > $(CHECKS)/signoff_steps.txt
+	@test $$(grep -c '^PASS ' $(CHECKS)/signoff_steps.txt) -eq $(words $(ALL_STEPS)) && \
 	    ! grep -q '^FAIL ' $(CHECKS)/signoff_steps.txt && \
-	    echo "make signoff: $(words $(SIGNOFF_STEPS) $(GRADE_STEPS)) of $(words $(SIGNOFF_STEPS) $(GRADE_STEPS)) steps passed"
+	    echo "make signoff: $(words $(ALL_STEPS)) of $(words $(ALL_STEPS)) steps passed"
 
 # Every step of a sequence runs, so that one failure does not hide the next.
 signoff-sequence:
@@ -96,7 +104,7 @@ equiv-final-fault: equiv-final
 # IR drop maps
 # ----------------------------------------------------------------------------
 IR_DIR   := $(SIGNOFF_DIR)/ir
-IR_MAP   := python3 scripts/ir_map.py --def $(FINAL_DEF) --lef $(MACRO_LEFS)
+IR_MAP   := python3 scripts/ir_map.py --def $(FINAL_DEF) --lef $(MACRO_LEFS) $(LAYOUT_ARG)
 IR_FAULT  = $(CHECKS)/ir_map_fault
 
 ir-maps:
@@ -120,7 +128,7 @@ ir-maps-fault:
 # ----------------------------------------------------------------------------
 # Layout picture
 # ----------------------------------------------------------------------------
-LAYOUT_PICTURE := python3 scripts/layout_picture.py --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+LAYOUT_PICTURE := python3 scripts/layout_picture.py --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LAYOUT_ARG)
 PICTURE_FAULT   = $(CHECKS)/layout_picture_fault
 
 layout-picture:

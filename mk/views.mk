@@ -34,7 +34,8 @@ views: $(VIEW_FILES)
 # ----------------------------------------------------------------------------
 # The views take the routed database as it stands and never rebuild it: its files are summed into the
 # stamp rather than named as prerequisites, so that no stage of the flow is remade from here.
-$(VIEWS_DIR)/inputs.sha1: $(SETUP) flow/views.tcl flow/views_liberty.tcl scripts/views_lef.py FORCE
+$(VIEWS_DIR)/inputs.sha1: $(SETUP) flow/views.tcl flow/views_liberty.tcl scripts/views_lef.py scripts/layout_file.py \
+                          $(LAYOUT_FILE) FORCE
 	@for file in $(VIEW_DATABASE); do \
 	    test -f $$file || { echo "views: no $$file, make final and gds first"; exit 1; }; \
 	done
@@ -58,7 +59,7 @@ $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).pg.v 
 	@$(call layout,flow/views.tcl,$(VIEWS_WORK)/views.log)
 	@grep '^views:' $(VIEWS_WORK)/views.log
 	@python3 scripts/views_lef.py --abstract $(VIEWS_WORK)/abstract.lef --geometry $(VIEWS_WORK)/geometry.txt \
-	    --out $(VIEWS_DIR)/$(DESIGN).lef
+	    --out $(VIEWS_DIR)/$(DESIGN).lef $(LAYOUT_ARG)
 
 # Sign-off reads the committed constraints in one session a corner, and each session finds its own
 # reference register for the port delays. The files are therefore handed off as they stand, under a header.
@@ -93,7 +94,7 @@ $(VIEWS_CHECK)/model_%.txt: $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_WORK)/top.v flo
 
 # $(call views_check,lef,corner arguments)
 views_check = python3 scripts/views_check.py check --rtl rtl/$(DESIGN).sv --module $(DESIGN) --spec doc/spec.rst \
-    --lef $(1) --tolerance $(VIEW_TOLERANCE) $(2)
+    --lef $(1) --tolerance $(VIEW_TOLERANCE) $(LAYOUT_ARG) $(2)
 VIEW_PAIRS := $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(VIEWS_CHECK)/block_$(corner).txt \
     $(VIEWS_CHECK)/model_$(corner).txt $(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
 
@@ -191,10 +192,11 @@ views-clock-fault: $(VIEW_CLOCK_TABLES) $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(DESIGN)_
 # Committed copies
 # ----------------------------------------------------------------------------
 # The LEF, the models and the mode constraints are committed in views/ for the top, and sign-off
-# compares them with the ones just built.
+# compares them with the ones just built. A configuration with a layout file has pins and bumps of its own,
+# so its folder takes its own LEF as well.
 views-commit: $(VIEW_HANDOFF)
 	@mkdir -p $(VIEW_COMMITTED)
-ifeq ($(VIEW_COMMITTED),views)
+ifneq ($(filter views,$(VIEW_COMMITTED))$(LAYOUT_FILE),)
 	@cp $^ $(VIEW_COMMITTED)/
 	@echo "views-commit: $(notdir $^) copied into $(VIEW_COMMITTED)/"
 else

@@ -13,6 +13,9 @@ from pathlib import Path
 import odb
 from openroad import Design, Tech
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from layout_file import Layout as LayoutFile  # noqa: E402
+
 SIGNAL_TOP_LAYER = "M7"
 SUPPLY_LAYERS = ("M8", "M9")
 FENCE_GAP_UM = 30.0
@@ -24,6 +27,26 @@ SPARE_REACH_UM = 15.0
 SPARE_SPLIT_UM = 1.0
 SPARE_TOTAL = (40, 50)
 MACRO_EDGE_UM = 2.0
+UTILIZATION_PCT = 53.0
+BUMP_PADS_PER_RAIL = 12
+BUMP_PITCH_UM = 50.0
+BUMP_STRAPS = 3
+BUMP_LAYER = "M9"
+
+# Compact derivative, judged only with a layout file
+LAYOUT_UTILIZATION_PCT = 65.0
+LAYOUT_SPARE_TOTAL = (50, 60)
+LAYOUT_SPARE_LANE = (12, 16)
+# The derivative's L is 17% smaller and its pin channels hold islands of their own (eight more than release
+# 1.3's pool), so the same islands take about 0.42 points of it.
+LAYOUT_SPARE_UTILIZATION_PCT = 0.45
+PIN_ROOM_UM = 5.0
+CHANNEL_LAYERS = ("M3", "M5")
+BAND_UM = 7.0
+BAND_SHARE = 0.90
+NOTCH_PIN_ROOM_UM = 11.0
+FENCE_PLAN_GAP_UM = 35.0
+FENCE_DENSITY_PCT = (55.0, 65.0)
 
 PIN_SIDES = [
     (r"mst_", {"west"}),
@@ -97,6 +120,20 @@ class Box:
         return f"({self.x0:.2f} {self.y0:.2f}) ({self.x1:.2f} {self.y1:.2f})"
 
 
+def free_area(boxes, holes=()):
+    """Area covered by the boxes and by none of the holes."""
+    xs = sorted({v for b in [*boxes, *holes] for v in (b.x0, b.x1)})
+    ys = sorted({v for b in [*boxes, *holes] for v in (b.y0, b.y1)})
+    total = 0.0
+    for x0, x1 in zip(xs, xs[1:]):
+        for y0, y1 in zip(ys, ys[1:]):
+            x, y = (x0 + x1) / 2, (y0 + y1) / 2
+            if any(b.x0 <= x <= b.x1 and b.y0 <= y <= b.y1 for b in boxes) and \
+                    not any(h.x0 <= x <= h.x1 and h.y0 <= y <= h.y1 for h in holes):
+                total += (x1 - x0) * (y1 - y0)
+    return total
+
+
 def covered(area, boxes, steps=24):
     """True when every point of a grid over the area lies in one of the boxes."""
     for i in range(steps + 1):
@@ -110,6 +147,21 @@ def covered(area, boxes, steps=24):
 
 def plain(name):
     return name.replace("\\", "")
+
+
+# ----------------------------------------------------------------------------
+# Layout file
+# ----------------------------------------------------------------------------
+class Layout(LayoutFile):
+    """The layout file's entries, with its boxes as Box objects"""
+
+    def number(self, key, default=None):
+        values = self.numbers(key)
+        return values[0] if values else default
+
+    def boxes(self, key):
+        values = self.numbers(key)
+        return [Box(*values[i:i + 4]) for i in range(0, len(values) - 3, 4)]
 
 
 # A spare cell joins the lane of its island's region. Those of the strip and the corner are shared.
@@ -164,7 +216,7 @@ def areas(block, dbu, notch):
 
 
 # The spare stage follows the floorplan DEF, so the placed DEF's spares are added to its cells.
-def utilization(floorplan, placed, target, tolerance, report):
+def utilization(floorplan, placed, target, tolerance, report, spare_limit=SPARE_UTILIZATION_PCT):
     """The specification's figure counts the cells after the scan swap, taps and macros. The spares come after
     it, and their share is judged on its own against the planned 0.3 points."""
     cells, spares, count = floorplan["cells"], floorplan["spares"], floorplan["spare_count"]
@@ -183,9 +235,9 @@ def utilization(floorplan, placed, target, tolerance, report):
                 f" of L core, target {target:g} +- {tolerance:g}")
     if count:
         share = with_spares - own
-        report.item("utilization/spares", share <= SPARE_UTILIZATION_PCT,
+        report.item("utilization/spares", share <= spare_limit,
                     f"{with_spares:.1f}% with {count} spare cells of the {source} ({spares:.0f} um2), {share:.2f} points"
-                    f" over the design's own (at most {SPARE_UTILIZATION_PCT:g})")
+                    f" over the design's own (at most {spare_limit:g})")
 
 
 # ----------------------------------------------------------------------------
@@ -290,6 +342,89 @@ def pin_sides(block, dbu, die, notch, report):
     return pins
 
 
+def abstract_pins(path):
+    """Signal pins of a LEF abstract as name: (layer, box), with the abstract's width."""
+    pins, width, name, use, layer = {}, None, None, None, None
+    for line in path.read_text().splitlines():
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "SIZE" and width is None:
+            width = float(words[1])
+        elif words[0] == "PIN":
+            name, use, layer = plain(words[1]), "SIGNAL", None
+        elif name and words[0] == "USE":
+            use = words[1]
+        elif name and words[0] == "LAYER":
+            layer = words[1]
+        elif name and words[0] == "RECT" and use == "SIGNAL" and name not in pins:
+            pins[name] = (layer, Box(*map(float, words[1:5])))
+        elif name and words[:2] == ["END", name]:
+            name = None
+    return pins, width
+
+
+def edge_of(box, die, notch):
+    """The edge of the L nearest to a pin, without the tolerance of side_of, which lets a pin at the inner
+    corner count for two edges."""
+    edges = [("west", Box(die.x0, die.y0, die.x0, die.y1)), ("south", Box(die.x0, die.y0, die.x1, die.y0)),
+             ("north", Box(die.x0, die.y1, notch.x0, die.y1)), ("east", Box(die.x1, die.y0, die.x1, notch.y0)),
+             ("notch", Box(notch.x0, notch.y0, notch.x0, die.y1)), ("notch", Box(notch.x0, notch.y0, die.x1, notch.y0))]
+    return min(edges, key=lambda edge: box.distance(edge[1]))[0]
+
+
+def along(box, edge, notch):
+    """Position along the edge. The notch's runs down its west edge and then east along its south edge."""
+    x, y = box.centre
+    if edge in ("west", "east"):
+        return y
+    if edge == "notch":
+        return (x - notch.x0) - (y - notch.y0)
+    return x
+
+
+def pins_abstract(block, dbu, die, notch, pins, path, report):
+    """A layout of another width keeps the abstract's pins on the same sides, in the same order and on the
+    same layers. Their positions are scaled and moved to free tracks, so they are only reported."""
+    if path is None or not path.is_file():
+        report.item("pins/abstract", False, f"no abstract {path}")
+        return
+    reference, width = abstract_pins(path)
+    if not reference or not width:
+        report.item("pins/abstract", False, f"no signal pins or no SIZE in {path}")
+        return
+    old_die = Box(0.0, 0.0, width, width)
+    old_notch = Box(width / 2, width / 2, width, width)
+    scale = die.width / width
+    layers = {name: next((shape.getTechLayer().getName() for bpin in bterm.getBPins() for shape in bpin.getBoxes()
+                          if shape.getTechLayer() is not None), None) for name, (bterm, _) in pins.items()}
+
+    missing = sorted(set(reference) ^ set(pins))
+    moved, relayered, offset = [], [], 0.0
+    edges, old_edges = {}, {}
+    for name in sorted(set(reference) & set(pins)):
+        layer, old_box = reference[name]
+        box = pins[name][1]
+        side, old_side = edge_of(box, die, notch), edge_of(old_box, old_die, old_notch)
+        if side != old_side:
+            moved.append(f"{name} on the {side} edge, was {old_side}")
+        if layers[name] != layer:
+            relayered.append(f"{name} on {layers[name]}, was {layer}")
+        if side == old_side:
+            edges.setdefault(side, []).append((along(box, side, notch), name))
+            old_edges.setdefault(side, []).append((along(old_box, side, old_notch), name))
+        if side in ("west", "east"):
+            offset = max(offset, abs(box.centre[1] - scale * old_box.centre[1]))
+        elif side in ("north", "south"):
+            offset = max(offset, abs(box.centre[0] - scale * old_box.centre[0]))
+    reordered = [side for side in edges if [name for _, name in sorted(edges[side])] != [name for _, name in sorted(old_edges[side])]]
+    faults = [f"{len(missing)} pins in one only"] * bool(missing) + moved + relayered + [f"order differs on the {side} edge" for side in sorted(reordered)]
+    report.item("pins/abstract", not faults,
+                f"{len(set(reference) & set(pins))} pins of {path} on the same sides and layers and in the same order along"
+                f" {len(edges)} edges, {len(faults)} faults; at most {offset:.2f} um from the position scaled by {scale:.4f}"
+                + (f": {'; '.join(faults[:3])}" if faults else ""))
+
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
@@ -318,7 +453,74 @@ def facing_pair(report, name, left, right, dbu, least_gap):
                 f" channel {gap:.2f} um (at least {least_gap:g})")
 
 
-def macros(block, dbu, die, notch, report):
+def channel_need(block, master):
+    """Width of pin channel that two facing macros need on the vertical pin layers."""
+    tech = block.getTech()
+    tech_dbu = tech.getDbUnitsPerMicron()
+    per_um = sum(tech_dbu / tech.findLayer(name).getPitch() for name in CHANNEL_LAYERS)
+    pins = sum(1 for mterm in master.getMTerms() if mterm.getSigType() == "SIGNAL")
+    return 2 * pins, per_um, 2 * pins / per_um
+
+
+def band_room(boxes, line, y0, y1, die):
+    """Free width west and east of x = line at each y between y0 and y1, with the share of y where both reach the band."""
+    cuts = sorted({y0, y1, *(v for b in boxes for v in (b.y0, b.y1) if y0 < v < y1)})
+    spans = []
+    for low, high in zip(cuts, cuts[1:]):
+        y = (low + high) / 2
+        across = [b for b in boxes if b.y0 < y < b.y1]
+        west = min((0.0 if b.x1 > line else line - b.x1 for b in across if b.x0 < line), default=line - die.x0)
+        east = min((0.0 if b.x0 < line else b.x0 - line for b in across if b.x1 > line), default=die.x1 - line)
+        spans.append((high - low, west, east))
+    return spans
+
+
+def kept_width(spans, side, share):
+    """The widest room that one side keeps over at least the share of the span."""
+    total = sum(length for length, *_ in spans)
+    kept = 0.0
+    for length, *room in sorted(spans, key=lambda span: -span[1 + side]):
+        kept += length
+        if kept >= share * total - 1e-9:
+            return room[side]
+    return 0.0
+
+
+def check_macros(report, check, east_of_data, notch, layout, dbu):
+    """The layout file's arrangement of the check macros, side by side low in the south leg."""
+    boxes = [Box.of(check[(bank,)].getBBox(), dbu) for bank in (0, 1)]
+    sides = [pin_side(check[(bank,)], dbu) for bank in (0, 1)]
+    orients = [check[(bank,)].getOrient() for bank in (0, 1)]
+    xs, ys, wanted = layout.numbers("check_x"), layout.numbers("check_y"), layout.words("check_orient")
+    placed = len(xs) == 2 and len(ys) == 2 and all(abs(b.x0 - x) < 0.01 and abs(b.y0 - y) < 0.01 for b, x, y in zip(boxes, xs, ys))
+    report.item("macros/check", placed and (not wanted or orients == wanted) and abs(boxes[0].y0 - boxes[1].y0) < 0.01
+                and boxes[0].overlap(boxes[1]) == 0 and min(b.x0 for b in boxes) >= east_of_data and all(b.y1 <= notch.y0 for b in boxes),
+                f"at ({boxes[0].x0:.2f}, {boxes[0].y0:.2f}) and ({boxes[1].x0:.2f}, {boxes[1].y0:.2f}), {' and '.join(orients)},"
+                f" pins {sides[0]} and {sides[1]}; layout file x {' '.join(f'{x:g}' for x in xs)}, y {' '.join(f'{y:g}' for y in ys)},"
+                f" {' '.join(wanted) or 'any orientation'}; data rows end at x {east_of_data:.2f}")
+
+
+def macro_room(report, found, die, notch, dbu):
+    """The band along x = W/2 in the south leg, and the pin room below the notch edge."""
+    boxes = {name: Box.of(inst.getBBox(), dbu) for name, inst in found.items()}
+    line = (die.x0 + die.x1) / 2
+    spans = band_room(list(boxes.values()), line, die.y0, notch.y0, die)
+    total = sum(length for length, *_ in spans)
+    clear = sum(length for length, west, east in spans if min(west, east) >= BAND_UM - 0.001)
+    west, east = kept_width(spans, 0, BAND_SHARE), kept_width(spans, 1, BAND_SHARE)
+    report.item("macros/band", total > 0 and clear >= BAND_SHARE * total,
+                f"no macro within {BAND_UM:g} um of x = {line:.2f} over {100 * clear / total:.0f}% of y {die.y0:.2f} to {notch.y0:.2f}"
+                f" (at least {100 * BAND_SHARE:g}%); band {west:.2f} um west, {east:.2f} um east")
+
+    zone = Box(line, notch.y0 - NOTCH_PIN_ROOM_UM, die.x1, notch.y0)
+    inside = sorted(name for name, box in boxes.items() if box.overlap(zone) > 0)
+    below = max((box.y1 for box in boxes.values() if box.x1 > zone.x0), default=die.y0)
+    report.item("macros/notch_pins", not inside,
+                f"{len(inside)} macros in {zone}, the first {NOTCH_PIN_ROOM_UM:g} um below the notch edge;"
+                f" macros east of the line end at y {below:.2f}" + (f": {', '.join(inside)}" if inside else ""))
+
+
+def macros(block, dbu, die, notch, report, layout=None):
     found = {}
     for inst in block.getInsts():
         if inst.getMaster().isBlock():
@@ -338,6 +540,14 @@ def macros(block, dbu, die, notch, report):
         return
     box = {key: Box.of(inst.getBBox(), dbu) for key, inst in data.items()}
 
+    # A layout file's narrower channel must still hold the facing pins on the vertical pin layers.
+    least_channel = DATA_CHANNEL_UM
+    if layout:
+        pins, per_um, need = channel_need(block, data[(0, 0)].getMaster())
+        least_channel = math.ceil(max(PIN_ROOM_UM, need) * 100) / 100
+        report.note(f"data channel: {pins} signal pins of a pair over {per_um:.1f} tracks/um on {', '.join(CHANNEL_LAYERS)}"
+                    f" need {need:.2f} um, pin room {PIN_ROOM_UM:g} um; the layout file gives {layout.number('data_channel', 0):g} um")
+
     # Data rows
     quarter = Box(die.x0, die.y0, notch.x0, notch.y0)
     for bank in (0, 1):
@@ -345,17 +555,20 @@ def macros(block, dbu, die, notch, report):
         report.item(f"macros/data_row{bank}", max(b.y0 for b in row) - min(b.y0 for b in row) < 0.01 and all(b.inside(quarter) for b in row),
                     f"bank {bank} at y {row[0].y0:.2f} to {row[0].y1:.2f}, in the southwest quarter")
         for first in (0, 2):
-            facing_pair(report, f"macros/data_b{bank}_w{first}{first + 1}", data[(bank, first)], data[(bank, first + 1)], dbu, DATA_CHANNEL_UM)
+            facing_pair(report, f"macros/data_b{bank}_w{first}{first + 1}", data[(bank, first)], data[(bank, first + 1)], dbu, least_channel)
     report.item("macros/data_banks", min(box[(1, way)].y0 for way in range(4)) >= max(box[(0, way)].y1 for way in range(4)),
                 "bank 1 above bank 0")
 
     # Check macros
-    stacked = [Box.of(check[(bank,)].getBBox(), dbu) for bank in (0, 1)]
-    sides = [pin_side(check[(bank,)], dbu) for bank in (0, 1)]
     east_of_data = max(b.x1 for b in box.values())
-    report.item("macros/check", abs(stacked[0].x0 - stacked[1].x0) < 0.01 and stacked[0].overlap(stacked[1]) == 0
-                and sides == ["east", "east"] and min(b.x0 for b in stacked) >= east_of_data and all(b.y1 <= notch.y0 for b in stacked),
-                f"x {stacked[0].x0:.2f} and {stacked[1].x0:.2f}, pins {sides[0]} and {sides[1]}, data rows end at x {east_of_data:.2f}")
+    if layout:
+        check_macros(report, check, east_of_data, notch, layout, dbu)
+    else:
+        stacked = [Box.of(check[(bank,)].getBBox(), dbu) for bank in (0, 1)]
+        sides = [pin_side(check[(bank,)], dbu) for bank in (0, 1)]
+        report.item("macros/check", abs(stacked[0].x0 - stacked[1].x0) < 0.01 and stacked[0].overlap(stacked[1]) == 0
+                    and sides == ["east", "east"] and min(b.x0 for b in stacked) >= east_of_data and all(b.y1 <= notch.y0 for b in stacked),
+                    f"x {stacked[0].x0:.2f} and {stacked[1].x0:.2f}, pins {sides[0]} and {sides[1]}, data rows end at x {east_of_data:.2f}")
 
     # Tag row
     tags = {key[0]: Box.of(inst.getBBox(), dbu) for key, inst in tag.items()}
@@ -366,22 +579,35 @@ def macros(block, dbu, die, notch, report):
     for first in (0, 2):
         facing_pair(report, f"macros/tag_w{first}{first + 1}", tag[(first,)], tag[(first + 1,)], dbu, 0.0)
 
+    if layout:
+        macro_room(report, found, die, notch, dbu)
+
 
 # ----------------------------------------------------------------------------
 # Fences
 # ----------------------------------------------------------------------------
-def fences(block, dbu, die, notch, report):
+def region_members(region):
+    members = {inst.getName(): inst for inst in region.getRegionInsts()}
+    for group in region.getGroups():
+        members.update((inst.getName(), inst) for inst in group.getInsts())
+    return members
+
+
+def lane_regions(block):
     """Each lane's region is the one that holds most of its cells. Repair buffers may join either."""
     regions, foreign = {}, {}
     for region in block.getRegions():
-        members = [inst.getName() for inst in region.getRegionInsts()]
-        for group in region.getGroups():
-            members += [inst.getName() for inst in group.getInsts()]
+        members = list(region_members(region))
         zones = Counter(zone_of(name) for name in members if zone_of(name) != "shared")
         if zones:
             zone = zones.most_common(1)[0][0]
             regions[zone] = region
             foreign[zone] = [plain(name) for name in members if zone_of(name) not in (zone, "shared")]
+    return regions, foreign
+
+
+def fences(block, dbu, die, notch, report, layout=None):
+    regions, foreign = lane_regions(block)
     for zone in ("u_master", "u_checker"):
         region = regions.get(zone)
         detail = f"region {region.getName()}, {region.getRegionType()}, {len(foreign[zone])} cells of the other lane" if region else "no region holds its cells"
@@ -391,6 +617,10 @@ def fences(block, dbu, die, notch, report):
     boxes = {zone: [Box.of(shape, dbu) for shape in region.getBoundaries()] for zone, region in regions.items()}
     gap = min(a.distance(b) for a in boxes["u_master"] for b in boxes["u_checker"])
     report.item("fence/separation", gap >= FENCE_GAP_UM, f"{gap:.1f} um between the lanes' regions (at least {FENCE_GAP_UM:g})")
+    if layout:
+        nearest = min(((a.distance(b), a, b) for a in boxes["u_master"] for b in boxes["u_checker"]), key=lambda entry: entry[0])
+        report.item("fence/separation_plan", gap >= FENCE_PLAN_GAP_UM,
+                    f"{gap:.2f} um between master box {nearest[1]} and checker box {nearest[2]} (at least {FENCE_PLAN_GAP_UM:g})")
 
     legs = {"u_master": Box(die.x0, notch.y0, notch.x0, die.y1), "u_checker": Box(notch.x0, die.y0, die.x1, notch.y0)}
     for zone, leg in legs.items():
@@ -401,6 +631,122 @@ def fences(block, dbu, die, notch, report):
         stray = [inst.getName() for inst in block.getInsts() if zone_of(inst.getName()) == zone and inst.isPlaced()
                  and not any(Box.of(inst.getBBox(), dbu).inside(b) for b in boxes[zone])]
         report.item(f"fence/{zone}_cells", not stray, f"{len(stray)} placed cells of {zone} outside its region" + (f", such as {plain(stray[0])}" if stray else ""))
+
+
+def is_logic(inst):
+    master = inst.getMaster()
+    return not master.isBlock() and not is_spare(inst) and not NOT_LOGIC.match(master.getName())
+
+
+def cell_area(inst, dbu):
+    master = inst.getMaster()
+    return master.getWidth() * master.getHeight() / dbu / dbu
+
+
+def densities(block, dbu, notch, layout):
+    """Logic cell area and free area of each lane's fence and of the corner with the data channels, in um2.
+    Flops count at the area of the master that the DEF gives them."""
+    regions, _ = lane_regions(block)
+    found = {}
+    for zone, region in regions.items():
+        cells = sum(cell_area(inst, dbu) for inst in region_members(region).values() if is_logic(inst))
+        found[zone] = (cells, free_area([Box.of(shape, dbu) for shape in region.getBoundaries()]))
+    fenced = [Box.of(shape, dbu) for region in block.getRegions() for shape in region.getBoundaries()]
+    blocked = [Box.of(inst.getBBox(), dbu) for inst in block.getInsts() if inst.getMaster().isBlock()]
+    blocked += [Box.of(blockage.getBBox(), dbu) for blockage in block.getBlockages() if not blockage.isSoft()]
+    corner = layout.boxes("spare_corner") + layout.boxes("spare_channel")
+    cells = sum(cell_area(inst, dbu) for inst in block.getInsts() if is_logic(inst) and inst.getGroup() is None and inst.getRegion() is None)
+    found["corner"] = (cells, free_area(corner, [*fenced, *blocked, notch]))
+    return found
+
+
+def fence_density(early, late, source, report):
+    """Judged on the floorplan DEF, where the netlist is the one that the fences were sized for. Later DEFs
+    carry repair buffers, so their figure is only reported."""
+    low, high = FENCE_DENSITY_PCT
+    for zone in ("u_master", "u_checker"):
+        cells, area = early.get(zone, (0.0, 0.0))
+        share = 100 * cells / area if area else 0.0
+        report.item(f"fence/density_{zone[2:]}", area > 0 and low <= share <= high,
+                    f"{share:.1f}% = {cells:.0f} um2 logic cells / {area:.0f} um2 of fence on the {source} ({low:g} to {high:g})")
+    cells, area = early["corner"]
+    report.note(f"corner density {100 * cells / area if area else 0.0:.1f}% = {cells:.0f} um2 unfenced logic cells"
+                f" / {area:.0f} um2 free of the corner and channel boxes, on the {source}")
+    if late is not None:
+        report.note("density on this DEF: " + ", ".join(f"{zone.replace('u_', '')} {100 * cells / area if area else 0.0:.1f}%"
+                                                       for zone, (cells, area) in late.items()))
+
+
+# ----------------------------------------------------------------------------
+# Bumps
+# ----------------------------------------------------------------------------
+def bump_pads(block, dbu):
+    pads = {"VDD": {}, "VSS": {}}
+    for bterm in block.getBTerms():
+        match = re.fullmatch(r"(VDD|VSS)_bump_\d+", plain(bterm.getName()))
+        if match:
+            shapes = [(shape.getTechLayer().getName() if shape.getTechLayer() is not None else None, Box.of(shape, dbu))
+                      for bpin in bterm.getBPins() for shape in bpin.getBoxes()]
+            pads[match[1]][plain(bterm.getName())] = (bterm.getNet().getName() if bterm.getNet() else None, shapes)
+    return pads
+
+
+def pad_centre(shapes):
+    """Centre of the strap boxes under a pad, which stands for the pad's own centre: the strap pattern repeats
+    at the pad pitch, so pads of one row measure alike."""
+    return Box(min(b.x0 for _, b in shapes), min(b.y0 for _, b in shapes), max(b.x1 for _, b in shapes), max(b.y1 for _, b in shapes)).centre
+
+
+def bumps(block, dbu, layout, report):
+    pads = bump_pads(block, dbu)
+    expected = int(layout.number("bump_pads_per_rail", 0)) if layout else BUMP_PADS_PER_RAIL
+    report.item("bumps/count", expected > 0 and all(len(pads[rail]) == expected for rail in pads),
+                f"VDD {len(pads['VDD'])}, VSS {len(pads['VSS'])} pads ({expected} per rail planned)")
+
+    centres = {rail: {name: pad_centre(shapes) for name, (_, shapes) in found.items() if shapes} for rail, found in pads.items()}
+    pairs = [(math.dist(centres[rail][a], centres[rail][b]), a, b) for rail in centres
+             for a in centres[rail] for b in centres[rail] if a < b]
+    nearest = min(pairs, default=(0.0, "none", "none"))
+    report.item("bumps/pitch", bool(pairs) and nearest[0] >= BUMP_PITCH_UM - 0.01,
+                f"pads of one rail at least {nearest[0]:.2f} um apart centre to centre, {nearest[1]} and {nearest[2]}"
+                f" (at least {BUMP_PITCH_UM:g})")
+
+    straps = {}
+    for rail in pads:
+        net = block.findNet(rail)
+        straps[rail] = [Box.of(shape, dbu) for swire in (net.getSWires() if net else []) for shape in swire.getWires()
+                        if not shape.isVia() and shape.getTechLayer() is not None and shape.getTechLayer().getName() == BUMP_LAYER]
+    faults, narrowest = [], math.inf
+    for rail, found in pads.items():
+        for name, (net, shapes) in sorted(found.items()):
+            under = [next((index for index, strap in enumerate(straps[rail]) if box.inside(strap)), None)
+                     for layer, box in shapes if layer == BUMP_LAYER]
+            if net != rail or len(shapes) != BUMP_STRAPS or None in under or len(set(under)) != len(shapes):
+                faults.append(f"{name} on {net}, {len(shapes)} boxes, {len({i for i in under if i is not None})} {rail} straps")
+            narrowest = min([narrowest, *(box.width for _, box in shapes)])
+    total = sum(len(found) for found in pads.values())
+    report.item("bumps/straps", total > 0 and not faults,
+                f"{total - len(faults)} of {total} pads drawn as one {BUMP_LAYER} box on each of {BUMP_STRAPS} straps of their own rail,"
+                f" narrowest box {narrowest:.2f} um" + (f": {'; '.join(faults[:3])}" if faults else ""))
+
+    # Rails alternate along each row and from row to row, on a lattice of half the pitch along the rows.
+    if layout and layout.words("bump_rails") == ["alternate"]:
+        lattice = layout.numbers("bump_lattice")
+        if len(lattice) != 2:
+            report.item("bumps/rails", False, f"bump_lattice of the layout file is {' '.join(layout.words('bump_lattice')) or 'missing'}")
+            return
+        step = BUMP_PITCH_UM / 2
+        spots, wrong = Counter(), []
+        for rail in centres:
+            for name, (x, y) in centres[rail].items():
+                i, j = round((x - lattice[0]) / step), round((y - lattice[1]) / BUMP_PITCH_UM)
+                spots[(i, j)] += 1
+                if rail != ("VDD" if (i + j) % 2 == 0 else "VSS"):
+                    wrong.append(f"{name} at lattice point ({i}, {j})")
+        shared = [spot for spot, count in spots.items() if count > 1]
+        report.item("bumps/rails", total > 0 and not wrong and not shared,
+                    f"{total} pads on the lattice ({lattice[0]:g} + {step:g} i, {lattice[1]:g} + {BUMP_PITCH_UM:g} j), VDD where i + j is even:"
+                    f" {len(wrong)} on the other rail's point, {len(shared)} points with two pads" + (f": {wrong[0]}" if wrong else ""))
 
 
 # ----------------------------------------------------------------------------
@@ -584,8 +930,8 @@ NOT_LOGIC = re.compile(r"(TAPCELL|FILLER|DECAP)")
 class Islands:
     """Spare cells by island, with the corner region derived as the spare stage derives it."""
 
-    def __init__(self, block, dbu, notch):
-        self.block, self.dbu = block, dbu
+    def __init__(self, block, dbu, notch, layout=None):
+        self.block, self.dbu, self.layout = block, dbu, layout
         self.cells, self.misnamed = {}, []
         for inst in block.getInsts():
             if not is_spare(inst):
@@ -616,6 +962,15 @@ class Islands:
                                    c.x1 if c.x1 - found.x1 < MACRO_EDGE_UM else found.x1,
                                    c.y1 if c.y1 - found.y1 < MACRO_EDGE_UM else found.y1)
 
+        # A layout file names the corner's boxes and the data channels, whose islands count as the corner's.
+        self.counts, self.total = SPARE_COUNTS, SPARE_TOTAL
+        self.corner_boxes, self.channels = [], []
+        if layout:
+            self.channels = layout.boxes("spare_channel")
+            self.corner_boxes = layout.boxes("spare_corner") + self.channels
+            self.counts = {**SPARE_COUNTS, "master": LAYOUT_SPARE_LANE, "checker": LAYOUT_SPARE_LANE}
+            self.total = LAYOUT_SPARE_TOTAL
+
     @staticmethod
     def name(key):
         return f"spare_{key[0]}_{key[1]:02d}"
@@ -632,8 +987,14 @@ class Islands:
 
     def in_corner(self, x, y):
         c, n = self.core, self.notch
-        return (c.x0 <= x < c.x1 and c.y0 <= y < c.y1 and not self.in_fence(x, y)
-                and not (n.x0 <= x < n.x1 and n.y0 <= y < n.y1) and not self.in_macro_block(x, y))
+        if not (c.x0 <= x < c.x1 and c.y0 <= y < c.y1) or self.in_fence(x, y) or (n.x0 <= x < n.x1 and n.y0 <= y < n.y1):
+            return False
+        if self.layout:
+            return any(b.x0 <= x < b.x1 and b.y0 <= y < b.y1 for b in self.corner_boxes)
+        return not self.in_macro_block(x, y)
+
+    def in_channel(self, x, y):
+        return any(b.x0 <= x < b.x1 and b.y0 <= y < b.y1 for b in self.channels)
 
 
 def none_found(report, islands):
@@ -699,14 +1060,14 @@ def spare_islands(islands, report):
             faults.append(f"{name} is split over {box.width:.2f} um for {max(widths):.2f} um of cells")
 
     counts = {region: sorted(index for reg, index in islands.cells if reg == region) for region in SPARE_REGIONS}
-    for region, (least, most) in SPARE_COUNTS.items():
+    for region, (least, most) in islands.counts.items():
         count = len(counts[region])
         if count < least or (most is not None and count > most):
             faults.append(f"{count} {region} islands")
         if counts[region] != list(range(count)):
             faults.append(f"{region} islands numbered {', '.join(f'{index:02d}' for index in counts[region])}")
     total = len(islands.cells)
-    if not SPARE_TOTAL[0] <= total <= SPARE_TOTAL[1]:
+    if not islands.total[0] <= total <= islands.total[1]:
         faults.append(f"{total} islands in all")
     report.item("spare/islands", not faults,
                 f"{total} islands ({', '.join(f'{region} {len(counts[region])}' for region in SPARE_REGIONS)}),"
@@ -802,7 +1163,9 @@ def nearest(x, y, boxes):
 def spare_reach(islands, report):
     cells = logic_cells(islands.block, islands.dbu)
     for region in SPARE_REGIONS:
-        if region == "corner":
+        if region == "corner" and islands.layout:
+            members = [cell for cell in cells if cell[3] is None]
+        elif region == "corner":
             members = [cell for cell in cells if cell[3] is None and islands.in_corner(cell[1], cell[2])]
         else:
             members = [cell for cell in cells if cell[3] == region]
@@ -816,6 +1179,15 @@ def spare_reach(islands, report):
                     f"{len(members)} logic cells, {len(boxes)} islands, farthest {worst:.2f} um from one"
                     f" (at most {SPARE_REACH_UM:g}): {worst_name}")
 
+    if islands.layout:
+        corner = list(islands.of("corner").values())
+        channel = [cell for cell in cells if cell[3] is None and islands.in_channel(cell[1], cell[2])]
+        elsewhere = [cell for cell in cells if cell[3] is None and not islands.in_corner(cell[1], cell[2])]
+        worst = max(((nearest(x, y, corner), name) for name, x, y, _ in channel), default=(0.0, "none"))
+        report.note(f"spare channels: {len(channel)} logic cells in the data pin channels, farthest {worst[0]:.1f} um from a corner"
+                    f" island ({worst[1]}); {len(elsewhere)} unfenced cells outside the corner and channel boxes")
+        return
+
     # Macro channels are not judged.
     channel = [cell for cell in cells if cell[3] is None and islands.in_macro_block(cell[1], cell[2])]
     elsewhere = [cell for cell in cells if cell[3] is None and not islands.in_macro_block(cell[1], cell[2])
@@ -826,8 +1198,8 @@ def spare_reach(islands, report):
                 f" ({worst[1]}); {len(elsewhere)} unfenced cells outside both corner and macro block")
 
 
-def spares(block, dbu, notch, report):
-    islands = Islands(block, dbu, notch)
+def spares(block, dbu, notch, report, layout=None):
+    islands = Islands(block, dbu, notch, layout)
     if none_found(report, islands):
         return
     spare_masters(islands, report)
@@ -846,17 +1218,23 @@ def main():
     parser.add_argument("--lef", type=Path, nargs="+", required=True, help="technology LEF first")
     parser.add_argument("--settings", type=Path, nargs="+", required=True, help="the flow's settings and scripts")
     parser.add_argument("--floorplan-def", type=Path, help="the DEF after the scan swap, for utilization; default --def")
-    parser.add_argument("--utilization", type=float, default=53.0)
+    parser.add_argument("--utilization", type=float, help=f"target in %%; {UTILIZATION_PCT:g}, or {LAYOUT_UTILIZATION_PCT:g} with --layout")
     parser.add_argument("--tolerance", type=float, default=1.0)
     parser.add_argument("--chains", action="store_true", help="judge stitched scan chains")
     parser.add_argument("--spares", action="store_true", help="judge the spare islands, which a DEF after global placement must have")
+    parser.add_argument("--layout", type=Path, help="the configuration's layout file; release 1.3 has none")
+    parser.add_argument("--abstract", type=Path, default=Path("views/laiwu_l1d.lef"),
+                        help="release 1.3's abstract, whose pins a layout file's outline keeps")
     args = parser.parse_args()
 
     floorplan = args.floorplan_def or args.def_file
-    missing = [str(path) for path in [args.def_file, floorplan, *args.lef, *args.settings] if not path.is_file()]
+    missing = [str(path) for path in [args.def_file, floorplan, *args.lef, *args.settings, *([args.layout] if args.layout else [])]
+               if not path.is_file()]
     if missing:
         print(f"FAIL check_floorplan: missing {', '.join(missing)}")
         return 1
+    layout = Layout(args.layout) if args.layout else None
+    target = args.utilization if args.utilization is not None else LAYOUT_UTILIZATION_PCT if layout else UTILIZATION_PCT
 
     report = Report()
     tech = Tech()
@@ -864,7 +1242,7 @@ def main():
         tech.readLef(str(lef))
 
     # Utilization at the floorplan, before placement adds buffers
-    early = None
+    early, early_density = None, None
     if floorplan != args.def_file:
         early_design = Design(tech)
         early_design.readDef(str(floorplan))
@@ -872,6 +1250,8 @@ def main():
         early_dbu = early_block.getDbUnitsPerMicron()
         _, early_notch = outline(early_block, early_dbu, Report(quiet=True))
         early = areas(early_block, early_dbu, early_notch)
+        if layout:
+            early_density = densities(early_block, early_dbu, early_notch, layout)
         odb.dbChip_destroy(tech.getDB().getChip())
 
     design = Design(tech)
@@ -879,19 +1259,33 @@ def main():
     block = design.getBlock()
     dbu = block.getDbUnitsPerMicron()
     die, notch = outline(block, dbu, report)
+    if layout:
+        width = layout.number("width", 0.0)
+        report.item("outline/size", abs(die.width - width) < 0.001 and abs(die.height - width) < 0.001,
+                    f"die {die.width:.3f} x {die.height:.3f} um, {width:g} um square in {args.layout}")
     placed = areas(block, dbu, notch)
-    utilization(early or placed, placed, args.utilization, args.tolerance, report)
+    utilization(early or placed, placed, target, args.tolerance, report,
+                LAYOUT_SPARE_UTILIZATION_PCT if layout else SPARE_UTILIZATION_PCT)
     keep_out(block, dbu, notch, report)
     pins = pin_sides(block, dbu, die, notch, report)
-    macros(block, dbu, die, notch, report)
-    fences(block, dbu, die, notch, report)
+    if layout:
+        pins_abstract(block, dbu, die, notch, pins, args.abstract, report)
+    macros(block, dbu, die, notch, report, layout)
+    fences(block, dbu, die, notch, report, layout)
+    if layout:
+        density = densities(block, dbu, notch, layout)
+        if early_density is None:
+            fence_density(density, None, "DEF", report)
+        else:
+            fence_density(early_density, density, "floorplan DEF", report)
     routing_layers(block, args.settings, pins, report)
+    bumps(block, dbu, layout, report)
     if args.chains:
         scan_chains(block, report)
     else:
         report.note("scan chains not judged: --chains not given")
     if args.spares:
-        spares(block, dbu, notch, report)
+        spares(block, dbu, notch, report, layout)
     else:
         report.note("spare cells not judged: --spares not given")
 

@@ -13,6 +13,8 @@ from pathlib import Path
 
 import numpy as np
 
+from layout_file import Layout, LayoutError
+
 RAILS        = ("VDD", "VSS")
 SUPPLY_V     = 0.7
 POWER_SCALE  = 1.25
@@ -194,6 +196,25 @@ def read_layout(def_path, lef_paths):
         if not pads[rail]:
             raise InputError(f"{def_path}: no {rail}_bump_N pins")
     return points, macros, pads
+
+
+def check_layout(layout_path, def_path, outline, pads):
+    """The DEF's box and its count of pads on each rail against a layout file, if one is given."""
+    try:
+        layout = Layout(layout_path)
+        if not layout.given:
+            return
+        count = layout.pads_per_rail
+    except LayoutError as error:
+        raise InputError(str(error)) from None
+    width = max(x for x, _ in outline) - min(x for x, _ in outline)
+    height = max(y for _, y in outline) - min(y for _, y in outline)
+    if abs(width - layout.width) > 1e-6 or abs(height - layout.width) > 1e-6:
+        raise InputError(f"{def_path}: the die is {width:g} x {height:g} um, the layout's box {layout.width:g} um "
+                         f"square")
+    for rail in RAILS:
+        if len(pads[rail]) != count:
+            raise InputError(f"{def_path}: {len(pads[rail])} {rail}_bump_N pins, the layout gives {count} a rail")
 
 
 def pad_square(boxes):
@@ -527,10 +548,12 @@ def main():
     parser.add_argument("--def", dest="def_path", type=Path, required=True, help="routed DEF")
     parser.add_argument("--lef", type=Path, nargs="+", required=True, help="LEF files of the SRAM macros")
     parser.add_argument("--out", type=Path, required=True, help="folder for ir_map_vdd.png and ir_map_vss.png")
+    parser.add_argument("--layout", type=Path, help="layout file of the configuration")
     args = parser.parse_args()
 
     try:
         layout = read_layout(args.def_path, args.lef)
+        check_layout(args.layout, args.def_path, layout[0], layout[2])
         voltages = {rail: read_voltages(args.ir / f"{rail}.voltage.csv", rail) for rail in RAILS}
         die_x0, die_y0 = (min(corner) for corner in zip(*layout[0]))
         die_x1, die_y1 = (max(corner) for corner in zip(*layout[0]))

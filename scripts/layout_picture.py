@@ -10,7 +10,7 @@ from pathlib import Path
 
 import numpy as np
 
-from ir_map import (GLYPH_MASKS, RAILS, Canvas, InputError, inside, notch_of, pad_square, read_layout,
+from ir_map import (GLYPH_MASKS, RAILS, Canvas, InputError, check_layout, inside, notch_of, pad_square, read_layout,
                     read_macro_sizes)
 
 CANVAS       = 600
@@ -387,6 +387,7 @@ def main():
     parser.add_argument("--out", type=Path, required=True, help="PNG file to write")
     parser.add_argument("--mark", help="regular expression of cell names to mark with a dot")
     parser.add_argument("--mark-label", default="marked cell", help="legend text of the marked cells")
+    parser.add_argument("--layout", type=Path, help="layout file of the configuration")
     args = parser.parse_args()
 
     try:
@@ -402,6 +403,7 @@ def main():
             raise InputError(f"{args.def_path}: no SRAM macros")
         if not notch_of(outline):
             raise InputError(f"{args.def_path}: DIEAREA is not an L with one notch")
+        check_layout(args.layout, args.def_path, outline, pads)
         args.out.parent.mkdir(parents=True, exist_ok=True)
         draw_picture(design, outline, macros, pads, cells, islands, args.out, marked, args.mark_label)
     except (InputError, OSError) as error:

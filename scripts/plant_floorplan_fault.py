@@ -2,14 +2,21 @@
 # plant_floorplan_fault.py : floorplan, scan and spare faults
 # ============================================================================
 # Run as: openroad -python -exit scripts/plant_floorplan_fault.py --def GOOD --lef FILE... --out BAD
-#         [--scan | --spare gate|tie|group|island]
+#         [--scan | --spare gate|tie|group|island|channel] [--layout FILE]
 
 import argparse
+import math
+import re
 import sys
 from pathlib import Path
 
-import odb
-from openroad import Design, Tech
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import odb  # noqa: E402
+from check_floorplan import Layout  # noqa: E402
+from openroad import Design, Tech  # noqa: E402
+
+FENCE_GAP_FAULT_UM = 33.0
 
 
 def main():
@@ -18,8 +25,12 @@ def main():
     parser.add_argument("--lef", type=Path, nargs="+", required=True)
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--scan", action="store_true", help="cut a chain and a scan enable instead")
-    parser.add_argument("--spare", choices=SPARE_FAULTS, help="one fault in the spare islands instead")
+    parser.add_argument("--spare", choices=[*SPARE_FAULTS, "channel"], help="one fault in the spare islands instead")
+    parser.add_argument("--layout", type=Path, help="a layout file, which adds the faults of its floorplan")
     args = parser.parse_args()
+    layout = Layout(args.layout) if args.layout else None
+    if args.spare == "channel" and layout is None:
+        raise SystemExit("--spare channel needs the --layout file that names the channels")
 
     tech = Tech()
     for lef in args.lef:
@@ -29,10 +40,14 @@ def main():
     block = design.getBlock()
     if args.scan:
         plant_scan(block)
+    elif args.spare == "channel":
+        plant_channel(block, layout)
     elif args.spare:
         SPARE_FAULTS[args.spare](block)
     else:
         plant_floorplan(block)
+        if layout:
+            plant_layout(block)
 
     args.out.parent.mkdir(parents=True, exist_ok=True)
     design.writeDef(str(args.out))
@@ -79,6 +94,52 @@ def plant_floorplan(block):
         if obstruction.getBBox().getTechLayer() is not None and obstruction.getBBox().getTechLayer().getName() == "M3":
             odb.dbObstruction_destroy(obstruction)
     print("removed the M3 routing blockages")
+
+
+def plant_layout(block):
+    dbu = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    half_x = (die.xMin() + die.xMax()) // 2
+    half_y = (die.yMin() + die.yMax()) // 2
+
+    # Fence box moved: the checker box nearest the master fence comes to 33 um from it, between the rule's
+    # 30 um and the plan's 35 um, so that only the plan's item fails.
+    def gaps(a, b):
+        return max(0, b.xMin() - a.xMax(), a.xMin() - b.xMax()), max(0, b.yMin() - a.yMax(), a.yMin() - b.yMax())
+
+    checker = block.findRegion("checker")
+    pairs = [(math.hypot(*gaps(a, b)), a, b) for a in block.findRegion("master").getBoundaries() for b in checker.getBoundaries()]
+    gap, near, box = min(pairs, key=lambda pair: pair[0])
+    dx, dy = gaps(near, box)
+    target = FENCE_GAP_FAULT_UM * dbu
+    if dy == 0 or dx >= target:
+        raise SystemExit(f"the lanes' nearest boxes are {gap / dbu:.1f} um apart and do not face along y")
+    step = round(dy - math.sqrt(target ** 2 - dx ** 2))
+    step = step if box.yMax() <= near.yMin() else -step
+    x0, y0, x1, y1 = box.xMin(), box.yMin() + step, box.xMax(), box.yMax() + step
+    odb.dbBox_destroy(box)
+    odb.dbBox_create(checker, x0, y0, x1, y1)
+    print(f"moved a checker fence box by {step / dbu:+.2f} um in y, {gap / dbu:.2f} um from the master fence before")
+
+    # VDD bump removed
+    pads = sorted((bterm for bterm in block.getBTerms() if re.fullmatch(r"VDD_bump_\d+", bterm.getName())),
+                  key=lambda bterm: int(bterm.getName().rsplit("_", 1)[1]))
+    if not pads:
+        raise SystemExit("no VDD_bump_N pins")
+    name = pads[-1].getName()
+    odb.dbBTerm_destroy(pads[-1])
+    print(f"removed bump pin {name}")
+
+    # Check macro moved into the band along x = W/2 and the pin room below the notch edge
+    inst = next((inst for inst in block.getInsts() if re.fullmatch(r"u_check_b0[./]u_macro", inst.getName().replace("\\", ""))), None)
+    if inst is None:
+        raise SystemExit("no check macro u_check_b0")
+    height = inst.getBBox().getDY()
+    status = inst.getPlacementStatus()
+    inst.setPlacementStatus("PLACED")
+    inst.setLocation(half_x + 3 * dbu, half_y - 2 * dbu - height)
+    inst.setPlacementStatus(status)
+    print(f"moved {inst.getName()} to ({(half_x + 3 * dbu) / dbu:.2f}, {(half_y - 2 * dbu - height) / dbu:.2f})")
 
 
 def spare_cell(block, name):
@@ -133,6 +194,29 @@ def plant_island(block):
         inst.setLocation(x + step, y)
         inst.setPlacementStatus(status)
     print(f"moved island spare_master_00 by {step / dbu:+.0f} um")
+
+
+# Every corner island in the first data channel of the layout file is taken out, with its cells.
+def plant_channel(block, layout):
+    dbu = block.getDbUnitsPerMicron()
+    channels = layout.boxes("spare_channel")
+    if not channels:
+        raise SystemExit(f"no spare_channel in {layout.path}")
+    channel = channels[0]
+    islands = {}
+    for inst in block.getInsts():
+        match = re.fullmatch(r"(spare_corner_\d\d)_\w+", inst.getName().replace("\\", ""))
+        if match:
+            islands.setdefault(match[1], []).append(inst)
+    inside = sorted(name for name, cells in islands.items()
+                    if all(channel.x0 * dbu <= inst.getBBox().xMin() and inst.getBBox().xMax() <= channel.x1 * dbu
+                           and channel.y0 * dbu <= inst.getBBox().yMin() and inst.getBBox().yMax() <= channel.y1 * dbu for inst in cells))
+    if not inside:
+        raise SystemExit(f"no corner island in the channel {channel}")
+    for name in inside:
+        for inst in islands[name]:
+            odb.dbInst_destroy(inst)
+    print(f"removed {len(inside)} islands of the channel {channel}: {', '.join(inside)}")
 
 
 SPARE_FAULTS = {"gate": plant_gate, "tie": plant_tie, "group": plant_group, "island": plant_island}

@@ -9,6 +9,8 @@ import re
 import sys
 from pathlib import Path
 
+from layout_file import Layout, LayoutError
+
 SIDES = ("west", "south", "east", "north", "notch")
 EDGE_REACH_UM = 1.0
 
@@ -279,8 +281,10 @@ def check_pins(lef, bits, rules, failures):
     print(f"Pins inside the edge and blocked from it on their layer: {len(blocked)}")
 
 
-def check_outline(lef, failures):
+def check_outline(lef, layout, failures):
     width, height = lef["size"]
+    if layout.given and (abs(width - layout.width) > 1e-6 or abs(height - layout.width) > 1e-6):
+        failures.append(f"outline: the LEF is {width:g} x {height:g} um, the layout's box {layout.width:g} um square")
     notch = (width / 2, height / 2, width, height)
     area = 0.75 * width * height
     for layer in [f"M{index}" for index in range(1, 8)]:
@@ -299,11 +303,11 @@ def check_outline(lef, failures):
           f"M1 to M7 obstructed over the L only")
 
 
-def check_supply(lef, sites, pad, failures):
-    width, height = lef["size"]
+def lattice_centres(sites, pad, width, height):
+    """Pad centres of each rail wholly over the L, each rail on its own lattice."""
     half = pad / 2
-    for net, use in (("VDD", "POWER"), ("VSS", "GROUND")):
-        x0, dx, y0, dy = sites[net]
+    found = {}
+    for net, (x0, dx, y0, dy) in sites.items():
         centres = []
         x = x0
         while x + half <= width:
@@ -313,6 +317,21 @@ def check_supply(lef, sites, pad, failures):
                     centres.append((x, y))
                 y += dy
             x += dx
+        found[net] = centres
+    return found
+
+
+def check_supply(lef, sites, pad, layout, failures):
+    # A layout file's lattice holds both rails, at the specification's pitch between rows.
+    pads = layout.bump_centres(pad, sites["VDD"][3])
+    if pads is None:
+        pads = lattice_centres(sites, pad, *lef["size"])
+    half = pad / 2
+    for net, use in (("VDD", "POWER"), ("VSS", "GROUND")):
+        centres = pads[net]
+        if layout.given and len(centres) != layout.pads_per_rail:
+            failures.append(f"supply {net}: {len(centres)} pads over the L, the layout's count is "
+                            f"{layout.pads_per_rail}")
         pin = lef["pins"].get(net)
         if pin is None or pin["use"] != use:
             failures.append(f"supply {net}: no pin with USE {use}")
@@ -401,6 +420,7 @@ def main():
     check.add_argument("--corner", nargs=4, action="append", default=[],
                        metavar=("NAME", "BLOCK", "MODEL", "LIBERTY"))
     check.add_argument("--tolerance", type=float, required=True, help="ps")
+    check.add_argument("--layout", type=Path, help="layout file of the configuration")
     args = parser.parse_args()
 
     ports = rtl_ports(args.rtl, args.module)
@@ -410,14 +430,22 @@ def main():
         return 0
 
     failures = []
+    try:
+        layout = Layout(args.layout)
+    except LayoutError as error:
+        print(f"FAIL views: {error}")
+        return 1
     lef = read_lef(args.lef)
     if lef["size"] is None:
         print(f"FAIL views: {args.lef} has no SIZE")
         return 1
     check_pins(lef, port_bits(ports), pin_rules(args.spec), failures)
     print()
-    check_outline(lef, failures)
-    check_supply(lef, *bump_rules(args.spec), failures)
+    check_outline(lef, layout, failures)
+    try:
+        check_supply(lef, *bump_rules(args.spec), layout, failures)
+    except LayoutError as error:
+        failures.append(f"supply: {error}")
     if args.corner:
         print()
         check_arcs(args.corner, args.tolerance, failures)

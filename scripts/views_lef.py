@@ -7,6 +7,8 @@ import re
 import sys
 from pathlib import Path
 
+from layout_file import Layout, LayoutError
+
 ROUTING_LAYERS = [f"M{index}" for index in range(1, 10)]
 GRID_LAYERS = ["M8", "M9"]
 
@@ -122,12 +124,23 @@ def main():
     parser.add_argument("--abstract", type=Path, required=True)
     parser.add_argument("--geometry", type=Path, required=True)
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--layout", type=Path, help="layout file of the configuration")
     args = parser.parse_args()
 
+    try:
+        layout = Layout(args.layout)
+        pads_per_rail = layout.pads_per_rail
+    except LayoutError as error:
+        print(f"FAIL views_lef: {error}")
+        return 1
     die, block_obstructions, bumps, straps = read_geometry(args.geometry)
     header, macro, pins, abstract_obstructions = read_abstract(args.abstract)
     if die is None or not bumps:
         print(f"FAIL views_lef: {args.geometry} has no die or no bump pins")
+        return 1
+    if layout.given and any(abs(side - layout.width) > 1e-6 for side in (die[2] - die[0], die[3] - die[1])):
+        print(f"FAIL views_lef: the die is {number(die[2] - die[0])} x {number(die[3] - die[1])} um, "
+              f"the layout's box {number(layout.width)} um square")
         return 1
 
     # neighbor's quarter: a block obstruction on every routing layer at the box's northeast corner
@@ -156,6 +169,10 @@ def main():
         for layer, box in port:
             pin_boxes[layer].append(box)
         ports[net].append(port)
+    if layout.given and any(len(ports[net]) != pads_per_rail for net in ports):
+        print(f"FAIL views_lef: VDD {len(ports['VDD'])} and VSS {len(ports['VSS'])} bump ports, the layout gives "
+              f"{pads_per_rail} a rail")
+        return 1
 
     # obstructions: the L on M1 to M7, the grid's own metal outside the pins on M8 and M9
     obstructions = {layer: list(outline) for layer in ROUTING_LAYERS[:7]}
