@@ -73,9 +73,9 @@ set m9_offset [expr {fmod([lindex [dict get $bump_first VDD] 0] - $m9_width / 2.
 
 # With the rails alternating along each pad row, a pattern centred on the pad columns would put half the
 # pads on the other rail's strap. A quarter pitch further, every pad stands midway between a VDD and a VSS
-# strap and covers three of its own.
+# strap and covers three of its own. The offset places the first strap's centre line, not its edge.
 if {$bump_lattice ne ""} {
-    set m9_offset [expr {fmod([lindex $bump_lattice 0] + $m9_pitch / 4.0 - $m9_width / 2.0, $m9_pitch)}]
+    set m9_offset [expr {fmod([lindex $bump_lattice 0] + $m9_pitch / 4.0, $m9_pitch)}]
 }
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.5
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing 1.0 -pitch $m9_pitch -offset $m9_offset
