@@ -374,3 +374,38 @@ Virus as the highest load                   the mixes measured, not a proven bou
 Parasitics at SS and FF                     the kit's one set of extraction rules, so all three SPEF files
                                             carry the same wiring
 ==========================================  ======================================================================
+
+16 Compact derivative
+=====================
+
+The compact derivative (release 1.6) has release 1.4's function at 800 MHz in a smaller L (specification,
+section 19). It is not a drop-in for the earlier releases, because its outline, pins and bumps differ.
+
+Its abstract is its own, ``views/compact/laiwu_l1d.lef``. The bounding box is 177.12 x 177.12 um (31,372 um2),
+and the L covers 23,529 um2. The northeast quarter, x 88.56 to 177.12 um and y 88.56 to 177.12 um, is left to the
+neighbor and is free on every layer, as in release 1.3. The pins keep the sides, order and layers of release 1.1's
+abstract at positions scaled by 177.12 / 194.4, so the top's channel to the block moves with them. Their spans are
+listed below.
+
+============================================  =====  ==============  ===================  =====
+Pins                                          Count  Edge            Span (um)            Layer
+============================================  =====  ==============  ===================  =====
+``mst_*``, ``scan_en``, ``scan_in/out[7:0]``  191    west            y 88.620 to 176.028  M4
+``chk_*``, ``scan_in/out[15:8]``              190    south           x 89.292 to 176.364  M5
+AXI outputs, then AXI inputs                  235    north           x 15.756 to 88.428   M5
+``clk``, ``rst_n``, ``fcu_err[1:0]``          4      notch, y 88.56  x 89.916 to 98.124   M5
+Total                                         620
+============================================  =====  ==============  ===================  =====
+
+The chip's bump map must follow the derivative's lattice. The pad centres stand at (13 + 25i, 17.5 + 50j) from the
+block's lower-left corner, VDD where i + j is even and VSS where it is odd, so the rails alternate along each row
+and from row to row. Of these, 20 pads lie wholly over the L, 10 for each rail. The rows at y 17.5 and 67.5 hold 7
+pads from x 13 to 163, and the rows at y 117.5 and 167.5 hold 3 from x 13 to 63. The M9 straps keep the width and
+pitch of section 3 but are shifted by a quarter pitch (1.389 um), so every pad covers three straps of its own rail,
+on which the chip must land its bump.
+
+The clock is ``clk``, on the notch edge at x 89.916 um, at 1.25 ns in function and 100 MHz in shift. The
+constraints are release 1.3's (``constraints/func.sdc`` and ``constraints/shift.sdc``), with the port budgets of
+section 6. The timing models and mode files stand in ``views/compact/`` and are written by ``make compact-views``.
+The mode files equal release 1.3's. The models are the derivative's own, because its layout differs, so a top must
+take them with its LEF and balance its clock to their latency.

@@ -1201,6 +1201,8 @@ Release  Content
 1.4.1    release 1.4's layout, signed off with M1 judged by the mask list (section 16.4)
 1.5      the 937.5 MHz grade: release 1.4's function laid out again from synthesis in release 1.3's
          outline and floorplan, signed off at 1.066 ns (section 18)
+1.6      the compact derivative: release 1.4's function laid out again from synthesis in a 177.12 um L
+         at 65% starting utilization (section 19)
 =======  ===========================================================================================
 
 18 Speed grade at 937.5 MHz
@@ -1320,3 +1322,248 @@ run 19, of which 45.03 mW is the macros' and 1.88 mW is leakage at TT. Each macr
 at 937.5 MHz: a data SRAM accessed every cycle draws 3.52 mW, of which its view gives 2.65 mW, so the sign-off adds
 0.87 mW to each. The grid of release 1.3 is kept and judged again at this power. The worst static drop is 1.83% on
 VDD and 1.87% on VSS at the virus power, in the tag macros as before, against the 2.16% planned and the 2.4% allowed.
+
+19 Compact derivative
+=====================
+
+Release 1.6 is a derivative of the block in a smaller outline. It has release 1.4's function (the RTL with ECO 2's
+patch) at 800 MHz and is laid out again from synthesis in an L whose bounding box is 177.12 um instead of 194.4 um,
+sized for a starting utilization of 65% instead of 53%. Its sign-off configuration is ``laiwu_l1d_compact``, its
+constraints are release 1.3's, and its hand-off views, an abstract of its own among them, stand in
+``views/compact/``. The earlier releases build as before.
+
+19.1 Targets
+------------
+
+Only the outline and the starting utilization change, and they change on purpose, because a smaller block is the
+reason for the derivative. The clock stays at 1.25 ns with 30 ps of setup and 10 ps of hold uncertainty, and so do
+the three corners, the 5% OCV derate, the modes ``func`` and ``shift`` and the port budgets of section 15.1. The
+threshold rule is release 1.3's (section 15.2), and SLVT cells enter only through setup repair. The outline is
+again an L with the neighbour's northeast quarter cut off, with the pin sides of section 13.5 and lane regions at
+least 30 um apart. Signals use M1 to M7 and the supply M8 and M9, each rail keeps its 50 um bump pitch, and the
+drop limit of section 14.1 holds.
+
+Setup is repaired to +80 ps at placement and to +70 ps in the later stages, against zero in release 1.3, so that
+the paths below the margin take stronger cells where they stand. The margins are listed below.
+
+===========================================  ====================================================
+Item                                         Margin of the derivative
+===========================================  ====================================================
+Setup, ``func`` at SS, 5% OCV, 30 ps         at least +62.5 ps (5% of the period)
+Hold, both modes at every corner, 10 ps      at least +10 ps
+Port register skew                           at most 62.5 ps (5% of the period)
+Clock slew                                   at most 60 ps
+Static drop at the virus power               at most 2.16% on each rail (limit 2.4%)
+Hold buffers                                 at most 1,400
+SLVT share                                   at most 35% of cells
+Outline (``die_area``)                       at most 31,400 um2, met by the 177.12 um box (31,372 um2)
+===========================================  ====================================================
+
+The bench must show release 1.4's figures, which are a hit latency of 4 cycles, 1,000 hitting loads in 1,000
+cycles, a mismatch latency of 7 cycles and no store wait behind a window store.
+
+19.2 Outline
+------------
+
+The side follows the rule of section 13.1 at 65%. Release 1.3's cells after the scan swap (run 17), its taps and
+the macros take 15,277 um2, which is 53.9% of that release's L of 28,343 um2. At 65% the side is
+W = sqrt(15,277 / (0.65 x 0.75)) = 177.0 um. It is rounded up to the 2.16 um step of the outline, the common step
+of the rows and the M4 tracks, which gives 177.12 um or 656 rows of 0.27 um. The box covers 31,372 um2, 17.0% less
+than release 1.3's 37,791 um2, and the L covers 23,529 um2. As in section 13.1, the outermost row at the north and
+south edges stays empty.
+
+The derivative's own synthesis of the patched RTL gives the areas below.
+
+====================================  ==========  =========================================
+Item                                  Area um2    Note
+====================================  ==========  =========================================
+Cells from synthesis                  7,392.2     43,944 cells
+Cells after the scan swap             8,420.5     flops from 4,113.5 to 5,141.8 um2
+Taps                                  89.1        estimate, 116.3 um2 for the 3,989 placed
+Macros                                6,671.3
+Total                                 15,180.9
+Starting utilization                  64.5%       of the 23,528.6 um2 L, 64.6% with the
+                                                  placed taps
+====================================  ==========  =========================================
+
+Release 1.3 keeps its 53%, which the requirements set for it. The derivative departs from that figure on purpose,
+because a smaller outline is its reason. At 53% the same areas would need a side of about 196 um, no smaller than
+release 1.3's.
+
+19.3 Zones
+----------
+
+The zones keep the arrangement of section 13.2, and their boxes are listed below (x0 y0 x1 y1, um). The cell
+areas are those after the scan swap.
+
+=============  =============================  =========  ============================  ===========  =========
+Zone           Boxes                          Area um2   Content                       Cells um2    Density
+=============  =============================  =========  ============================  ===========  =========
+Master fence   0 118.26 82.62 176.85 and      5,608.0    ``u_master``, 17,460 cells    about 3,365  60.0%
+               20.844 105.84 82.62 118.26
+Checker fence  118.098 0.27 177.12 88.56 and  5,579.6    ``u_checker``, 17,327 cells   about 3,348  60.0%
+               107.514 45.09 118.098 79.92
+Shared strip   82.62 118.26 88.56 176.85      348.0      AXI input stage, 74 cells
+Corner         the rest of the L              about      macros, shared logic          about 1,700  about 32%
+                                              5,322
+=============  =============================  =========  ============================  ===========  =========
+
+The lanes take 2,971.1 and 2,954.2 um2 from synthesis. The first box of each fence is the rule of section 13.2
+scaled to this box (4,840.7 and 5,211.0 um2 within the rows), which is too small for a lane at the planned 60%.
+The second box grows the fence toward the inner corner, the master's down to y 105.84 over x 20.844 to 82.62
+(767.3 um2) and the checker's west to x 107.514 over y 45.09 to 79.92 (368.6 um2). The nearest corners of the two
+fences, (82.62, 105.84) and (107.514, 79.92), are 35.9 um apart, against the minimum of 30 um. The corner's area
+is counted outside the macros.
+
+19.4 Macros
+-----------
+
+Every macro keeps its pins on its west edge, on M4, and obstructs M1 to M4 over its whole area. The macros are
+placed as follows.
+
+============  =========================================  ===========  ============================================
+Macros        Place                                      Orientation  Reason
+============  =========================================  ===========  ============================================
+Data, bank 0  row at y 1.008 to 43.008, ways 0, 1, 2, 3  MY, R0, MY,  each pair's pins face a 6 um channel, and
+              at x 1.026, 23.746, 41.466, 64.186         R0           the pairs stand back to back 1 um apart
+Data, bank 1  row at y 46.032 to 88.032, same x          as bank 0    channels run north to the tag row
+Check         side by side at y 1.008 to 43.008, bank 0  R0, MY       bank 0's pins west to the band, bank 1's
+              at x 95.58, bank 1 at x 103.94                          east toward the checker, backs abutting
+Tag           row at y 92.016 to 98.016, ways 0 to 3 at  MY, R0, MY,  6 um channels in the pairs, 4 um between
+              x 1.026, 21.656, 40.286, 60.916            R0           them, row ending at x 75.546
+============  =========================================  ===========  ============================================
+
+The data row is four macros of 16.72 um, two 6 um channels and a 1 um gap, 79.88 um from x 1.026 to x 80.906.
+Release 1.3 had 10 um channels and a 2 um gap. The channel width follows from the pins that face it. A pair turns
+2 x 139 = 278 signal pins to its channel, and their wires leave it on the vertical layers M3 (36 nm pitch) and M5
+(48 nm pitch), 27.8 + 20.8 = 48.6 tracks per um. The pins therefore need 278 / 48.6 = 5.72 um, and a 6.0 um
+channel gives 292 tracks. The floorplan check requires at least 5 um of pin room.
+
+No macro stands in the band from x 80.906 to x 95.58, 7.65 um west and 7.02 um east of x = W/2, over the whole
+south leg (y 0 to 88.56). Above y 43.008 no macro stands east of the line, so 45.5 um of rows free of macros lie
+under the notch edge, against 11 um in the plan.
+
+Tap rows are cut 1.0 um from a macro, against 2 um in release 1.3, so a 6 um channel keeps 4.0 um of rows, room for
+a spare island (3.618 um wide) between its end caps. Placement blockages cover the 3 um gap between the data banks
+(y 43.008 to 46.032) outside the pin channels, because cells there would stand up to 17 um from any island.
+
+19.5 Corner cut
+---------------
+
+Every net between the south leg and the rest of the L crosses the line x = W/2, y 0 to H/2 (section 13.4). The band
+leaves M4 free along the whole line. The first global route counts the nets whose guide spans the line, and those
+that span each macro face near it, against the free horizontal tracks of M2, M4 and M6 over y 0 to H/2. The counts
+are listed below as nets over free tracks, and a net counts once in the last column.
+
+================================  ===================  ===================  ===================  =====================
+Line (x, um)                      M2                   M4                   M6                   All
+================================  ===================  ===================  ===================  =====================
+x = W/2, 88.56                    638 / 1,641 (38.9%)  930 / 1,845 (50.4%)  562 / 1,276 (44.0%)  1,840 / 4,762 (38.6%)
+data rows' east face, 80.91       77 / 2,295 (3.4%)    60 / 1,845 (3.3%)    861 / 1,270 (67.8%)  993 / 5,410 (18.4%)
+``u_check_b0`` west face, 95.58   372 / 1,965 (18.9%)  707 / 1,845 (38.3%)  660 / 1,312 (50.3%)  1,567 / 5,122 (30.6%)
+``u_check_b0`` middle, 99.76      411 / 798 (51.5%)    588 / 970 (60.6%)    638 / 1,222 (52.2%)  1,523 / 2,990 (50.9%)
+``u_check_b1`` east face, 112.30  364 / 1,965 (18.5%)  612 / 1,845 (33.2%)  560 / 1,270 (44.1%)  1,297 / 5,080 (25.5%)
+================================  ===================  ===================  ===================  =====================
+
+Release 1.3 measured 76% at the line, with 13.2 um of gaps between macro rows. The line takes 38.6% here. The
+highest share, 50.9%, lies over the middle of ``u_check_b0``, where M2 and M4 are free only above the macro. At the
+east face of the data rows the wires that cross the macros stay on M6. The first global route has no overflow at
+full capacity, and 612 gcell edges exceed the 75% adjusted capacity by 721 tracks in all, each with tracks left.
+The plan's first arrangement (data rows to x 87.9, check macros at x 90.6 to 99.0 over y 1 to 88) would have
+needed 97% to 107% of the tracks left.
+
+19.6 Pins
+---------
+
+The pins keep the sides, order and layers of release 1.1's abstract (section 13.5) at positions scaled to the
+smaller box, so the derivative has an abstract of its own, ``views/compact/laiwu_l1d.lef``. The spans by edge are
+listed below.
+
+============================================  =====  ==============  ===================  =====
+Pins                                          Count  Edge            Span (um)            Layer
+============================================  =====  ==============  ===================  =====
+``mst_*``, ``scan_en``, ``scan_in/out[7:0]``  191    west            y 88.620 to 176.028  M4
+AXI outputs, then AXI inputs                  235    north           x 15.756 to 88.428   M5
+``chk_*``, ``scan_in/out[15:8]``              190    south           x 89.292 to 176.364  M5
+``clk``, ``rst_n``, ``fcu_err[1:0]``          4      notch, y 88.56  x 89.916 to 98.124   M5
+Total                                         620
+============================================  =====  ==============  ===================  =====
+
+Each pin of release 1.1's abstract moves to its position scaled by 177.12 / 194.4 = 0.9111, on the first free
+track at least 96 nm past the pin before it. Runs of pins at the closest spacing therefore grow, and a backward
+pass then keeps each edge's pins inside its span, the north pins at x = W/2 or less. Placed greedily in the first
+trial, one north pin ran past x = W/2.
+
+The notch pins stand 2.736 um apart in the order ``clk``, ``rst_n``, ``fcu_err[0]``, ``fcu_err[1]`` and reach from
+0.1 um to 0.6 um below the notch edge. ``clk`` and ``rst_n`` lie 1.36 um and 4.09 um from the inner corner, within
+5 um, and ``fcu_err[1]`` lies 9.56 um from it, within 11 um.
+
+19.7 Bumps and grid
+-------------------
+
+The pads are 16 um squares on a lattice of 25 um by 50 um, and the rails alternate along each row and from row to
+row. The pad centres, from the lower-left corner of the bounding box, are listed below.
+
+===  ===================================  =====  ===========================================================
+Net  Lattice (um)                         Count  Pads wholly over the L
+===  ===================================  =====  ===========================================================
+VDD  (13 + 25i, 17.5 + 50j), i + j even   10     x = 13, 63, 113, 163 at y = 17.5, x = 38, 88, 138 at
+                                                 y = 67.5, x = 13, 63 at y = 117.5 and x = 38 at y = 167.5
+VSS  (13 + 25i, 17.5 + 50j), i + j odd    10     x = 38, 88, 138 at y = 17.5, x = 13, 63, 113, 163 at
+                                                 y = 67.5, x = 38 at y = 117.5 and x = 13, 63 at y = 167.5
+===  ===================================  =====  ===========================================================
+
+The two lower rows hold 7 pads each (x 13 to 163) and the two upper rows 3 each (x 13 to 63). A rail's pads stand
+50 um apart along a row and 55.9 um apart between rows. Columns of one rail, as in release 1.3, would give one rail
+12 of these pads and the other 8, and alternating gives each rail 10, against 12 in release 1.3.
+
+The M9 straps keep release 1.3's width and pitch (1.778 um at 50/9 = 5.556 um, the rails alternating) and are
+shifted by a quarter pitch, 1.389 um. A rail's pads stand in two column phases 25 um apart, which is 4.5 pitches.
+Straps centred on one phase would put the pads of the other phase on a strap of the other rail, with only two whole
+straps of their own rail under them. After the shift every pad stands midway between a VDD and a VSS strap and
+covers three straps of its own rail, in either phase. The sign-off analysis takes five feed points along each of
+the 30 strap pieces under a rail's pads, 150 per rail. The rest of the grid is release 1.3's, with the M1 and M2
+rails, the straps of M5 to M8 and the macro grids of section 14.3.
+
+The mesh figure of section 14.3 changes with the pads. Each rail draws the same virus current, which now enters
+through 10 pads instead of 12, so the current of a pad's cell rises by 12 / 10 = 1.2. The cell keeps its 2,500 um2
+(one pad of a rail per 50 x 50 um), so R and r0 stay, and the drop rises in proportion to the current. The L is
+smaller in about the same ratio (28,343 / 23,529 = 1.20). The mesh stage is set against its share below.
+
+========================  ========  =======================  ===========================
+Pads, M9 and M8 mesh      Share mV  Release 1.3, 12 pads     Derivative, 10 pads
+========================  ========  =======================  ===========================
+Over the field            3.0       1.4 mV                   1.7 mV (1.4 x 1.2)
+Beside the notch          3.0       2.7 mV                   3.2 mV (2.7 x 1.2)
+========================  ========  =======================  ===========================
+
+Beside the notch the mesh takes 0.2 mV more than its share, which comes out of the 5.8 mV kept back. The other
+stages keep their straps and shares. The same logic current of about 35 mA over the 16,858 um2 of the L outside
+the macros raises the mean logic density from 1.6 to about 2.1 uA/um2, 1.29 times, and scaled so, the logic figures
+of M5 and M6 become about 1.5 mV and 1.4 mV, at and within their shares of 1.5 mV and 3.0 mV.
+
+19.8 Spare islands
+------------------
+
+The islands are those of section 16, with the same 17 cells, placement step, tie nets and spare flops. The
+derivative adds islands in the two data pin channels, which count as corner, and carries 54 islands of 918 cells,
+placed as below.
+
+=====================  ===============================================================  =======
+Region                 Box                                                              Islands
+=====================  ===============================================================  =======
+Master                 master fence                                                     15
+Checker                checker fence                                                    14
+Strip                  strip fence                                                      1
+Corner, tag row        x 0 to 88.56, y 88.03 to 118.26, outside the master fence        6
+Corner, south leg      x 80.91 to 118.10, y 0.27 to 88.56, outside the check macros     10
+                       and the checker fence
+Corner, pin channels   x 17.75 to 23.75 and x 58.19 to 64.19, y 1.01 to 88.03, four     8
+                       in each
+=====================  ===============================================================  =======
+
+An island of a fenced region is a member of that fence's group, and a channel island belongs to the corner, like
+the cells around it. The figure of merit of section 16.2 then covers every logic cell, which must stand within
+15 um of an island of its own region, the cells in the channels included. In release 1.3 the channel cells belonged
+to no region and stood up to 69.0 um from the nearest island. The channel islands and the blockages in the bank gap
+(section 19.4) close finding T1 of the design review, section 6.
