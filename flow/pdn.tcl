@@ -96,7 +96,16 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # M6 straps, at twice the core density too, bring the macro's current to the core's M7 within 2.7 um
 # of where it enters M5. The straps keep 0.4 um inside the bars' ends, so that every crossing gets
 # its full via.
-foreach {name cells} {data {fakeram_256x64 fakeram7_256x32} tag {fakeram7_64x28}} {
+set macro_grids {data {fakeram_256x64 fakeram7_256x32} tag {fakeram7_64x28}}
+
+# A check macro is 8.36 um wide, less than the 12.5 um M7 pitch, so one that stands off x = W/2 may have no M7
+# strap of one rail over it, and its current then runs through its neighbour's M6. A layout file may give the
+# check macros a grid of their own with M7 straps of both rails (width, spacing, pitch and offset).
+set check_m7 [layout_value check_m7_straps {}]
+if {$check_m7 ne ""} {
+    set macro_grids {data {fakeram_256x64} check {fakeram7_256x32} tag {fakeram7_64x28}}
+}
+foreach {name cells} $macro_grids {
     define_pdn_grid -name $name -voltage_domains CORE -macro -cells $cells -halo {0 0 0 0} \
         -grid_over_boundary -starts_with POWER
     add_pdn_stripe -grid $name -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.45
@@ -106,6 +115,12 @@ foreach {name cells} {data {fakeram_256x64 fakeram7_256x32} tag {fakeram7_64x28}
 }
 add_pdn_stripe -grid data -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.6
 add_pdn_stripe -grid tag  -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.6
+if {$check_m7 ne ""} {
+    lassign $check_m7 m7_width m7_spacing m7_pitch m7_offset
+    add_pdn_stripe -grid check -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.6
+    add_pdn_stripe -grid check -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
+    add_pdn_connect -grid check -layers {M7 M8}
+}
 
 pdngen
 
