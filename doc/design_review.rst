@@ -608,3 +608,83 @@ those of the grade's sign-off and own checks on run 19 (``runs/runs.rst``, secti
        inverted) is proved with registers paired by name against the grade's synthesis, and ends
        NOT-EQUIVALENT. The full proof against the patched RTL runs with free registers from reset.
      - ``equiv-grade-fault``, ``equiv-final`` of the grade
+
+9 Review of the compact derivative plan
+=======================================
+
+Release 1.6 is the compact derivative (specification, section 19). Z1 to Z5 come from the review of its plan
+before it was built. T1, a finding from reading release 1.3 (section 6), is closed here, since the derivative is
+the first base respin after it. The figures in the last column are those of run 20, the derivative's signed-off
+layout (``runs/runs.rst``, section 2.23).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - Z1
+     - The first macro arrangement ended the data rows at x 87.9, 0.65 um west of the line x = W/2, with the
+       check macros at x 90.6 to 99.0, both over y 1 to 88 and closing M1 to M4. About 4.6 um of gaps would
+       have kept M2 and M4, and the cut would have needed 97% to 107% of the tracks left, against the router's
+       75%. Release 1.3 measured 76% with 13.2 um of gaps.
+     - serious
+     - The pin channels narrow to 6.0 um, the least that a pair's 278 pins need on M3 and M5 (5.72 um) with
+       some room, and the pairs stand 1 um apart back to back, so the data rows end at x 80.906. The check
+       macros stand side by side low in the south leg from x 95.58. The band is 7.65 um west and 7.02 um east
+       of the line over the whole south leg. The first global route counts the cut at the line and at every
+       macro face near it by layer: 38.6% at the line, 67.8% of M6 at the data rows' face and 50.9% over the
+       middle of ``u_check_b0``, with no overflow at full capacity. The first arrangement tried was accepted.
+     - ``macros/band`` and ``macros/data_*`` of the floorplan check; cut lines of ``make compact-groute``
+   * - Z2
+     - Scaled from release 1.1's abstract, ``rst_n`` and ``fcu_err`` stand at x 92.6 to 98.1 and reach down
+       to y 87.96, over the bank 1 check macro of the first arrangement, which rose to y 88.03.
+     - minor
+     - No macro stands east of the line above y 43.008, so 45.5 um of free rows lie under the notch pins
+       (11 um planned). ``clk`` and ``rst_n`` stand 1.36 and 4.09 um from the inner corner and ``fcu_err[1]``
+       9.56 um.
+     - ``macros/notch_pins`` and ``pins/inner_corner`` of the floorplan check, with a planted fault
+   * - Z3
+     - A full pass that started at +20 ps placed slack would end at -6 to +36 ps by runs 11 to 13's movement,
+       under the +62.5 ps margin.
+     - minor
+     - Setup is repaired to +80 ps at placement and to +70 ps later, and the full pass started once every group
+       stood above +62.5 ps at placement (+106.9 ps worst in run 20, ``axi_arready``).
+     - trial table of the run record; goal ``setup_slack_func_SS_ns`` of ``laiwu_l1d_compact``
+   * - Z4
+     - With the rails alternating by row, release 1.3's M9 pattern would centre half the pads on the other
+       rail's strap, with two straps of their own under them.
+     - minor
+     - The M9 pattern is shifted a quarter pitch, so every pad stands midway between a VDD and a VSS strap and
+       covers three whole straps of its rail (narrowest box 1.78 um). pdngen places a strap's centre line at
+       its offset, which the first layout of the derivative missed by half a strap, leaving one pad 1.07 um of
+       its third strap; the offset was corrected before sign-off.
+     - ``bumps/straps`` and ``bumps/rails`` of the floorplan check; ``ir`` of the sign-off
+   * - Z5
+     - The plan took 17,000 cells a lane, where run 17's fences hold about 19,000 each, which would fill the
+       scaled fences to about 68% and 61% while the corner stood near 33%.
+     - minor
+     - Each fence is sized from its cells to 60% and grows toward the inner corner by a second box (master
+       5,608 um2, checker 5,580 um2). Both stand at 60.0% on the floorplan, and at 64.6% and 63.6% once
+       repaired; their nearest corners are 35.9 um apart.
+     - ``fence/density_*``, ``fence/separation`` and ``fence/separation_plan`` of the floorplan check, with a
+       planted fault
+   * - T1
+     - Release 1.3's macro channels held 2,299 logic cells with no island of their own, up to 69.0 um from the
+       nearest one.
+     - minor
+     - Each of the two data pin channels holds four islands of the corner, with tap rows cut 1 um from a macro
+       so that an island fits its rows, and the gap between the data banks is closed to logic. Run 20 has
+       2,104 logic cells in the channels, at most 10.7 um from a corner island, and every logic cell stands
+       within 13.33 um of an island of its own region.
+     - ``spare/reach_corner`` and the channel note of the floorplan check; spare fault ``channel``
+
+Two findings came from building the derivative. The check macros, 8.36 um wide, are narrower than the 12.5 um
+pitch of the core's M7 straps, and ``u_check_b0`` stood under no VDD strap of M7: its current ran through
+``u_check_b1``'s M6, and the first sign-off read 4.18% of drop there. The check macros now have a macro grid of
+their own with M7 straps of both rails. Release 1.3's M9 straps also stand half a strap (0.89 um) west of its pad
+columns, for the same reason as Z4, and each of its pads still covers three straps of its own rail, so release
+1.3 is left as released.
