@@ -644,8 +644,8 @@ def cell_area(inst, dbu):
 
 
 def densities(block, dbu, notch, layout):
-    """Logic cell area and free area of each lane's fence and of the corner with the data channels, in um2.
-    Flops count at the area of the master that the DEF gives them."""
+    """Logic cell area and free area of each lane's fence and, with a layout file, of the corner with the data
+    channels, in um2. Flops count at the area of the master that the DEF gives them."""
     regions, _ = lane_regions(block)
     found = {}
     for zone, region in regions.items():
@@ -654,6 +654,8 @@ def densities(block, dbu, notch, layout):
     fenced = [Box.of(shape, dbu) for region in block.getRegions() for shape in region.getBoundaries()]
     blocked = [Box.of(inst.getBBox(), dbu) for inst in block.getInsts() if inst.getMaster().isBlock()]
     blocked += [Box.of(blockage.getBBox(), dbu) for blockage in block.getBlockages() if not blockage.isSoft()]
+    if layout is None:
+        return found
     corner = layout.boxes("spare_corner") + layout.boxes("spare_channel")
     cells = sum(cell_area(inst, dbu) for inst in block.getInsts() if is_logic(inst) and inst.getGroup() is None and inst.getRegion() is None)
     found["corner"] = (cells, free_area(corner, [*fenced, *blocked, notch]))
@@ -1278,6 +1280,13 @@ def main():
             fence_density(density, None, "DEF", report)
         else:
             fence_density(early_density, density, "floorplan DEF", report)
+    else:
+        # Without a layout file the fences are release 1.3's, sized by section 13.2 and not to a density, so
+        # their density is reported and not judged.
+        density = densities(block, dbu, notch, None)
+        report.note("fence density on this DEF: " + ", ".join(
+            f"{zone.replace('u_', '')} {100 * cells / area if area else 0.0:.1f}% = {cells:.0f} / {area:.0f} um2"
+            for zone, (cells, area) in density.items()))
     routing_layers(block, args.settings, pins, report)
     bumps(block, dbu, layout, report)
     if args.chains:
