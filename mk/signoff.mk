@@ -134,6 +134,12 @@ PICTURE_FAULT   = $(CHECKS)/layout_picture_fault
 layout-picture:
 	$(LAYOUT_PICTURE) --def $(FINAL_DEF) --out $(DOC_PREFIX)layout.png
 
+# The congestion map of the trial's global route (flow/picture.tcl), scaled to 700 pixels for the documents.
+# It is not part of make signoff, which routes past that stage.
+.PHONY: congestion-picture
+congestion-picture: groute
+	convert $(R)/$(DESIGN).congestion.png -resize 700x700 -colors 64 $(DOC_PREFIX)congestion_global_route.png
+
 # A copy of the DEF without its bump pins must stop the script, and so must one whose spare cells lost
 # their names.
 layout-picture-fault:
