@@ -58,6 +58,36 @@ laiwu_l1d_937,setup_slack_ns,0.070747
 laiwu_l1d_937,synth_cells,44113
 laiwu_l1d_937,timed_endpoints,73787
 laiwu_l1d_937,wire_length_um,707505
+laiwu_l1d_compact,bench_hit_latency_cycles,4
+laiwu_l1d_compact,bench_hit_load_cycles,1000
+laiwu_l1d_compact,bench_hits_end_ns,2023
+laiwu_l1d_compact,bench_hits_start_ns,774
+laiwu_l1d_compact,bench_mismatch_latency_cycles,7
+laiwu_l1d_compact,bench_reset_ready_cycles,261
+laiwu_l1d_compact,bench_store_wait_behind_window_cycles,0
+laiwu_l1d_compact,bench_virus_beat_rate,0.246
+laiwu_l1d_compact,bench_virus_check_access_rate,0.57
+laiwu_l1d_compact,bench_virus_cycles,8104
+laiwu_l1d_compact,bench_virus_data_access_rate,0.362
+laiwu_l1d_compact,bench_virus_end_ns,12881
+laiwu_l1d_compact,bench_virus_load_rate,0.524
+laiwu_l1d_compact,bench_virus_start_ns,2751
+laiwu_l1d_compact,bench_virus_store_rate,0.062
+laiwu_l1d_compact,bench_virus_tag_access_rate,0.601
+laiwu_l1d_compact,bench_workload_cycles,18367
+laiwu_l1d_compact,cell_area_um2,9221.51
+laiwu_l1d_compact,core_area_um2,31275.8
+laiwu_l1d_compact,die_area_um2,31371.5
+laiwu_l1d_compact,excepted_endpoints,4
+laiwu_l1d_compact,exceptions,5
+laiwu_l1d_compact,hold_slack_ns,0.011299
+laiwu_l1d_compact,max_delays_ns,11.25
+laiwu_l1d_compact,period_ns,1.25
+laiwu_l1d_compact,power_mw,57.1904
+laiwu_l1d_compact,setup_slack_ns,0.120882
+laiwu_l1d_compact,synth_cells,43944
+laiwu_l1d_compact,timed_endpoints,73814
+laiwu_l1d_compact,wire_length_um,591774
 laiwu_l1d_eco2,bench_hit_latency_cycles,4
 laiwu_l1d_eco2,bench_hit_load_cycles,1000
 laiwu_l1d_eco2,bench_hits_end_ns,2023
