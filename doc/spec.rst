@@ -1451,26 +1451,28 @@ a spare island (3.618 um wide) between its end caps. Placement blockages cover t
 ---------------
 
 Every net between the south leg and the rest of the L crosses the line x = W/2, y 0 to H/2 (section 13.4). The band
-leaves M4 free along the whole line. The first global route counts the nets whose guide spans the line, and those
-that span each macro face near it, against the free horizontal tracks of M2, M4 and M6 over y 0 to H/2. The counts
-are listed below as nets over free tracks, and a net counts once in the last column.
+leaves M4 free along the whole line. The first global route (``make compact-groute``) counts the nets whose guide
+spans the line, and those that span each macro face near it, against the free horizontal tracks of M2, M4 and M6
+over y 0 to H/2. The counts of run 20 are listed below as nets over free tracks, and a net counts once in the last
+column.
 
 ================================  ===================  ===================  ===================  =====================
 Line (x, um)                      M2                   M4                   M6                   All
 ================================  ===================  ===================  ===================  =====================
-x = W/2, 88.56                    638 / 1,641 (38.9%)  930 / 1,845 (50.4%)  562 / 1,276 (44.0%)  1,840 / 4,762 (38.6%)
-data rows' east face, 80.91       77 / 2,295 (3.4%)    60 / 1,845 (3.3%)    861 / 1,270 (67.8%)  993 / 5,410 (18.4%)
-``u_check_b0`` west face, 95.58   372 / 1,965 (18.9%)  707 / 1,845 (38.3%)  660 / 1,312 (50.3%)  1,567 / 5,122 (30.6%)
-``u_check_b0`` middle, 99.76      411 / 798 (51.5%)    588 / 970 (60.6%)    638 / 1,222 (52.2%)  1,523 / 2,990 (50.9%)
-``u_check_b1`` east face, 112.30  364 / 1,965 (18.5%)  612 / 1,845 (33.2%)  560 / 1,270 (44.1%)  1,297 / 5,080 (25.5%)
+x = W/2, 88.56                    659 / 1,641 (40.2%)  940 / 1,845 (50.9%)  568 / 1,276 (44.5%)  1,867 / 4,762 (39.2%)
+data rows' east face, 80.91       74 / 2,295 (3.2%)    61 / 1,845 (3.3%)    853 / 1,270 (67.2%)  986 / 5,410 (18.2%)
+``u_check_b0`` west face, 95.58   369 / 1,965 (18.8%)  722 / 1,845 (39.1%)  647 / 1,318 (49.1%)  1,579 / 5,128 (30.8%)
+``u_check_b0`` middle, 99.76      428 / 798 (53.6%)    590 / 970 (60.8%)    622 / 1,222 (50.9%)  1,508 / 2,990 (50.4%)
+``u_check_b1`` east face, 112.30  386 / 1,965 (19.6%)  603 / 1,845 (32.7%)  538 / 1,318 (40.8%)  1,295 / 5,128 (25.3%)
 ================================  ===================  ===================  ===================  =====================
 
-Release 1.3 measured 76% at the line, with 13.2 um of gaps between macro rows. The line takes 38.6% here. The
-highest share, 50.9%, lies over the middle of ``u_check_b0``, where M2 and M4 are free only above the macro. At the
-east face of the data rows the wires that cross the macros stay on M6. The first global route has no overflow at
-full capacity, and 612 gcell edges exceed the 75% adjusted capacity by 721 tracks in all, each with tracks left.
-The plan's first arrangement (data rows to x 87.9, check macros at x 90.6 to 99.0 over y 1 to 88) would have
-needed 97% to 107% of the tracks left.
+Release 1.3 measured 76% at the line, with 13.2 um of gaps between macro rows. The line takes 39.2% here. The
+highest share, 50.4%, lies over the middle of ``u_check_b0``, where M2 and M4 are free only above the macro. At the
+east face of the data rows the wires that cross the macros stay on M6 (67.2% of it). The first global route has no
+overflow at full capacity, and 614 gcell edges exceed the 75% adjusted capacity by 710 tracks in all, each with
+tracks left. The first layout of the derivative, before the check macros had their own M7 straps (section 19.7),
+read 38.6% at the line and 50.9% over ``u_check_b0``. The plan's first arrangement (data rows to x 87.9, check
+macros at x 90.6 to 99.0 over y 1 to 88) would have needed 97% to 107% of the tracks left.
 
 19.6 Pins
 ---------
@@ -1523,7 +1525,15 @@ Straps centred on one phase would put the pads of the other phase on a strap of 
 straps of their own rail under them. After the shift every pad stands midway between a VDD and a VSS strap and
 covers three straps of its own rail, in either phase. The sign-off analysis takes five feed points along each of
 the 30 strap pieces under a rail's pads, 150 per rail. The rest of the grid is release 1.3's, with the M1 and M2
-rails, the straps of M5 to M8 and the macro grids of section 14.3.
+rails, the straps of M5 to M8 and the macro grids of section 14.3, and one addition for the check macros.
+
+The two check macros stand side by side, each 8.36 um wide, which is less than the 12.5 um pitch of the core's M7
+straps, so one of them can stand under no VDD strap of M7. In the first layout of the derivative that was
+``u_check_b0``: its supply ran through ``u_check_b1``'s M6, and the sign-off read 4.18% of drop on VDD there. The
+check macros therefore have a macro grid of their own with M7 straps of both rails, 0.544 um wide at a 4.0 um
+pitch from 1.2 um into each macro, joined to M8 above, so that each macro's M6 meets straps of both rails over its
+own area. With it the worst drop of run 20 is 1.599% on VDD and 1.569% on VSS at the virus power, both in the tag
+row, as in release 1.3.
 
 The mesh figure of section 14.3 changes with the pads. Each rail draws the same virus current, which now enters
 through 10 pads instead of 12, so the current of a pad's cell rises by 12 / 10 = 1.2. The cell keeps its 2,500 um2
@@ -1567,3 +1577,40 @@ the cells around it. The figure of merit of section 16.2 then covers every logic
 15 um of an island of its own region, the cells in the channels included. In release 1.3 the channel cells belonged
 to no region and stood up to 69.0 um from the nearest island. The channel islands and the blockages in the bank gap
 (section 19.4) close finding T1 of the design review, section 6.
+
+19.9 Result
+-----------
+
+Run 20 is the derivative's signed-off layout (``runs/runs.rst``, section 2.23). Its figures against the targets of
+section 19.1 are listed below; the sign-off figures are the sign-off command's on run 20, the others the named own
+checks'.
+
+===========================================  =================================================================
+Item                                         Run 20
+===========================================  =================================================================
+Outline                                      177.12 um box, 31,371.5 um2 of die, 23,529 um2 of L
+Starting utilization                         64.8% of the L core with taps (floorplan check), 65.3% with
+                                             the 918 spare cells
+Fences                                       60.0% and 60.0% on the floorplan, 64.6% and 63.6% routed;
+                                             35.9 um apart; corner 34.9% on the floorplan
+Setup, ``func`` at SS                        +120.9 ps, ``s3_tag_syndrome`` into the store buffer's waits
+Hold, both modes at every corner             +11.3 ps at FF, a scan shift path in the master's input queue
+Scan shift at 10 ns                          +7,201 ps, ``scan_en`` timed
+Port register skew, SS / TT / FF             7.5 / 8.0 / 9.0 ps
+Clock slew                                   40.5 ps
+Static drop at the virus power, VDD / VSS    1.599% (``u_tag2``) / 1.569% (``u_tag1``) at 57.19 mW
+Hold buffers                                 1,211
+SLVT / LVT / RVT share of cells              0.9 / 4.6 / 94.4%
+Cells                                        43,944 synthesized, 51,317 routed, of which 918 spare cells
+Wire length                                  591,774 um
+Spare reach, master / checker / strip /      12.67 / 13.33 / 8.25 / 13.29 um; the 2,104 logic cells of the
+corner                                       pin channels within 10.7 um of a corner island
+Global route                                 no overflow, 39.2% of the free tracks at the line x = W/2
+===========================================  =================================================================
+
+The derivative departs from the 53% starting utilization of section 13.1 on purpose: its reason is the smaller
+outline, and at 53% the same netlist would need a box of about 196 um. The higher utilization costs neither
+timing nor hold: repairing setup to a margin keeps the worst path above +90 ps at every stage after the tree
+repair, the wire is 12% shorter than release 1.3's, and the layout has fewer hold buffers (1,211 against 1,352).
+The sustained workload takes 55.46 mW and the virus 57.17 mW at TT (``make compact-power-report``), with 1.83 mW
+of leakage.
