@@ -150,24 +150,48 @@ check-power-sources:
 # Every step runs, so that one failure does not hide the next. A step that needs an earlier one's
 # output fails with it. The 937.5 MHz grade is taken through global placement with its own constraints, and
 # the compact derivative with its own outline, whose floorplan, feed points and floorplan faults are checked.
-CI_STEPS := ci-function ci-flow equiv ci-early check-floorplan check-floorplan-fault check-scan-fault \
-            check-spare-fault check-vt check-vt-fault check-power-sources check-comparator-netlist \
-            check-comparator-netlist-fault check-comparator-faults check-comparator-faults-fault check-comparator-rule check-comparator-rule-fault \
-            ci-eco2 grade-ci-flow grade-ci-early compact-ci-flow compact-ci-early compact-check-floorplan \
-            compact-check-floorplan-fault compact-check-power-sources
+# The steps run in three sequences side by side, so that CI takes about the time of the longest: the function
+# checks, release 1.3's flow and checks, and the configurations on the patched sources, which share those
+# sources and so run one after the other.
+CI_FUNCTION_STEPS := ci-function
+CI_BASE_STEPS     := ci-flow equiv ci-early check-floorplan check-floorplan-fault check-scan-fault \
+                     check-spare-fault check-vt check-vt-fault check-power-sources check-comparator-netlist \
+                     check-comparator-netlist-fault check-comparator-faults check-comparator-faults-fault \
+                     check-comparator-rule check-comparator-rule-fault
+CI_PATCHED_STEPS  := ci-eco2 grade-ci-flow grade-ci-early compact-ci-flow compact-ci-early compact-check-floorplan \
+                     compact-check-floorplan-fault compact-check-power-sources
+CI_STEPS := $(CI_FUNCTION_STEPS) $(CI_BASE_STEPS) $(CI_PATCHED_STEPS)
 
-ci:
-	@mkdir -p $(CHECKS); rm -f $(CHECKS)/ci_summary.txt $(CHECKS)/ci_steps.txt; passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+.PHONY: ci-sequence
+ci-sequence:
+	@for step in $(STEPS); do \
 	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step > $(CHECKS)/ci_$$step.log 2>&1; then \
-	        verdict=PASS; passed=$$((passed + 1)); lines=12; \
+	        verdict=PASS; lines=12; \
 	    else \
-	        verdict=FAIL; failed=$$((failed + 1)); lines=40; \
+	        verdict=FAIL; lines=40; \
 	    fi; \
 	    tail -n $$lines $(CHECKS)/ci_$$step.log | sed "s/^/  $$step | /"; \
-	    printf '%s %-24s %5d s\n' $$verdict $$step $$(( $$(date +%s) - start )) | tee -a $(CHECKS)/ci_steps.txt; \
+	    printf '%s %-24s %5d s\n' $$verdict $$step $$(( $$(date +%s) - start )) | tee -a $(CHECKS)/ci_steps_$(SEQUENCE).txt; \
+	done
+
+# A step counts as passed only with its PASS line, so a sequence that stops early fails the steps it left.
+ci:
+	@mkdir -p $(CHECKS); rm -f $(CHECKS)/ci_summary.txt $(CHECKS)/ci_steps.txt $(CHECKS)/ci_steps_*.txt; \
+	start=$$(date +%s); \
+	$(MAKE) --no-print-directory ci-sequence SEQUENCE=function STEPS="$(CI_FUNCTION_STEPS)" > $(CHECKS)/ci_function.log 2>&1 & \
+	$(MAKE) --no-print-directory ci-sequence SEQUENCE=base STEPS="$(CI_BASE_STEPS)" > $(CHECKS)/ci_base.log 2>&1 & \
+	$(MAKE) --no-print-directory ci-sequence SEQUENCE=patched STEPS="$(CI_PATCHED_STEPS)" > $(CHECKS)/ci_patched.log 2>&1 & \
+	wait; \
+	cat $(CHECKS)/ci_function.log $(CHECKS)/ci_base.log $(CHECKS)/ci_patched.log; \
+	for sequence in function base patched; do \
+	    cat $(CHECKS)/ci_steps_$$sequence.txt 2>/dev/null >> $(CHECKS)/ci_steps.txt; \
 	done; \
+	passed=0; for step in $(CI_STEPS); do \
+	    grep -q "^PASS $$step " $(CHECKS)/ci_steps.txt && passed=$$((passed + 1)); \
+	done; \
+	failed=$$(( $(words $(CI_STEPS)) - passed )); \
+	echo "ci: $(words $(CI_STEPS)) steps in three sequences, $$(( $$(date +%s) - start )) s"; \
 	echo "$$passed passed, $$failed failed" > $(CHECKS)/ci_summary.txt; \
 	cat $(CHECKS)/ci_summary.txt; \
 	test $$failed -eq 0
