@@ -630,7 +630,7 @@ layout (``runs/runs.rst``, section 2.23).
      - The first macro arrangement ended the data rows at x 87.9, 0.65 um west of the line x = W/2, with the
        check macros at x 90.6 to 99.0, both over y 1 to 88 and closing M1 to M4. About 4.6 um of gaps would
        have kept M2 and M4, and the cut would have needed 97% to 107% of the tracks left, against the router's
-       75%. Release 1.3 measured 76% with 13.2 um of gaps.
+       75%. Release 1.3's check macro column, with 13.2 um of gaps, takes 83.5% of its free tracks (76% in run 4).
      - serious
      - The pin channels narrow to 6.0 um, the least that a pair's 278 pins need on M3 and M5 (5.72 um) with
        some room, and the pairs stand 1 um apart back to back, so the data rows end at x 80.906. The check

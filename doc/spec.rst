@@ -1466,8 +1466,11 @@ data rows' east face, 80.91       74 / 2,295 (3.2%)    61 / 1,845 (3.3%)    853 
 ``u_check_b1`` east face, 112.30  386 / 1,965 (19.6%)  603 / 1,845 (32.7%)  538 / 1,318 (40.8%)  1,295 / 5,128 (25.3%)
 ================================  ===================  ===================  ===================  =====================
 
-Release 1.3 measured 76% at the line, with 13.2 um of gaps between macro rows. The line takes 39.2% here. The
-highest share, 50.4%, lies over the middle of ``u_check_b0``, where M2 and M4 are free only above the macro. At the
+Release 1.3's first global route, on run 17's placement rebuilt with ``make groute``, takes 25.1% of the free
+tracks at the line (M2 16.9%, M4 33.6%, M6 39.8%) and 83.5% across its check macros' column, where M2 and M4 are
+free only in 13.2 um of gaps between the macros (run 4 read 76% there). The derivative's line takes 39.2%, since
+its band is narrower and its south leg smaller, and its check macros 50.4%. That highest share lies over the
+middle of ``u_check_b0``, where M2 and M4 are free only above the macro. At the
 east face of the data rows the wires that cross the macros stay on M6 (67.2% of it). The first global route has no
 overflow at full capacity, and 614 gcell edges exceed the 75% adjusted capacity by 710 tracks in all, each with
 tracks left. The first layout of the derivative, before the check macros had their own M7 straps (section 19.7),
