@@ -79,8 +79,8 @@ picture = echo "picture: $(1)" && STAGE=$(1) QT_QPA_PLATFORM=offscreen openroad 
 
 # A stage is redone when the content of its inputs changes, whatever their dates: each stage hangs on a
 # stamp of sha1 sums that is rewritten only when a sum differs.
-stamp = mkdir -p $(@D) && sha1sum $(filter-out FORCE,$^) > $@.new && \
-    { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+stamp = mkdir -p $(@D) && new=$@.new.$$$$ && sha1sum $(filter-out FORCE,$^) > $$new && \
+    { cmp -s $$new $@ && rm $$new || mv $$new $@; }
 
 S := $(BUILD)/synth
 F := $(BUILD)/floorplan
