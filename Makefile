@@ -82,6 +82,17 @@ picture = echo "picture: $(1)" && STAGE=$(1) QT_QPA_PLATFORM=offscreen openroad 
 stamp = mkdir -p $(@D) && new=$@.new.$$$$ && sha1sum $(filter-out FORCE,$^) > $$new && \
     { cmp -s $$new $@ && rm $$new || mv $$new $@; }
 
+# $(call signoff_slot,command): a full sign-off run takes up to about 15 GB, and three side by side ran the
+# 47 GB machine out of memory, so a run waits for one of SIGNOFF_SLOTS slots, held by a lock file under build/
+# that every configuration's build folder shares. flock's own code 199 means that the slot is taken.
+SIGNOFF_SLOTS ?= 2
+signoff_slot = echo "$(1)"; mkdir -p build && while :; do \
+    for slot in $$(seq 1 $(SIGNOFF_SLOTS)); do \
+        flock -n -E 199 build/.signoff_slot_$$slot.lock $(1); status=$$?; \
+        [ $$status -ne 199 ] && exit $$status; \
+    done; sleep 15; \
+done
+
 S := $(BUILD)/synth
 F := $(BUILD)/floorplan
 W := $(BUILD)/swap

@@ -65,7 +65,7 @@ signoff-sequence:
 	test $$failed -eq 0
 
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS)
+	@$(call signoff_slot,signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS))
 
 # ----------------------------------------------------------------------------
 # Equivalence of the routed netlist

@@ -159,7 +159,7 @@ eco2-picture: $(ECO2_DEF)
 # ----------------------------------------------------------------------------
 .PHONY: signoff-run-eco2 ci-eco2
 signoff-run-eco2: eco2-sources eco2-synth eco2-synth-patched
-	signoff run signoff/$(DESIGN)_eco2.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	@$(call signoff_slot,signoff run signoff/$(DESIGN)_eco2.toml -j $(THREADS) $(SIGNOFF_FLAGS))
 
 # The patched design and bench in CI, without a layout
 ci-eco2: eco2-sources
