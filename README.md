@@ -8,15 +8,20 @@ pair. Every array word carries a SEC-DED code with its row address and way folde
 
 <img src="doc/layout.png" alt="Layout of laiwu_l1d: lane regions, SRAM macros, spare-cell islands, notch and bump pads" width="400">
 
+Release 1.6 is a compact derivative of the block for a second SoC: release 1.4's function at 800 MHz laid out again
+from synthesis in a 177.12 um L sized for 65% starting utilization, 31,372 um2 of die against 37,791 um2, with pins
+in the same order on the same sides, 10 bump pads per rail and spare islands that reach every logic cell, the macro
+channels included, signed off with SIGNOFF PASS and nothing pending (section 3.1).
+
 Release 1.5 is a grade of the block at 937.5 MHz (1.066 ns): release 1.4's function laid out again from synthesis
 in release 1.3's outline, pins and floorplan, with LVT logic, SLVT on its worst cones and RVT flops and hold cells,
-signed off with SIGNOFF PASS and nothing pending (section 3.1).
+signed off with SIGNOFF PASS and nothing pending (section 3.2).
 
 Release 1.4 is metal-only ECO 2 on release 1.3's layout: 46 spare gates joined by new wiring on V1 to M5 let a
-plain store pass the hold-off of a window store unless a younger window store is pending (section 3.2). Release
+plain store pass the hold-off of a window store unless a younger window store is pending (section 3.3). Release
 1.4.1 signs off the same layout again with M6 to M9 and V5 to V8 held by the sign-off's frozen check and M1 judged
 by the mask list, and both sign-offs end SIGNOFF PASS with nothing pending. Release 1.3 is a new layout from synthesis with release 1.2's function in the RTL
-and 45 islands of spare cells, so that a fix after tape-out changes metal and via masks alone (section 3.3). Its pins, outline and abstract are
+and 45 islands of spare cells, so that a fix after tape-out changes metal and via masks alone (section 3.4). Its pins, outline and abstract are
 those of release 1.1. The full sign-off run on its layout (run 17) ends with SIGNOFF PASS and nothing pending,
 and one `make signoff` from a clean clone of tag `v1.3` rebuilt that layout and passed every step.
 Release 1.2 (functional ECO 1 on release 1.1's layout) is built from tag `v1.2` (commit bf07a7a), and release 1.1
@@ -25,7 +30,7 @@ from tag `v1.1` (commit ea0c62d).
 ## 1. Targets and results
 
 The targets below are the specification's, for the 800 MHz grade (release 1.3, and release 1.4 on its layout).
-The 937.5 MHz grade is compared with it figure by figure in section 3.1. Each measured figure names the run and the
+The 937.5 MHz grade is compared with it figure by figure in section 3.2, and the compact derivative in section 3.1. Each measured figure names the run and the
 commit that it came from.
 Run 17 is the routed design of release 1.3 in the runs table (`runs/runs.rst`), built from commit 24b8dbc, and
 "sign-off" is the full `signoff run` on it, recorded in `runs/signoff.csv`.
@@ -63,7 +68,8 @@ power grid is designed from the macros' current (specification, section 14), and
 lane fences lifted (section 11.1). The spare cells stand in 45 fixed islands over both lane fences, the AXI strip and
 the corner, every logic cell within 13.4 um of an island of its own region (specification, section 16). The full
 sign-off run on run 17 passes every check, SIGNOFF PASS, with nothing pending (`runs/runs.rst`, section 2.17).
-The 937.5 MHz grade of release 1.5 passes the same sign-off and own checks on its own layout (run 19, section 3.1).
+The 937.5 MHz grade of release 1.5 passes the same sign-off and own checks on its own layout (run 19, section 3.2).
+The compact derivative of release 1.6 does so too on its layout (run 20, section 3.1).
 
 What is closed and what stays weak:
 
@@ -90,7 +96,7 @@ What is closed and what stays weak:
   400 windows, as the sign-off command samples them. Mismatch latency is exactly 7 cycles, the limit.
 - Behind a window store every store of release 1.3 waits out the hold-off: a burst of 8 plain stores takes 21
   cycles to its last W beat, against 17 without the window store (`make directed-runs`). Release 1.4 removes that
-  wait (section 3.2).
+  wait (section 3.3).
 
 The own checks that the sign-off command does not make are listed below, with their make targets. Each has a
 planted fault that must fail, which `make signoff` runs beside it.
@@ -116,7 +122,147 @@ The design is one flat level, so its timing in the sign-off run is already flat 
 
 ## 3. Releases
 
-### 3.1 Release 1.5: the 937.5 MHz grade
+### 3.1 Release 1.6: the compact derivative
+
+Release 1.6 is a derivative of the block for a second SoC that gives the safety cluster less room (specification,
+section 19). It has release 1.4's function at 800 MHz, the RTL with `eco/rtl.patch` tested with the patched bench,
+and is laid out again from synthesis in an L whose bounding box is 177.12 um instead of 194.4 um, sized for 65%
+starting utilization: 31,372 um2 of die, 17% less than release 1.3's 37,791 um2. Clock, uncertainty, corners, OCV,
+both modes, port budgets, the threshold rule, pin sides and order, signal and supply layers, the 50 um bump pitch
+of each rail and the drop limit are release 1.3's; its constraints are the locked `constraints/func.sdc` and
+`constraints/shift.sdc`. Its sign-off configuration is `signoff/laiwu_l1d_compact.toml` (`laiwu_l1d_compact`),
+its layout file `flow/layout_compact.cfg` (outline, zones, macro places, pin spans, bump lattice and spare boxes),
+its settings `flow/compact.tcl`, its views `views/compact/` with an abstract of its own, and its pictures
+`doc/compact/`. Every target of the Makefile runs on it as `make compact-NAME`, in `build/compact`. Without a
+layout file the flow builds release 1.3's, ECO 2's and the grade's layouts as before, and their final DEFs equal
+release 1.5's byte for byte. The review rows are Z1 to Z5 and T1's closure in `doc/design_review.rst`, section 9.
+
+The floorplan keeps release 1.3's arrangement in the smaller box: lane fences grown toward the inner corner by a
+second box each and sized to 60% from their cells, 35.9 um apart; data macro pairs back to back with 6 um pin
+channels, the least that a pair's 278 pins need on M3 and M5; the two check macros side by side low in the south
+leg, so that no macro stands within 7.65 um west and 7.02 um east of the line x = W/2 and 45.5 um of rows under the
+notch pins are free of macros; pins on the same sides, in the same order and on the same layers as release 1.1's
+abstract, at spans scaled by W / 194.4; 10 bump pads per rail, the rails alternating along each row and from row
+to row, with the M9 straps shifted a quarter pitch so that every pad covers three straps of its own rail; and 54
+spare islands, eight of them in the data pin channels, so that every logic cell stands within 15 um of an island
+of its own region (finding T1 closed). The check macros have a macro grid of their own with M7 straps of both
+rails.
+
+<img src="doc/compact/layout.png" alt="Layout of the compact derivative: lane regions, SRAM macros, spare-cell islands, notch and bump pads" width="400">
+
+The derivative is compared below with release 1.3, figure by figure. Release 1.3 is run 17; the derivative is run
+20, the layout of commit 1f15c0d, whose figures `signoff run --record` wrote into `runs/signoff.csv`. Its record is
+`runs/runs.rst`, section 2.23. Sign-off figures are the sign-off command's; the own checks' are named.
+
+| Figure                                        | Release 1.3, run 17          | Release 1.6, run 20           | Target of the derivative |
+|-----------------------------------------------|------------------------------|-------------------------------|--------------------------|
+| Bounding box, die area (sign-off)             | 194.4 um, 37,791.4 um2       | 177.12 um, 31,371.5 um2       | at most 31,400 um2 |
+| Area of the L                                 | 28,343 um2                   | 23,529 um2                    | reported |
+| Utilization of the L core, own cells / with spares (floorplan check) | 53.9% / 54.2% | 64.8% / 65.3%             | about 65% |
+| Fence density, master / checker, floorplan and routed | 57.2 / 53.2%, 61.0 / 55.9% | 60.0 / 60.0%, 64.6 / 63.6% | about 60% on the floorplan |
+| Separation of the lane regions                | 50.6 um                      | 35.9 um                       | at least 30 um, planned 35 um |
+| Corner cut at x = W/2, first global route, share of the free M2, M4 and M6 tracks (`make groute`) | 25.1% (M4 33.6%, M6 39.8%) | 39.2% (M4 50.9%, M6 44.5%) | no overflow, recorded |
+| Cut across the check macros' column           | 83.5% (M4 80.0%, M6 76.6%)   | 50.4% (M4 60.8%, M6 50.9%)    | recorded |
+| Wire length, sign-off                         | 674,996 um                   | 591,774 um                    | reported |
+| Setup, func SS, sign-off                      | +96.7 ps                     | +120.9 ps                     | at least +62.5 ps |
+| Hold, least over modes and corners (FF)       | +11.8 ps                     | +11.3 ps                      | at least +10 ps |
+| Setup, shift SS (scan_en timed)               | +7,672 ps                    | +7,201 ps                     | met |
+| Port register skew, SS / TT / FF              | 11.6 / 10.2 / 10.4 ps        | 7.5 / 8.0 / 9.0 ps            | at most 62.5 ps |
+| Clock slew                                    | 40.7 ps                      | 40.5 ps                       | at most 60 ps |
+| SLVT share of cells (`check-vt-final`)        | 0.9%                         | 0.9%                          | at most 35% |
+| Cells synthesized / routed                    | 43,885 / 50,321              | 43,944 / 51,317               | about 48,000, at most 96,000 |
+| Cell area, routed                             | 9,162.2 um2                  | 9,221.5 um2                   | reported |
+| Hold buffers (`hold-buffers`)                 | 1,352                        | 1,211                         | at most 1,400 |
+| Power of the virus run at TT, sign-off        | 57.95 mW                     | 57.19 mW                      | reported |
+| Power of the sustained workload at TT (`power-report`) | 56.0 mW             | 55.46 mW                      | reported |
+| Leakage at TT (`power-report`)                | 1.82 mW                      | 1.83 mW                       | reported apart |
+| Static drop at the virus power, VDD / VSS     | 1.571 / 1.606%               | 1.599 / 1.569%                | at most 2.16% each |
+| Pads per rail, same-rail pitch                | 12, 50 um                    | 10, 50 um                     | 10, at least 50 um, three own straps under each |
+| Spare reach, master / checker / strip / corner (`check-floorplan-final`) | 12.7 / 13.4 / 7.5 / 13.0 um, channels 69.0 um unserved | 12.67 / 13.33 / 8.25 / 13.29 um, channels within 10.7 um | at most 15 um, channels included |
+| Bench runs, hit latency, 1,000 hits, mismatch | 11, 4, 1,000, 7 cycles       | 11, 4, 1,000, 7 cycles        | 11 pass, 4, 1,000, 7 |
+| Store wait behind a window store              | 4 cycles (release 1.3's rule) | 0 cycles                     | 0 |
+
+The worst setup path of each group on the final layout at SS (`make groups-final` and `make compact-groups-final`,
+the flow's own extraction, whose worst path reads 13 ps below the sign-off's for both) is listed below.
+
+| Group                                         | Release 1.3, slack and cells | Release 1.6, slack and cells |
+|-----------------------------------------------|------------------------------|------------------------------|
+| Master queue into the comparator's master stage | +172.2 ps, 24              | +208.0 ps, 22 |
+| Checker queue into the comparator leaves      | +83.8 ps, 23                 | +201.1 ps, 23 |
+| Checker lane into the comparator              | +83.8 ps, 23                 | +201.1 ps, 23 |
+| `axi_arready` into the store buffer's fill waits | +135.4 ps, 13             | +136.6 ps, 16 |
+| `axi_awready`, `axi_wready`                   | +332.7, +328.9 ps            | +256.7, +251.3 ps |
+| SRAM read data into the master lane           | +158.8 ps, 13                | +243.5 ps, 12 |
+| SRAM read data into the delay line            | +726.4 ps                    | +855.8 ps |
+| Delay line into the checker lane              | +130.4 ps, 16                | +226.6 ps, 13 |
+| Registers into the store buffers              | +124.3 ps, 34                | +110.8 ps, 33 |
+| Registers into the fill buffers               | +176.6 ps, 20                | +173.4 ps, 19 |
+
+The trial took the derivative to placement and a global route before each full pass and read it there (`runs/runs.rst`,
+section 2.23): every group above +62.5 ps at placement (+106.9 ps worst, `axi_arready`), no overflow, the line x =
+W/2 at 39.2% of its free horizontal tracks and the data rows' east face at 67.2% of M6, the busiest face; the
+congestion map of that route is `doc/compact/congestion_global_route.png`. Four full passes ran: the first placed
+one north pin past x = W/2, the second left one pad 1.07 um of its third strap, and the third failed sign-off on
+4.18% of VDD drop at `u_check_b0`, which stood under no VDD strap of M7. Each cause was fixed in the flow (a
+backward pin pass, the strap offset, the check macros' own M7 straps), and the fourth, run 20, was signed off. The
+last violations needed no repair of their own: the scripted ECO stage on the routed database found no hold miss
+and padded three narrow endpoints.
+
+Equivalence: the equivalence checker proves the derivative's routed netlist equal to the patched RTL in full, with
+free registers from reset (`make compact-equiv-final`), and equal to the derivative's own synthesis with every
+register paired by name (`make compact-equiv-grade-paired`). Its planted fault lies in the patched cone, the
+grade's inverted window flag, and the paired proof ends NOT-EQUIVALENT (`make compact-equiv-grade-fault`); the tied
+`fcu_err[0]` is a second fault (`make compact-equiv-final-fault`). The sign-off command's rtl check passes and says
+that 63 of 43,506 compare points (`u_checker.u_engine.write_check_row`) rest on 20,000 random cycles.
+
+Every own step of release 1.3 runs on the derivative with its planted fault (`make compact-NAME`;
+`COMPACT_SIGNOFF_STEPS` in `mk/compact_checks.mk`). The floorplan check judges the derivative's zones from its
+layout file: outline and utilization, pins against its abstract by side, order and layer, pin channels from the
+pairs' M3 and M5 need, the band along x = W/2, free rows under the notch pins, fences 35 um apart and 55 to 65%
+full on the floorplan, pads per rail, same-rail pitch, three own straps under each pad, and spare reach in every
+region with the channels in the corner's reach (72 of 72 items on run 20). Its planted fault moves a checker fence box
+to 33 um from the master fence, removes a VDD pad and moves a check macro into the band and under the notch pins,
+and each of those items must fail; the spare fault `channel` takes a data channel's islands out, and the reach of
+the corner must fail. CI takes the derivative through global placement with its early sign-off run, its floorplan check and
+fault and its bump feed points (`compact-ci-flow`, `compact-ci-early`, `compact-check-floorplan`,
+`compact-check-floorplan-fault`, `compact-check-power-sources`).
+
+Closed: every target of the derivative, with nothing pending, and finding T1 of release 1.3 (macro-channel cells
+far from any island).
+
+Weak and open:
+
+- The lane fences have two boxes each, and global placement takes a fence of several boxes as its bounding box, so
+  spare reach read up to 21.7 um at global placement; detailed placement puts the cells inside the boxes, and the
+  routed layout keeps every logic cell within 13.33 um of an island of its region.
+- The floorplan check allows the derivative 12 to 16 islands a lane and a spare share of up to 0.45 points of
+  utilization, against release 1.3's rules, since its fences are smaller and fuller.
+- The north pins crowd toward x = W/2: the last AXI input stands 0.13 um west of the line.
+- The worst hold path is a scan shift path at FF, +11.3 ps against the 10 ps margin.
+- The sign-off's rtl check rests 63 compare points on random cycles; the equivalence checker's full proof covers
+  the routed netlist. DRC runs on 65 of the derivative's 324 windows, as the sign-off command samples them.
+- Release 1.3's M9 straps stand half a strap (0.89 um) west of its pad columns. Each of its pads still covers three
+  straps of its own rail, and release 1.3 is left as released (review, section 9).
+- Release 1.3's weak items stand for the derivative too: SRAM views are typical only, so power, drop and macro
+  timing are estimates, and the mismatch latency is exactly 7 cycles, the limit.
+
+Release 1.6 is the commit tagged `v1.6`. Its code, constraints and configurations are those of b283b78; the later
+commits change documents alone. b283b78 was cloned into an empty folder beside the locked files, with an empty
+build, and run with `make signoff SIGNOFF_FLAGS=--release`, so that each of the four sign-offs is a release run:
+release 1.3's and ECO 2's 34 steps, the grade's 32 and the derivative's 35 ran in three sequences side by side,
+and all 101 passed in 164 minutes (the sequences waited for sign-off slots). The final DEFs of release 1.3, ECO 2 and the grade equal release
+1.5's byte for byte (a clean build of tag `v1.5`), and the derivative's equals run 20's; the GDS files differ from
+those builds only in the dates of their library and structure records. The views, pictures and drop maps that the
+run built equal the committed files. The four release runs ended SIGNOFF PASS with nothing pending:
+`laiwu_l1d` and `laiwu_l1d_937` 30 passed, `laiwu_l1d_eco2` 31 passed with the frozen check at 15 of 15 items, and `laiwu_l1d_compact` 30 passed, each
+with its record and the lock. Two earlier tries of that run failed for the run's own reasons and were fixed: two
+sequences stamping the patched sources at once, and three sign-off runs at once, which ran the machine out of
+memory; stamps now write through a file of their own process, and full sign-off runs take one of two slots.
+`make ci` in a fresh clone of 45b9998, whose CI steps are the tag's, with an empty `HOME` and only `PATH` in the
+environment, passed 25 of 25 steps in 11.9 minutes, the three sequences side by side. The runs are recorded in
+`runs/runs.rst`, section 2.23.
+
+### 3.2 Release 1.5: the 937.5 MHz grade
 
 Release 1.5 is a grade of the block at 937.5 MHz (1.066 ns), the command clock of LPDDR5X-7500 (specification,
 section 18). It has release 1.4's function, the RTL with `eco/rtl.patch` tested with the patched bench, and is laid
@@ -229,7 +375,7 @@ lock (3, 2 and 3 items). `make ci` in a fresh clone of 4aa7c0d, whose code is th
 documents alone), with an empty `HOME` and only `PATH` in the environment, passed 20 of 20 steps in 9.2 minutes.
 The runs are recorded in `runs/runs.rst`, section 2.22.
 
-### 3.2 Releases 1.4 and 1.4.1: metal-only ECO 2
+### 3.3 Releases 1.4 and 1.4.1: metal-only ECO 2
 
 Release 1.4 changes when a plain store may leave the store buffer behind a window store, as the interface
 specification (section 5.1) and the specification (sections 5.2, 9.1 and 16.4) describe. A window store at the
@@ -333,7 +479,7 @@ passed, the frozen check 15 of 15 items), the mask list showed 8 layers changed,
 faults failed it. On that build `signoff run --release` gave SIGNOFF PASS for both configurations in 37 minutes,
 side by side. The runs are recorded in `runs/runs.rst`, section 2.21.
 
-### 3.3 Release 1.3: spare cells
+### 3.4 Release 1.3: spare cells
 
 Release 1.3 is a base respin. ECO 1's patches are applied to `rtl/`, `tb/` and `model/`, and the window run is one of
 the bench's eleven runs. The flow of release 1.1 builds the layout from synthesis with three changes:
@@ -390,7 +536,7 @@ minutes, and `signoff run --release` gave SIGNOFF PASS in 32 minutes. `make ci` 
 17 of 17 steps in 19.0 minutes. Release 1.2 was rebuilt from tag `v1.2` to both layouts, and both views checks
 passed. The record of these runs is `runs/runs.rst`, section 2.18.
 
-### 3.4 Release 1.2: functional ECO 1
+### 3.5 Release 1.2: functional ECO 1
 
 Release 1.2 changes the configuration window in three ways, as the interface specification (section 5) and the
 specification (sections 9.1 and 17) describe. Only 4-byte window stores take effect, and stores of 1, 2 or 8 bytes
@@ -439,7 +585,7 @@ patched sources unbuilt, and after the fix in bf07a7a the ECO's ten steps passed
 `make signoff` of bf07a7a with all steps was not run end to end. Both `--release` runs gave SIGNOFF PASS (29 and
 30 checks passed), and `make ci` passed 17 of 17 steps in 16 minutes.
 
-### 3.5 Release 1.1
+### 3.6 Release 1.1
 
 Release 1.1 takes the weak points of release 1.0 at their cause, the clock tree's buffers outside the lane fences.
 The figures of the two releases are compared below.
@@ -484,22 +630,28 @@ The test command runs the function checks (lock, design, bench, coverage, mutant
 placement with the spare stage, the equivalence check of the placed netlist, the early sign-off run, the project's
 own floorplan, spare, threshold and bump checks, and the comparator's structure, stuck-at fault and error pair
 checks, release 1.4's patched sources with the sign-off command's design and bench checks and the patched
-directed runs, and the 937.5 MHz grade through global placement with its early sign-off run:
+directed runs, the 937.5 MHz grade through global placement with its early sign-off run, and the compact
+derivative through global placement with its early sign-off run, its floorplan check with a planted fault and its
+bump feed points:
 
     make ci
 
 It ends with a line that counts the passed and failed steps. `.ci/run` installs what the checks use on a fresh
 machine and calls it. `make signoff` rebuilds every result from a clean checkout to GDS, release 1.3, ECO 2 on it and the
-937.5 MHz grade, and runs the sign-off command on all three (with `SIGNOFF_FLAGS=--release` as release runs), the equivalence check of the routed netlist, the own checks on the routed design with their planted
+937.5 MHz grade and the compact derivative, and runs the sign-off command on all four (with `SIGNOFF_FLAGS=--release` as release runs), the equivalence check of the routed netlist, the own checks on the routed design with their planted
 faults, the directed runs, the hand-off views, the IR maps, the layout picture, the power report and the hold
 buffer count. `make views` writes the hand-off views
 into `build/views/`. `make model` runs the protocol models. Every target runs on the 937.5 MHz grade as
-`make grade-NAME`, in `build/937/`.
+`make grade-NAME`, in `build/937/`, and on the compact derivative as `make compact-NAME`, in `build/compact/`.
+Full sign-off runs take one of two slots at a time (`SIGNOFF_SLOTS`), since three side by side need more memory
+than the machine's 47 GB. `make compact-congestion-picture` writes the congestion map of the derivative's trial global route with
+ImageMagick's `convert`; it is not part of `make signoff` or `make ci`.
 
 ## 5. Documents
 
 The specification (`doc/spec.rst`), the interface (`doc/interface.rst`), the review table
 (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`) describe the design. The IR drop maps
-at 1.25 times the virus power are `doc/ir_map_vdd.png` and `doc/ir_map_vss.png`, and the 937.5 MHz grade's
-pictures stand in `doc/937/`. The runs and their records are
+at 1.25 times the virus power are `doc/ir_map_vdd.png` and `doc/ir_map_vss.png`; the 937.5 MHz grade's
+pictures stand in `doc/937/` and the compact derivative's, with the congestion map of its first global route, in
+`doc/compact/`. The runs and their records are
 in `runs/`.
