@@ -63,7 +63,7 @@ Signal           Dir  Width  Meaning
 ===============  ===  =====  ==========================================================================
 ``axi_arvalid``  out  1      read address valid
 ``axi_arready``  in   1      read address ready
-``axi_arid``     out  2      0 to ``NUM_FILL_BUFFERS`` - 1 for a line fill, 3 for an uncached read
+``axi_arid``     out  2      0 to 2 for a line fill (three fill buffers), 3 for an uncached read
 ``axi_araddr``   out  32     the critical word's address for a fill, the request's for an uncached read
 ``axi_arlen``    out  8      7 for a fill, 0 for an uncached read
 ``axi_arsize``   out  3      3 for a fill, the request's size for an uncached read
@@ -212,10 +212,11 @@ counter holds the written value             4
 
 A later window store takes effect at least 5 cycles after the one before it, once that store's injected count has
 landed. From release 1.4 a cacheable or uncached store behind a 32-bit window store does not wait for this hold-off
-and reaches AXI as with no window store ahead, unless a younger window store has been accepted by the time it would
-leave the store buffer. It then leaves the store buffer 5 cycles after the older window store at the earliest,
-because issued at once its B error response could reach ``CNT_AXI_ERROR`` before or with a write of that counter
-behind it and be lost. A store to ``WAY_DISABLE`` still holds every later store until its sequence ends
+and reaches AXI as with no window store ahead, unless a younger window store was accepted before the edge at which
+it would leave the store buffer. It then leaves the store buffer 5 cycles after the older window store at the
+earliest, because issued at once its B error response could reach ``CNT_AXI_ERROR`` before or with a write of that
+counter accepted before that edge, and the write would overwrite it. A younger window store accepted at that edge or
+later does not hold the store. A store to ``WAY_DISABLE`` still holds every later store until its sequence ends
 (section 5.3).
 
 Release 1.1 wrote every window store whatever its size, so a byte store to the upper half of a counter's slot
@@ -247,8 +248,9 @@ The counters saturate at 0xFFFF. A write sets a counter to its 16 data bits, so 
 event in the same cycle as the write is not counted. An event on 0xFFFF leaves the counter there, and an R error
 and a B error in one cycle take ``CNT_AXI_ERROR`` from 0xFFFE to 0xFFFF. Events are counted in the cycle in which
 they occur and are not ordered with window stores. An event of an older load, or the error response of an older
-store's B channel, that comes after a counter write is therefore added to the written value: an uncached store
-whose B response is an error, followed by a write of ``CNT_AXI_ERROR``, leaves the written value plus one. Release
+store's B channel, that comes after a counter write lands is therefore added to the written value. A write
+overwrites every event counted before it lands, the B error of an older store included, so software that must
+count such an event lets older loads and stores finish first. Release
 1.1 cleared a counter on any write, whatever its data. A load's look-up pass counts one event of each class that it sees when it requests a scrub,
 hits or misses, and nothing when it waits for an older store or for a scrub already under way. Every array read of a
 store update counts likewise, except that a read that leads to a tag repair counts only the repaired tag's class. A
@@ -262,8 +264,11 @@ Disabling a way takes effect in this order: the way stops receiving new lines, f
 its lines are invalidated in a walk of 258 cycles, and ``WAY_DISABLE`` takes the value. No later store drains
 meanwhile, while loads may still hit in the way. A later window load of ``WAY_DISABLE`` returns the new value, and
 from then on the way never hits. Enabling a way takes effect at once, also in a store that disables other ways, and
-the way starts empty. With every
-way disabled, cacheable loads read from AXI as uncached reads and cacheable stores go to AXI only.
+the way starts empty. A miss accepted at the edge after the enabling store, timed as in section 5.1, reads its tags
+before the enable, so its victim is free among the eligible ways and may be a valid line. A miss accepted from the
+second edge after the store on takes an empty way. A store that disables no enabled way, because it writes the
+value already there or only enables ways, starts no walk and holds later stores for one cycle only. With every way
+disabled, cacheable loads read from AXI as uncached reads and cacheable stores go to AXI only.
 
 6 Error pair
 ============
@@ -279,9 +284,9 @@ Value          Meaning
 
 Both healthy codes occur in normal operation. Which one is driven depends on the compared outputs and on an
 internal 10-bit pattern counter, and the same code can repeat for several cycles, so a receiver must accept either
-healthy code in any cycle and must not expect the code to alternate. Rail 1 of a healthy pair in cycle t equals the XOR of
-all 533 compared master outputs of cycle t - 5, XORed with bits 0, 1, 2, 3, 4, 8 and 9 of the counter's value in
-cycle t - 3. The counter is cleared in reset and counts every cycle after it. The error code is 2'b11 or 2'b00, as the specification of the comparator
+healthy code in any cycle and must not expect the code to alternate. Rail 1 of a healthy pair, driven on
+``fcu_err[1]``, in cycle t equals the XOR of all 533 compared master outputs of cycle t - 5, XORed with bits 0, 1,
+2, 3, 4, 8 and 9 of the counter's value in cycle t - 3. The counter is cleared in reset and counts every cycle after it. The error code is 2'b11 or 2'b00, as the specification of the comparator
 states. A fault inside the comparator shows as an error code, within 1,024 cycles while the block is idle.
 
 A master-side difference is a cycle t in which an output of the master's copy of the cache logic differs from the

@@ -65,8 +65,8 @@ Instance                        Module              Content
 
 The reset synchronizer ``l1d_reset_sync`` and the clock gate ``l1d_clock_gate`` are wrappers. Inside each SRAM
 wrapper the macro instance is ``u_macro``. The layout adds 765 spare cells (section 16), which are counted apart
-from the design's own cells. The planned cell count is 48,000 placed cells, 17,000 for each lane and
-14,000 for the delay line, comparator and configuration. A lane's share is planned as follows.
+from the design's own cells. The planned cell count is 48,000 placed cells, with 14,000 for the delay line,
+comparator and configuration. A lane's units are estimated as follows, 22,000 cells in all.
 
 ==================  ===================================================================  =========
 Unit                Content                                                              Cells
@@ -75,12 +75,13 @@ Request, response   input queue, response register, id return, window decode    
 Hit logic           4 tag and 4 data syndrome trees, tag compare, way select, corrector  2,200
 Pseudo-LRU          64 x 3-bit tree state, way disable applied                           600
 Store buffer        8 entries, merge, wait masks                                         1,700
-Fill buffers        ``NUM_FILL_BUFFERS`` = 2 buffers of one line each                    2 x 5,000
+Fill buffers        ``NUM_FILL_BUFFERS`` = 3 buffers of one line each                    3 x 5,000
 Controller and AXI  array engine, tag walks, replay, AR, AW, W and B sequencing          1,300
 ==================  ===================================================================  =========
 
-``NUM_FILL_BUFFERS`` may be 1 to 3. It is set after the first synthesis to the value whose placed cell count comes
-nearest 48,000 (see the run table).
+``NUM_FILL_BUFFERS`` may be 1 to 3 and is set to 3, the value whose placed cell count after the first synthesis
+comes nearest 48,000 (see the run table). Synthesis gives about 1,800 cells for each buffer, far fewer than the
+estimate.
 
 1.3 Throughput
 --------------
@@ -124,9 +125,11 @@ The columns are built as follows, with check bit 0 as the least significant bit 
 
 * Data bits 0 to 63 take the 56 values of weight 3 of 8 bits in increasing order, then the first 8 values of
   weight 5 in increasing order.
-* Data address bits 0 to 10 ({way, bank, row}, row in bits 7 to 0) take the first 11 values of weight 2.
+* Data address bits 0 to 10 ({way, bank, row}, row in bits 7 to 0) take values of weight 2. Row bit k takes check
+  bits k and (k + 1) mod 8, a ring from 0x03 to 0x81, and bank, way[0] and way[1] take 0x05, 0x0A and 0x14.
 * Tag information bits 0 to 20 ({valid, tag}, valid in bit 20) take the first 21 values of weight 3 of 7 bits.
-* Tag address bits 0 to 7 ({way, set}, set in bits 5 to 0) take the first 8 values of weight 2 of 7 bits.
+* Tag address bits 0 to 7 ({way, set}, set in bits 5 to 0) take values of weight 2 of 7 bits. Set bit k takes check
+  bits k and k + 1, a path from 0x03 to 0x60, and way[0] and way[1] take 0x05 and 0x0A.
 * Check bit k has the column with only bit k set.
 
 The syndrome is the recomputed check XOR the stored check. A zero syndrome is clean. A syndrome that equals the column
@@ -281,10 +284,12 @@ If the R beat of the critical word is accepted L cycles after the AR handshake, 
 4 Array schedule and priorities
 ===============================
 
-One array engine performs every array write, one operation at a time. It starts an operation only in the cycle after
-the previous one's last write, so no write falls between another operation's read and its write. A
-read-modify-write reads in cycle t and writes in cycle t + 4 (read, syndromes, classification and merge, encode,
-write from registers). The operations are listed below, with their length from the first cycle to the last write.
+One array engine performs every array write, one operation at a time. It grants an operation at the earliest in the
+cycle after the previous one's last write, and the operation's first cycle follows the grant, so no write falls
+between another operation's read and its write. A read-modify-write reads in cycle t and writes in cycle t + 4
+(read, syndromes, classification and merge, encode, write from registers). With the grant cycle, store updates in a
+row therefore start 6 cycles apart. The operations are listed below, with their length from the first cycle to the
+last write.
 
 =============  =====================  ==========================================================================
 Operation      Cycles                 Macro use
@@ -481,7 +486,8 @@ ways, which are the enabled ways that no other busy fill of the same set targets
 The pseudo-LRU state of a set has three bits, reset to zero. Bit 0 points to the pair that holds the victim (0 for
 ways 0 and 1, 1 for ways 2 and 3), bit 1 to the victim in ways 0 and 1 and bit 2 to the victim in ways 2 and 3. The
 choice follows bit 0 and then the pair's bit, and takes the other pair or the other way of the pair where the one
-pointed to is not eligible. A hit or a tag validate on way w points the bits away from w.
+pointed to is not eligible. A load hit or a tag validate on way w points the bits away from w, and a store update
+leaves the bits unchanged.
 
 6.2 Read and install
 --------------------
@@ -712,7 +718,7 @@ buffer holds each entry's size, and only a 4-byte window store acts when it issu
 ``WAY_DISABLE`` starts the lane's own sequence (section 9.2) and raises no strobe. Every other 4-byte window store
 raises ``cfg_wr_valid`` for one cycle, from a register in the cycle after it issues, with the index and 16 data
 bits. A window store of another size issues and is freed at once like any window store, but raises neither the
-sequence's start nor ``cfg_write_valid``. The test sits at the issue, because a test inside ``l1d_lane_config``
+sequence's start nor ``cfg_wr_valid``. The test sits at the issue, because a test inside ``l1d_lane_config``
 alone would leave a 1-byte store to ``WAY_DISABLE`` waiting for a sequence that never ends. Every
 window load whose mask is empty issues ``cfg_rd_valid`` with its index for one cycle, also for ``WAY_DISABLE`` and
 unused indexes. ``u_cfg`` answers with the registered
@@ -726,15 +732,15 @@ A window load raises ``cfg_rd_valid``, and a window store its ``cfg_wr_valid``, 
 ``cfg_wr_valid`` strobe of an older window store, so that a counter read or write comes after every event that the
 older store causes. From release 1.4 a window store at the head of the store buffer still waits out this hold-off,
 but a store of another class issues during it unless a younger window store is pending (section 5.2). Stores pass no
-pipeline stage, so the buffer and the input queue hold every younger window store. Without that condition, an
-uncached store between a window store and a write of ``CNT_AXI_ERROR`` would issue at once while the write waits,
-and its B error could reach the counter before or with the write and be lost, against the counting rule of the
-interface specification, section 5.2. For an ``INJECT`` write with its strobe in cycle c, ``u_cfg`` sets the
-injection in cycle c + 1, the comparator's leaf, middle and mismatch registers follow in cycles c + 2 to c + 4, and
-``CNT_MISMATCH`` holds the new count from cycle c + 5. The lane starts the hold-off with the write request, one
-cycle ahead of the strobe, and a window load starts in S3 at the earliest 4 cycles after the strobe, one cycle ahead
-of its ``cfg_rd_valid``. A store held by the hold-off issues at the earliest in that cycle too, and a window store's
-strobe follows one cycle later.
+pipeline stage, so the buffer and the input queue hold every younger window store accepted before the edge at which
+the store would issue, and one accepted at that edge or later does not hold it. Without that condition, an uncached
+store between a window store and a write of ``CNT_AXI_ERROR`` accepted before that edge would issue at once while the
+write waits, and its B error could reach the counter before or with the write and be overwritten. For an ``INJECT``
+write with its strobe in cycle c, ``u_cfg`` sets the injection in cycle c + 1, the comparator's leaf, middle and
+mismatch registers follow in cycles c + 2 to c + 4, and ``CNT_MISMATCH`` holds the new count from cycle c + 5. The
+lane starts the hold-off with the write request, one cycle ahead of the strobe, and a window load starts in S3 at
+the earliest 4 cycles after the strobe, one cycle ahead of its ``cfg_rd_valid``. A store held by the hold-off issues
+at the earliest in that cycle too, and a window store's strobe follows one cycle later.
 
 Release 1.1 acted on window stores of every size, cleared a counter on any write, and issued window stores back to
 back, so that a counter write could land ahead of the count of an older ``INJECT``. Release 1.2 changed these three
@@ -754,7 +760,8 @@ A window store that disables ways is carried out in this sequence, and its entry
 3. The engine's way-off walk writes those ways invalid in all 64 sets (258 cycles).
 4. ``WAY_DISABLE`` takes the new value.
 
-No later store issues until step 4. Ways that the store enables are enabled at once, also when it disables others,
+No later store issues until step 4. A store that disables no enabled way starts no walk, and later stores wait only
+for its one settle cycle. Ways that the store enables are enabled at once, also when it disables others,
 because their lines are all invalid. Loads may still hit in a way that is being disabled until step 4, because no
 store updates the arrays meanwhile. A disabled way takes no part in hit, error or victim logic. With every way
 disabled, cacheable loads go to AXI as uncached reads and cacheable stores go to AXI only.

@@ -381,8 +381,9 @@ Release 1.4 changes when a plain store may leave the store buffer behind a windo
 specification (section 5.1) and the specification (sections 5.2, 9.1 and 16.4) describe. A window store at the
 head still waits out the hold-off of the window store before it. A cacheable or uncached store passes that hold-off
 unless a younger window store is pending in the store buffer or the input queue; release 1.3 held every store. The
-younger-store term keeps the interface's counting rule: without it, an uncached store between a window store and a
-write of `CNT_AXI_ERROR` would issue at once, and its B error could land before or with the write and be lost
+younger-store term holds a store only for a window store accepted before the edge at which the store would leave
+the store buffer. Without it, an uncached store between a window store and a write of `CNT_AXI_ERROR` accepted
+before that edge would issue at once, and its B error could land before or with the write and be overwritten
 (review row U1). The review rows are T1, T2 and U1 to U4 in `doc/design_review.rst`, section 6.
 
 The fix is made on release 1.3's routed database as if its base layers were on silicon. The RTL, bench and model
