@@ -8,11 +8,15 @@
 -- PLANTED_FAULT is 0 for the design. Other values plant one known-bad rule
 -- so that the checker can be seen to catch it:
 -- 1 scrub writes back what the load saw, 2 miss decision taken at S1,
--- 3 no limit of one scrub per access, 4 store retries every tag error.
+-- 3 no limit of one scrub per access, 4 store retries every tag error,
+-- 5 a younger miss may take a fill buffer before an older waiting one,
+-- 6 a younger load may take the maintenance slot before an older waiting one,
+-- 7 woken loads replay lowest slot first, 8 engine starts by fixed priority
+-- with nothing owed.
 const
   PLANTED_FAULT  : 0;
   REQUESTS       : 3;
-  LOAD_SLOTS     : 2;
+  LOAD_SLOTS     : 3;
   STORE_ENTRIES  : 2;
   FILL_BUFFERS   : 2;
   WAYS           : 2;
@@ -20,6 +24,9 @@ const
   QUEUE          : 2;
   FLIPS          : 1;
   STORE_RETRIES  : 1;
+  STORE_WAIT     : 4;
+  STORE_REQUESTS : true;
+  STUCK_BITS     : true;
 
 type
   line_t    : 0..LINES-1;
@@ -37,6 +44,8 @@ type
   offer_t   : 0..2*LINES;
   beat_t    : 0..FILL_BUFFERS;
   inject_t  : 0..2*WAYS;
+  passed_t  : 0..1;
+  waited_t  : 0..STORE_WAIT+1;
   class_t   : enum { CLEAN, CORRECTABLE, UNCORRECTABLE };
   fault_t   : enum { NO_FAULT, TAG_STUCK, DATA_STUCK };
 
@@ -70,6 +79,10 @@ type
 
   load_state_t : enum { L_FREE, L_QUEUED, L_PIPE, L_WAIT_MASK, L_WAIT_ENGINE,
                         L_WAIT_FILL, L_REPLAY, L_FILL };
+
+  -- resource a load waits for, from the S3 pass that parked it to its next
+  wants_t : enum { WANTS_NOTHING, WANTS_FILL, WANTS_ENGINE };
+
   load_r : record
     state    : load_state_t;
     line     : line_t;
@@ -78,6 +91,9 @@ type
     scrubbed : boolean;
     fill     : fill_t;
     seen     : boolean;           -- fill buffer with its line at S1
+    older    : array [slot_t] of boolean;
+    wants    : wants_t;
+    passed   : passed_t;          -- younger loads served first
   end;
 
   stage_r : record
@@ -91,7 +107,6 @@ type
     state      : entry_state_t;
     line       : line_t;
     value      : seq_t;
-    retries    : retry_t;
     wait_loads : array [slot_t] of boolean;
     wait_fills : array [fill_t] of boolean;
   end;
@@ -126,6 +141,14 @@ type
     seen    : view_r;             -- load's view, for the planted stale scrub
     ending  : store_end_t;
     hit     : boolean;
+    retries : retry_t;
+  end;
+
+  -- engine requests passed over at a start
+  owed_r : record
+    maintenance : boolean;
+    install     : boolean;
+    store       : boolean;
   end;
 
 var
@@ -145,11 +168,13 @@ var
   fills         : array [fill_t] of fill_r;
   ask           : ask_r;
   engine        : engine_r;
+  owed          : owed_r;
   memory        : array [line_t] of seq_t;
 
   -- ghost state
   issued        : seq_t;
   newest        : array [line_t] of seq_t;
+  store_waited  : waited_t;
 
 -- ----------------------------------------------------------------------------
 -- Functions
@@ -294,6 +319,23 @@ begin
        | engine.op = E_TAG_SCRUB | engine.op = E_DATA_SCRUB | engine.op = E_INVALIDATE;
 end;
 
+-- an older load waits for the resource
+function older_wants(s : slot_t; resource : wants_t) : boolean;
+begin
+  return exists t : slot_t do loads[s].older[t] & loads[t].wants = resource end;
+end;
+
+-- the maintenance slot is free for load s
+function maintenance_free(s : slot_t) : boolean;
+begin
+  return !engine_scrubbing() & (PLANTED_FAULT = 6 | !older_wants(s, WANTS_ENGINE));
+end;
+
+function fill_free_exists() : boolean;
+begin
+  return exists f : fill_t do fills[f].state = F_FREE end;
+end;
+
 function quiescent() : boolean;
 begin
   return issued = REQUESTS
@@ -319,6 +361,21 @@ begin
   end;
   undefine loads[s];
   loads[s].state := L_FREE;
+  for t : slot_t do
+    if loads[t].state != L_FREE then
+      loads[t].older[s] := false;
+    end;
+  end;
+end;
+
+-- load s takes a resource that older loads may wait for
+procedure take(s : slot_t; resource : wants_t);
+begin
+  for t : slot_t do
+    if loads[s].older[t] & loads[t].wants = resource & loads[t].passed = 0 then
+      loads[t].passed := 1;
+    end;
+  end;
 end;
 
 procedure remove_entry(e : entry_t);
@@ -365,12 +422,16 @@ begin
   end;
 end;
 
-procedure ask_engine(kind : ask_kind_t; w : way_t; view : view_r);
+-- one scrub or invalidation at a time, and to the oldest waiting load
+procedure ask_engine(s : slot_t; kind : ask_kind_t; w : way_t; view : view_r);
 begin
-  if ask.kind = ASK_NONE then
+  if maintenance_free(s) then
+    take(s, WANTS_ENGINE);
     ask.kind := kind;
     ask.way := w;
     ask.view := view;
+  elsif kind = ASK_INVALIDATE then
+    loads[s].wants := WANTS_ENGINE;
   end;
 end;
 
@@ -386,6 +447,7 @@ var chosen : way_t;
 begin
   s := s3.slot;
   view := s3.view;
+  loads[s].wants := WANTS_NOTHING;
 
   -- older store still buffered
   if load_waiting(s) then
@@ -396,7 +458,7 @@ begin
   -- tag errors of every way
   for w : way_t do
     if view[w].tag_class = UNCORRECTABLE then
-      ask_engine(ASK_INVALIDATE, w, view[w]);
+      ask_engine(s, ASK_INVALIDATE, w, view[w]);
       loads[s].state := L_WAIT_ENGINE;
       return;
     end;
@@ -404,7 +466,7 @@ begin
   if !loads[s].scrubbed | PLANTED_FAULT = 3 then
     for w : way_t do
       if view[w].tag_class = CORRECTABLE then
-        ask_engine(ASK_TAG_SCRUB, w, view[w]);
+        ask_engine(s, ASK_TAG_SCRUB, w, view[w]);
         loads[s].scrubbed := true;
         loads[s].state := L_WAIT_ENGINE;
         return;
@@ -422,12 +484,12 @@ begin
   end;
   if hit then
     if view[hit_way].data_class = UNCORRECTABLE then
-      ask_engine(ASK_INVALIDATE, hit_way, view[hit_way]);
+      ask_engine(s, ASK_INVALIDATE, hit_way, view[hit_way]);
       loads[s].state := L_WAIT_ENGINE;
       return;
     end;
     if view[hit_way].data_class = CORRECTABLE & (!loads[s].scrubbed | PLANTED_FAULT = 3) then
-      ask_engine(ASK_DATA_SCRUB, hit_way, view[hit_way]);
+      ask_engine(s, ASK_DATA_SCRUB, hit_way, view[hit_way]);
       loads[s].scrubbed := true;
       loads[s].state := L_WAIT_ENGINE;
       return;
@@ -457,6 +519,7 @@ begin
     return;
   end;
 
+  -- a free buffer only when no older load waits for one
   found := false;
   for g : fill_t do
     if !found & old_fills[g].state = F_FREE & fills[g].state = F_FREE then
@@ -464,10 +527,12 @@ begin
       f := g;
     end;
   end;
-  if !found | !victim_exists() then
+  if !found | !victim_exists() | (PLANTED_FAULT != 5 & older_wants(s, WANTS_FILL)) then
     loads[s].state := L_WAIT_FILL;
+    loads[s].wants := WANTS_FILL;
     return;
   end;
+  take(s, WANTS_FILL);
   chosen := victim();
   fills[f].state := F_AR;
   fills[f].line := loads[s].line;
@@ -476,11 +541,35 @@ begin
   attach(s, f);
 end;
 
--- start of an engine operation, by priority
+-- start of an engine operation
+-- The fixed order is maintenance, install, store. Requests that a start
+-- passes over are owed and go first, in that order, until none is left.
 procedure engine_start(var old_ask : ask_r);
+var pending : owed_r;
+var eligible : owed_r;
 var started : boolean;
 begin
-  if old_ask.kind != ASK_NONE then
+  pending.maintenance := old_ask.kind != ASK_NONE;
+  pending.install := exists f : fill_t do fills[f].state = F_INSTALL end;
+  pending.store := false;
+  if head_exists() then
+    pending.store := !entry_blocked(head());
+  end;
+  if !pending.maintenance & !pending.install & !pending.store then
+    return;
+  end;
+
+  eligible := pending;
+  if (owed.maintenance & pending.maintenance) | (owed.install & pending.install)
+     | (owed.store & pending.store) then
+    eligible.maintenance := owed.maintenance & pending.maintenance;
+    eligible.install := owed.install & pending.install;
+    eligible.store := owed.store & pending.store;
+  end;
+
+  -- pick
+  if eligible.maintenance then
+    eligible.maintenance := false;
     engine.phase := 0;
     engine.way := old_ask.way;
     engine.seen := old_ask.view;
@@ -491,32 +580,38 @@ begin
     end;
     undefine ask;
     ask.kind := ASK_NONE;
-    return;
+  elsif eligible.install then
+    eligible.install := false;
+    started := false;
+    for f : fill_t do
+      if !started & fills[f].state = F_INSTALL then
+        started := true;
+        fills[f].state := F_INSTALLING;
+        engine.op := E_INSTALL;
+        engine.phase := 0;
+        engine.fill := f;
+        engine.way := fills[f].victim;
+      end;
+    end;
+  else
+    eligible.store := false;
+    engine.op := E_STORE;
+    engine.phase := 0;
+    engine.line := sb[head()].line;
+    engine.value := sb[head()].value;
+    engine.retries := 0;
+    sb[head()].state := S_UPDATING;
   end;
 
-  started := false;
-  for f : fill_t do
-    if !started & fills[f].state = F_INSTALL then
-      started := true;
-      fills[f].state := F_INSTALLING;
-      engine.op := E_INSTALL;
-      engine.phase := 0;
-      engine.fill := f;
-      engine.way := fills[f].victim;
-    end;
-  end;
-  if started then
-    return;
+  if PLANTED_FAULT != 8 then
+    owed := eligible;
   end;
 
-  if head_exists() then
-    if sb[head()].state = S_PENDING & !entry_blocked(head()) then
-      engine.op := E_STORE;
-      engine.phase := 0;
-      engine.line := sb[head()].line;
-      engine.value := sb[head()].value;
-      sb[head()].state := S_UPDATING;
-    end;
+  -- ghost count of starts that passed over the store
+  if engine.op = E_STORE then
+    store_waited := 0;
+  elsif pending.store & store_waited <= STORE_WAIT then
+    store_waited := store_waited + 1;
   end;
 end;
 
@@ -628,19 +723,14 @@ begin
           engine.way := w;
         end;
       end;
-      for i : entry_t do
-        if i < sb_count & sb[i].state = S_UPDATING then
-          e := i;
-        end;
-      end;
-      if tag_error & (tag_bad | sb[e].retries < STORE_RETRIES | PLANTED_FAULT = 4) then
+      if tag_error & (tag_bad | engine.retries < STORE_RETRIES | PLANTED_FAULT = 4) then
         engine.way := tag_way;
         if tag_bad then
           engine.ending := END_TAG_INVALIDATE;
         else
           engine.ending := END_TAG_SCRUB;
-          if sb[e].retries < STORE_RETRIES then
-            sb[e].retries := sb[e].retries + 1;
+          if engine.retries < STORE_RETRIES then
+            engine.retries := engine.retries + 1;
           end;
         end;
       elsif engine.hit & class_of(data_flips(engine.way)) = UNCORRECTABLE then
@@ -657,13 +747,16 @@ begin
           e := i;
         end;
       end;
+      -- a tag repair reads again within the same operation
       switch engine.ending
       case END_TAG_SCRUB:
         tags[engine.way].flips := 0;
-        sb[e].state := S_PENDING;
+        engine.phase := 0;
+        return uses;
       case END_TAG_INVALIDATE:
         write_tag(engine.way, false, 0);
-        sb[e].state := S_PENDING;
+        engine.phase := 0;
+        return uses;
       case END_DATA_INVALIDATE:
         write_tag(engine.way, false, 0);
         sb[e].state := S_ISSUED;
@@ -699,7 +792,10 @@ ruleset start_fault : fault_t do
       undefine data[w];
     end;
     plru := 0;
-    fault := start_fault;
+    fault := NO_FAULT;
+    if STUCK_BITS then
+      fault := start_fault;
+    end;
     injected := 0;
     undefine queue;
     queue_count := 0;
@@ -721,6 +817,10 @@ ruleset start_fault : fault_t do
     ask.kind := ASK_NONE;
     undefine engine;
     engine.op := E_IDLE;
+    owed.maintenance := false;
+    owed.install := false;
+    owed.store := false;
+    store_waited := 0;
     for l : line_t do
       memory[l] := 0;
       newest[l] := 0;
@@ -741,6 +841,7 @@ ruleset b : boolean do
 ruleset inject : inject_t do
   rule "clock"
     (offer = 0 | (issued < REQUESTS & queue_count < QUEUE
+                  & (offer <= LINES | STORE_REQUESTS)
                   & (offer > LINES | free_slot_exists())))
     & (beat = FILL_BUFFERS | fills[beat].state = F_BEAT)
     & (!b | issued_exists())
@@ -779,13 +880,21 @@ ruleset inject : inject_t do
     next_s2.valid := false;
     replay := false;
     for s : slot_t do
-      if !replay & loads[s].state = L_REPLAY then
+      if loads[s].state = L_REPLAY
+         & (PLANTED_FAULT = 7 | !exists t : slot_t do
+              loads[s].older[t] & loads[t].state = L_REPLAY end)
+         & (!replay | PLANTED_FAULT != 7) then
         replay := true;
         candidate := s;
       end;
     end;
     if replay then
       if !engine_holds then
+        for t : slot_t do
+          if loads[candidate].older[t] & loads[t].state = L_REPLAY then
+            loads[t].passed := 1;
+          end;
+        end;
         loads[candidate].state := L_PIPE;
         if PLANTED_FAULT = 2 then
           loads[candidate].seen := fill_for_line(loads[candidate].line);
@@ -825,7 +934,6 @@ ruleset inject : inject_t do
         sb[e].state := S_PENDING;
         sb[e].line := request.line;
         sb[e].value := request.value;
-        sb[e].retries := 0;
         for s : slot_t do
           sb[e].wait_loads[s] := false;
         end;
@@ -909,11 +1017,11 @@ ruleset inject : inject_t do
           loads[s].state := L_REPLAY;
         end;
       case L_WAIT_ENGINE:
-        if !engine_scrubbing() then
+        if maintenance_free(s) then
           loads[s].state := L_REPLAY;
         end;
       case L_WAIT_FILL:
-        if exists g : fill_t do fills[g].state = F_FREE end then
+        if fill_free_exists() & (PLANTED_FAULT = 5 | !older_wants(s, WANTS_FILL)) then
           loads[s].state := L_REPLAY;
         end;
       else
@@ -934,9 +1042,14 @@ ruleset inject : inject_t do
         end;
         undefine loads[request.slot];
         loads[request.slot].state := L_QUEUED;
+        for t : slot_t do
+          loads[request.slot].older[t] := t != request.slot & loads[t].state != L_FREE;
+        end;
         loads[request.slot].line := request.line;
         loads[request.slot].expect := newest[request.line];
         loads[request.slot].scrubbed := false;
+        loads[request.slot].wants := WANTS_NOTHING;
+        loads[request.slot].passed := 0;
         for i : entry_t do
           loads[request.slot].wait[i] := false;
         end;
@@ -953,9 +1066,10 @@ ruleset inject : inject_t do
     -- upsets in the arrays
     if inject != 0 then
       injected := injected + 1;
+      -- a data flip is lost when the engine invalidated its way this cycle
       if inject <= WAYS then
         tags[inject - 1].flips := tags[inject - 1].flips + 1;
-      else
+      elsif tags[inject - WAYS - 1].valid then
         data[inject - WAYS - 1].flips := data[inject - WAYS - 1].flips + 1;
       end;
     end;
@@ -988,6 +1102,12 @@ invariant "no lost store when idle"
   !quiescent()
   | ((forall l : line_t do memory[l] = newest[l] end)
      & forall w : way_t do !tags[w].valid | data[w].value = memory[tags[w].line] end);
+
+invariant "no load served after a younger one"
+  forall s : slot_t do loads[s].state = L_FREE | loads[s].passed = 0 end;
+
+invariant "a store waits at most STORE_WAIT other engine operations"
+  store_waited <= STORE_WAIT;
 
 liveness "every request completes"
   quiescent();
