@@ -118,7 +118,7 @@
    always_comb begin
 --- a/rtl/l1d_lane_engine.sv
 +++ b/rtl/l1d_lane_engine.sv
-@@ -263,8 +263,14 @@
+@@ -263,15 +263,48 @@
    logic [31:6]      install_line;
    logic [1:0]       install_victim;
    logic             start_wayoff;
@@ -130,10 +130,45 @@
 +  logic [2:0]       owed_pending;
 +  logic [2:0]       start_eligible;
 +  logic [2:0]       start_pick;
++
++  // Install order
++  // Bit k of install_older[index] marks fill k's install request raised
++  // before fill index's. Installs start in the order in which their fills
++  // asked, those of one cycle lowest index first.
++  logic [FILLS-1:0][FILLS-1:0] install_older;
++  logic [FILLS-1:0]            install_first;
++
++  always_comb begin
++    for (int index = 0; index < FILLS; index++) begin
++      install_first[index] = install_request[index] && ((install_older[index] & install_request) == '0);
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      install_older <= '0;
++    end else begin
++      for (int index = 0; index < FILLS; index++) begin
++        if (install_request[index]) begin
++          install_older[index] <= install_older[index] & install_request;
++        end else begin
++          install_older[index] <= install_request;
++        end
++      end
++    end
++  end
  
    always_comb begin
      install_pick   = 2'd0;
-@@ -281,10 +287,31 @@
+     install_line   = fill_line[0];
+     install_victim = fill_victim[0];
+     for (int index = FILLS - 1; index >= 0; index--) begin
+-      if (install_request[index]) begin
++      if (install_first[index]) begin
+         install_pick   = 2'(index);
+         install_line   = fill_line[index];
+         install_victim = fill_victim[index];
+@@ -281,10 +314,31 @@
  
    assign install_pending = |install_request;
    assign start_wayoff    = (op == OP_IDLE) && wayoff_request;
