@@ -34,10 +34,14 @@ export DESIGN BUILD THREADS KIT TECH_LEF CELL_LEFS MACRO_LEFS MACRO_LIBS LIBS_SS
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
-RTL_FILES := rtl/l1d_pkg.sv $(filter-out rtl/l1d_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# rtl/, tb/ and model/ hold the released sources. The default build lays out release 1.7, whose sources are a
+# copy with the patches of eco/ applied (mk/sources.mk).
+RELEASED_RTL := rtl/l1d_pkg.sv $(filter-out rtl/l1d_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+PROGRESS_SRC := build/progress/src
+RTL_FILES    := $(addprefix $(PROGRESS_SRC)/,$(RELEASED_RTL))
 SCAN_OUT  := scan_out
 
-# Constraints and settings of the configuration built: release 1.3 at 800 MHz by default. The 937.5 MHz grade
+# Constraints and settings of the configuration built: release 1.7 at 800 MHz by default. The 937.5 MHz grade
 # (mk/grade.mk) runs this Makefile again with its own build folder, constraints, sources and settings.
 SDC_DIR    := constraints
 FUNC_SDC   := $(SDC_DIR)/func.sdc

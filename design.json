@@ -1,30 +1,30 @@
 {
   "top": "laiwu_l1d",
   "files": [
-    "rtl/l1d_pkg.sv",
-    "rtl/l1d_cfg.sv",
-    "rtl/l1d_clock_gate.sv",
-    "rtl/l1d_compare.sv",
-    "rtl/l1d_delay.sv",
-    "rtl/l1d_lane.sv",
-    "rtl/l1d_lane_axi.sv",
-    "rtl/l1d_lane_config.sv",
-    "rtl/l1d_lane_engine.sv",
-    "rtl/l1d_lane_fill_buffer.sv",
-    "rtl/l1d_lane_input_queue.sv",
-    "rtl/l1d_lane_load_table.sv",
-    "rtl/l1d_lane_lookup.sv",
-    "rtl/l1d_lane_pipeline.sv",
-    "rtl/l1d_lane_plru.sv",
-    "rtl/l1d_lane_response.sv",
-    "rtl/l1d_lane_store_buffer.sv",
-    "rtl/l1d_pattern_counter.sv",
-    "rtl/l1d_reset_sync.sv",
-    "rtl/l1d_sram_check.sv",
-    "rtl/l1d_sram_data.sv",
-    "rtl/l1d_sram_tag.sv",
-    "rtl/l1d_two_rail.sv",
-    "rtl/laiwu_l1d.sv"
+    "build/progress/src/rtl/l1d_pkg.sv",
+    "build/progress/src/rtl/l1d_cfg.sv",
+    "build/progress/src/rtl/l1d_clock_gate.sv",
+    "build/progress/src/rtl/l1d_compare.sv",
+    "build/progress/src/rtl/l1d_delay.sv",
+    "build/progress/src/rtl/l1d_lane.sv",
+    "build/progress/src/rtl/l1d_lane_axi.sv",
+    "build/progress/src/rtl/l1d_lane_config.sv",
+    "build/progress/src/rtl/l1d_lane_engine.sv",
+    "build/progress/src/rtl/l1d_lane_fill_buffer.sv",
+    "build/progress/src/rtl/l1d_lane_input_queue.sv",
+    "build/progress/src/rtl/l1d_lane_load_table.sv",
+    "build/progress/src/rtl/l1d_lane_lookup.sv",
+    "build/progress/src/rtl/l1d_lane_pipeline.sv",
+    "build/progress/src/rtl/l1d_lane_plru.sv",
+    "build/progress/src/rtl/l1d_lane_response.sv",
+    "build/progress/src/rtl/l1d_lane_store_buffer.sv",
+    "build/progress/src/rtl/l1d_pattern_counter.sv",
+    "build/progress/src/rtl/l1d_reset_sync.sv",
+    "build/progress/src/rtl/l1d_sram_check.sv",
+    "build/progress/src/rtl/l1d_sram_data.sv",
+    "build/progress/src/rtl/l1d_sram_tag.sv",
+    "build/progress/src/rtl/l1d_two_rail.sv",
+    "build/progress/src/rtl/laiwu_l1d.sv"
   ],
   "inc": [],
   "clocks": [
@@ -42,15 +42,15 @@
   "bench": {
     "top": "l1d_tb",
     "files": [
-      "tb/l1d_fault_pkg.sv",
-      "tb/models/fakeram_256x64.sv",
-      "tb/models/fakeram7_256x32.sv",
-      "tb/models/fakeram7_64x28.sv",
-      "tb/l1d_tb_pkg.sv",
-      "tb/l1d_tb_core.sv",
-      "tb/l1d_tb_axi_slave.sv",
-      "tb/l1d_tb_checks.sv",
-      "tb/l1d_tb.sv"
+      "build/progress/src/tb/l1d_fault_pkg.sv",
+      "build/progress/src/tb/models/fakeram_256x64.sv",
+      "build/progress/src/tb/models/fakeram7_256x32.sv",
+      "build/progress/src/tb/models/fakeram7_64x28.sv",
+      "build/progress/src/tb/l1d_tb_pkg.sv",
+      "build/progress/src/tb/l1d_tb_core.sv",
+      "build/progress/src/tb/l1d_tb_axi_slave.sv",
+      "build/progress/src/tb/l1d_tb_checks.sv",
+      "build/progress/src/tb/l1d_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -72,7 +72,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "model/l1d_cache.py",
+  "model": "build/progress/src/model/l1d_cache.py",
   "macros": [
     "fakeram_256x64",
     "fakeram7_256x32",

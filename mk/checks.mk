@@ -17,8 +17,8 @@ VIEWS          := --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 # ECO 2's scratch route holds its new branches to M2 to M5 on purpose; it sets no layer of the base flow.
 FLOW_SETTINGS  := $(sort $(filter-out flow/eco2_%,$(wildcard flow/*.tcl) $(wildcard flow/*.mk)))
 
-# The own checks read the bench and models from the tree that holds the configuration's RTL: rtl/ and
-# tb/ for release 1.3, the patched copies (build/eco2/src) for a configuration built from them.
+# The own checks read the bench and models from the tree that holds the configuration's RTL: the patched
+# copies of build/progress/src for release 1.7, and those of build/eco2/src for the grade and the derivative.
 SOURCE_ROOT    := $(patsubst %rtl/,%,$(dir $(firstword $(RTL_FILES))))
 RTL_DIR        := $(SOURCE_ROOT)rtl
 TB_DIR         := $(SOURCE_ROOT)tb
@@ -151,15 +151,16 @@ check-power-sources:
 # output fails with it. The 937.5 MHz grade is taken through global placement with its own constraints, and
 # the compact derivative with its own outline, whose floorplan, feed points and floorplan faults are checked.
 # The steps run in three sequences side by side, so that CI takes about the time of the longest: the function
-# checks, release 1.3's flow and checks, and the configurations on the patched sources, which share those
-# sources and so run one after the other.
+# checks, release 1.7's flow and checks, and the directed runs with the grade and the derivative, which share
+# ECO 2's patched sources and so run one after the other.
 CI_FUNCTION_STEPS := ci-function
 CI_BASE_STEPS     := ci-flow equiv ci-early check-floorplan check-floorplan-fault check-scan-fault \
                      check-spare-fault check-vt check-vt-fault check-power-sources check-comparator-netlist \
                      check-comparator-netlist-fault check-comparator-faults check-comparator-faults-fault \
                      check-comparator-rule check-comparator-rule-fault
-CI_PATCHED_STEPS  := ci-eco2 grade-ci-flow grade-ci-early compact-ci-flow compact-ci-early compact-check-floorplan \
-                     compact-check-floorplan-fault compact-check-power-sources
+CI_PATCHED_STEPS  := directed-runs directed-progress-fault grade-ci-flow grade-ci-early compact-ci-flow \
+                     compact-ci-early compact-check-floorplan compact-check-floorplan-fault \
+                     compact-check-power-sources
 CI_STEPS := $(CI_FUNCTION_STEPS) $(CI_BASE_STEPS) $(CI_PATCHED_STEPS)
 
 .PHONY: ci-sequence

@@ -1,20 +1,18 @@
 # ============================================================================
-# grade_equiv.mk : paired equivalence of the 937.5 MHz grade
+# grade_equiv.mk : paired equivalence of the rebuilt configurations
 # ============================================================================
 
 # Targets here must not become the default goal of the Makefile that includes this file.
 grade_equiv_default_goal := $(.DEFAULT_GOAL)
 
-# The grade's routed netlist against the synthesis that its layout comes from, every register paired by
-# name. Release 1.3's equiv-final proves the same netlist against the patched RTL from a reset; the paired
-# proof decides a fault in the patched cone at once, where a proof with free registers would first have to
-# pass the tag walk after reset (about 265 cycles) and ends undecided.
+# The routed netlist of release 1.7, the grade or the derivative against the synthesis that its layout
+# comes from, every register paired by name. equiv-final proves the same netlist against the patched RTL
+# from a reset; the paired proof decides a fault in the patched cone at once, where a proof with free
+# registers would first have to pass the tag walk after reset (about 265 cycles) and ends undecided.
 GRADE_NETLIST    := $(BUILD)/final/$(DESIGN).equiv.v
 GRADE_SYNTHESIS  := $(BUILD)/synth/$(DESIGN).v
 GRADE_PAIRED     := $(BUILD)/equiv_paired
 GRADE_CONE_FAULT := $(BUILD)/final/equiv_cone_fault/$(DESIGN).v
-
-grade_only = test -n "$(GRADE_TCL)" || { echo "FAIL $@: runs on the grade alone, as make grade-$@"; exit 1; }
 
 .PHONY: equiv-grade-paired equiv-grade-cone equiv-grade-fault
 
@@ -29,9 +27,7 @@ $(GRADE_NETLIST): $(BUILD)/final/$(DESIGN).def flow/equiv_netlist.tcl
 # ----------------------------------------------------------------------------
 # Paired proof
 # ----------------------------------------------------------------------------
-# Outside the grade the targets stop before they make anything.
-equiv-grade-paired: $(if $(GRADE_TCL),$(GRADE_NETLIST) $(GRADE_SYNTHESIS))
-	@$(grade_only)
+equiv-grade-paired: $(GRADE_NETLIST) $(GRADE_SYNTHESIS)
 	$(call paired,$(GRADE_NETLIST),$(realpath $(BUILD))/equiv_paired,$(GRADE_SYNTHESIS))
 
 equiv-grade-cone:

@@ -178,7 +178,7 @@ check-clock-zones-spare-fault:
 # coverage and mutants only, so its checks and figures are read here.
 DIRECTED_BENCH := $(addprefix $(TB_DIR)/,l1d_fault_pkg.sv models/fakeram_256x64.sv models/fakeram7_256x32.sv \
                   models/fakeram7_64x28.sv l1d_tb_pkg.sv l1d_tb_core.sv l1d_tb_axi_slave.sv l1d_tb_directed.sv)
-DIRECTED_RUNS  := reset3 store_burst
+DIRECTED_RUNS   = $(PROGRESS_DIRECTED_RUNS)
 
 # $(call directed,RTL files,folder,runs)
 directed = mkdir -p $(2) && printf '%s\n' $(1) -v $(ALL_CELLS) $(DIRECTED_BENCH) > $(2)/sources.f && \
@@ -207,5 +207,20 @@ directed-runs-fault: $(ALL_CELLS)
 	fi; \
 	grep -m3 'chk_.*FAIL$$' $(OWN)/directed_fault/report.txt && \
 	    echo "PASS directed-runs-fault: the late checker reset fails the reset run"
+
+# Release 1.4's RTL must fail each forward-progress run of release 1.7's bench.
+PROGRESS_FAULT_RUNS := parked_miss side_order store_behind_fills ar_order
+
+.PHONY: directed-progress-fault
+directed-progress-fault: $(ALL_CELLS) eco2-sources
+	@rm -rf $(OWN)/progress_fault; failed=0; \
+	for run in $(PROGRESS_FAULT_RUNS); do \
+	    if ( $(call directed,$(ECO2_RTL),$(OWN)/progress_fault,$$run) ) > $(OWN)/progress_fault.$$run.txt 2>&1; then \
+	        echo "FAIL directed-progress-fault: $$run passed on release 1.4's RTL"; failed=1; \
+	    else \
+	        grep -m2 'FAIL$$' $(OWN)/progress_fault.$$run.txt; \
+	    fi; \
+	done; \
+	test $$failed -eq 0 && echo "PASS directed-progress-fault: release 1.4's RTL fails $(PROGRESS_FAULT_RUNS)"
 
 .DEFAULT_GOAL := $(owncheck_default_goal)

@@ -17,12 +17,11 @@ DOC_PREFIX    := doc/
 # ----------------------------------------------------------------------------
 # Every step runs, so that one failure does not hide the next; the target fails if any did. The views come
 # first, because sign-off compares the committed views with the ones built from this layout.
-SIGNOFF_STEPS := views signoff-run equiv-final equiv-final-fault ir-maps layout-picture layout-picture-fault \
-                 check-floorplan-final check-spare-fault-final check-vt-final check-scan-shift-final \
-                 check-scan-shift-fault check-reset4 check-clock-zones-final check-clock-zones-fault power-report \
-                 power-report-fault hold-buffers hold-buffers-fault directed-runs directed-runs-fault \
-                 eco2-views signoff-run-eco2 equiv-eco2 equiv-eco2-paired equiv-eco2-fault masks-eco2 masks-eco2-fault \
-                 masks-eco2-fault-m1 spares-eco2 spares-eco2-fault directed-eco2 directed-eco2-fault eco2-picture
+SIGNOFF_STEPS := views signoff-run equiv-final equiv-final-fault equiv-grade-paired equiv-grade-fault ir-maps \
+                 layout-picture layout-picture-fault check-floorplan-final check-spare-fault-final check-vt-final \
+                 check-scan-shift-final check-scan-shift-fault check-reset4 check-clock-zones-final \
+                 check-clock-zones-fault power-report power-report-fault hold-buffers hold-buffers-fault \
+                 directed-runs directed-runs-fault directed-progress-fault
 
 # The 937.5 MHz grade's steps run in its own build folder (mk/grade.mk); the own checks of the grade are
 # listed in mk/grade_checks.mk.
@@ -35,10 +34,10 @@ COMPACT_STEPS := compact-views compact-signoff-run compact-equiv-final compact-e
 
 ALL_STEPS = $(SIGNOFF_STEPS) $(GRADE_STEPS) $(COMPACT_STEPS)
 
-# Release 1.3 to GDS, the ECO on it, the grade and the derivative, then the four sign-offs and every own
-# check. The grade's and the derivative's steps run beside the others in sequences of their own, so that
-# the whole run takes about the time of the longest sequence.
-signoff: gds eco2-gds grade-gds compact-gds
+# Release 1.7 to GDS, the grade and the derivative, then the three sign-offs and every own check. The
+# grade's and the derivative's steps run beside the others in sequences of their own, so that the whole run
+# takes about the time of the longest sequence.
+signoff: gds grade-gds compact-gds
 	@mkdir -p $(CHECKS); rm -f $(CHECKS)/signoff_steps.txt $(CHECKS)/signoff_steps_*.txt
 	@$(MAKE) --no-print-directory signoff-sequence SEQUENCE=base STEPS="$(SIGNOFF_STEPS)" > $(CHECKS)/signoff_base.log 2>&1 & \
 	$(MAKE) --no-print-directory signoff-sequence SEQUENCE=grade STEPS="$(GRADE_STEPS)" > $(CHECKS)/signoff_grade.log 2>&1 & \

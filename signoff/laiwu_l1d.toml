@@ -19,6 +19,8 @@ sdc  = ["constraints/shift.sdc"]
 # ----------------------------------------------------------------------------
 # Views
 # ----------------------------------------------------------------------------
+# Release 1.7 is synthesized from the RTL with eco/rtl.patch and eco/progress_rtl.patch (build/progress/src),
+# so files.synth is the netlist that its layout comes from.
 [files]
 synth = "build/synth/laiwu_l1d.v"
 def   = "build/final/laiwu_l1d.def"
@@ -55,20 +57,24 @@ built     = "build/views/laiwu_l1d_shift.sdc"
 # ----------------------------------------------------------------------------
 # Directed bench
 # ----------------------------------------------------------------------------
-# The shortest reset (3 cycles) at both core ports and a store burst behind a window store. The sign-off
-# command counts these runs for coverage and mutants; make directed-runs reads their checks and figures.
+# The patched runs: shortest reset, store burst behind a window store, both counter orders at B latencies
+# 1 to 8, and a parked miss, the one-at-a-time read path and a store behind installs, each against a
+# stream of younger traffic. The sign-off command counts them for coverage and mutants; make directed-runs
+# reads their checks and figures.
 [[extra_bench]]
 top      = "l1d_tb_directed"
-files    = ["tb/l1d_fault_pkg.sv", "tb/models/fakeram_256x64.sv", "tb/models/fakeram7_256x32.sv",
-            "tb/models/fakeram7_64x28.sv", "tb/l1d_tb_pkg.sv", "tb/l1d_tb_core.sv", "tb/l1d_tb_axi_slave.sv",
-            "tb/l1d_tb_directed.sv"]
-plusargs = ["+test=reset3", "+test=store_burst"]
+files    = ["build/progress/src/tb/l1d_fault_pkg.sv", "build/progress/src/tb/models/fakeram_256x64.sv",
+            "build/progress/src/tb/models/fakeram7_256x32.sv", "build/progress/src/tb/models/fakeram7_64x28.sv",
+            "build/progress/src/tb/l1d_tb_pkg.sv", "build/progress/src/tb/l1d_tb_core.sv",
+            "build/progress/src/tb/l1d_tb_axi_slave.sv", "build/progress/src/tb/l1d_tb_directed.sv"]
+plusargs = ["+test=reset3", "+test=store_burst", "+test=write_then_error", "+test=error_then_write",
+            "+test=parked_miss", "+test=side_order", "+test=store_behind_fills", "+test=ar_order"]
 
 # ----------------------------------------------------------------------------
-# Goals of release 1.3
+# Goals of release 1.7
 # ----------------------------------------------------------------------------
-# Targets of the spare-cell respin beside the specification's limits: setup in func at SS, hold at every
-# corner, and static drop at the virus power on the worse rail
+# Release 1.3's targets beside the specification's limits: setup in func at SS, hold at every corner, and
+# static drop at the virus power on the worse rail
 [[goal]]
 figure = "setup_slack_func_SS_ns"
 min    = 0.070
@@ -80,3 +86,8 @@ min    = 0.010
 [[goal]]
 figure = "ir_drop_pct"
 max    = 2.16
+
+# A plain store behind a 32-bit window store, with no window store behind it, waits no hold-off.
+[[goal]]
+figure = "bench_store_wait_behind_window_cycles"
+max    = 0
