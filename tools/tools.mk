@@ -94,11 +94,11 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
-# $(call paired,candidate netlist,folder[,reference synthesis]) proves a netlist against a synthesis of the
-# patched RTL, ECO 2's unless another is given, every register paired by name; the scan outputs leave the
-# reference as they leave the netlist.
+# $(call paired,candidate netlist,folder,reference synthesis) proves a netlist against a synthesis of the
+# patched RTL, every register paired by name; the scan outputs leave the reference as they leave the netlist.
 define paired
-	$(eval paired_golden := $(if $(3),$(3),$(ECO2_SYNTH)/$(DESIGN).v))
+	$(eval paired_golden := $(3))
+	@test -n "$(paired_golden)" || { echo "equivalence: no reference synthesis given"; exit 1; }
 	@rm -rf $(2) && mkdir -p $(2)/in
 	@python3 scripts/drop_spare_flops.py $(1) $(2)/in/net.v
 	@sed -e 's/, scan_out);$$/);/' -e 's/^\( *\)output \[15:0\] scan_out;/\1wire [15:0] scan_out;/' \
