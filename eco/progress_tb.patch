@@ -70,7 +70,7 @@
          if (seen == -9999 && at(index).chk_req_ready !== 1'b1) begin
            seen = index;
          end
-@@ -1306,6 +1319,526 @@
+@@ -1306,6 +1319,817 @@
      write_response_word.delete();
    endtask
  
@@ -542,9 +542,12 @@
 +    r_latency_min = AR_LATENCY;
 +    r_latency_max = AR_LATENCY;
 +
-+    addresses = '{cache_address(AR_TAG, 1, 0), STREAM_IO + 32'h800, cache_address(AR_TAG, 2, 0),
-+                  cache_address(AR_TAG, 3, 0)};
-+    names     = '{"fill A", "uncached U", "fill B", "fill C"};
++    // One element at a time: a pattern of function calls reads as zero in one simulator.
++    addresses[0] = cache_address(AR_TAG, 1, 0);
++    addresses[1] = STREAM_IO + 32'h800;
++    addresses[2] = cache_address(AR_TAG, 2, 0);
++    addresses[3] = cache_address(AR_TAG, 3, 0);
++    names        = '{"fill A", "uncached U", "fill B", "fill C"};
 +    hold_ar   = 1;
 +    wait_cycles(2);
 +    foreach (labels[index]) begin
@@ -594,10 +597,298 @@
 +         edges[0] >= 0 && edges[1] > edges[0] && edges[2] > edges[1] && edges[3] > edges[2]);
 +  endtask
 +
++  // --------------------------------------------------------------------------
++  // Test: install_order
++  // --------------------------------------------------------------------------
++  // Three misses take fill buffers 0 to 2. Whenever a stream buffer (0 or 1)
++  // starts its install, the next miss to a new line is offered a set number
++  // of cycles later, so that it takes that buffer as the install frees it and
++  // ends its fill while the other stream buffer installs. A store to buffer
++  // 2's line and a load of the stored word follow buffer 2's fill, and wait
++  // for its install. That install starts behind at most the two that asked
++  // before it, and the limits leave room for the store update, the write
++  // channel and the load's answer.
++  localparam int INSTALL_STORE_LIMIT    = 120;
++  localparam int INSTALL_LOAD_LIMIT     = 120;
++  localparam int INSTALL_TAG            = 'h6800;
++  localparam int INSTALL_LATENCY        = 1;
++  localparam int INSTALL_VICTIM_LATENCY = 12;
++  localparam int INSTALL_TRAIL          = 600;
++  localparam int FILL_TO_INSTALL        = 2;
++  localparam int INSTALL_PERIOD         = 15;
++
++  // A miss offered earlier finds its buffer still busy and parks, and one
++  // offered later ends its fill after the other install, so only these
++  // offsets keep buffer 2's install waiting. Each one is a case of its own.
++  localparam int INSTALL_OFFSETS [3] = '{13, 14, 15};
++
++  bit     install_drive   = 0;
++  int     install_offset  = 0;
++  int     install_tag     = 0;
++  longint install_start   = 0;
++  longint victim_fill_end = -1;
++
++  // Installs do not show at the ports, so their starts are worked out from
++  // the R channel: an install starts FILL_TO_INSTALL edges after the last
++  // beat of its fill, or INSTALL_PERIOD edges (14 cycles and one idle) after
++  // the install before it if that is later. Only the stream lines' installs
++  // are followed, as they run while buffer 2's install is passed over.
++  always @(posedge clk) begin
++    if (rst_n && install_drive && axi_rvalid && axi_rready && axi_rlast) begin
++      logic [31:0] address;
++      address = '1;
++      foreach (read_requests[index]) begin
++        if (read_requests[index].id == axi_rid) begin
++          address = read_requests[index].address;
++        end
++      end
++      if (stream_lines.exists(line_of(address))) begin
++        request_t    request;
++        logic [31:0] next;
++        bit          uncached;
++        logic [1:0]  size;
++        if (longint'(cycle) + FILL_TO_INSTALL > install_start + INSTALL_PERIOD) begin
++          install_start = longint'(cycle) + FILL_TO_INSTALL;
++        end else begin
++          install_start = install_start + INSTALL_PERIOD;
++        end
++        next_address(STREAM_PAIR, install_tag, next, uncached, size);
++        request            = blank_request();
++        request.address    = next;
++        request.label      = new_label();
++        request.not_before = install_start + install_offset;
++        request_queue.push_back(request);
++        stream_labels.push_back(request.label);
++        stream_lines[line_of(next)] = 1;
++      end else if (int'(axi_rid) == NUM_FILL_BUFFERS - 1) begin
++        victim_fill_end = longint'(cycle);
++      end
++    end
++  end
++
++  // Edge of the later of AW and W of the first write to the address
++  function automatic longint first_write_edge(logic [31:0] address);
++    foreach (address_beats[index]) begin
++      if (address_beats[index].address == address) begin
++        if (index >= data_beats.size()) begin
++          return -1;
++        end
++        if (data_beats[index].edge_number > address_beats[index].edge_number) begin
++          return longint'(data_beats[index].edge_number);
++        end
++        return longint'(address_beats[index].edge_number);
++      end
++    end
++    return -1;
++  endfunction
++
++  task automatic install_case(string run, int offset, int tag);
++    logic [31:0] address;
++    logic [31:0] store_address;
++    int          store_label;
++    int          load_label;
++    longint      accept_edge;
++    longint      write_edge;
++    longint      store_wait;
++    longint      load_wait;
++    longint      stream_stop;
++    int          fills_ended;
++
++    wait_quiet(8);
++    clear_progress_log();
++    address_beats.delete();
++    data_beats.delete();
++    r_latency_min = INSTALL_LATENCY;
++    r_latency_max = INSTALL_LATENCY;
++
++    // Buffers 0 to 2, the first two lines start the stream. Buffer 2's
++    // burst is ready only once buffer 1's has begun, so the slave returns the
++    // three in buffer order.
++    install_offset  = offset;
++    install_tag     = tag + 1;
++    install_start   = 0;
++    victim_fill_end = -1;
++    for (int index = 0; index < NUM_FILL_BUFFERS; index++) begin
++      address = cache_address(tag, index + 1, 0);
++      if (index < NUM_FILL_BUFFERS - 1) begin
++        stream_lines[line_of(address)] = 1;
++      end else begin
++        read_latency_word[word_of(address)] = INSTALL_VICTIM_LATENCY;
++      end
++      push_load(address);
++    end
++    store_address = cache_address(tag, NUM_FILL_BUFFERS, 1);
++    install_drive = 1;
++
++    // The store and the load go ahead of the stream's next miss, and only
++    // while that miss is due more than four edges later, so it keeps its time.
++    while (victim_fill_end < 0 ||
++           (request_queue.size() > 0 && request_queue[0].not_before <= longint'(cycle) + 4)) begin
++      @(negedge clk);
++    end
++    store_label = new_label();
++    load_label  = new_label();
++    push_load(store_address, 2'd3, 0, load_label);
++    request_queue.push_front(request_queue.pop_back());
++    push_store(store_address, 2'd3, {16'h1D57, 16'(offset), 32'h0B0E_4C21}, 0, store_label);
++    request_queue.push_front(request_queue.pop_back());
++    wait_accept(load_label);
++    wait_cycles(INSTALL_TRAIL);
++    install_drive = 0;
++    stream_stop   = longint'(cycle);
++    wait_label(load_label, LOAD_TIMEOUT);
++    wait_quiet(8);
++    read_latency_word.delete();
++
++    // AW and W of the store, and the load behind it
++    accept_edge = captured_accept.exists(store_label) ? longint'(captured_accept[store_label]) : -1;
++    write_edge  = first_write_edge(store_address);
++    store_wait  = write_edge >= 0 ? write_edge - accept_edge : -1;
++    load_wait   = answer_latency(load_label);
++    fills_ended = 0;
++    foreach (fill_ends[index]) begin
++      if (longint'(fill_ends[index]) > accept_edge && (write_edge < 0 || longint'(fill_ends[index]) < write_edge)) begin
++        fills_ended++;
++      end
++    end
++    $display("%s: buffer 2's fill ended at edge %0d, store accepted at %0d, AW and W taken at %0d, load behind answered at %0d, stream stopped at %0d, %0d stream loads",
++             run, victim_fill_end, accept_edge, write_edge, captured_answer.exists(load_label) ?
++             longint'(captured_answer[load_label]) : -1, stream_stop, stream_labels.size());
++    $display("NOTE %s: %0d fills ended between the store's acceptance and its AW and W", run, fills_ended);
++    $display("FIGURE %s_store_wait %0d", run, store_wait);
++    $display("FIGURE %s_load_wait %0d", run, load_wait);
++    item(run, "store_write", $sformatf("AW and W within %0d cycles of acceptance", INSTALL_STORE_LIMIT),
++         store_wait < 0 ? "no write" : $sformatf("%0d cycles", store_wait),
++         store_wait >= 0 && store_wait <= INSTALL_STORE_LIMIT);
++    item(run, "load_behind_store", $sformatf("answer within %0d cycles of acceptance", INSTALL_LOAD_LIMIT),
++         load_wait < 0 ? "no answer" : $sformatf("%0d cycles", load_wait),
++         load_wait >= 0 && load_wait <= INSTALL_LOAD_LIMIT);
++  endtask
++
++  task automatic test_install_order();
++    counters_exact = 1;
++    power_up();
++    foreach (INSTALL_OFFSETS[index]) begin
++      install_case($sformatf("install_order_offset%0d", INSTALL_OFFSETS[index]), INSTALL_OFFSETS[index],
++                   INSTALL_TAG + 'h100 * index);
++    end
++  endtask
++
++  // --------------------------------------------------------------------------
++  // Test: scrub_order
++  // --------------------------------------------------------------------------
++  // Load X on id 7 finds an uncorrectable word and waits for its own scrub,
++  // which invalidates the line. Behind it a stream of loads of another word,
++  // with a stuck correctable bit, comes at a fixed spacing, so each one asks
++  // for a scrub just as the one before has ended. X must take the first free
++  // scrub and refill its line while the stream runs. X waits behind at most
++  // the scrubs of the seven older loads, its own and its refill.
++  localparam int          SCRUB_LIMIT   = 120;
++  localparam int          SCRUB_TAG     = 'h6C00;
++  localparam int          SCRUB_LATENCY = 10;
++  localparam int          SCRUB_STREAM  = 1000;
++  localparam logic [63:0] SCRUB_ONE     = 64'h1 << 9;
++  localparam logic [63:0] SCRUB_TWO     = (64'h1 << 9) | (64'h1 << 40);
++
++  // A stream load's scrub leaves the engine free ten cycles after the load's
++  // acceptance, and X's replay needs about five more to reach S3, so a stream
++  // load at a spacing of 7 to 10 reaches S3 in between every time. Each
++  // spacing is a case of its own.
++  localparam int SCRUB_SPACINGS [4] = '{7, 8, 9, 10};
++
++  // The same bits stuck in every way, inverted against the word's data
++  function automatic void stick_word(logic [31:0] address, logic [63:0] mask);
++    logic [63:0] word;
++    word = reference_read(word_of(address));
++    for (int way = 0; way < WAYS; way++) begin
++      l1d_fault_pkg::stuck(l1d_fault_pkg::data_id(int'(address[3]), way), int'(address[11:4]), mask, ~word);
++    end
++  endfunction
++
++  task automatic scrub_case(string run, int spacing, int tag);
++    logic [31:0] hot;
++    logic [31:0] waiting_address;
++    int          waiting;
++    int          loads;
++    longint      first_edge;
++    longint      stream_stop;
++    longint      accept_edge;
++    longint      read_edge;
++    longint      latency;
++    bit          answered;
++
++    wait_quiet(8);
++    clear_progress_log();
++    r_latency_min = SCRUB_LATENCY;
++    r_latency_max = SCRUB_LATENCY;
++
++    // both lines present, then the faults
++    hot             = cache_address(tag, 1, 2);
++    waiting_address = cache_address(tag, 2, 5);
++    push_load(hot);
++    push_load(waiting_address);
++    wait_quiet(INSTALL_SETTLE);
++    stick_word(hot, SCRUB_ONE);
++    stick_word(waiting_address, SCRUB_TWO);
++
++    // the stream, with X right behind its first load
++    loads      = SCRUB_STREAM / spacing;
++    first_edge = longint'(cycle) + 8;
++    for (int index = 0; index < loads; index++) begin
++      request_t request;
++      request            = blank_request();
++      request.address    = hot;
++      request.label      = new_label();
++      request.not_before = first_edge + longint'(index * spacing);
++      request_queue.push_back(request);
++      stream_labels.push_back(request.label);
++      if (index == 0) begin
++        waiting = new_label();
++        push_load_on(waiting_address, WAITING_ID, waiting);
++      end
++    end
++    wait_accept(stream_labels[loads - 1], SCRUB_STREAM + 100);
++    stream_stop = longint'(cycle);
++    wait_label(waiting, LOAD_TIMEOUT);
++    wait_quiet(8);
++    l1d_fault_pkg::clear_all();
++
++    // X's refill and answer against the stream
++    accept_edge = captured_accept.exists(waiting) ? longint'(captured_accept[waiting]) : -1;
++    read_edge   = -1;
++    foreach (read_requests[index]) begin
++      if (read_edge < 0 && int'(read_requests[index].id) < NUM_FILL_BUFFERS &&
++          line_of(read_requests[index].address) == line_of(waiting_address) &&
++          longint'(read_requests[index].edge_number) > accept_edge) begin
++        read_edge = longint'(read_requests[index].edge_number);
++      end
++    end
++    latency     = answer_latency(waiting);
++    answered    = captured_answer.exists(waiting);
++    $display("%s: X accepted at edge %0d, its refill's AR at %0d, answered at %0d, stream stopped at %0d, %0d stream loads, %0d answered first",
++             run, accept_edge, read_edge, answered ? longint'(captured_answer[waiting]) : -1, stream_stop,
++             loads, stream_answers_before(waiting));
++    $display("FIGURE %s_latency %0d", run, latency);
++    item(run, "answer", $sformatf("answer within %0d cycles of acceptance", SCRUB_LIMIT),
++         answered ? $sformatf("answer after %0d cycles", latency) : "no answer",
++         answered && latency <= SCRUB_LIMIT);
++    item(run, "answered_during_stream", $sformatf("answer before the stream stops %0d cycles after acceptance",
++         stream_stop - accept_edge), answered ? $sformatf("answer after %0d cycles", latency) : "no answer",
++         answered && longint'(captured_answer[waiting]) < stream_stop);
++  endtask
++
++  task automatic test_scrub_order();
++    power_up();
++    foreach (SCRUB_SPACINGS[index]) begin
++      scrub_case($sformatf("scrub_order_spacing%0d", SCRUB_SPACINGS[index]), SCRUB_SPACINGS[index],
++                 SCRUB_TAG + 'h100 * index);
++    end
++  endtask
++
    // ==========================================================================
    // Run selection
    // ==========================================================================
-@@ -1323,11 +1856,15 @@
+@@ -1323,11 +2147,17 @@
      $display("laiwu_l1d directed testbench: test %s seed %0d", test_name, seed);
  
      case (test_name)
@@ -614,6 +905,8 @@
 +      "side_order":         test_side_order();
 +      "store_behind_fills": test_store_behind_fills();
 +      "ar_order":           test_ar_order();
++      "install_order":      test_install_order();
++      "scrub_order":        test_scrub_order();
 +      default:              fail($sformatf("unknown test %s", test_name));
      endcase
      finish_run();

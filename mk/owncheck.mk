@@ -173,9 +173,9 @@ check-clock-zones-spare-fault:
 # ----------------------------------------------------------------------------
 # Directed runs
 # ----------------------------------------------------------------------------
-# The shortest reset at both core ports, idle and in traffic, against the interface's reset table, and
-# the cost of a window store's hold-off to a burst of plain stores. Sign-off runs the same bench for
-# coverage and mutants only, so its checks and figures are read here.
+# The shortest reset at both core ports, idle and in traffic, against the interface's reset table, the
+# cost of a window store's hold-off to a burst of plain stores, both counter orders, and the forward-progress
+# runs. Sign-off runs the same bench for coverage and mutants only, so its checks and figures are read here.
 DIRECTED_BENCH := $(addprefix $(TB_DIR)/,l1d_fault_pkg.sv models/fakeram_256x64.sv models/fakeram7_256x32.sv \
                   models/fakeram7_64x28.sv l1d_tb_pkg.sv l1d_tb_core.sv l1d_tb_axi_slave.sv l1d_tb_directed.sv)
 DIRECTED_RUNS   = $(PROGRESS_DIRECTED_RUNS)
@@ -209,7 +209,7 @@ directed-runs-fault: $(ALL_CELLS)
 	    echo "PASS directed-runs-fault: the late checker reset fails the reset run"
 
 # Release 1.4's RTL must fail each forward-progress run of release 1.7's bench.
-PROGRESS_FAULT_RUNS := parked_miss side_order store_behind_fills ar_order
+PROGRESS_FAULT_RUNS := parked_miss side_order store_behind_fills ar_order install_order scrub_order
 
 .PHONY: directed-progress-fault
 directed-progress-fault: $(ALL_CELLS) eco2-sources

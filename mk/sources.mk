@@ -63,8 +63,9 @@ include $(PROGRESS_SRC)/patched.mk
 
 $(PROGRESS_RTL) $(addprefix $(PROGRESS_SRC)/,$(RELEASED_BENCH)): $(PROGRESS_SRC)/patched.mk ;
 
-# The directed runs of release 1.7's bench: release 1.4's, and a parked miss, the one-at-a-time read path,
-# a store behind a stream of installs and the AR order, each against younger traffic
-PROGRESS_DIRECTED_RUNS := $(ECO2_DIRECTED_RUNS) parked_miss side_order store_behind_fills ar_order
+# The directed runs of release 1.7's bench: release 1.4's, and six forward-progress runs, each against
+# younger traffic
+PROGRESS_DIRECTED_RUNS := $(ECO2_DIRECTED_RUNS) parked_miss side_order store_behind_fills ar_order \
+                          install_order scrub_order
 
 .DEFAULT_GOAL := $(sources_default_goal)

@@ -58,9 +58,10 @@ built     = "build/views/laiwu_l1d_shift.sdc"
 # Directed bench
 # ----------------------------------------------------------------------------
 # The patched runs: shortest reset, store burst behind a window store, both counter orders at B latencies
-# 1 to 8, and a parked miss, the one-at-a-time read path and a store behind installs, each against a
-# stream of younger traffic. The sign-off command counts them for coverage and mutants; make directed-runs
-# reads their checks and figures.
+# 1 to 8, and six forward-progress runs (a parked miss, the one-at-a-time read path, a store behind
+# installs, the AR order, the install order and the scrub slot), each against a stream of younger traffic.
+# The sign-off command counts them for coverage and mutants; make directed-runs reads their checks and
+# figures.
 [[extra_bench]]
 top      = "l1d_tb_directed"
 files    = ["build/progress/src/tb/l1d_fault_pkg.sv", "build/progress/src/tb/models/fakeram_256x64.sv",
@@ -68,7 +69,8 @@ files    = ["build/progress/src/tb/l1d_fault_pkg.sv", "build/progress/src/tb/mod
             "build/progress/src/tb/l1d_tb_pkg.sv", "build/progress/src/tb/l1d_tb_core.sv",
             "build/progress/src/tb/l1d_tb_axi_slave.sv", "build/progress/src/tb/l1d_tb_directed.sv"]
 plusargs = ["+test=reset3", "+test=store_burst", "+test=write_then_error", "+test=error_then_write",
-            "+test=parked_miss", "+test=side_order", "+test=store_behind_fills", "+test=ar_order"]
+            "+test=parked_miss", "+test=side_order", "+test=store_behind_fills", "+test=ar_order",
+            "+test=install_order", "+test=scrub_order"]
 
 # ----------------------------------------------------------------------------
 # Goals of release 1.7
