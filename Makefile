@@ -41,12 +41,13 @@ PROGRESS_SRC := build/progress/src
 RTL_FILES    := $(addprefix $(PROGRESS_SRC)/,$(RELEASED_RTL))
 SCAN_OUT  := scan_out
 
-# Constraints and settings of the configuration built: release 1.7 at 800 MHz by default. The 937.5 MHz grade
-# (mk/grade.mk) runs this Makefile again with its own build folder, constraints, sources and settings.
+# Constraints and settings of the configuration built: release 1.7 at 800 MHz by default, with the settings
+# of flow/progress.tcl. The 937.5 MHz grade (mk/grade.mk) runs this Makefile again with its own build folder,
+# constraints, sources and settings.
 SDC_DIR    := constraints
 FUNC_SDC   := $(SDC_DIR)/func.sdc
 SHIFT_SDC  := $(SDC_DIR)/shift.sdc
-GRADE_TCL  :=
+GRADE_TCL  := flow/progress.tcl
 export FUNC_SDC SHIFT_SDC GRADE_TCL
 
 # A layout file gives a configuration its own outline, macro places, fences, pins, bumps and spare islands
