@@ -688,3 +688,62 @@ pitch of the core's M7 straps, and ``u_check_b0`` stood under no VDD strap of M7
 their own with M7 straps of both rails. Release 1.3's M9 straps also stand half a strap (0.89 um) west of its pad
 columns, for the same reason as Z4, and each of its pads still covers three straps of its own rail, so release
 1.3 is left as released.
+
+10 Review of release 1.7
+========================
+
+Release 1.7 changes the order in which the lane's arbiters serve waiting requests (specification, sections 3.1,
+3.2, 4, 6.1, 6.3 and 7). W1 to W6 come from working cases through the new rules before the layout was built. The
+last column names the runs of ``make directed-runs`` and the models of ``make model`` that cover each row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - W1
+     - A load that waits for a resource now blocks younger loads from it. If the oldest waiter's own condition
+       hung on a younger load, the lane would deadlock.
+     - serious
+     - None needed. A load is blocked only by older loads, so the blocking has no cycle, and the oldest waiter
+       waits only for a fill to end, the path's read to end, a scrub to end or the hold-off to count down,
+       none of which waits for a load. Stores wait only for loads older than themselves.
+     - deadlock check of ``pipeline.m`` and ``pipeline_fill``; every bench and directed run
+   * - W2
+     - The oldest parked miss may find no eligible victim (every way of its set targeted by fills or being
+       disabled), and younger misses to other sets then park although buffers stand free.
+     - minor
+     - Accepted: the fills that target the set end within their AXI latency, and the way-off walk within 258
+       cycles. The oldest waiter replays whenever a buffer is free meanwhile, at most one replay in 4 cycles.
+     - bench runs ``random`` and ``window``
+   * - W3
+     - The engine's owed starts served installs as one request, and installs went lowest buffer first, so
+       buffer 2's install, and a store to its line, could wait for a whole stream of installs of buffers 0
+       and 1 (about 1,500 cycles with a miss 13 cycles after each install starts).
+     - serious
+     - Installs start in the order in which their buffers asked (specification, section 4).
+     - directed run ``install_order``
+   * - W4
+     - The AR channel sent every fill's AR before a waiting uncached read, so with ARREADY low at times and fast
+       R data, fills that end and start again could keep the uncached read waiting.
+     - serious
+     - AR requests go in the order raised, fills first within one cycle.
+     - directed run ``ar_order``
+   * - W5
+     - The changed order could lengthen a latency or rate that the documents give.
+     - minor
+     - Without contention every rule reduces to the fixed order before it. The bench figures of release 1.4
+       are unchanged but the workload's length, which shortens from 18,451 to 18,311 cycles.
+     - bench runs ``workload``, ``virus`` and ``lockstep``; directed run ``store_burst``
+   * - W6
+     - The planted equivalence fault of the rebuilt configurations lies in ECO 2's cone (the window flag of the
+       store buffer's issue term), not in the logic that this release adds (review row R4 asks for the
+       patched cone).
+     - minor
+     - Open: the paired proof decides the whole netlist, and the forward-progress runs fail on release 1.4's
+       RTL (``directed-progress-fault``), but no planted netlist fault lies in the new cone.
+     - ``equiv-grade-fault``

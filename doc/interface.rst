@@ -138,6 +138,26 @@ Master-side difference to ``fcu_err``                    error code within 7 cyc
 Release of ``rst_n`` to ``mst_req_ready`` high           at most 261 cycles (section 7)
 =======================================================  =================================================
 
+Latencies that depend on traffic are still bounded, because no request waits behind younger ones. The bounds are
+listed below, counted in the events that the block waits for.
+
+=======================================================  ====================================================
+Case                                                     Bound
+=======================================================  ====================================================
+Miss with no free fill buffer                            takes a buffer before any miss accepted after it,
+                                                         once the buffers have freed one each for the older
+                                                         waiting misses (at most 7)
+Uncached load, window load, or cacheable load with       starts its read before any such load accepted after
+every way disabled                                       it, after at most 7 older reads of that kind
+Cacheable store, once every older store has issued and   its array update, with its AW and W, starts after
+its waits of section 8 have cleared                      the running array operation, at most 4 others and
+                                                         one way-off walk
+Fill or uncached AR                                      sent in the order raised, fills first in one cycle
+=======================================================  ====================================================
+
+Besides the walks, an array operation takes at most 14 cycles from its first cycle to its last write (a fill
+install, specification, section 4).
+
 3.4 The checker port
 --------------------
 
@@ -372,7 +392,15 @@ listed, the accesses do not match and their order is free.
      - Each gets its own fill and its own way while fill buffers and eligible ways remain. Otherwise a miss waits
        for a fill to end.
    * - More misses than fill buffers
-     - The extra misses wait for a fill to end. Hits go on meanwhile.
+     - The extra misses wait for a fill to end and take the freed buffers in the order of acceptance, before any
+       younger miss. Hits go on meanwhile.
+   * - Loads that wait for the one-at-a-time read path (uncached, window, and cacheable loads with every way
+       disabled)
+     - They start in the order of acceptance, whatever their IDs and classes. A younger load does not start
+       ahead of an older one that waits.
+   * - Cacheable store and a stream of line fills
+     - The store's array update waits for at most four other array operations, so its AW and W go out while
+       the fills go on. A later load of the line waits for the store as stated above.
    * - Scrub or invalidate against a fill of the same tag or check row
      - The writes are done one at a time. The installed line keeps correct check bits, and a scrub never restores a
        value that was read before the fill.

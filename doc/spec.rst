@@ -231,8 +231,8 @@ register (section 3.3).
 3.1 Issue
 ---------
 
-In S1 a replayed load has priority over the head of the queue, and parked loads replay one per cycle, lowest id
-first. A load enters S1 only in a cycle without an engine read. A cached load also needs the tag macros and its
+In S1 a replayed load has priority over the head of the queue, and parked loads replay one per cycle, oldest first
+(in the order of acceptance). A load enters S1 only in a cycle without an engine read. A cached load also needs the tag macros and its
 bank's macros free of engine writes, so it may share a cycle with an engine write on the other bank. It then drives
 ``tag_ce`` for every enabled way and ``tag_addr`` = set, ``data_ce`` for the enabled ways of its bank, ``check_ce`` of
 its bank and ``bank_addr`` of its bank = row. Otherwise it stalls in S1. A store at the head of the queue is written
@@ -256,16 +256,19 @@ A load is classified in S3 in the following order:
    always requests a scrub, which invalidates the line, and the load then misses.
 4. A miss is decided against the fill buffers' state in this cycle (section 6).
 
-S3 holds one scrub request at a time. A load that needs a scrub while a request is pending or running parks without
-a scrub of its own and replays when the engine has served the pending one. If every error that it saw is
+S3 holds one scrub request at a time. A load that needs a scrub while a request is pending or running, or while an
+older load waits for its own scrub, parks without a scrub of its own and replays when the engine has served the
+pending one. If every error that it saw is
 correctable, it counts as having scrubbed, so its replay uses the corrected tags and word. A load that saw an
 uncorrectable error requests its invalidation again on the replay. The hit updates the set's pseudo-LRU state one
 cycle after S3.
 
 Uncached loads issue their AR and window loads their configuration read from S3 when their wait mask is empty, the
-uncached and window path is idle and every older load of the same class (uncached, or window) has started on that
-path. A window load also waits out the hold-off of section 9.1. Uncached loads therefore reach AXI and are answered in
-the order of acceptance, and window loads read in that order too.
+uncached and window path is idle, every older load of the same class (uncached, or window) has started on that
+path, and no older load of any class waits for the path. A window load also waits out the hold-off of section 9.1.
+Uncached loads therefore reach AXI and are answered in the order of acceptance, and window loads read in that order
+too. A load that waits for the path, cacheable loads with every way disabled included, starts before every load
+accepted after it, so at most seven reads on the path go before it.
 
 3.3 Response register
 ---------------------
@@ -309,8 +312,13 @@ Store update   5, or 10 with a tag    read the tags, the bank's four words and t
 The walks write one way per cycle because all four tag macros share ``tag_wdata`` and the way is folded into the
 check bits, so the four invalid words of a set differ.
 
-The engine takes waiting work in this priority: tag init walk (after reset only), way-off walk, scrub, fill install
-(lowest buffer index first), store update. Loads use the cycles in which the engine neither reads nor writes the
+The engine takes waiting work in this priority: tag init walk (after reset only), way-off walk, scrub, fill install,
+store update. Installs start in the order in which their fill buffers asked, those of one cycle lowest buffer index
+first. A scrub, install or store update that a start passes over is owed, and the next starts serve the owed
+requests, in the same priority, before any request that is not owed. New requests become owed only once none is
+left. A waiting store update or scrub therefore starts after the running operation and at most four others besides a
+way-off walk, and an install after the installs that asked before it (two at most), with at most four other
+operations ahead of each of them and of itself. Loads use the cycles in which the engine neither reads nor writes the
 macros that they need. An install therefore blocks loads for 9 cycles and limits them to one bank for 4 more, a store
 update or scrub blocks loads in its read cycle and on its bank in its write cycle, and a way-off walk blocks loads in
 its 64 tag writes for each way that is being disabled.
@@ -476,7 +484,10 @@ the ids of its attached loads. A buffer is busy from its allocation until it is 
 -------------------------
 
 A load that misses in S3 joins a busy fill buffer of its line if there is one. Otherwise it allocates a free buffer
-and attaches to it, or parks until a buffer is freed. The victim way is chosen at the allocation among the eligible
+and attaches to it, or parks until a buffer is freed. A free buffer goes only to a miss with no older load waiting
+for one, so parked misses take freed buffers in the order of acceptance and a younger miss never takes one before
+them. A parked miss therefore allocates once the buffers have freed one each for the older parked misses, at most
+seven. While the oldest parked miss finds no eligible victim (below), younger misses that need a buffer park too. The victim way is chosen at the allocation among the eligible
 ways, which are the enabled ways that no other busy fill of the same set targets and that are not being disabled:
 
 1. The lowest-numbered eligible way whose tag read in S2 was invalid.
@@ -512,7 +523,8 @@ later miss on its line attaches too and is answered in the same way.
 Uncached loads, and cacheable loads while every way is disabled, use one read at a time with ARID = 3, ARLEN = 0,
 ARBURST = INCR, ARSIZE = the request's size and ARADDR = the request's address. Its R beat answers the load with
 RDATA as received, and with ``rsp_error`` = 1 if RRESP is SLVERR or DECERR. Window loads take the same path, one at
-a time with the uncached reads. A fill's AR goes before a waiting uncached AR.
+a time with the uncached reads. The AR channel sends fill and uncached reads in the order in which they were raised. Reads raised in the same
+cycle go fills first, lowest buffer index first.
 
 7 Replay and scrub
 ==================
@@ -523,11 +535,18 @@ A load parks in S3 and replays through S1 when the condition that parked it clea
 Parked because                                       Replays when
 ===================================================  ===========================================================
 its wait mask is not empty                           the mask is empty
-a tag error, or an error in the hit way's word       the engine holds no scrub request and runs no scrub
-a miss with no free fill buffer or no victim         a fill buffer is free
-an uncached or window load that may not start yet    the path is idle, every older load of its class has started
-                                                     and, for a window load, the hold-off has ended
+a tag error, or an error in the hit way's word       the engine holds no scrub request and runs no scrub, and no
+                                                     older load waits for its own scrub
+a miss with no free fill buffer or no victim         a fill buffer is free and no older load waits for one
+an uncached or window load that may not start yet    the path is idle, every older load of its class has started,
+                                                     no older load waits for the path and, for a window load, the
+                                                     hold-off has ended
 ===================================================  ===========================================================
+
+A load waits for a fill buffer, the path or its own scrub from the S3 pass that parks it for that reason to its next
+S3 pass. Each of the three goes to the oldest load that waits for it, and a younger load that reaches S3 first
+finds it taken and parks. No load therefore waits behind younger traffic: each waits at most for the loads accepted
+before it, seven at most, besides the bounds of section 4 and the AXI latency of the reads that it waits for.
 
 A load scrubs at most once. A replay after its scrub uses the corrected tags and returns the corrected word. A replay
 that again sees an uncorrectable tag treats that way as not holding the line, and an uncorrectable word in the hit way
