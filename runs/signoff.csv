@@ -1,10 +1,11 @@
 name,figure,value
 laiwu_l1d,bench_hit_latency_cycles,4
 laiwu_l1d,bench_hit_load_cycles,1000
-laiwu_l1d,bench_hits_end_ns,2023
-laiwu_l1d,bench_hits_start_ns,774
+laiwu_l1d,bench_hits_end_ns,2028
+laiwu_l1d,bench_hits_start_ns,779
 laiwu_l1d,bench_mismatch_latency_cycles,7
 laiwu_l1d,bench_reset_ready_cycles,261
+laiwu_l1d,bench_store_wait_behind_window_cycles,0
 laiwu_l1d,bench_virus_beat_rate,0.246
 laiwu_l1d,bench_virus_check_access_rate,0.57
 laiwu_l1d,bench_virus_cycles,8104
@@ -14,20 +15,20 @@ laiwu_l1d,bench_virus_load_rate,0.524
 laiwu_l1d,bench_virus_start_ns,2751
 laiwu_l1d,bench_virus_store_rate,0.062
 laiwu_l1d,bench_virus_tag_access_rate,0.601
-laiwu_l1d,bench_workload_cycles,18367
-laiwu_l1d,cell_area_um2,9162.16
+laiwu_l1d,bench_workload_cycles,18272
+laiwu_l1d,cell_area_um2,9417.29
 laiwu_l1d,core_area_um2,37686.4
 laiwu_l1d,die_area_um2,37791.4
 laiwu_l1d,excepted_endpoints,4
 laiwu_l1d,exceptions,5
-laiwu_l1d,hold_slack_ns,0.011804
+laiwu_l1d,hold_slack_ns,0.011662
 laiwu_l1d,max_delays_ns,11.25
 laiwu_l1d,period_ns,1.25
-laiwu_l1d,power_mw,57.9544
-laiwu_l1d,setup_slack_ns,0.096672
-laiwu_l1d,synth_cells,43885
-laiwu_l1d,timed_endpoints,73787
-laiwu_l1d,wire_length_um,674996
+laiwu_l1d,power_mw,58.0305
+laiwu_l1d,setup_slack_ns,0.13934
+laiwu_l1d,synth_cells,45202
+laiwu_l1d,timed_endpoints,74907
+laiwu_l1d,wire_length_um,657784
 laiwu_l1d_937,bench_hit_latency_cycles,4
 laiwu_l1d_937,bench_hit_load_cycles,1000
 laiwu_l1d_937,bench_hits_end_ns,1725
