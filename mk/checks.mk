@@ -22,9 +22,10 @@ FLOW_SETTINGS  := $(sort $(filter-out flow/eco2_%,$(wildcard flow/*.tcl) $(wildc
 SOURCE_ROOT    := $(patsubst %rtl/,%,$(dir $(firstword $(RTL_FILES))))
 RTL_DIR        := $(SOURCE_ROOT)rtl
 TB_DIR         := $(SOURCE_ROOT)tb
-TB_FILES       := $(addprefix $(SOURCE_ROOT),$(shell sed -n '/^tb/p' $(TB_DIR)/l1d_tb.f))
+TB_FILES       := $(addprefix $(SOURCE_ROOT),$(shell sed -n '/^tb/p' tb/l1d_tb.f))
 
-.PHONY: signoff-validate ci-function ci-early check-floorplan check-floorplan-fault check-scan-fault check-spare-fault \
+.PHONY: signoff-validate ci-function ci-early check-floorplan check-floorplan-fault check-floorplan-pending-fault \
+        check-scan-fault check-spare-fault \
         check-vt check-vt-fault power-sources check-power-sources ci
 
 # ----------------------------------------------------------------------------
@@ -44,13 +45,15 @@ ci-early:
 # ----------------------------------------------------------------------------
 # Every DEF after global placement must hold the spare islands, so those runs pass --spares as the second
 # argument. The scan swap DEF comes before the spare stage.
+# Items that miss and stand in signoff/pending under CONFIG.check_floorplan.ITEM are printed as pending.
+CONFIG_NAME     = $(basename $(notdir $(SIGNOFF_CONFIG)))
 floorplan_check = $(ODB_PYTHON) scripts/check_floorplan.py --def $(1) --floorplan-def $(SWAP_DEF) $(VIEWS) \
-    --settings $(FLOW_SETTINGS) --chains $(LAYOUT_ARG) $(2)
+    --settings $(FLOW_SETTINGS) --chains $(LAYOUT_ARG) --pending signoff/pending --config $(CONFIG_NAME) $(2)
 
 check-floorplan:
 	mkdir -p $(CHECKS)
 	$(call floorplan_check,$(CI_DEF),--spares) > $(CHECKS)/floorplan.log 2>&1; status=$$?; \
-	    grep -E '^(PASS|FAIL|NOTE)' $(CHECKS)/floorplan.log || tail -20 $(CHECKS)/floorplan.log; exit $$status
+	    grep -E '^(PASS|FAIL|NOTE|PENDING)' $(CHECKS)/floorplan.log || tail -20 $(CHECKS)/floorplan.log; exit $$status
 
 # Planted in the floorplan after the scan swap, where these items do not hang on placement: a cell in
 # the notch, a master core pin on the east edge and an open M3 over the notch must each turn a passing
@@ -72,6 +75,18 @@ check-floorplan-fault:
 	for item in $(FLOORPLAN_FAULTS); do \
 	    grep "^PASS $$item:" $(CHECKS)/floorplan_clean.log && grep "^FAIL $$item:" $(CHECKS)/floorplan_fault.log || exit 1; \
 	done
+
+# With an empty pending list, every item that the pending list holds open must fail.
+check-floorplan-pending-fault:
+	mkdir -p $(CHECKS) && : > $(CHECKS)/no_pending
+	-$(call floorplan_check,$(CI_DEF),--spares) > $(CHECKS)/floorplan_pending.log 2>&1
+	-$(call floorplan_check,$(CI_DEF),--spares --pending $(CHECKS)/no_pending) > $(CHECKS)/floorplan_no_pending.log 2>&1
+	@items=$$(sed -n 's/^PENDING \([^:]*\):.*/\1/p' $(CHECKS)/floorplan_pending.log); \
+	for item in $$items; do \
+	    grep "^FAIL $$item:" $(CHECKS)/floorplan_no_pending.log || { echo "FAIL $@: $$item passes without its row"; exit 1; }; \
+	done; \
+	grep -q "^FAIL check_floorplan:" $(CHECKS)/floorplan_no_pending.log || test -z "$$items" || exit 1; \
+	echo "PASS $@: $$(echo $$items | wc -w) pending items fail without the pending list"
 
 # A flop cut from scan_en and a chain cut at one flop's scan input must fail on the stitched layout.
 SCAN_FAULTS := scan/enable scan/stitched
@@ -154,7 +169,8 @@ check-power-sources:
 # checks, release 1.7's flow and checks, and the directed runs with the grade and the derivative, which share
 # ECO 2's patched sources and so run one after the other.
 CI_FUNCTION_STEPS := ci-function
-CI_BASE_STEPS     := ci-flow equiv ci-early check-floorplan check-floorplan-fault check-scan-fault \
+CI_BASE_STEPS     := ci-flow equiv ci-early check-floorplan check-floorplan-fault check-floorplan-pending-fault \
+                     check-scan-fault \
                      check-spare-fault check-vt check-vt-fault check-power-sources check-comparator-netlist \
                      check-comparator-netlist-fault check-comparator-faults check-comparator-faults-fault \
                      check-comparator-rule check-comparator-rule-fault

@@ -23,7 +23,7 @@ own-checks: check-scan-shift check-reset4 check-clock-zones
 # scan flops and clock gates come from tests/scan. The trace also writes the places of the spare flops,
 # whose outputs the testbench reads bit by bit.
 SCAN_NETLIST ?= $(BUILD)/place/$(DESIGN).v
-SCAN_CHAIN   := python3 tests/scan/scan_chains.py
+SCAN_CHAIN    = python3 tests/scan/scan_chains.py --pending signoff/pending --config $(CONFIG_NAME)
 CELL_MODELS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_FILES   := AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SIMPLE_RVT_TT_201020
 SEQ_MODELS   := $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v

@@ -173,7 +173,7 @@ layout-picture-fault:
 check-floorplan-final:
 	mkdir -p $(CHECKS)
 	$(call floorplan_check,$(FINAL_DEF),--spares) > $(CHECKS)/floorplan_final.log 2>&1; status=$$?; \
-	    grep -E '^(PASS|FAIL|NOTE)' $(CHECKS)/floorplan_final.log || tail -20 $(CHECKS)/floorplan_final.log; \
+	    grep -E '^(PASS|FAIL|NOTE|PENDING)' $(CHECKS)/floorplan_final.log || tail -20 $(CHECKS)/floorplan_final.log; \
 	    exit $$status
 
 check-spare-fault-final:

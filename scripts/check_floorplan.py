@@ -15,6 +15,7 @@ from openroad import Design, Tech
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from layout_file import Layout as LayoutFile  # noqa: E402
+from pending import pending_items  # noqa: E402
 
 SIGNAL_TOP_LAYER = "M7"
 SUPPLY_LAYERS = ("M8", "M9")
@@ -60,12 +61,19 @@ PIN_SIDES = [
 
 
 class Report:
-    def __init__(self, quiet=False):
+    def __init__(self, quiet=False, pending=()):
         self.failed = 0
         self.passed = 0
         self.quiet = quiet
+        self.pending = set(pending)
+        self.open = 0
 
     def item(self, name, ok, detail):
+        # An item that misses and stands in the pending list is printed as such and does not fail the check.
+        if not ok and name in self.pending:
+            print(f"PENDING {name}: {detail}")
+            self.open += 1
+            return
         print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
         if ok:
             self.passed += 1
@@ -1227,6 +1235,8 @@ def main():
     parser.add_argument("--layout", type=Path, help="the configuration's layout file; release 1.3 has none")
     parser.add_argument("--abstract", type=Path, default=Path("views/laiwu_l1d.lef"),
                         help="release 1.3's abstract, whose pins a layout file's outline keeps")
+    parser.add_argument("--pending", type=Path, help="signoff/pending, whose rows CONFIG.check_floorplan.ITEM stand open")
+    parser.add_argument("--config", default="laiwu_l1d", help="the configuration whose pending rows apply")
     args = parser.parse_args()
 
     floorplan = args.floorplan_def or args.def_file
@@ -1238,7 +1248,7 @@ def main():
     layout = Layout(args.layout) if args.layout else None
     target = args.utilization if args.utilization is not None else LAYOUT_UTILIZATION_PCT if layout else UTILIZATION_PCT
 
-    report = Report()
+    report = Report(pending=pending_items(args.pending, args.config, "check_floorplan"))
     tech = Tech()
     for lef in args.lef:
         tech.readLef(str(lef))
@@ -1299,7 +1309,8 @@ def main():
         report.note("spare cells not judged: --spares not given")
 
     verdict = "PASS" if report.failed == 0 else "FAIL"
-    print(f"{verdict} check_floorplan: {report.passed} items passed, {report.failed} failed, on {args.def_file}")
+    pending = f", {report.open} pending in {args.pending}" if report.open else ""
+    print(f"{verdict} check_floorplan: {report.passed} items passed, {report.failed} failed{pending}, on {args.def_file}")
     return 0 if verdict == "PASS" else 1
 
 

@@ -6,6 +6,10 @@
 import argparse
 import re
 import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
+from pending import pending_items  # noqa: E402
 
 CHAINS = 16
 SCAN_FLOP = re.compile(r"SDFHx\d+_ASAP7_75t_\w+$")
@@ -171,6 +175,8 @@ def main():
     parser.add_argument("--margin", type=int, default=64)
     parser.add_argument("--break-chain", type=int)
     parser.add_argument("--out")
+    parser.add_argument("--pending", help="signoff/pending, whose rows CONFIG.scan_trace.ITEM stand open")
+    parser.add_argument("--config", default="laiwu_l1d", help="the configuration whose pending rows apply")
     args = parser.parse_args()
 
     text, cells, loads = read_netlist(args.netlist)
@@ -221,7 +227,11 @@ def main():
     print(f"chains: lengths min {shortest} max {longest}, spread {longest - shortest} flops "
           f"({100 * spread:.1f} % of the shortest, limit {100 * MAX_SPREAD:.0f} %)")
     if spread > MAX_SPREAD:
-        failures.append(f"chain lengths {shortest} to {longest} differ by more than {100 * MAX_SPREAD:.0f} %")
+        balance = f"chain lengths {shortest} to {longest} differ by more than {100 * MAX_SPREAD:.0f} %"
+        if "balance" in pending_items(args.pending, args.config, "scan_trace"):
+            print(f"PENDING trace {balance}")
+        else:
+            failures.append(balance)
 
     # Every spare flop sits on a chain of its own region's zone, which the zone test above covers.
     by_region = {region: 0 for region in ("master", "checker", "strip", "corner")}
