@@ -737,7 +737,7 @@ last column names the runs of ``make directed-runs`` and the models of ``make mo
      - The changed order could lengthen a latency or rate that the documents give.
      - minor
      - Without contention every rule reduces to the fixed order before it. The bench figures of release 1.4
-       are unchanged but the workload's length, which shortens from 18,451 to 18,311 cycles.
+       are unchanged but the workload's length, which shortens from 18,451 to 18,272 cycles.
      - bench runs ``workload``, ``virus`` and ``lockstep``; directed run ``store_burst``
    * - W6
      - The planted equivalence fault of the rebuilt configurations lies in ECO 2's cone (the window flag of the

@@ -8,121 +8,231 @@ pair. Every array word carries a SEC-DED code with its row address and way folde
 
 <img src="doc/layout.png" alt="Layout of laiwu_l1d: lane regions, SRAM macros, spare-cell islands, notch and bump pads" width="400">
 
+Release 1.7 gives every load and store a bounded wait: a miss waiting for a fill buffer, a load waiting for the
+one-at-a-time read path or the scrub slot, an array install and a cacheable store are served ahead of all newer
+requests, and the AXI read channel sends its requests in the order raised. It is release 1.4's function with that
+mend, laid out again from synthesis in release 1.3's outline, pins, abstract and floorplan at 800 MHz (section 3.1).
+It is the release that the targets of section 1 are measured on. The full run of the sign-off command on its layout
+ends with SIGNOFF PASS, but three of the project's own floorplan and scan rules miss on it, so release 1.7 is not
+signed off. They stand in `signoff/pending`: the starting utilization (54.5% against 53 +- 1), the chain balance
+(10.1% against 10%) and the reach of the AXI strip's spare islands (18.0 um against 15 um), section 2.
+
+Releases 1.3 to 1.6 keep three faults that release 1.7 mends: a miss parked with every fill buffer busy, a load
+on the one-at-a-time read path (uncached and window loads, and cacheable loads with every way disabled) and a
+cacheable store behind a stream of line installs can each wait without bound behind newer traffic, although no
+data is wrong (section 3.1).
+
 Release 1.6 is a compact derivative of the block for a second SoC: release 1.4's function at 800 MHz laid out again
 from synthesis in a 177.12 um L sized for 65% starting utilization, 31,372 um2 of die against 37,791 um2, with pins
 in the same order on the same sides, 10 bump pads per rail and spare islands that reach every logic cell, the macro
-channels included, signed off with SIGNOFF PASS and nothing pending (section 3.1).
+channels included, signed off with SIGNOFF PASS and nothing pending (section 3.2).
 
 Release 1.5 is a grade of the block at 937.5 MHz (1.066 ns): release 1.4's function laid out again from synthesis
 in release 1.3's outline, pins and floorplan, with LVT logic, SLVT on its worst cones and RVT flops and hold cells,
-signed off with SIGNOFF PASS and nothing pending (section 3.2).
+signed off with SIGNOFF PASS and nothing pending (section 3.3). `make` builds both from ECO 2's patched sources.
 
 Release 1.4 is metal-only ECO 2 on release 1.3's layout: 46 spare gates joined by new wiring on V1 to M5 let a
-plain store pass the hold-off of a window store unless a younger window store is pending (section 3.3). Release
+plain store pass the hold-off of a window store unless a younger window store is pending (section 3.4). Release
 1.4.1 signs off the same layout again with M6 to M9 and V5 to V8 held by the sign-off's frozen check and M1 judged
-by the mask list, and both sign-offs end SIGNOFF PASS with nothing pending. Release 1.3 is a new layout from synthesis with release 1.2's function in the RTL
-and 45 islands of spare cells, so that a fix after tape-out changes metal and via masks alone (section 3.4). Its pins, outline and abstract are
-those of release 1.1. The full sign-off run on its layout (run 17) ends with SIGNOFF PASS and nothing pending,
-and one `make signoff` from a clean clone of tag `v1.3` rebuilt that layout and passed every step.
-Release 1.2 (functional ECO 1 on release 1.1's layout) is built from tag `v1.2` (commit bf07a7a), and release 1.1
-from tag `v1.1` (commit ea0c62d).
+by the mask list, and both sign-offs end SIGNOFF PASS with nothing pending. Release 1.3 is a new layout from
+synthesis with release 1.2's function in the RTL and 45 islands of spare cells, so that a fix after tape-out
+changes metal and via masks alone (section 3.5). Its pins, outline and abstract are those of release 1.1. Both are
+built from tag `v1.6` (commit 5fa6155), where `make signoff` rebuilds release 1.3 and runs ECO 2's steps
+(`eco/eco2.mk` holds those steps, outside the build). Release 1.2 (functional ECO 1 on release 1.1's layout) is
+built from tag `v1.2` (commit bf07a7a), and release 1.1 from tag `v1.1` (commit ea0c62d).
 
 ## 1. Targets and results
 
-The targets below are the specification's, for the 800 MHz grade (release 1.3, and release 1.4 on its layout).
-The 937.5 MHz grade is compared with it figure by figure in section 3.2, and the compact derivative in section 3.1. Each measured figure names the run and the
-commit that it came from.
-Run 17 is the routed design of release 1.3 in the runs table (`runs/runs.rst`), built from commit 24b8dbc, and
-"sign-off" is the full `signoff run` on it, recorded in `runs/signoff.csv`.
+The targets below are the specification's, for the 800 MHz design, measured on release 1.7. The 937.5 MHz grade is
+compared with release 1.3 figure by figure in section 3.3, and the compact derivative in section 3.2. Each measured
+figure names the run and the commit that it came from. Run 21 is the routed design of release 1.7 in the runs table
+(`runs/runs.rst`, section 2.24), built from commit b940152, and "sign-off" is the full `signoff run` on it,
+recorded in `runs/signoff.csv`.
 
 | Target                               | Limit                                   | Measured                          | Run, commit            |
 |--------------------------------------|-----------------------------------------|-----------------------------------|------------------------|
-| Clock, functional mode, setup at SS  | 1.25 ns, 0.63 V, 100 C, 5% OCV, 30 ps   | +96.7 ps slack                    | sign-off, run 17, 24b8dbc |
-| Clock, scan shift, setup at SS       | 10 ns                                   | +7,672 ps slack (scan_en timed)   | sign-off, run 17, 24b8dbc |
-| Hold, both modes at SS, TT and FF    | 10 ps uncertainty                       | +11.8 ps least slack (FF)         | sign-off, run 17, 24b8dbc |
-| Core port budgets                    | 500 ps input and output                 | held (sdc and slack checks)       | sign-off, run 17, 24b8dbc |
-| AXI port budgets                     | 625 ps input and output                 | held (sdc and slack checks)       | sign-off, run 17, 24b8dbc |
-| Port register skew                   | 62.5 ps (5% of the period)              | 11.6 ps at SS, 10.2 TT, 10.4 FF   | sign-off, run 17, 24b8dbc |
-| Clock slew                           | 60 ps                                   | 40.7 ps                           | sign-off, run 17, 24b8dbc |
-| Placed cells                         | about 48,000 (at most 96,000)           | 50,321 routed, of which 765 spare cells (47,726 before the clock tree), 43,885 synthesized | sign-off, run 17, 24b8dbc |
-| Outline                              | 194.4 um box, at most 37,800 um2        | 37,791 um2, abstract equal to release 1.1's | sign-off, run 17, 24b8dbc |
-| Starting utilization of the L        | 53%                                     | 53.9% of the L core, 54.2% with the spare cells | floorplan check, run 17, 24b8dbc |
-| SLVT share of cells                  | at most 35%                             | 0.9% of cells                     | `check-vt-final`, run 17, 24b8dbc |
-| Separation of the lane regions       | at least 30 um                          | 50.6 um                           | floorplan check, run 17, 24b8dbc |
-| Load hit latency                     | at most 4 cycles                        | 4                                 | sign-off bench, run 17 |
-| 1,000 back-to-back hitting loads     | at most 1,000 cycles                    | 1,000                             | sign-off bench, run 17 |
-| Mismatch to error pair               | at most 7 cycles                        | 7                                 | sign-off bench, run 17 |
-| Comparator stuck-at faults           | every one detected                      | 5,484 of 5,484, within 501 idle cycles | `check-comparator-faults`, CI at 823c4fa |
-| Static IR drop, each rail            | 3% at 1.25 times the virus power (2.4% at it) | VDD 1.57%, VSS 1.61% at the virus power (1.96%, 2.01% at 1.25 times) | sign-off, run 17, 24b8dbc |
-| Virus power against the workload     | report both                             | 57.9 mW against 56.0 mW at TT (1.034) | `power-report`, run 17, 24b8dbc |
+| Clock, functional mode, setup at SS  | 1.25 ns, 0.63 V, 100 C, 5% OCV, 30 ps   | +139.3 ps slack                   | sign-off, run 21, b940152 |
+| Clock, scan shift, setup at SS       | 10 ns                                   | +7,979 ps slack (scan_en timed)   | sign-off, run 21, b940152 |
+| Hold, both modes at SS, TT and FF    | 10 ps uncertainty                       | +11.7 ps least slack (FF)         | sign-off, run 21, b940152 |
+| Core port budgets                    | 500 ps input and output                 | held (sdc and slack checks)       | sign-off, run 21, b940152 |
+| AXI port budgets                     | 625 ps input and output                 | held (sdc and slack checks)       | sign-off, run 21, b940152 |
+| Port register skew                   | 62.5 ps (5% of the period)              | 9.8 ps at SS, 8.7 TT, 9.0 FF      | sign-off, run 21, b940152 |
+| Clock slew                           | 60 ps                                   | 36.9 ps                           | sign-off, run 21, b940152 |
+| Placed cells                         | about 48,000 (at most 96,000)           | 52,601 routed, of which 765 spare cells (49,697 before the clock tree), 45,202 synthesized | sign-off, run 21, b940152 |
+| Outline                              | 194.4 um box, at most 37,800 um2        | 37,791 um2, abstract equal to release 1.1's | sign-off, run 21, b940152 |
+| Starting utilization of the L        | 53%                                     | 54.5% of the L core, 54.8% with the spare cells: missed (section 2) | floorplan check, run 21, b940152 |
+| SLVT share of cells                  | at most 35%                             | 0.9% of cells                     | `check-vt-final`, run 21, b940152 |
+| Separation of the lane regions       | at least 30 um                          | 50.6 um                           | floorplan check, run 21, b940152 |
+| Load hit latency                     | at most 4 cycles                        | 4                                 | sign-off bench, run 21 |
+| 1,000 back-to-back hitting loads     | at most 1,000 cycles                    | 1,000                             | sign-off bench, run 21 |
+| Mismatch to error pair               | at most 7 cycles                        | 7                                 | sign-off bench, run 21 |
+| Comparator stuck-at faults           | every one detected                      | 5,484 of 5,484, within 501 idle cycles | `check-comparator-faults`, CI at 9f0f65d |
+| Static IR drop, each rail            | 3% at 1.25 times the virus power (2.4% at it) | VDD 1.58%, VSS 1.61% at the virus power (1.97%, 2.01% at 1.25 times) | sign-off, run 21, b940152 |
+| Virus power against the workload     | report both                             | 58.0 mW against 56.1 mW at TT (1.034) | `power-report`, run 21, b940152 |
 
 ## 2. Status
 
-RTL was frozen and then changed twice: once for a safety reason, the self-checking two-rail comparator
-(specification, section 8.4, and `doc/design_review.rst`, section 3), and once for functional ECO 1 of release
-1.2, which release 1.3 carries in its RTL (specification, sections 9.1 and 17). The testbench passes all eleven
-runs, covers 99.6% of RTL lines and 99.4% of branches, and catches 30 of 30 drawn mutants over all modules and 20 of
-20 in control logic. A directed bench beside it runs the interface's shortest reset and a store burst behind a
-window store. The layout is routed to GDS with no router marker and no DRC error beyond the stock markers. The
-power grid is designed from the macros' current (specification, section 14), and the clock tree is built with the
-lane fences lifted (section 11.1). The spare cells stand in 45 fixed islands over both lane fences, the AXI strip and
-the corner, every logic cell within 13.4 um of an island of its own region (specification, section 16). The full
-sign-off run on run 17 passes every check, SIGNOFF PASS, with nothing pending (`runs/runs.rst`, section 2.17).
-The 937.5 MHz grade of release 1.5 passes the same sign-off and own checks on its own layout (run 19, section 3.2).
-The compact derivative of release 1.6 does so too on its layout (run 20, section 3.1).
+RTL was frozen and then changed three times: for a safety reason, the self-checking two-rail comparator
+(specification, section 8.4, and `doc/design_review.rst`, section 3), for functional ECO 1 of release 1.2, which
+release 1.3 carries in its RTL (specification, sections 9.1 and 17), and for the forward-progress mend of release 1.7,
+which stands with ECO 2's patch as patches in `eco/` that make applies to a copy of `rtl/`, `tb/` and `model/`
+(`build/progress/src`). The testbench passes all eleven runs, covers 99.6% of RTL lines and 99.5% of branches, and
+catches 30 of 30 drawn mutants over all modules and 20 of 20 in control logic. A directed bench beside it runs the
+interface's shortest reset, a store burst behind a window store, both counter orders and six forward-progress
+cases. The layout is routed to GDS with no router marker and no DRC error beyond the stock markers. The power grid
+is designed from the macros' current (specification, section 14), and the clock tree is built with the lane fences
+lifted (section 11.1). The spare cells stand in 45 fixed islands over both lane fences, the AXI strip and the corner
+(specification, section 16). The full sign-off run on run 21 passes every check, SIGNOFF PASS, with no row of the
+sign-off command pending (`runs/runs.rst`, section 2.24). The 937.5 MHz grade of release 1.5 passes the same
+sign-off and own checks on its own layout (run 19, section 3.3), and the compact derivative of release 1.6 does
+so too on its layout (run 20, section 3.2); both keep the three forward-progress faults.
+
+Release 1.7 is not signed off: three items of the project's own floorplan and scan check miss on run 21, and stand
+in `signoff/pending` with their figures, under keys that name the configuration, the check and the item. The
+floorplan check and the scan trace print such an item as pending and go on, so that CI and `make signoff` still
+judge every other item, and `check-floorplan-pending-fault` requires each of them to fail without its row.
+
+- Starting utilization: 54.5% of the L core (own cells after the scan swap, taps and macros), 54.8% with the
+  spare cells, against 53 +- 1. The mend adds about 1,300 cells to release 1.3's 43,885, and the outline is release
+  1.1's, which the integrator's abstract and the die limit of 37,800 um2 hold. Release 1.3 stood at 53.9%, so any
+  function added in this outline takes the figure past the tolerance. The layout closes at it: no overflow at full
+  capacity, no router marker, +139.3 ps of setup.
+- Scan chain balance: the 16 chains hold 829 to 922 flops, 10.1% apart by the floorplan check and 11.2% of the
+  shortest by the scan trace, against 10%. Each lane gained about 100 flops, and the chains keep to their zone, six a
+  lane and four for the shared logic, whose 3,316 flops fill its four chains to 829. Every shifted bit is right on
+  all 16 chains (`check-scan-shift-final`).
+- Spare reach in the AXI strip: a repair inverter (`rebuffer957`) that drives the load of an AXI port buffer stands
+  18.0 um from the strip's nearer island, against 15 um. The strip's two islands were placed over the span of its
+  cells at global placement (y 129.6 to 169 um), and the inverter came with the route's repair, 48 um north of the
+  other cells.
 
 What is closed and what stays weak:
 
 - Closed: static IR drop on both rails, setup and hold in both modes at every corner, port budgets and skew,
   crossings, DRC, LVS, the comparator's latent faults, scan_en timing, the hand-off views with their checks
-  against the layout and the block's clock (`runs/views.rst`), and the interface's shortest reset (3 cycles), which
-  the block meets at both core ports.
-- Equivalence: the equivalence checker proves the routed netlist of run 17, spare flops included, equal to the RTL
-  in full (`make equiv-final`). The sign-off command's own rtl check passes, but says: "not a full proof: 66 of
-  43497 compare points rest on 20000 random cycles (u_checker.u_engine.write_check_row[10],
-  u_checker.u_engine.write_check_row[11], u_checker.u_engine.write_check_row[12] and 63 more)".
+  against the layout and the block's clock (`runs/views.rst`), the interface's shortest reset (3 cycles), which the
+  block meets at both core ports, and the forward progress of every load and store (section 3.1).
+- Equivalence: the equivalence checker proves the routed netlist of run 21, spare flops included, equal to the
+  patched RTL in full (`make equiv-final`), and equal to its own synthesis with every register paired by name
+  (`make equiv-grade-paired`). The sign-off command's own rtl check passes, but says: "not a full proof: 60 of
+  44167 compare points rest on 20000 random cycles (u_checker.u_engine.write_check_row[10],
+  u_checker.u_engine.write_check_row[11], u_checker.u_engine.write_check_row[12] and 57 more)".
+- The planted equivalence faults lie in ECO 2's cone (the store buffer's window flag) and on a port (a spare tie
+  net); none lies in the logic that release 1.7 adds (review row W6).
 - The worst IR drop lies in the tag macros, with 0.8 points of the 2.4% limit left on each rail.
-- 1,352 hold buffers remain against the target of 1,400, most on outputs and on the delay line. The count moved
-  by up to 200 between layouts, so the margin is thin.
-- The macro channels hold 2,299 logic cells with no island of their own, up to 69.0 um from the nearest island.
-- The strip's two islands stand at its south end, over the span of the strip's cells, and not near its north end
-  as the plan said: the cells stand there. A hold buffer that a later layout puts elsewhere in the strip comes
-  farther; one layout (run 15's first tree) put one 15.0 um away.
-- The planted equivalence fault of this release drives a port from a spare tie net. The next ECO's fault must lie
-  inside its patched cone (review row R4).
-- Utilization of the design's own cells is 53.9%, and 54.2% with the spare cells, against the 53% that sized the
-  outline. The outline is release 1.1's and stays.
-- Every power, IR and macro timing figure rests on typical-only SRAM views and is an estimate. DRC runs on 80 of
-  400 windows, as the sign-off command samples them. Mismatch latency is exactly 7 cycles, the limit.
-- Behind a window store every store of release 1.3 waits out the hold-off: a burst of 8 plain stores takes 21
-  cycles to its last W beat, against 17 without the window store (`make directed-runs`). Release 1.4 removes that
-  wait (section 3.3).
+- 1,199 hold buffers remain against the target of 1,400, most on outputs and scan inputs. The count moved by up to
+  200 between layouts, so the margin is thin.
+- The macro channels hold logic cells with no island of their own, as in release 1.3 (review row T1 closes this
+  for the compact derivative only).
+- Every power, IR and macro timing figure rests on typical-only SRAM views and is an estimate. DRC runs on the
+  windows that the sign-off command samples. Mismatch latency is exactly 7 cycles, the limit.
+- The forward-progress runs show each case with one traffic pattern and fixed AXI latencies; the scrub-slot run
+  needs the waiting load on id 7, and the install-order run the install timing of the specification, section 4.1
+  (`runs/runs.rst`, section 2.24).
 
 The own checks that the sign-off command does not make are listed below, with their make targets. Each has a
 planted fault that must fail, which `make signoff` runs beside it.
 
-| Check                                              | Target                       | Result on run 17 |
+| Check                                              | Target                       | Result on run 21 |
 |----------------------------------------------------|------------------------------|------------------|
-| Floorplan, scan and spare rules on the routed design | `check-floorplan-final`    | 61 of 61 pass: 45 whole islands, 0 spares outside their group, 0 inputs untied, reach 12.7 / 13.4 / 7.5 / 13.0 um (master, checker, strip, corner) |
+| Floorplan, scan and spare rules on the routed design | `check-floorplan-final`    | 61 items pass, and utilization, scan balance and strip reach stand pending (above); reach 12.7 / 13.2 / 18.0 / 13.1 um (master, checker, strip, corner) |
 | Planted spare faults (gate, tie, group, island, area) | `check-spare-fault-final` | each fails its item |
-| Scan shift through all 16 chains at 10 ns          | `check-scan-shift-final`     | pass, 0 wrong bits, 45 spare flops read, chains 829 to 903 flops |
+| Scan shift through all 16 chains at 10 ns          | `check-scan-shift-final`     | pass, 0 wrong bits, 45 spare flops read, chains 829 to 922 flops (balance pending) |
 | Four-state reset, no unknown control output        | `check-reset4`               | pass on RTL and netlist |
-| Shortest reset and store burst (directed bench)    | `directed-runs`              | pass at both ports; 17 and 21 cycles |
+| Directed bench: shortest reset, store burst, counter orders, six forward-progress runs | `directed-runs` | 10 of 10 pass; burst 17 cycles with and without the window store |
+| Release 1.4's RTL fails each forward-progress run  | `directed-progress-fault`    | pass: 6 of 6 runs fail on it |
 | SLVT share                                         | `check-vt-final`             | pass, 0.9%       |
-| Clock insertion and skew by zone, spare flops on the free tree | `check-clock-zones-final` | pass, skew 28.8 ps over all sinks at FF, spare flops 150.6 to 172.8 ps |
-| Hold buffers by load                               | `hold-buffers`               | 1,352 |
-| Comparator cells kept, stuck-at faults, pair rule  | `check-comparator-*`         | pass: 532 cells, 5,484 of 5,484 faults, 0 wrong cycles (CI at 823c4fa) |
-| Power of the sustained workload beside the virus, spare leakage | `power-report`  | workload 56.0 mW, virus 57.9 mW (1.034) at TT; spare cells 0.081 uW of leakage |
-| IR maps at 1.25 times the virus power              | `ir-maps`                    | VDD 1.96%, VSS 2.01% worst |
+| Clock insertion and skew by zone, spare flops on the free tree | `check-clock-zones-final` | pass, skew 20.6 ps over all sinks at FF, spare flops 152.4 to 168.8 ps |
+| Hold buffers by load                               | `hold-buffers`               | 1,199 |
+| Comparator cells kept, stuck-at faults, pair rule  | `check-comparator-*`         | pass: 532 cells, 5,484 of 5,484 faults, 0 wrong cycles (CI at 9f0f65d) |
+| Power of the sustained workload beside the virus, spare leakage | `power-report`  | workload 56.1 mW, virus 58.0 mW (1.034) at TT; spare cells 0.081 uW of leakage |
+| IR maps at 1.25 times the virus power              | `ir-maps`                    | VDD 1.97%, VSS 2.01% worst |
 | Hand-off views against the block, the layout and the clock | `views`              | pass: LEF equal to release 1.1's, 21 of 21 layout items, clock arcs within 0.01 ps |
-| Protocol models (outside CI)                       | `make model`                 | no error: 3.2 M states in 111 s and 198 k in 24 s (at 1a8184e) |
+| Protocol models (outside CI)                       | `make model`                 | no error: 3.2 M states in 113 s, 221 k in 30 s and 43 k in 6 s; planted faults 5 to 7 fail, 8 is not caught (model/models.rst) |
 | Routed netlist against its RTL, full proof         | `equiv-final`                | equivalent; a copy with `fcu_err[0]` on a spare tie net fails |
+| Routed netlist against its synthesis, registers paired | `equiv-grade-paired`     | equivalent; a copy with the window flag inverted fails |
 
 The design is one flat level, so its timing in the sign-off run is already flat timing across the whole block.
 
 ## 3. Releases
 
-### 3.1 Release 1.6: the compact derivative
+### 3.1 Release 1.7: forward progress
+
+Three arbiters of each lane gave a waiting request no bound: it lost to newer requests for as long as they kept
+coming, so a load stayed unanswered or a store unwritten for thousands of cycles under legal traffic, and was served
+only when the other traffic paused. No data was wrong. A miss parked with every fill buffer busy lost each freed
+buffer to younger misses already in S1 to S3; a load parked for the one-at-a-time read path lost to lower ids and
+to new loads that reached S3 while the path was idle; and a cacheable store update lost every engine start to a
+pending install. Working through the other arbiters found the same kind of loss at the scrub slot, between installs
+of different fill buffers, and on the AR channel, where every fill's AR went before a waiting uncached read.
+
+Release 1.7 mends all six (specification, sections 3.1, 3.2, 4, 6.1, 6.3 and 7; interface, sections 3.3 and 8). The
+load table keeps the age order of the eight load ids and marks each load that waits for a fill buffer, the read path
+or the scrub slot; each of the three goes only to the oldest load that waits for it, parked loads wake in that order
+and woken loads replay oldest first. The engine serves the requests that a start passes over before newer ones, and
+installs start in the order their fills asked. AR requests go in the order they were raised. With no request
+waiting every rule falls back to the order before it, so the load hit at the 4th edge, 1,000 hits in 1,000 cycles,
+the mismatch within 7 cycles and the fill, store and install timing are unchanged. The review rows are W1 to W6 in
+`doc/design_review.rst`, section 10.
+
+`rtl/`, `tb/`, `model/` and ECO 2's patches stay as released. The mend is `eco/progress_rtl.patch` and its tests
+`eco/progress_tb.patch`, applied after `eco/rtl.patch` and `eco/tb.patch` by `mk/sources.mk` to a copy in
+`build/progress/src`, which `design.json`, `signoff/laiwu_l1d.toml` and the default build read. The bench patch adds
+six directed runs, each failing on release 1.4's RTL (`make directed-progress-fault`) and passing on release 1.7's:
+
+| Run                  | Case                                                           | Release 1.4            | Release 1.7     |
+|----------------------|----------------------------------------------------------------|------------------------|-----------------|
+| `parked_miss`        | miss X parked behind three held fills, X on id 0 and on id 7, against misses to new lines | 60 and 64 younger fills before X's AR; answered after 1,084 and 1,157 cycles | none; 124 cycles |
+| `side_order`         | uncached behind window loads, window behind uncached, cacheable with every way disabled, uncached behind those | 80, 37, 33 and 33 younger loads answered first | none; 30 to 162 cycles |
+| `store_behind_fills` | store to a present and to an absent line behind a stream of installs | AW after 1,064 cycles | 13 cycles; load behind it 24 and 65 |
+| `ar_order`           | fill A, uncached U, fills B and C with ARREADY held low        | A, B, C, U             | A, U, B, C      |
+| `install_order`      | a miss 13 to 15 cycles after each install of buffers 0 and 1; store to buffer 2's line | AW after 662 cycles | 60 cycles; load behind it 78 |
+| `scrub_order`        | load X (id 7) with an uncorrectable word behind loads of a correctable one | answered after 1,028 to 1,033 cycles | 41 to 43 cycles |
+
+The reset run of ECO 2's directed bench needed two bench fixes on release 1.7's timing, carried in the same patch:
+the bench now drops the checker copy's count of open loads on its own, two cycles later reset, and looks for the
+checker's reset entry from the edge before it, since traffic can hold `chk_req_ready` low earlier.
+
+The layout is laid out again from synthesis in release 1.3's outline, pins, abstract and floorplan, with
+`flow/progress.tcl`: the half-density bands of global placement at the inner corner are 15 um wide instead of 10 um,
+and setup is repaired to a margin of 80 ps at placement and 70 ps after, as for the compact derivative. The record
+is `runs/runs.rst`, section 2.24. Release 1.3's figures and release 1.7's are compared below.
+
+| Figure                                  | Release 1.3 (run 17) | Release 1.7 (run 21) | Target |
+|-----------------------------------------|----------------------|----------------------|--------|
+| Setup, func SS, sign-off                | +96.7 ps             | +139.3 ps            | at least +70 ps |
+| Hold, least over corners (FF)           | +11.8 ps             | +11.7 ps             | at least +10 ps |
+| Setup, shift SS                         | +7,672 ps            | +7,979 ps            | met |
+| Port register skew, SS / TT / FF        | 11.6 / 10.2 / 10.4 ps | 9.8 / 8.7 / 9.0 ps  | at most 62.5 ps |
+| Clock slew                              | 40.7 ps              | 36.9 ps              | at most 60 ps |
+| Static drop at the virus power, VDD / VSS | 1.57% / 1.61%      | 1.58% / 1.61%        | at most 2.16% |
+| Power of the virus run at TT, sign-off  | 57.95 mW             | 58.03 mW             | reported |
+| Cells synthesized                       | 43,885               | 45,202               | |
+| Cells routed, own and spare             | 49,556 and 765       | 51,836 and 765       | |
+| Standard-cell area                      | 9,162.2 um2          | 9,417.3 um2          | |
+| Starting utilization, own cells         | 53.9%                | 54.5%                | 53 +- 1 (missed) |
+| Hold buffers                            | 1,352                | 1,199                | at most 1,400 |
+| Wire length                             | -                    | 657,784 um           | |
+| Scan chains                             | 829 to 903 flops     | 829 to 922 flops     | within 10% (missed) |
+| Spare reach, master / checker / strip / corner | 12.7 / 13.4 / 7.5 / 13.0 um | 12.7 / 13.2 / 18.0 / 13.1 um | at most 15 um (strip missed) |
+| DRC, LVS, router markers                | clean, clean, 0      | clean, clean, 0      | clean |
+| Bench runs, lines, branches             | 11, 99.6%, 99.4%     | 11, 99.6%, 99.5%     | all pass |
+| Directed runs                           | 2                    | 10                   | all pass |
+| Mutants, all / control                  | 30 of 30, 20 of 20   | 30 of 30, 20 of 20   | every one caught |
+| Die, LEF                                | 37,791 um2, release 1.1's | 37,791 um2, equal to `views/laiwu_l1d.lef` | equal |
+
+The pipeline model (`model/murphi/pipeline.m`, with a copy sized for the fill buffers) takes the new rules and
+checks that no load is served after a younger one and that no store waits more than four engine starts. It finds
+no error and no deadlock, and its planted old rules fail, except the fixed engine order, which its sizes cannot
+show (`model/models.rst`). It has no one-at-a-time read path and no AR channel, so those rules rest on the directed
+runs alone.
+
+Releases 1.3 to 1.6 keep the three faults. The grade and the derivative are built by `make` from ECO 2's sources
+and keep their layouts, sign-off and figures; releases 1.3 and 1.4 are built from tag `v1.6`. ECO 2's layout
+steps, which a layout from synthesis no longer needs, are kept in `eco/eco2.mk` with their scripts in `flow/` and
+`tools/`; they run at that tag.
+
+### 3.2 Release 1.6: the compact derivative
 
 Release 1.6 is a derivative of the block for a second SoC that gives the safety cluster less room (specification,
 section 19). It has release 1.4's function at 800 MHz, the RTL with `eco/rtl.patch` tested with the patched bench,
@@ -133,9 +243,9 @@ of each rail and the drop limit are release 1.3's; its constraints are the locke
 `constraints/shift.sdc`. Its sign-off configuration is `signoff/laiwu_l1d_compact.toml` (`laiwu_l1d_compact`),
 its layout file `flow/layout_compact.cfg` (outline, zones, macro places, pin spans, bump lattice and spare boxes),
 its settings `flow/compact.tcl`, its views `views/compact/` with an abstract of its own, and its pictures
-`doc/compact/`. Every target of the Makefile runs on it as `make compact-NAME`, in `build/compact`. Without a
-layout file the flow builds release 1.3's, ECO 2's and the grade's layouts as before, and their final DEFs equal
-release 1.5's byte for byte. The review rows are Z1 to Z5 and T1's closure in `doc/design_review.rst`, section 9.
+`doc/compact/`. Every target of the Makefile runs on it as `make compact-NAME`, in `build/compact`. At tag `v1.6`,
+without a layout file the flow built release 1.3's, ECO 2's and the grade's layouts as before, and their final DEFs
+equaled release 1.5's byte for byte. The review rows are Z1 to Z5 and T1's closure in `doc/design_review.rst`, section 9.
 
 The floorplan keeps release 1.3's arrangement in the smaller box: lane fences grown toward the inner corner by a
 second box each and sized to 60% from their cells, 35.9 um apart; data macro pairs back to back with 6 um pin
@@ -262,7 +372,7 @@ memory; stamps now write through a file of their own process, and full sign-off 
 environment, passed 25 of 25 steps in 11.9 minutes, the three sequences side by side. The runs are recorded in
 `runs/runs.rst`, section 2.23.
 
-### 3.2 Release 1.5: the 937.5 MHz grade
+### 3.3 Release 1.5: the 937.5 MHz grade
 
 Release 1.5 is a grade of the block at 937.5 MHz (1.066 ns), the command clock of LPDDR5X-7500 (specification,
 section 18). It has release 1.4's function, the RTL with `eco/rtl.patch` tested with the patched bench, and is laid
@@ -375,7 +485,10 @@ lock (3, 2 and 3 items). `make ci` in a fresh clone of 4aa7c0d, whose code is th
 documents alone), with an empty `HOME` and only `PATH` in the environment, passed 20 of 20 steps in 9.2 minutes.
 The runs are recorded in `runs/runs.rst`, section 2.22.
 
-### 3.3 Releases 1.4 and 1.4.1: metal-only ECO 2
+### 3.4 Releases 1.4 and 1.4.1: metal-only ECO 2
+
+ECO 2's make targets named in this section run from tag `v1.6` (commit 5fa6155). Since release 1.7 they stand in
+`eco/eco2.mk`, which the Makefile does not read, except `make eco2-sources`, which `mk/sources.mk` keeps.
 
 Release 1.4 changes when a plain store may leave the store buffer behind a window store, as the interface
 specification (section 5.1) and the specification (sections 5.2, 9.1 and 16.4) describe. A window store at the
@@ -461,8 +574,8 @@ Open:
 - The release's own weak items of release 1.3 stand (section 2), since the layout is the same.
 
 Release 1.4 is the commit tagged `v1.4` (c3a2eca). `make signoff` from a clean checkout rebuilds release 1.3 to GDS
-and ECO 2 on it, and signs off both configurations with every own step; release 1.3 still builds from main and from
-tag `v1.3`. In a clean clone of the tag, all 33 steps of `make signoff` passed in 99 minutes: release 1.3's
+and ECO 2 on it, and signs off both configurations with every own step; release 1.3 then still built from main, and
+builds from tag `v1.3`. In a clean clone of the tag, all 33 steps of `make signoff` passed in 99 minutes: release 1.3's
 sign-off ended SIGNOFF PASS (30 passed) and release 1.4's SIGNOFF OPEN (30 passed, the frozen M1 row open), which
 the step takes as passed since nothing else is open. Both final DEFs equal those of an earlier clean run of d54b251
 byte for byte, and the views and pictures built equal the committed files. On that build `signoff run --release`
@@ -480,7 +593,7 @@ passed, the frozen check 15 of 15 items), the mask list showed 8 layers changed,
 faults failed it. On that build `signoff run --release` gave SIGNOFF PASS for both configurations in 37 minutes,
 side by side. The runs are recorded in `runs/runs.rst`, section 2.21.
 
-### 3.4 Release 1.3: spare cells
+### 3.5 Release 1.3: spare cells
 
 Release 1.3 is a base respin. ECO 1's patches are applied to `rtl/`, `tb/` and `model/`, and the window run is one of
 the bench's eleven runs. The flow of release 1.1 builds the layout from synthesis with three changes:
@@ -537,7 +650,7 @@ minutes, and `signoff run --release` gave SIGNOFF PASS in 32 minutes. `make ci` 
 17 of 17 steps in 19.0 minutes. Release 1.2 was rebuilt from tag `v1.2` to both layouts, and both views checks
 passed. The record of these runs is `runs/runs.rst`, section 2.18.
 
-### 3.5 Release 1.2: functional ECO 1
+### 3.6 Release 1.2: functional ECO 1
 
 Release 1.2 changes the configuration window in three ways, as the interface specification (section 5) and the
 specification (sections 9.1 and 17) describe. Only 4-byte window stores take effect, and stores of 1, 2 or 8 bytes
@@ -586,7 +699,7 @@ patched sources unbuilt, and after the fix in bf07a7a the ECO's ten steps passed
 `make signoff` of bf07a7a with all steps was not run end to end. Both `--release` runs gave SIGNOFF PASS (29 and
 30 checks passed), and `make ci` passed 17 of 17 steps in 16 minutes.
 
-### 3.6 Release 1.1
+### 3.7 Release 1.1
 
 Release 1.1 takes the weak points of release 1.0 at their cause, the clock tree's buffers outside the lane fences.
 The figures of the two releases are compared below.
@@ -627,32 +740,33 @@ KLayout). The tools that run synthesis, layout, simulation and the equivalence c
 step that each runs, are described in `tools/README.rst`. The scripts use Python 3 with NumPy and the KLayout
 module, which the machine's tool installation provides.
 
-The test command runs the function checks (lock, design, bench, coverage, mutants), the flow through global
-placement with the spare stage, the equivalence check of the placed netlist, the early sign-off run, the project's
-own floorplan, spare, threshold and bump checks, and the comparator's structure, stuck-at fault and error pair
-checks, release 1.4's patched sources with the sign-off command's design and bench checks and the patched
-directed runs, the 937.5 MHz grade through global placement with its early sign-off run, and the compact
-derivative through global placement with its early sign-off run, its floorplan check with a planted fault and its
-bump feed points:
+The test command runs the function checks of release 1.7 (lock, design, bench, coverage, mutants), the flow through
+global placement with the spare stage, the equivalence check of the placed netlist, the early sign-off run, the
+project's own floorplan, spare, threshold and bump checks, the comparator's structure, stuck-at fault and error
+pair checks, the directed runs with release 1.4's RTL failing the forward-progress runs, the 937.5 MHz grade through
+global placement with its early sign-off run, and the compact derivative through global placement with its early
+sign-off run, its floorplan check with a planted fault and its bump feed points:
 
     make ci
 
 It ends with a line that counts the passed and failed steps. `.ci/run` installs what the checks use on a fresh
-machine and calls it. `make signoff` rebuilds every result from a clean checkout to GDS, release 1.3, ECO 2 on it and the
-937.5 MHz grade and the compact derivative, and runs the sign-off command on all four (with `SIGNOFF_FLAGS=--release` as release runs), the equivalence check of the routed netlist, the own checks on the routed design with their planted
-faults, the directed runs, the hand-off views, the IR maps, the layout picture, the power report and the hold
-buffer count. `make views` writes the hand-off views
-into `build/views/`. `make model` runs the protocol models. Every target runs on the 937.5 MHz grade as
-`make grade-NAME`, in `build/937/`, and on the compact derivative as `make compact-NAME`, in `build/compact/`.
-Full sign-off runs take one of two slots at a time (`SIGNOFF_SLOTS`), since three side by side need more memory
-than the machine's 47 GB. `make compact-congestion-picture` writes the congestion map of the derivative's trial global route with
-ImageMagick's `convert`; it is not part of `make signoff` or `make ci`.
+machine and calls it. `make signoff` rebuilds every result from a clean checkout to GDS, release 1.7, the 937.5 MHz
+grade and the compact derivative, and runs the sign-off command on all three (with `SIGNOFF_FLAGS=--release` as
+release runs), the equivalence checks of the routed netlists, the own checks on the routed designs with their
+planted faults, the directed runs, the hand-off views, the IR maps, the layout pictures, the power reports and the
+hold buffer counts. On release 1.7 the own checks print the three pending items of section 2. `make views` writes the
+hand-off views into `build/views/`. `make model` runs the protocol models; it needs the `rumur` package, which CI
+does not install. Every target runs on the 937.5 MHz grade as `make grade-NAME`, in `build/937/`, and on the
+compact derivative as `make compact-NAME`, in `build/compact/`. Full sign-off runs take one of two slots at a time
+(`SIGNOFF_SLOTS`), since three side by side need more memory than the machine's 47 GB. `make
+compact-congestion-picture` writes the congestion map of the derivative's trial global route with ImageMagick's
+`convert`; it is not part of `make signoff` or `make ci`.
 
 ## 5. Documents
 
 The specification (`doc/spec.rst`), the interface (`doc/interface.rst`), the review table
 (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`) describe the design. The IR drop maps
-at 1.25 times the virus power are `doc/ir_map_vdd.png` and `doc/ir_map_vss.png`; the 937.5 MHz grade's
-pictures stand in `doc/937/` and the compact derivative's, with the congestion map of its first global route, in
-`doc/compact/`. The runs and their records are
-in `runs/`.
+at 1.25 times the virus power (`doc/ir_map_vdd.png`, `doc/ir_map_vss.png`) and the layout picture
+(`doc/layout.png`) are release 1.7's, and ECO 2's picture is `doc/layout_eco2.png`. The 937.5 MHz grade's pictures
+stand in `doc/937/` and the compact derivative's, with the congestion map of its first global route, in
+`doc/compact/`. The runs and their records are in `runs/`.
