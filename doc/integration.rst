@@ -331,9 +331,12 @@ those edges, and on run 17 every pin, obstruction and drawn shape matches the LE
 0.01 ps of the block's latency.
 
 From release 1.3 on the floorplan places every signal pin as the committed LEF draws it, so the abstract is the
-file of release 1.1 and a chip floorplan built on it needs no change. The models and mode files of release 1.3 are
-those of run 17. Release 1.4 keeps that LEF, and its own models and mode files stand in ``views/eco2/``, written
-by ``make eco2-views`` from the ECO's layout. Its mode files equal release 1.3's. Its models are written from the
+file of release 1.1 and a chip floorplan built on it needs no change. The models and mode files in ``views/`` are
+those of release 1.7 (run 21), and release 1.3's, those of run 17, are kept at tag ``v1.6``. Release 1.7 is a new
+layout from synthesis, so every mask changes, but it keeps the LEF, and its mode files equal release 1.3's. Its
+clock reaches the flops at a mean of 145.7 ps at FF with a 40 ps input slew, midway between early and late
+arrival. Release 1.4 keeps that LEF, and its own models and mode files stand in ``views/eco2/``, written by ``make
+eco2-views`` at tag ``v1.6`` from the ECO's layout. Its mode files equal release 1.3's. Its models are written from the
 ECO's own extraction, so their table values differ from release 1.3's throughout, and the views check holds each
 of them within 5 ps of the ECO's block timing at its ports. Release 1.2's views are kept at its tag.
 
