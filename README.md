@@ -158,22 +158,21 @@ The design is one flat level, so its timing in the sign-off run is already flat 
 
 ### 3.1 Release 1.7: forward progress
 
-Three arbiters of each lane gave a waiting request no bound: it lost to newer requests for as long as they kept
-coming, so a load stayed unanswered or a store unwritten for thousands of cycles under legal traffic, and was served
-only when the other traffic paused. No data was wrong. A miss parked with every fill buffer busy lost each freed
-buffer to younger misses already in S1 to S3; a load parked for the one-at-a-time read path lost to lower ids and
-to new loads that reached S3 while the path was idle; and a cacheable store update lost every engine start to a
-pending install. Working through the other arbiters found the same kind of loss at the scrub slot, between installs
-of different fill buffers, and on the AR channel, where every fill's AR went before a waiting uncached read.
+In release 1.7 no request of a lane waits behind newer requests without bound (specification, sections 3.1, 3.2, 4,
+6.1, 6.3 and 7; interface, sections 3.3 and 8). A miss with every fill buffer busy takes a freed buffer before any
+younger miss, a load on the one-at-a-time read path starts before every younger load that waits for it, and a load
+that needs its own scrub takes the scrub slot before younger ones. Installs start in the order in which their fill
+buffers asked, an engine start serves the requests that an earlier start passed over before newer ones, and the
+AR channel sends its requests in the order raised. In releases 1.3 to 1.6 a parked miss, a load on the read path
+and a cacheable store behind a stream of installs can each wait without bound behind newer traffic, although no
+data is wrong.
 
-Release 1.7 mends all six (specification, sections 3.1, 3.2, 4, 6.1, 6.3 and 7; interface, sections 3.3 and 8). The
-load table keeps the age order of the eight load ids and marks each load that waits for a fill buffer, the read path
-or the scrub slot; each of the three goes only to the oldest load that waits for it, parked loads wake in that order
-and woken loads replay oldest first. The engine serves the requests that a start passes over before newer ones, and
-installs start in the order their fills asked. AR requests go in the order they were raised. With no request
-waiting every rule falls back to the order before it, so the load hit at the 4th edge, 1,000 hits in 1,000 cycles,
-the mismatch within 7 cycles and the fill, store and install timing are unchanged. The review rows are W1 to W6 in
-`doc/design_review.rst`, section 10.
+The load table keeps the age order of the eight load ids and marks each load that waits for a fill buffer, the read
+path or the scrub slot, from the S3 pass that parks it to its next S3 pass. Each of the three goes only to a load
+with no older load waiting for it, parked loads wake in that order and woken loads replay oldest first. With no
+request waiting every rule falls back to the order before it, so the load hit at the 4th edge, 1,000 hits in 1,000
+cycles, the mismatch within 7 cycles and the fill, store and install timing are unchanged. The review rows are W1
+to W6 in `doc/design_review.rst`, section 10.
 
 `rtl/`, `tb/`, `model/` and ECO 2's patches stay as released. The mend is `eco/progress_rtl.patch` and its tests
 `eco/progress_tb.patch`, applied after `eco/rtl.patch` and `eco/tb.patch` by `mk/sources.mk` to a copy in
@@ -189,9 +188,9 @@ six directed runs, each failing on release 1.4's RTL (`make directed-progress-fa
 | `install_order`      | a miss 13 to 15 cycles after each install of buffers 0 and 1; store to buffer 2's line | AW after 662 cycles | 60 cycles; load behind it 78 |
 | `scrub_order`        | load X (id 7) with an uncorrectable word behind loads of a correctable one | answered after 1,028 to 1,033 cycles | 41 to 43 cycles |
 
-The reset run of ECO 2's directed bench needed two bench fixes on release 1.7's timing, carried in the same patch:
-the bench now drops the checker copy's count of open loads on its own, two cycles later reset, and looks for the
-checker's reset entry from the edge before it, since traffic can hold `chk_req_ready` low earlier.
+The same patch holds two fixes of ECO 2's reset run that release 1.7's timing needs: the bench drops the checker
+copy's count of open loads at the checker's own reset, two cycles after the master's, and looks for the checker's
+reset entry from the edge before it, since traffic can hold `chk_req_ready` low earlier.
 
 The layout is laid out again from synthesis in release 1.3's outline, pins, abstract and floorplan, with
 `flow/progress.tcl`: the half-density bands of global placement at the inner corner are 15 um wide instead of 10 um,
@@ -226,6 +225,11 @@ checks that no load is served after a younger one and that no store waits more t
 no error and no deadlock, and its planted old rules fail, except the fixed engine order, which its sizes cannot
 show (`model/models.rst`). It has no one-at-a-time read path and no AR channel, so those rules rest on the directed
 runs alone.
+
+`signoff run signoff/laiwu_l1d.toml --release` on run 21 ended with SIGNOFF PASS, 30 passed, the record at 32 of 32
+items, in 30 minutes. A clean clone of commit fd41730 rebuilt run 21's final DEF byte for byte (`make gds`), and
+`make ci` in a fresh clone of 1329ae2, whose code is this release's, with an empty `HOME`, passed 27 of 27 steps in
+11.5 minutes. A clean-clone `make signoff` of all three configurations was not run.
 
 Releases 1.3 to 1.6 keep the three faults. The grade and the derivative are built by `make` from ECO 2's sources
 and keep their layouts, sign-off and figures; releases 1.3 and 1.4 are built from tag `v1.6`. ECO 2's layout
