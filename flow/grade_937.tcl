@@ -95,9 +95,20 @@ proc ready_cones_slvt {} {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Inner corner relief
+# ----------------------------------------------------------------------------
+# Release 1.7's function synthesizes to about 1,300 more cells than release 1.3's in the same outline, and
+# release 1.7's layout needed 15 um half-density bands at the inner corner (flow/progress.tcl); the grade
+# takes the same bands.
+set ::corner_relief 15.0
+
 proc grade_hook {point} {
     switch -- $point {
-        global_place -
-        repaired     { ready_cones_slvt }
+        global_place {
+            corner_relief_bands $::corner_relief
+            ready_cones_slvt
+        }
+        repaired { ready_cones_slvt }
     }
 }

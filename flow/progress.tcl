@@ -14,18 +14,9 @@ set ::grade progress
 set ::corner_relief 15.0
 
 proc grade_hook {point} {
-    if {$point ne "global_place"} {
-        return
+    if {$point eq "global_place"} {
+        corner_relief_bands $::corner_relief
     }
-    foreach blockage $::corner_blockages {
-        odb::dbBlockage_destroy $blockage
-    }
-    set relief $::corner_relief
-    set ::corner_blockages [list \
-        [create_blockage -region [list [expr {$::half_x - $relief}] [expr {$::half_y - $relief}] $::half_x \
-            [expr {$::half_y + $relief}]] -max_density 50] \
-        [create_blockage -region [list $::half_x [expr {$::half_y - $relief}] [expr {$::half_x + $relief}] \
-            $::half_y] -max_density 50]]
 }
 
 # ----------------------------------------------------------------------------

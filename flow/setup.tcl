@@ -70,6 +70,19 @@ proc layout_value {key default} {
 # A grade other than release 1.3 brings its own settings (GRADE_TCL), which may redefine grade_hook; each
 # stage calls it at fixed points, and release 1.3's build reads no such file.
 proc grade_hook {point} {}
+
+# Widens the half-density bands that global placement holds on both sides of the inner corner to RELIEF um.
+# Configurations with more cells than release 1.3 in its outline call it from grade_hook at global_place.
+proc corner_relief_bands {relief} {
+    foreach blockage $::corner_blockages {
+        odb::dbBlockage_destroy $blockage
+    }
+    set ::corner_blockages [list \
+        [create_blockage -region [list [expr {$::half_x - $relief}] [expr {$::half_y - $relief}] $::half_x \
+            [expr {$::half_y + $relief}]] -max_density 50] \
+        [create_blockage -region [list $::half_x [expr {$::half_y - $relief}] [expr {$::half_x + $relief}] \
+            $::half_y] -max_density 50]]
+}
 if {[info exists ::env(GRADE_TCL)] && $::env(GRADE_TCL) ne ""} {
     source $::env(GRADE_TCL)
 }

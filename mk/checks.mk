@@ -18,7 +18,7 @@ VIEWS          := --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 FLOW_SETTINGS  := $(sort $(filter-out flow/eco2_%,$(wildcard flow/*.tcl) $(wildcard flow/*.mk)))
 
 # The own checks read the bench and models from the tree that holds the configuration's RTL: the patched
-# copies of build/progress/src for release 1.7, and those of build/eco2/src for the grade and the derivative.
+# copies of build/progress/src, from which release 1.7, the grade and the derivative are built.
 SOURCE_ROOT    := $(patsubst %rtl/,%,$(dir $(firstword $(RTL_FILES))))
 RTL_DIR        := $(SOURCE_ROOT)rtl
 TB_DIR         := $(SOURCE_ROOT)tb
@@ -166,8 +166,7 @@ check-power-sources:
 # output fails with it. The 937.5 MHz grade is taken through global placement with its own constraints, and
 # the compact derivative with its own outline, whose floorplan, feed points and floorplan faults are checked.
 # The steps run in three sequences side by side, so that CI takes about the time of the longest: the function
-# checks, release 1.7's flow and checks, and the directed runs with the grade and the derivative, which share
-# ECO 2's patched sources and so run one after the other.
+# checks, release 1.7's flow and checks, and the directed runs with the grade and the derivative.
 CI_FUNCTION_STEPS := ci-function
 CI_BASE_STEPS     := ci-flow equiv ci-early check-floorplan check-floorplan-fault check-floorplan-pending-fault \
                      check-scan-fault \

@@ -11,12 +11,12 @@ COMPACT        := compact
 COMPACT_BUILD  := $(BUILD)/$(COMPACT)
 COMPACT_CONFIG := signoff/laiwu_l1d_$(COMPACT).toml
 COMPACT_VARS    = BUILD=$(COMPACT_BUILD) GRADE_TCL=flow/$(COMPACT).tcl LAYOUT_FILE=flow/layout_$(COMPACT).cfg \
-                  RTL_FILES="$(ECO2_RTL)" VIEW_COMMITTED=views/$(COMPACT) SIGNOFF_CONFIG=$(COMPACT_CONFIG) \
+                  RTL_FILES="$(PROGRESS_RTL)" VIEW_COMMITTED=views/$(COMPACT) SIGNOFF_CONFIG=$(COMPACT_CONFIG) \
                   DOC_PREFIX=doc/$(COMPACT)/
 
 .PHONY: compact-sources
 
-compact-sources: eco2-sources
+compact-sources: $(PROGRESS_SRC)/patched.mk
 
 compact-%: compact-sources
 	@$(MAKE) --no-print-directory $(COMPACT_VARS) $*

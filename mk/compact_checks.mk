@@ -12,9 +12,6 @@ compact_checks_default_goal := $(.DEFAULT_GOAL)
 # make. Its bumps differ from release 1.3's, so it has a feed-point file of its own.
 ifeq ($(LAYOUT_FILE),flow/layout_$(COMPACT).cfg)
 
-# Release 1.4's directed runs, with the patched bench
-override DIRECTED_RUNS = $(ECO2_DIRECTED_RUNS)
-
 override SOURCES = signoff/$(DESIGN)_$(COMPACT).sources.toml
 
 endif

@@ -11,12 +11,12 @@ GRADE        := 937
 GRADE_BUILD  := $(BUILD)/$(GRADE)
 GRADE_CONFIG := signoff/laiwu_l1d_$(GRADE).toml
 GRADE_VARS    = BUILD=$(GRADE_BUILD) SDC_DIR=constraints/$(GRADE) GRADE_TCL=flow/grade_$(GRADE).tcl \
-                SYNTH_VT_PLAN=tools/synth_vt_$(GRADE).tcl RTL_FILES="$(ECO2_RTL)" VIEW_COMMITTED=views/$(GRADE) \
+                SYNTH_VT_PLAN=tools/synth_vt_$(GRADE).tcl RTL_FILES="$(PROGRESS_RTL)" VIEW_COMMITTED=views/$(GRADE) \
                 SIGNOFF_CONFIG=$(GRADE_CONFIG) DOC_PREFIX=doc/$(GRADE)/
 
 .PHONY: grade-sources
 
-grade-sources: eco2-sources
+grade-sources: $(PROGRESS_SRC)/patched.mk
 
 # The patched sources come from the parent build, once.
 grade-%: grade-sources

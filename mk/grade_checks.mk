@@ -18,9 +18,6 @@ ifeq ($(GRADE_PERIOD_NS),)
 $(error no create_clock -period for clk in $(FUNC_SDC))
 endif
 
-# Release 1.4's directed runs, with the patched bench
-override DIRECTED_RUNS = $(ECO2_DIRECTED_RUNS)
-
 # The bench runs and the window cuts at the grade's period
 override POWER_BENCH_OPTIONS = $(SIM_POWER_OPTIONS) +period_ns=$(GRADE_PERIOD_NS)
 override POWER_WINDOW        = python3 tests/power/vcd_window.py --period-ns $(GRADE_PERIOD_NS)
