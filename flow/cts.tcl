@@ -24,28 +24,34 @@ set port_buffers {}
 # An output whose net also feeds other cells or ports (the delay line, or the fixed bits of axi_arlen
 # that share one register) is split off first, with a buffer that drives that port alone, so that no
 # port's delay hangs on another load, which a timing model of the block could not express.
-set split 0
-foreach port [all_outputs] {
-    set bterm [$block findBTerm [get_full_name $port]]
+proc other_loads {bterm} {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        return 0
+    }
     set others [expr {[llength [$net getBTerms]] - 1}]
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
             incr others
         }
     }
-    if {$others == 0} continue
+    return $others
+}
+
+# Gives output BTERM a buffer named NAME on a net of its own, placed at the pin, and returns the buffer.
+proc split_port {bterm name} {
+    set block [ord::get_db_block]
+    set net [$bterm getNet]
     # A net named after its port is that port in a netlist, so the port keeps the name.
     if {[$net getName] eq [$bterm getName]} {
-        $net rename "port_source_split_$split"
+        $net rename "port_source_$name"
         set own [odb::dbNet_create $block [$bterm getName]]
     } else {
-        set own [odb::dbNet_create $block "port_net_split_$split"]
+        set own [odb::dbNet_create $block "port_net_$name"]
     }
     $bterm disconnect
     $bterm connect $own
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] "port_buffer_split_$split"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] "port_buffer_$name"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $own
     set pin_box [[lindex [$bterm getBPins] 0] getBBox]
@@ -54,6 +60,14 @@ foreach port [all_outputs] {
     set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+set split 0
+foreach port [all_outputs] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    if {[other_loads $bterm] == 0} continue
+    set buffer [split_port $bterm "split_$split"]
     lappend port_buffers [$buffer getName]
     incr split
 }
@@ -300,6 +314,33 @@ report_stage cts tree
 # Slew and load keep a margin, because extracted wires come out heavier than estimated ones. Hold
 # keeps 10 ps, and the rest is repaired on extracted wires after routing.
 repair_design -case_ports -slew_margin 20 -cap_margin 20
+
+# The scan order above moves each chain's end, and where a repair buffer of the old shift path drove
+# scan_out, the port now meets the last flop's net. The repair puts a slew buffer in front of most such
+# ports; one that it left on the flop's own net beside other loads is split off here, as the outputs
+# were before the tree.
+proc driven_by_buffer {bterm} {
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set late 0
+foreach port [all_outputs] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    if {[other_loads $bterm] == 0 || [driven_by_buffer $bterm]} continue
+    set buffer [split_port $bterm "late_$late"]
+    set_dont_touch [$buffer getName]
+    puts "cts: [$bterm getName] split off a shared net after the scan order"
+    incr late
+}
+if {$late} {
+    global_connect
+}
+
 repair_timing -setup -setup_margin [expr {[info exists ::setup_margin] ? $::setup_margin : 0}]
 grade_hook repaired
 repair_hold 10
