@@ -31,8 +31,8 @@ laiwu_l1d,timed_endpoints,74907
 laiwu_l1d,wire_length_um,657784
 laiwu_l1d_937,bench_hit_latency_cycles,4
 laiwu_l1d_937,bench_hit_load_cycles,1000
-laiwu_l1d_937,bench_hits_end_ns,1725
-laiwu_l1d_937,bench_hits_start_ns,660
+laiwu_l1d_937,bench_hits_end_ns,1729
+laiwu_l1d_937,bench_hits_start_ns,664
 laiwu_l1d_937,bench_mismatch_latency_cycles,7
 laiwu_l1d_937,bench_reset_ready_cycles,261
 laiwu_l1d_937,bench_store_wait_behind_window_cycles,0
@@ -45,24 +45,24 @@ laiwu_l1d_937,bench_virus_load_rate,0.524
 laiwu_l1d_937,bench_virus_start_ns,2346
 laiwu_l1d_937,bench_virus_store_rate,0.062
 laiwu_l1d_937,bench_virus_tag_access_rate,0.601
-laiwu_l1d_937,bench_workload_cycles,18367
-laiwu_l1d_937,cell_area_um2,9184.34
+laiwu_l1d_937,bench_workload_cycles,18272
+laiwu_l1d_937,cell_area_um2,9403.49
 laiwu_l1d_937,core_area_um2,37686.4
 laiwu_l1d_937,die_area_um2,37791.4
 laiwu_l1d_937,excepted_endpoints,4
 laiwu_l1d_937,exceptions,5
-laiwu_l1d_937,hold_slack_ns,0.011685
+laiwu_l1d_937,hold_slack_ns,0.011531
 laiwu_l1d_937,max_delays_ns,11.066
 laiwu_l1d_937,period_ns,1.066
-laiwu_l1d_937,power_mw,68.2929
-laiwu_l1d_937,setup_slack_ns,0.070747
-laiwu_l1d_937,synth_cells,44113
-laiwu_l1d_937,timed_endpoints,73787
-laiwu_l1d_937,wire_length_um,707505
+laiwu_l1d_937,power_mw,68.6875
+laiwu_l1d_937,setup_slack_ns,0.091123
+laiwu_l1d_937,synth_cells,45095
+laiwu_l1d_937,timed_endpoints,74907
+laiwu_l1d_937,wire_length_um,696946
 laiwu_l1d_compact,bench_hit_latency_cycles,4
 laiwu_l1d_compact,bench_hit_load_cycles,1000
-laiwu_l1d_compact,bench_hits_end_ns,2023
-laiwu_l1d_compact,bench_hits_start_ns,774
+laiwu_l1d_compact,bench_hits_end_ns,2028
+laiwu_l1d_compact,bench_hits_start_ns,779
 laiwu_l1d_compact,bench_mismatch_latency_cycles,7
 laiwu_l1d_compact,bench_reset_ready_cycles,261
 laiwu_l1d_compact,bench_store_wait_behind_window_cycles,0
@@ -75,20 +75,20 @@ laiwu_l1d_compact,bench_virus_load_rate,0.524
 laiwu_l1d_compact,bench_virus_start_ns,2751
 laiwu_l1d_compact,bench_virus_store_rate,0.062
 laiwu_l1d_compact,bench_virus_tag_access_rate,0.601
-laiwu_l1d_compact,bench_workload_cycles,18367
-laiwu_l1d_compact,cell_area_um2,9221.51
+laiwu_l1d_compact,bench_workload_cycles,18272
+laiwu_l1d_compact,cell_area_um2,9370.1
 laiwu_l1d_compact,core_area_um2,31275.8
 laiwu_l1d_compact,die_area_um2,31371.5
 laiwu_l1d_compact,excepted_endpoints,4
 laiwu_l1d_compact,exceptions,5
-laiwu_l1d_compact,hold_slack_ns,0.011299
+laiwu_l1d_compact,hold_slack_ns,0.011189
 laiwu_l1d_compact,max_delays_ns,11.25
 laiwu_l1d_compact,period_ns,1.25
-laiwu_l1d_compact,power_mw,57.1904
-laiwu_l1d_compact,setup_slack_ns,0.120882
-laiwu_l1d_compact,synth_cells,43944
-laiwu_l1d_compact,timed_endpoints,73814
-laiwu_l1d_compact,wire_length_um,591774
+laiwu_l1d_compact,power_mw,57.4777
+laiwu_l1d_compact,setup_slack_ns,0.130565
+laiwu_l1d_compact,synth_cells,45202
+laiwu_l1d_compact,timed_endpoints,74937
+laiwu_l1d_compact,wire_length_um,604308
 laiwu_l1d_eco2,bench_hit_latency_cycles,4
 laiwu_l1d_eco2,bench_hit_load_cycles,1000
 laiwu_l1d_eco2,bench_hits_end_ns,2023
