@@ -543,7 +543,9 @@ of that review (X1 to X7) belong to release 1.5.
 
 Release 1.5 is a grade of the block at 937.5 MHz (specification, section 18). X1 to X7 come from the review of
 its plan before it was built, and X8 is settled in release 1.4.1 (section 7). The figures in the last column are
-those of the grade's sign-off and own checks on run 19 (``runs/runs.rst``, section 2.22).
+those of the grade's sign-off and own checks on run 19 (``runs/runs.rst``, section 2.22). Release 1.8 lays the
+grade out again with release 1.7's function under the same plan (run 22, section 2.25 of the run record): X1's
+path meets the margin at +91.1 ps at sign-off, and the hold buffers of X6 come to 1,633, over the plan's 1,400.
 
 .. list-table::
    :header-rows: 1
@@ -615,7 +617,10 @@ those of the grade's sign-off and own checks on run 19 (``runs/runs.rst``, secti
 Release 1.6 is the compact derivative (specification, section 19). Z1 to Z5 come from the review of its plan
 before it was built. T1, a finding from reading release 1.3 (section 6), is closed here, since the derivative is
 the first base respin after it. The figures in the last column are those of run 20, the derivative's signed-off
-layout (``runs/runs.rst``, section 2.23).
+layout (``runs/runs.rst``, section 2.23). Release 1.8 lays the derivative out again with release 1.7's function in
+the same outline and floorplan (run 23, section 2.25 of the run record), where the fences stand at 61.5% and 61.9%
+on the floorplan and every logic cell, the pin channels' included, stays within 15 um of an island of its region.
+Its chains hold 832 to 922 flops there, which the scan trace reads as 10.8% of the shortest against 10%.
 
 .. list-table::
    :header-rows: 1

@@ -104,9 +104,9 @@ both cores run on it, so no port crosses a clock domain. The block has no divide
 starts at the ``clk`` pin on the notch edge, next to the clock monitor, and the macros and clock gates hang on the
 register tree.
 
-The 937.5 MHz grade (release 1.5) takes the same clock at 937.5 MHz (1.066 ns) in function and 100 MHz in shift,
-with the same tree plan. Its insertion delay is within 2 ps of release 1.3's at FF, and its port register skew is
-23.7 ps at SS (section 14).
+The 937.5 MHz grade (release 1.8) takes the same clock at 937.5 MHz (1.066 ns) in function and 100 MHz in shift,
+with the same tree plan. Its insertion delay is within 2 ps of release 1.7's at FF, and its port register skew is
+21.1 ps at SS (section 14).
 
 The tree's latency and port-register skew in ``func`` are listed below for each corner (run 17). Min and max are
 the earliest and the latest arrival of the rising edge at any flop or SRAM clock pin, counted from the ``clk`` pin
@@ -350,12 +350,13 @@ V5 to V8 with the base layers, and M1 is judged by the mask list, a layer-by-lay
 files, because each new V1 via lands on a spare's M1 pin. A chip that takes release 1.4 after release 1.3 orders
 those eight masks again and keeps the rest.
 
-The 937.5 MHz grade (release 1.5) is a drop-in for this block: it keeps the LEF of ``views/``, so its pins,
-outline, obstructions and bumps are those of release 1.3, and a chip floorplan needs no change. Its timing models
+The 937.5 MHz grade (release 1.8) is a drop-in for this block: it keeps the LEF of ``views/``, so its pins,
+outline, obstructions and bumps are those of release 1.3, and a chip floorplan needs no change. It has release 1.7's
+function. Its timing models
 and mode files stand in ``views/937/`` and are written by ``make grade-views`` from the grade's layout. The mode
 files carry the grade's 1.066 ns period and the same port budgets in absolute time. The models give the grade's
 own clock latency: the mean rising arrival at the flops, midway between early and late at a 40 ps input slew, is
-148.3 ps at FF against 146.3 ps for release 1.3, so a top that balances its clock to the block's latency keeps its
+143.9 ps at FF against 145.7 ps for release 1.7, so a top that balances its clock to the block's latency keeps its
 target within 2 ps. A chip takes either grade's models with the
 one LEF.
 
@@ -381,7 +382,7 @@ Parasitics at SS and FF                     the kit's one set of extraction rule
 16 Compact derivative
 =====================
 
-The compact derivative (release 1.6) has release 1.4's function at 800 MHz in a smaller L (specification,
+The compact derivative (release 1.8) has release 1.7's function at 800 MHz in a smaller L (specification,
 section 19). It is not a drop-in for the earlier releases, because its outline, pins and bumps differ.
 
 Its abstract is its own, ``views/compact/laiwu_l1d.lef``. The bounding box is 177.12 x 177.12 um (31,372 um2),

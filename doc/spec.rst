@@ -1229,16 +1229,25 @@ Release  Content
          outline and floorplan, signed off at 1.066 ns (section 18)
 1.6      the compact derivative: release 1.4's function laid out again from synthesis in a 177.12 um L
          at 65% starting utilization (section 19)
+1.7      forward progress: release 1.4's function with bounded waits for every load and store
+         (sections 3.1, 3.2, 4, 6.1, 6.3 and 7), laid out again from synthesis in release 1.3's outline
+         and floorplan at 800 MHz
+1.8      the 937.5 MHz grade and the compact derivative with release 1.7's function, each laid out again
+         from synthesis in its outline (sections 18 and 19)
 =======  ===========================================================================================
+
+Releases 1.3 to 1.6, which keep release 1.4's function or an earlier one, are built from tag ``v1.6``. The tree
+builds release 1.7 at 800 MHz and release 1.8's grade and derivative, all three from the same patched sources.
 
 18 Speed grade at 937.5 MHz
 ===========================
 
-Release 1.5 is a grade of the block at 937.5 MHz, the command clock of LPDDR5X-7500, so that refills keep no clock
-ratio beside that memory. It has release 1.4's function (the RTL with ECO 2's patch) and is laid out again from
-synthesis in release 1.3's outline, with its pins, abstract, lane fences, macro places, grid, bumps and spare
-islands. Its sign-off configuration is ``laiwu_l1d_937``, its constraints stand in ``constraints/937/`` and its
-hand-off views in ``views/937/``. The 800 MHz releases build from the same sources as before, byte for byte.
+The grade runs the block at 937.5 MHz, the command clock of LPDDR5X-7500, so that refills keep no clock ratio
+beside that memory. In release 1.8 it has release 1.7's function (the RTL with ECO 2's patch and the
+forward-progress patches) and is laid out again from synthesis in release 1.3's outline, with its pins, abstract,
+lane fences, macro places, grid, bumps and spare islands. Its sign-off configuration is ``laiwu_l1d_937``, its
+constraints stand in ``constraints/937/`` and its hand-off views in ``views/937/``. Release 1.5 was the same grade
+with release 1.4's function.
 
 18.1 Targets
 ------------
@@ -1260,8 +1269,9 @@ SLVT share                                   at most 35% of cells, planned under
 Outline                                      37,791 um2, abstract equal to release 1.3's
 ===========================================  ===============================================
 
-The bench figures are release 1.4's: hit latency 4 cycles, 1,000 hitting loads in 1,000 cycles, mismatch latency
-7 cycles (7.5 ns, inside the 8.75 ns of the 800 MHz grade) and no store wait behind a window store.
+The bench figures are release 1.7's: hit latency 4 cycles, 1,000 hitting loads in 1,000 cycles, mismatch latency
+7 cycles (7.5 ns, inside the 8.75 ns of the 800 MHz grade), no store wait behind a window store, and release 1.7's
+ten directed runs, the forward-progress runs among them.
 
 18.2 Timing budgets
 -------------------
@@ -1315,9 +1325,9 @@ Setup repair on the worst paths                any     SLVT where a path is belo
 RVT logic is barred in every layout stage, because the repairs would otherwise size LVT cells back to their RVT
 twins of the same footprint. Hold repair alone may use RVT buffers, and it may not use LVT or SLVT ones. A later
 slew repair can still resize a hold buffer to LVT, and the cone swap takes the hold cells that stand in a ready
-cone to SLVT: in run 19, 1,211 of the 1,262 hold cells are RVT, 43 LVT and 8 SLVT. Setup is repaired to +70 ps at placement and to +60 ps after the tree and on routed
-wires, against zero in release 1.3, so that the paths below the margin take SLVT or stronger cells where they
-stand. The SLVT share is read on every layout.
+cone to SLVT: in run 22, 1,541 of the 1,633 hold cells are RVT, 82 LVT and 10 SLVT. Setup is repaired to +70 ps at
+placement and to +60 ps after the tree and on routed wires, against zero in release 1.3, so that the paths below
+the margin take SLVT or stronger cells where they stand. The SLVT share is read on every layout.
 
 18.4 Ready inputs
 -----------------
@@ -1338,25 +1348,28 @@ The tree plan of release 1.3 stays (section 11.1): built with the lane fences li
 no SLVT twins behind clock gates. A shorter period leaves the same skew a larger share of it, so port register skew
 and the clock slew are read on every layout. Hold gets harder as combinational cells get faster. It is repaired at
 its cause as in release 1.1, with RVT delay cells on the short branch of a path, and the hold-buffer count is read
-on every layout.
+on every layout. Run 22, with release 1.7's function, has 1,633 hold buffers against the 1,400 of section 18.1,
+most of them on output ports (418), scan inputs (266) and the comparator's inputs (216), so that margin is missed.
 
 18.6 Power and drop
 -------------------
 
-Dynamic power scales with the clock. The virus run drew 57.95 mW at 800 MHz and draws 68.29 mW at 937.5 MHz in
-run 19, of which 45.03 mW is the macros' and 1.88 mW is leakage at TT. Each macro is charged its per-access energy
-at 937.5 MHz: a data SRAM accessed every cycle draws 3.52 mW, of which its view gives 2.65 mW, so the sign-off adds
-0.87 mW to each. The grid of release 1.3 is kept and judged again at this power. The worst static drop is 1.83% on
-VDD and 1.87% on VSS at the virus power, in the tag macros as before, against the 2.16% planned and the 2.4% allowed.
+Dynamic power scales with the clock. Release 1.7's virus run draws 58.03 mW at 800 MHz (run 21), and the grade's
+68.69 mW at 937.5 MHz (run 22), of which 45.09 mW is the macros' and 1.89 mW is leakage at TT. Each macro is
+charged its per-access energy at 937.5 MHz: a data SRAM accessed every cycle draws 3.52 mW, of which its view gives
+2.65 mW, so the sign-off adds 0.87 mW to each. The grid of release 1.3 is kept and judged again at this power. The
+worst static drop is 1.83% on VDD and 1.87% on VSS at the virus power, in the tag macros as before, against the
+2.16% planned and the 2.4% allowed.
 
 19 Compact derivative
 =====================
 
-Release 1.6 is a derivative of the block in a smaller outline. It has release 1.4's function (the RTL with ECO 2's
-patch) at 800 MHz and is laid out again from synthesis in an L whose bounding box is 177.12 um instead of 194.4 um,
-sized for a starting utilization of 65% instead of 53%. Its sign-off configuration is ``laiwu_l1d_compact``, its
-constraints are release 1.3's, and its hand-off views, an abstract of its own among them, stand in
-``views/compact/``. The earlier releases build as before.
+The derivative is the block in a smaller outline. In release 1.8 it has release 1.7's function (the RTL with ECO
+2's patch and the forward-progress patches) at 800 MHz and is laid out again from synthesis in an L whose bounding
+box is 177.12 um instead of 194.4 um, sized for a starting utilization of 65% instead of 53%. Its sign-off
+configuration is ``laiwu_l1d_compact``, its constraints are release 1.3's, and its hand-off views, an abstract of
+its own among them, stand in ``views/compact/``. Release 1.6 was the same derivative with release 1.4's function,
+in the same outline.
 
 19.1 Targets
 ------------
@@ -1385,8 +1398,9 @@ SLVT share                                   at most 35% of cells
 Outline (``die_area``)                       at most 31,400 um2, met by the 177.12 um box (31,372 um2)
 ===========================================  ====================================================
 
-The bench must show release 1.4's figures, which are a hit latency of 4 cycles, 1,000 hitting loads in 1,000
-cycles, a mismatch latency of 7 cycles and no store wait behind a window store.
+The bench must show release 1.7's figures, which are a hit latency of 4 cycles, 1,000 hitting loads in 1,000
+cycles, a mismatch latency of 7 cycles and no store wait behind a window store, and pass release 1.7's ten directed
+runs.
 
 19.2 Outline
 ------------
@@ -1396,20 +1410,21 @@ the macros take 15,277 um2, which is 53.9% of that release's L of 28,343 um2. At
 W = sqrt(15,277 / (0.65 x 0.75)) = 177.0 um. It is rounded up to the 2.16 um step of the outline, the common step
 of the rows and the M4 tracks, which gives 177.12 um or 656 rows of 0.27 um. The box covers 31,372 um2, 17.0% less
 than release 1.3's 37,791 um2, and the L covers 23,529 um2. As in section 13.1, the outermost row at the north and
-south edges stays empty.
+south edges stays empty. The outline and the abstract were fixed in release 1.6 and stay: release 1.7's function
+takes about 190 um2 more after the scan swap, which fills the same L to 65.3%, within the tolerance of 65 +- 1.
 
-The derivative's own synthesis of the patched RTL gives the areas below.
+The derivative's own synthesis of release 1.7's patched RTL gives the areas below.
 
 ====================================  ==========  =========================================
 Item                                  Area um2    Note
 ====================================  ==========  =========================================
-Cells from synthesis                  7,392.2     43,944 cells
-Cells after the scan swap             8,420.5     flops from 4,113.5 to 5,141.8 um2
-Taps                                  89.1        estimate, 116.3 um2 for the 3,989 placed
+Cells from synthesis                  7,566.0     45,202 cells
+Cells after the scan swap             8,610.7     flops from 4,178.8 to 5,223.5 um2
+Taps                                  89.1        estimate
 Macros                                6,671.3
-Total                                 15,180.9
-Starting utilization                  64.5%       of the 23,528.6 um2 L, 64.6% with the
-                                                  placed taps
+Total                                 15,371.1
+Starting utilization                  65.3%       of the 23,528.6 um2 L, 65.6% of the L
+                                                  core with the placed taps (floorplan check)
 ====================================  ==========  =========================================
 
 Release 1.3 keeps its 53%, which the requirements set for it. The derivative departs from that figure on purpose,
@@ -1425,21 +1440,22 @@ areas are those after the scan swap.
 =============  =============================  =========  ============================  ===========  =========
 Zone           Boxes                          Area um2   Content                       Cells um2    Density
 =============  =============================  =========  ============================  ===========  =========
-Master fence   0 118.26 82.62 176.85 and      5,608.0    ``u_master``, 17,460 cells    about 3,365  60.0%
+Master fence   0 118.26 82.62 176.85 and      5,608.0    ``u_master``, 17,968 cells    about 3,450  61.5%
                20.844 105.84 82.62 118.26
-Checker fence  118.098 0.27 177.12 88.56 and  5,579.6    ``u_checker``, 17,327 cells   about 3,348  60.0%
+Checker fence  118.098 0.27 177.12 88.56 and  5,579.6    ``u_checker``, 18,088 cells   about 3,453  61.9%
                107.514 45.09 118.098 79.92
 Shared strip   82.62 118.26 88.56 176.85      348.0      AXI input stage, 74 cells
 Corner         the rest of the L              about      macros, shared logic          about 1,700  about 32%
                                               5,322
 =============  =============================  =========  ============================  ===========  =========
 
-The lanes take 2,971.1 and 2,954.2 um2 from synthesis. The first box of each fence is the rule of section 13.2
-scaled to this box (4,840.7 and 5,211.0 um2 within the rows), which is too small for a lane at the planned 60%.
-The second box grows the fence toward the inner corner, the master's down to y 105.84 over x 20.844 to 82.62
-(767.3 um2) and the checker's west to x 107.514 over y 45.09 to 79.92 (368.6 um2). The nearest corners of the two
-fences, (82.62, 105.84) and (107.514, 79.92), are 35.9 um apart, against the minimum of 30 um. The corner's area
-is counted outside the macros.
+The lanes take 3,048.2 and 3,051.4 um2 from synthesis. The fences were sized in release 1.6 to 60% of that
+release's lanes after the scan swap, and release 1.7's lanes fill them to 61.5% and 61.9%. The first box of each
+fence is the rule of section 13.2 scaled to this box (4,840.7 and 5,211.0 um2 within the rows), which is too small
+for a lane at the planned 60%. The second box grows the fence toward the inner corner, the master's down to y
+105.84 over x 20.844 to 82.62 (767.3 um2) and the checker's west to x 107.514 over y 45.09 to 79.92 (368.6 um2).
+The nearest corners of the two fences, (82.62, 105.84) and (107.514, 79.92), are 35.9 um apart, against the minimum
+of 30 um. The corner's area is counted outside the macros.
 
 19.4 Macros
 -----------
@@ -1479,29 +1495,28 @@ a spare island (3.618 um wide) between its end caps. Placement blockages cover t
 Every net between the south leg and the rest of the L crosses the line x = W/2, y 0 to H/2 (section 13.4). The band
 leaves M4 free along the whole line. The first global route (``make compact-groute``) counts the nets whose guide
 spans the line, and those that span each macro face near it, against the free horizontal tracks of M2, M4 and M6
-over y 0 to H/2. The counts of run 20 are listed below as nets over free tracks, and a net counts once in the last
+over y 0 to H/2. The counts of run 23 are listed below as nets over free tracks, and a net counts once in the last
 column.
 
 ================================  ===================  ===================  ===================  =====================
 Line (x, um)                      M2                   M4                   M6                   All
 ================================  ===================  ===================  ===================  =====================
-x = W/2, 88.56                    659 / 1,641 (40.2%)  940 / 1,845 (50.9%)  568 / 1,276 (44.5%)  1,867 / 4,762 (39.2%)
-data rows' east face, 80.91       74 / 2,295 (3.2%)    61 / 1,845 (3.3%)    853 / 1,270 (67.2%)  986 / 5,410 (18.2%)
-``u_check_b0`` west face, 95.58   369 / 1,965 (18.8%)  722 / 1,845 (39.1%)  647 / 1,318 (49.1%)  1,579 / 5,128 (30.8%)
-``u_check_b0`` middle, 99.76      428 / 798 (53.6%)    590 / 970 (60.8%)    622 / 1,222 (50.9%)  1,508 / 2,990 (50.4%)
-``u_check_b1`` east face, 112.30  386 / 1,965 (19.6%)  603 / 1,845 (32.7%)  538 / 1,318 (40.8%)  1,295 / 5,128 (25.3%)
+x = W/2, 88.56                    683 / 1,641 (41.6%)  949 / 1,845 (51.4%)  557 / 1,276 (43.7%)  1,865 / 4,762 (39.2%)
+data rows' east face, 80.91       71 / 2,295 (3.1%)    58 / 1,845 (3.1%)    859 / 1,270 (67.6%)  986 / 5,410 (18.2%)
+``u_check_b0`` west face, 95.58   385 / 1,965 (19.6%)  710 / 1,845 (38.5%)  670 / 1,318 (50.8%)  1,593 / 5,128 (31.1%)
+``u_check_b0`` middle, 99.76      413 / 798 (51.8%)    595 / 970 (61.3%)    629 / 1,222 (51.5%)  1,521 / 2,990 (50.9%)
+``u_check_b1`` east face, 112.30  372 / 1,965 (18.9%)  607 / 1,845 (32.9%)  560 / 1,318 (42.5%)  1,301 / 5,128 (25.4%)
 ================================  ===================  ===================  ===================  =====================
 
-Release 1.3's first global route, on run 17's placement rebuilt with ``make groute``, takes 25.1% of the free
-tracks at the line (M2 16.9%, M4 33.6%, M6 39.8%) and 83.5% across its check macros' column, where M2 and M4 are
-free only in 13.2 um of gaps between the macros (run 4 read 76% there). The derivative's line takes 39.2%, since
-its band is narrower and its south leg smaller, and its check macros 50.4%. That highest share lies over the
-middle of ``u_check_b0``, where M2 and M4 are free only above the macro. At the
-east face of the data rows the wires that cross the macros stay on M6 (67.2% of it). The first global route has no
-overflow at full capacity, and 614 gcell edges exceed the 75% adjusted capacity by 710 tracks in all, each with
-tracks left. The first layout of the derivative, before the check macros had their own M7 straps (section 19.7),
-read 38.6% at the line and 50.9% over ``u_check_b0``. The plan's first arrangement (data rows to x 87.9, check
-macros at x 90.6 to 99.0 over y 1 to 88) would have needed 97% to 107% of the tracks left.
+Release 1.7's first global route (``make groute`` on run 21's placement) takes 26.0% of the free tracks at the
+line (M2 20.4%, M4 33.2%, M6 38.3%) and 83.9% across its check macros' column, where M2 and M4 are free only in
+13.2 um of gaps between the macros (run 4 read 76% there). The derivative's line takes 39.2%, since its band is
+narrower and its south leg smaller, and its check macros 50.9%. That highest share lies over the middle of
+``u_check_b0``, where M2 and M4 are free only above the macro. At the east face of the data rows the wires that
+cross the macros stay on M6 (67.6% of it). The first global route has no overflow at full capacity, and 578 gcell
+edges exceed the 75% adjusted capacity by 651 tracks in all, each with tracks left. The plan's first arrangement
+(data rows to x 87.9, check macros at x 90.6 to 99.0 over y 1 to 88) would have needed 97% to 107% of the tracks
+left.
 
 19.6 Pins
 ---------
@@ -1561,8 +1576,8 @@ straps, so one of them can stand under no VDD strap of M7. In the first layout o
 ``u_check_b0``: its supply ran through ``u_check_b1``'s M6, and the sign-off read 4.18% of drop on VDD there. The
 check macros therefore have a macro grid of their own with M7 straps of both rails, 0.544 um wide at a 4.0 um
 pitch from 1.2 um into each macro, joined to M8 above, so that each macro's M6 meets straps of both rails over its
-own area. With it the worst drop of run 20 is 1.599% on VDD and 1.569% on VSS at the virus power, both in the tag
-row, as in release 1.3.
+own area. With it the worst drop of run 23 is 1.598% on VDD and 1.574% on VSS at the virus power, both in the tag
+row, as in release 1.7.
 
 The mesh figure of section 14.3 changes with the pads. Each rail draws the same virus current, which now enters
 through 10 pads instead of 12, so the current of a pad's cell rises by 12 / 10 = 1.2. The cell keeps its 2,500 um2
@@ -1585,15 +1600,15 @@ of M5 and M6 become about 1.5 mV and 1.4 mV, at and within their shares of 1.5 m
 ------------------
 
 The islands are those of section 16, with the same 17 cells, placement step, tie nets and spare flops. The
-derivative adds islands in the two data pin channels, which count as corner, and carries 54 islands of 918 cells,
-placed as below.
+derivative adds islands in the two data pin channels, which count as corner. The strip takes one island for up
+to 24 um of its cells and two beyond, as in section 16.2. Run 23 carries 55 islands of 935 cells, placed as below.
 
 =====================  ===============================================================  =======
 Region                 Box                                                              Islands
 =====================  ===============================================================  =======
 Master                 master fence                                                     15
 Checker                checker fence                                                    14
-Strip                  strip fence                                                      1
+Strip                  strip fence                                                      2
 Corner, tag row        x 0 to 88.56, y 88.03 to 118.26, outside the master fence        6
 Corner, south leg      x 80.91 to 118.10, y 0.27 to 88.56, outside the check macros     10
                        and the checker fence
@@ -1610,36 +1625,39 @@ to no region and stood up to 69.0 um from the nearest island. The channel island
 19.9 Result
 -----------
 
-Run 20 is the derivative's signed-off layout (``runs/runs.rst``, section 2.23). Its figures against the targets of
-section 19.1 are listed below; the sign-off figures are the sign-off command's on run 20, the others the named own
-checks'.
+Run 23 is the derivative's signed-off layout in release 1.8 (``runs/runs.rst``, section 2.25). Its figures against
+the targets of section 19.1 are listed below; the sign-off figures are the sign-off command's on run 23, the others
+the named own checks'.
 
 ===========================================  =================================================================
-Item                                         Run 20
+Item                                         Run 23
 ===========================================  =================================================================
 Outline                                      177.12 um box, 31,371.5 um2 of die, 23,529 um2 of L
-Starting utilization                         64.8% of the L core with taps (floorplan check), 65.3% with
-                                             the 918 spare cells
-Fences                                       60.0% and 60.0% on the floorplan, 64.6% and 63.6% routed;
+Starting utilization                         65.6% of the L core with taps (floorplan check), 66.1% with
+                                             the 935 spare cells
+Fences                                       61.5% and 61.9% on the floorplan, 65.8% and 65.4% routed;
                                              35.9 um apart; corner 34.9% on the floorplan
-Setup, ``func`` at SS                        +120.9 ps, ``s3_tag_syndrome`` into the store buffer's waits
-Hold, both modes at every corner             +11.3 ps at FF, a scan shift path in the master's input queue
-Scan shift at 10 ns                          +7,201 ps, ``scan_en`` timed
-Port register skew, SS / TT / FF             7.5 / 8.0 / 9.0 ps
-Clock slew                                   40.5 ps
-Static drop at the virus power, VDD / VSS    1.599% (``u_tag2``) / 1.569% (``u_tag1``) at 57.19 mW
-Hold buffers                                 1,211
-SLVT / LVT / RVT share of cells              0.9 / 4.6 / 94.4%
-Cells                                        43,944 synthesized, 51,317 routed, of which 918 spare cells
-Wire length                                  591,774 um
-Spare reach, master / checker / strip /      12.67 / 13.33 / 8.25 / 13.29 um; the 2,104 logic cells of the
+Setup, ``func`` at SS                        +130.6 ps, ``s3_tag_syndrome`` into the response data register
+Hold, both modes at every corner             +11.2 ps at FF, a scan shift path in the checker's input queue
+Scan shift at 10 ns                          +7,658 ps, ``scan_en`` timed
+Port register skew, SS / TT / FF             8.1 / 7.0 / 6.8 ps
+Clock slew                                   43.3 ps
+Static drop at the virus power, VDD / VSS    1.598% (``u_tag2``) / 1.574% (``u_tag1``) at 57.48 mW
+Hold buffers                                 1,045
+SLVT / LVT / RVT share of cells              1.6 / 4.5 / 93.9%
+Cells                                        45,202 synthesized, 52,023 routed, of which 935 spare cells
+Wire length                                  604,308 um
+Spare reach, master / checker / strip /      12.73 / 13.28 / 6.39 / 13.52 um; the 2,205 logic cells of the
 corner                                       pin channels within 10.7 um of a corner island
+Scan chains                                  16 chains of 832 to 922 flops, 9.8% of the longest apart
+                                             (floorplan check) and 10.8% of the shortest (scan trace,
+                                             missed, pending)
 Global route                                 no overflow, 39.2% of the free tracks at the line x = W/2
 ===========================================  =================================================================
 
 The derivative departs from the 53% starting utilization of section 13.1 on purpose: its reason is the smaller
-outline, and at 53% the same netlist would need a box of about 196 um. The higher utilization costs neither
-timing nor hold: repairing setup to a margin keeps the worst path above +90 ps at every stage after the tree
-repair, the wire is 12% shorter than release 1.3's, and the layout has fewer hold buffers (1,211 against 1,352).
-The sustained workload takes 55.46 mW and the virus 57.17 mW at TT (``make compact-power-report``), with 1.83 mW
-of leakage.
+outline, and at 53% the same netlist would need a box of about 197 um. The higher utilization costs neither timing
+nor hold: repairing setup to a margin keeps the worst path above +90 ps at every stage after the tree repair, the
+wire is 8% shorter than release 1.7's, and the layout has fewer hold buffers (1,045 against 1,199). The sustained
+workload takes 55.72 mW and the virus 57.46 mW at TT (``make compact-power-report``), with 1.83 mW of
+leakage.

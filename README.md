@@ -11,40 +11,43 @@ pair. Every array word carries a SEC-DED code with its row address and way folde
 Release 1.7 gives every load and store a bounded wait: a miss waiting for a fill buffer, a load waiting for the
 one-at-a-time read path or the scrub slot, an array install and a cacheable store are served ahead of all newer
 requests, and the AXI read channel sends its requests in the order raised. It is release 1.4's function with that
-mend, laid out again from synthesis in release 1.3's outline, pins, abstract and floorplan at 800 MHz (section 3.1).
+mend, laid out again from synthesis in release 1.3's outline, pins, abstract and floorplan at 800 MHz (section 3.2).
 It is the release that the targets of section 1 are measured on. The full run of the sign-off command on its layout
 ends with SIGNOFF PASS, but three of the project's own floorplan and scan rules miss on it, so release 1.7 is not
 signed off. They stand in `signoff/pending`: the starting utilization (54.5% against 53 +- 1), the chain balance
 (10.1% against 10%) and the reach of the AXI strip's spare islands (18.0 um against 15 um), section 2.
 
-Releases 1.3 to 1.6 keep three faults that release 1.7 mends: a miss parked with every fill buffer busy, a load
-on the one-at-a-time read path (uncached and window loads, and cacheable loads with every way disabled) and a
+Release 1.8 carries release 1.7's function into the block's two other configurations, each laid out again from
+synthesis (section 3.1). The compact derivative, for a second SoC, runs at 800 MHz in a 177.12 um L sized for 65%
+starting utilization, 31,372 um2 of die against 37,791 um2, with pins in the same order on the same sides, 10 bump
+pads per rail and spare islands that reach every logic cell, the macro channels included. The grade runs at
+937.5 MHz (1.066 ns) in release 1.3's outline, pins, abstract and floorplan, with LVT logic, SLVT on its worst cones
+and RVT flops and hold cells. The sign-off command passes both (SIGNOFF PASS), but neither is signed off. The
+project's scan trace reads the derivative's chains 10.8% apart against 10%. The grade misses the project's own
+rules on the starting utilization (54.6%) and the chain balance (10.1%), as release 1.7 does, and has 1,633 hold
+buffers against the plan's 1,400. `make` builds release 1.7, the grade and the derivative from the same patched
+sources.
+
+Releases 1.3 to 1.6 keep three faults that releases 1.7 and 1.8 mend: a miss parked with every fill buffer busy, a
+load on the one-at-a-time read path (uncached and window loads, and cacheable loads with every way disabled) and a
 cacheable store behind a stream of line installs can each wait without bound behind newer traffic, although no
-data is wrong (section 3.1).
-
-Release 1.6 is a compact derivative of the block for a second SoC: release 1.4's function at 800 MHz laid out again
-from synthesis in a 177.12 um L sized for 65% starting utilization, 31,372 um2 of die against 37,791 um2, with pins
-in the same order on the same sides, 10 bump pads per rail and spare islands that reach every logic cell, the macro
-channels included, signed off with SIGNOFF PASS and nothing pending (section 3.2).
-
-Release 1.5 is a grade of the block at 937.5 MHz (1.066 ns): release 1.4's function laid out again from synthesis
-in release 1.3's outline, pins and floorplan, with LVT logic, SLVT on its worst cones and RVT flops and hold cells,
-signed off with SIGNOFF PASS and nothing pending (section 3.3). `make` builds both from ECO 2's patched sources.
+data is wrong (section 3.2). Release 1.5 was the grade and release 1.6 the derivative with release 1.4's function
+(section 3.3).
 
 Release 1.4 is metal-only ECO 2 on release 1.3's layout: 46 spare gates joined by new wiring on V1 to M5 let a
 plain store pass the hold-off of a window store unless a younger window store is pending (section 3.4). Release
 1.4.1 signs off the same layout again with M6 to M9 and V5 to V8 held by the sign-off's frozen check and M1 judged
 by the mask list, and both sign-offs end SIGNOFF PASS with nothing pending. Release 1.3 is a new layout from
 synthesis with release 1.2's function in the RTL and 45 islands of spare cells, so that a fix after tape-out
-changes metal and via masks alone (section 3.5). Its pins, outline and abstract are those of release 1.1. Both are
-built from tag `v1.6` (commit 5fa6155), where `make signoff` rebuilds release 1.3 and runs ECO 2's steps
-(`eco/eco2.mk` holds those steps, outside the build). Release 1.2 (functional ECO 1 on release 1.1's layout) is
+changes metal and via masks alone (section 3.5). Its pins, outline and abstract are those of release 1.1. Releases
+1.3 to 1.6 are built from tag `v1.6` (commit 5fa6155), where `make signoff` rebuilds release 1.3, the grade and the
+derivative with release 1.4's function and runs ECO 2's steps (`eco/eco2.mk` holds those steps, outside the build). Release 1.2 (functional ECO 1 on release 1.1's layout) is
 built from tag `v1.2` (commit bf07a7a), and release 1.1 from tag `v1.1` (commit ea0c62d).
 
 ## 1. Targets and results
 
 The targets below are the specification's, for the 800 MHz design, measured on release 1.7. The 937.5 MHz grade is
-compared with release 1.3 figure by figure in section 3.3, and the compact derivative in section 3.2. Each measured
+compared with release 1.7 figure by figure in section 3.1.2, and the compact derivative in section 3.1.1. Each measured
 figure names the run and the commit that it came from. Run 21 is the routed design of release 1.7 in the runs table
 (`runs/runs.rst`, section 2.24), built from commit b940152, and "sign-off" is the full `signoff run` on it,
 recorded in `runs/signoff.csv`.
@@ -83,12 +86,16 @@ cases. The layout is routed to GDS with no router marker and no DRC error beyond
 is designed from the macros' current (specification, section 14), and the clock tree is built with the lane fences
 lifted (section 11.1). The spare cells stand in 45 fixed islands over both lane fences, the AXI strip and the corner
 (specification, section 16). The full sign-off run on run 21 passes every check, SIGNOFF PASS, with no row of the
-sign-off command pending (`runs/runs.rst`, section 2.24). The 937.5 MHz grade of release 1.5 passes the same
-sign-off and own checks on its own layout (run 19, section 3.3), and the compact derivative of release 1.6 does
-so too on its layout (run 20, section 3.2); both keep the three forward-progress faults.
+sign-off command pending (`runs/runs.rst`, section 2.24). The compact derivative of release 1.8 passes the same
+sign-off on its own layout (run 23, section 3.1.1), and its own checks with one item pending. The 937.5 MHz grade of
+release 1.8 passes the same sign-off on its own layout (run 22, section 3.1.2), and its own checks with two items
+pending.
 
 Release 1.7 is not signed off: three items of the project's own floorplan and scan check miss on run 21, and stand
-in `signoff/pending` with their figures, under keys that name the configuration, the check and the item. The
+in `signoff/pending` with their figures, under keys that name the configuration, the check and the item. The grade
+of release 1.8, in the same outline with the same chains, misses the first two as well (54.6% and 10.1% on run 22,
+11.2% of the shortest chain by the scan trace), and the derivative's chains miss the scan trace's rule (10.8% of
+the shortest on run 23); they stand there under their own configuration's keys. The
 floorplan check and the scan trace print such an item as pending and go on, so that CI and `make signoff` still
 judge every other item, and `check-floorplan-pending-fault` requires each of them to fail without its row.
 
@@ -111,7 +118,7 @@ What is closed and what stays weak:
 - Closed: static IR drop on both rails, setup and hold in both modes at every corner, port budgets and skew,
   crossings, DRC, LVS, the comparator's latent faults, scan_en timing, the hand-off views with their checks
   against the layout and the block's clock (`runs/views.rst`), the interface's shortest reset (3 cycles), which the
-  block meets at both core ports, and the forward progress of every load and store (section 3.1).
+  block meets at both core ports, and the forward progress of every load and store (section 3.2).
 - Equivalence: the equivalence checker proves the routed netlist of run 21, spare flops included, equal to the
   patched RTL in full (`make equiv-final`), and equal to its own synthesis with every register paired by name
   (`make equiv-grade-paired`). The sign-off command's own rtl check passes, but says: "not a full proof: 60 of
@@ -156,7 +163,281 @@ The design is one flat level, so its timing in the sign-off run is already flat 
 
 ## 3. Releases
 
-### 3.1 Release 1.7: forward progress
+### 3.1 Release 1.8: the derivative and the grade with release 1.7's function
+
+Release 1.8 builds the compact derivative and the 937.5 MHz grade from release 1.7's sources, so that every
+configuration that `make` builds has the bounded waits of section 3.2. Their RTL, bench and model are the copy in
+`build/progress/src` (`rtl/`, `tb/` and `model/` with ECO 2's patches and the forward-progress patches), which
+`design_937.json`, `design_compact.json` and both sign-off configurations read. Each is laid out again from
+synthesis in its own outline with its own constraints and settings, as before. Their sign-off bench holds release
+1.7's ten directed runs, and `make grade-directed-runs` and `make compact-directed-runs` judge them. The six
+forward-progress runs among them fail on release 1.4's RTL (`make directed-progress-fault`). The bench figures are
+release 1.7's: hit latency 4 cycles, 1,000 hits in 1,000 cycles, mismatch 7 cycles, no store wait behind a window
+store, and a workload of 18,272 cycles.
+
+The grade holds release 1.7's extra cells in release 1.3's outline, so global placement gives it release 1.7's
+15 um half-density bands at the inner corner (`corner_relief_bands` in `flow/setup.tcl`, called from
+`flow/progress.tcl` and `flow/grade_937.tcl`). The scan order after the tree moves each chain's end and can leave a
+scan output on its last flop's net beside other loads, so after the tree's repair every output that still shares
+its net and has no buffer in front of it is split off with a buffer of its own (`flow/cts.tcl`). Release 1.7's
+layout is the same with both settings.
+
+The derivative is run 23, built at commit 99b78c0, and the grade run 22, built at commit 3eab777 and again byte for
+byte at 99b78c0 (`runs/runs.rst`, section 2.25). Both pass the sign-off command
+(SIGNOFF PASS), and neither is signed off. The derivative's lanes fill each of their six scan chains to 922 flops
+while its shared chains hold 832, which the scan trace reads as 10.8% of the shortest against 10% (section 3.1.1).
+The grade misses the starting utilization and the chain balance of the project's own floorplan check, as release
+1.7 does, and its hold buffers exceed the plan's 1,400 (section 3.1.2).
+
+Release 1.8 was built from a clean clone of commit 4e06459 in an empty folder, with an empty build and an empty
+`HOME`, by one `make signoff SIGNOFF_FLAGS=--release` at 8 threads. While its sign-off runs were in progress the
+clone was fast-forwarded to 7f123df, which adds the derivative's row to `signoff/pending` and changes no input of
+the layout. All 91 steps passed in 81 minutes: release 1.7's 24, the grade's 32 and the derivative's 35. The three
+final DEFs equal those of runs 21, 22 and 23 byte for byte, and the views, layout pictures and drop maps that the
+run built equal the committed files. The folder had no locked files beside it, so the three release runs found the
+lock check not applicable; they were run again in the same folder with the locked files beside it, and each ended
+SIGNOFF PASS with 30 passed, the lock at 3 of 3 items and the record at 32 of 32 (`laiwu_l1d`, `laiwu_l1d_937`,
+`laiwu_l1d_compact`). `make ci` in a fresh clone of b321a59, whose code is this release's, with an empty `HOME` and
+only `PATH` in the environment, passed 27 of 27 steps in 7.3 minutes. Release 1.8 is the commit tagged `v1.8`.
+
+#### 3.1.1 The compact derivative
+
+The derivative is the block for a second SoC that gives the safety cluster less room (specification, section 19).
+It has release 1.7's function at 800 MHz and is laid out again from synthesis in an L whose bounding box is
+177.12 um instead of 194.4 um, sized for 65% starting utilization: 31,372 um2 of die, 17% less than the 37,791 um2
+of release 1.7. Clock, uncertainty, corners, OCV, both modes, port budgets, the threshold rule, pin sides and order,
+signal and supply layers, the 50 um bump pitch of each rail and the drop limit are release 1.7's; its constraints
+are the locked `constraints/func.sdc` and `constraints/shift.sdc`. Its sign-off configuration is
+`signoff/laiwu_l1d_compact.toml` (`laiwu_l1d_compact`), its layout file `flow/layout_compact.cfg` (outline, zones,
+macro places, pin spans, bump lattice and spare boxes), its settings `flow/compact.tcl`, its views `views/compact/`
+with an abstract of its own, and its pictures `doc/compact/`. Every target of the Makefile runs on it as `make
+compact-NAME`, in `build/compact`. Without a layout file the flow builds release 1.7's and the grade's layouts. The
+review rows are Z1 to Z5 and T1's closure in `doc/design_review.rst`, section 9.
+
+The floorplan keeps release 1.3's arrangement in the smaller box: lane fences grown toward the inner corner by a
+second box each, 35.9 um apart; data macro pairs back to back with 6 um pin channels, the least that a pair's 278
+pins need on M3 and M5; the two check macros side by side low in the south leg, so that no macro stands within
+7.65 um west and 7.02 um east of the line x = W/2 and 45.5 um of rows under the notch pins are free of macros; pins
+on the same sides, in the same order and on the same layers as release 1.1's abstract, at spans scaled by W / 194.4;
+10 bump pads per rail, the rails alternating along each row and from row to row, with the M9 straps shifted a
+quarter pitch so that every pad covers three straps of its own rail; and 55 spare islands, eight of them in the
+data pin channels, so that every logic cell stands within 15 um of an island of its own region (finding T1
+closed). The check macros have a macro grid of their own with M7 straps of both rails.
+
+<img src="doc/compact/layout.png" alt="Layout of the compact derivative: lane regions, SRAM macros, spare-cell islands, notch and bump pads" width="400">
+
+The derivative is compared below with release 1.7, figure by figure. Release 1.7 is run 21; the derivative is
+run 23, whose figures `signoff run --record` wrote into `runs/signoff.csv`. Its record is `runs/runs.rst`,
+section 2.25. Sign-off figures are the sign-off command's; the own checks' are named.
+
+| Figure                                        | Release 1.7, run 21          | Derivative, run 23            | Target of the derivative |
+|-----------------------------------------------|------------------------------|-------------------------------|--------------------------|
+| Bounding box, die area (sign-off)             | 194.4 um, 37,791.4 um2       | 177.12 um, 31,371.5 um2       | at most 31,400 um2 |
+| Area of the L                                 | 28,343 um2                   | 23,529 um2                    | reported |
+| Utilization of the L core, own cells / with spares (floorplan check) | 54.5% / 54.8% | 65.6% / 66.1%              | 65 +- 1 |
+| Fence density, master / checker, floorplan and routed | -, 63.2 / 58.3%   | 61.5 / 61.9%, 65.8 / 65.4%                     | 55 to 65% on the floorplan |
+| Separation of the lane regions                | 50.6 um                      | 35.9 um                       | at least 30 um, planned 35 um |
+| Corner cut at x = W/2, first global route, share of the free M2, M4 and M6 tracks (`make groute`) | 26.0% (M4 33.2%, M6 38.3%) | 39.2% (M4 51.4%, M6 43.7%) | no overflow, recorded |
+| Cut across the check macros' column           | 83.9% (M4 79.6%, M6 76.8%)   | 50.9% (M4 61.3%, M6 51.5%)    | recorded |
+| Wire length, sign-off                         | 657,784 um                   | 604,308 um                    | reported |
+| Setup, func SS, sign-off                      | +139.3 ps                    | +130.6 ps                     | at least +62.5 ps |
+| Hold, least over modes and corners (FF)       | +11.7 ps                     | +11.2 ps                      | at least +10 ps |
+| Setup, shift SS (scan_en timed)               | +7,979 ps                    | +7,658 ps                     | met |
+| Port register skew, SS / TT / FF              | 9.8 / 8.7 / 9.0 ps           | 8.1 / 7.0 / 6.8 ps            | at most 62.5 ps |
+| Clock slew                                    | 36.9 ps                      | 43.3 ps                       | at most 60 ps |
+| SLVT share of cells (`check-vt-final`)        | 0.9%                         | 1.6%                      | at most 35% |
+| Cells synthesized / routed                    | 45,202 / 52,601              | 45,202 / 52,023               | about 48,000, at most 96,000 |
+| Cell area, routed                             | 9,417.3 um2                  | 9,370.1 um2                   | reported |
+| Hold buffers (`hold-buffers`)                 | 1,199                        | 1,045                         | at most 1,400 |
+| Power of the virus run at TT, sign-off        | 58.03 mW                     | 57.48 mW                      | reported |
+| Power of the sustained workload at TT (`power-report`) | 56.10 mW            | 55.72 mW                     | reported |
+| Leakage at TT (`power-report`)                | 1.83 mW                      | 1.83 mW                   | reported apart |
+| Static drop at the virus power, VDD / VSS     | 1.58 / 1.61%                 | 1.60 / 1.57%                  | at most 2.16% each |
+| Pads per rail, same-rail pitch                | 12, 50 um                    | 10, 50 um                     | 10, at least 50 um, three own straps under each |
+| Spare reach, master / checker / strip / corner (`check-floorplan-final`) | 12.7 / 13.2 / 18.0 / 13.1 um, channels 66.9 um unserved | 12.7 / 13.3 / 6.4 / 13.5 um, channels within 10.7 um | at most 15 um, channels included |
+| Scan chains, floorplan check and scan trace   | 829 to 922 flops, 10.1% of the longest, 11.2% of the shortest (missed, pending) | 832 to 922 flops, 9.8% of the longest, 10.8% of the shortest (trace missed, pending) | within 10% |
+| Bench runs, hit latency, 1,000 hits, mismatch | 11, 4, 1,000, 7 cycles       | 11, 4, 1,000, 7 cycles        | 11 pass, 4, 1,000, 7 |
+| Directed runs (`directed-runs`)               | 10 of 10                     | 10 of 10                      | all pass |
+| Store wait behind a window store              | 0 cycles                     | 0 cycles                      | 0 |
+
+The worst setup path of each group on the final layout at SS (`make groups-final` and `make compact-groups-final`,
+the flow's own extraction) is listed below.
+
+| Group                                         | Release 1.7, slack and cells | Derivative, slack and cells |
+|-----------------------------------------------|------------------------------|-----------------------------|
+| Master queue into the comparator's master stage | +183.5 ps, 22              | +163.1 ps, 24 |
+| Checker queue into the comparator leaves      | +178.3 ps, 21                | +221.3 ps, 23 |
+| Master lane into the comparator's master stage | +183.2 ps, 21               | +163.1 ps, 24 |
+| Checker lane into the comparator              | +167.9 ps, 21                | +221.3 ps, 23 |
+| `axi_arready` into the store buffer's fill waits | +147.7 ps, 13             | +142.2 ps, 13 |
+| `axi_awready`, `axi_wready`                   | +250.8, +326.2 ps            | +283.6, +272.4 ps |
+| SRAM read data into the master lane           | +206.8 ps, 13                | +245.0 ps, 13 |
+| SRAM read data into the delay line            | +783.7 ps                    | +862.3 ps |
+| Delay line into any register or port          | +186.2 ps, 13                | +173.2 ps, 14 |
+| Registers into the store buffers              | +124.4 ps, 35                | +133.7 ps, 26 |
+| Registers into the fill buffers               | +161.1 ps, 22                | +153.7 ps, 21 |
+| Any path                                      | +122.8 ps, 26                | +118.7 ps, 34 |
+
+Run 23 was read at placement and at a global route of that placement before the full pass (`runs/runs.rst`,
+section 2.25): +106.1 ps at placement with an ideal clock, no overflow, the line x = W/2 at 39.2% of its free
+horizontal tracks and the data rows' east face at 67.6% of M6, the busiest face. The congestion map of that route
+is `doc/compact/congestion_global_route.png`.
+
+Equivalence: the equivalence checker proves the derivative's routed netlist equal to the patched RTL in full, with
+free registers from reset (`make compact-equiv-final`), and equal to the derivative's own synthesis with every
+register paired by name (`make compact-equiv-grade-paired`). Its planted fault lies in ECO 2's patched cone, the
+grade's inverted window flag, and the paired proof ends NOT-EQUIVALENT (`make compact-equiv-grade-fault`); the
+tied `fcu_err[0]` is a second fault (`make compact-equiv-final-fault`). Neither lies in the logic that release 1.7
+adds (review row W6). The sign-off command's rtl check passes and says that 59 of 44,176 compare points
+(`u_checker.u_engine.write_check_row`) rest on 20,000 random cycles.
+
+Every own step of release 1.7 runs on the derivative with its planted fault (`make compact-NAME`;
+`COMPACT_SIGNOFF_STEPS` in `mk/compact_checks.mk`). The floorplan check judges the derivative's zones from its
+layout file: outline and utilization, pins against its abstract by side, order and layer, pin channels from the
+pairs' M3 and M5 need, the band along x = W/2, free rows under the notch pins, fences 35 um apart and 55 to 65%
+full on the floorplan, pads per rail, same-rail pitch, three own straps under each pad, and spare reach in every
+region with the channels in the corner's reach (72 of 72 items on run 23). Its planted fault moves a checker
+fence box to 33 um from the master fence, removes a VDD pad and moves a check macro into the band and under the
+notch pins, and each of those items must fail; the spare fault `channel` takes a data channel's islands out, and
+the reach of the corner must fail. CI takes the derivative through global placement with its early sign-off run,
+its floorplan check and fault and its bump feed points (`compact-ci-flow`, `compact-ci-early`,
+`compact-check-floorplan`, `compact-check-floorplan-fault`, `compact-check-power-sources`).
+
+Closed: the sign-off command's checks (SIGNOFF PASS, 29 passed), every target of the derivative but the chain
+balance of the scan trace, and finding T1 of release 1.3 (macro-channel cells far from any island).
+
+Weak and open:
+
+- The derivative is not signed off: the scan trace reads its chains at 832 to 922 flops, 10.8% of the shortest,
+  against 10%, with every shifted bit right. The floorplan check reads the same chains 9.8% apart by the longest
+  and passes. The lanes' chains hold release 1.7's lane flops and keep to their zone, six a lane, so the item stands
+  in `signoff/pending` under `laiwu_l1d_compact`.
+- The lane fences have two boxes each, and global placement takes a fence of several boxes as its bounding box, so
+  spare reach reads farther at global placement than on the routed layout, where detailed placement has put every
+  cell inside its boxes.
+- The floorplan check allows the derivative 12 to 16 islands a lane and a spare share of up to 0.45 points of
+  utilization, against release 1.3's rules, since its fences are smaller and fuller.
+- The north pins crowd toward x = W/2: the last AXI input stands 0.13 um west of the line.
+- The worst hold path is a scan shift path at FF, +11.2 ps against the 10 ps margin.
+- The sign-off's rtl check rests 59 compare points on random cycles; the equivalence checker's full proof covers
+  the routed netlist. DRC runs on 65 of the derivative's 324 windows, as the sign-off command samples them.
+- Release 1.3's M9 straps, which release 1.7 and the grade keep, stand half a strap (0.89 um) west of their pad
+  columns. Each pad still covers three straps of its own rail (review, section 9).
+- Release 1.7's weak items stand for the derivative too: SRAM views are typical only, so power, drop and macro
+  timing are estimates, and the mismatch latency is exactly 7 cycles, the limit.
+
+#### 3.1.2 The 937.5 MHz grade
+
+The grade runs the block at 937.5 MHz (1.066 ns), the command clock of LPDDR5X-7500 (specification, section 18).
+It has release 1.7's function and is laid out again from synthesis in release 1.3's outline with its pins, abstract,
+lane fences, macro places, grid, bumps and spare islands, so it is a drop-in for release 1.7. Its sign-off
+configuration is `signoff/laiwu_l1d_937.toml` (`laiwu_l1d_937`), its constraints `constraints/937/`, its views
+`views/937/` and its pictures `doc/937/`. Every target of the Makefile runs on the grade as `make grade-NAME`, in
+`build/937`, with the grade's constraints and settings (`flow/grade_937.tcl`, `tools/synth_vt_937.tcl`). The review
+rows are X1 to X8 in `doc/design_review.rst`, section 8.
+
+The threshold plan gives the time: synthesis maps combinational logic to LVT and keeps flops, clock gates and tie
+cells RVT, RVT logic is barred in the layout, hold is repaired with RVT cells alone, the cones of the three AXI
+ready inputs take SLVT, and setup is repaired to a margin (+70 ps at placement, +60 ps after the tree and on routed
+wires) so that the worst paths take SLVT where they stand. Global placement holds 15 um half-density bands on both
+sides of the inner corner, as for release 1.7.
+
+<img src="doc/937/layout.png" alt="Layout of the 937.5 MHz grade: lane regions, SRAM macros, spare-cell islands, notch and bump pads" width="400">
+
+The two clocks are compared below, figure by figure, on release 1.7's function. Release 1.7 is run 21 at 800 MHz;
+the grade is run 22 at 937.5 MHz, whose figures `signoff run --record` wrote into `runs/signoff.csv`; its record
+is `runs/runs.rst`, section 2.25. Sign-off figures are the sign-off command's; the own checks' are named.
+
+| Figure                                        | 800 MHz (release 1.7, run 21) | 937.5 MHz (release 1.8, run 22) | Target of the grade |
+|-----------------------------------------------|-------------------------------|---------------------------------|---------------------|
+| Period, func                                  | 1.25 ns                       | 1.066 ns                        | 1.066 ns |
+| Setup, func SS, sign-off                      | +139.3 ps                     | +91.1 ps                        | at least +53 ps |
+| Hold, least over modes and corners (FF)       | +11.7 ps                      | +11.5 ps                        | at least +10 ps |
+| Setup, shift SS (scan_en timed)               | +7,979 ps                     | +7,529 ps                       | met |
+| Port register skew, SS / TT / FF              | 9.8 / 8.7 / 9.0 ps            | 21.1 / 16.2 / 13.1 ps           | at most 53 ps |
+| Clock slew                                    | 36.9 ps                       | 40.5 ps                         | at most 60 ps |
+| SLVT / LVT / RVT share of cells (`check-vt-final`) | 0.9 / 4.1 / 95.0%         | 7.3 / 59.6 / 33.1%              | SLVT at most 35%, planned under 10% |
+| Cells synthesized / routed                    | 45,202 / 52,601               | 45,095 / 52,185                 | about 48,000, at most 96,000 |
+| Cell area, routed                             | 9,417.3 um2                   | 9,403.5 um2                     | reported |
+| Utilization of the L core, own cells / with spares (floorplan check) | 54.5% / 54.8% | 54.6% / 54.9%          | 53 +- 1 (missed by both, pending) |
+| Scan chains (floorplan check)                 | 829 to 922 flops, 10.1%       | 829 to 922 flops, 10.1%         | within 10% (missed by both, pending) |
+| Spare reach, master / checker / strip / corner (floorplan check) | 12.7 / 13.2 / 18.0 / 13.1 um | 12.6 / 13.0 / 9.4 / 13.0 um | at most 15 um |
+| Wire length, sign-off                         | 657,784 um                    | 696,946 um                      | reported |
+| Power of the virus run at TT, sign-off        | 58.03 mW                      | 68.69 mW                        | reported |
+| Power of the sustained workload at TT (`power-report`) | 56.10 mW             | 66.26 mW                       | reported |
+| Leakage at TT (`power-report`)                | 1.83 mW                       | 1.89 mW                     | reported |
+| Static drop at the virus power, VDD / VSS     | 1.58 / 1.61%                  | 1.83 / 1.87%                    | at most 2.16% each |
+| Static drop at 1.25 times the virus power (`ir-maps`) | 1.97 / 2.01%          | 2.29 / 2.34%                    | at most 3% each |
+| Hold buffers (`hold-buffers`)                 | 1,199                         | 1,633 (missed)                          | at most 1,400 |
+| Outline, LEF                                  | 37,791 um2                    | 37,791 um2, equal to `views/laiwu_l1d.lef` | equal |
+| Bench runs, hit latency, 1,000 hits, mismatch | 11, 4, 1,000, 7 cycles        | 11, 4, 1,000, 7 cycles          | 11 pass, 4, 1,000, 7 |
+| Directed runs (`directed-runs`)               | 10 of 10                      | 10 of 10                        | all pass |
+| Store wait behind a window store              | 0 cycles                      | 0 cycles                        | 0 |
+
+The worst setup path of each group on the final layout at SS (`make groups-final` and `make grade-groups-final`,
+the flow's own extraction) is listed below.
+
+| Group                                         | 800 MHz, slack and cells | 937.5 MHz, slack and cells |
+|-----------------------------------------------|--------------------------|----------------------------|
+| Master queue into the comparator's master stage | +183.5 ps, 22          | +137.2 ps, 24 |
+| Checker queue into the comparator leaves      | +178.3 ps, 21            | +189.2 ps, 25 |
+| Master lane into the comparator's master stage | +183.2 ps, 21           | +137.2 ps, 24 |
+| Checker lane into the comparator              | +167.9 ps, 21            | +189.2 ps, 25 |
+| `axi_arready` into the store buffer's fill waits | +147.7 ps, 13         | +92.3 ps, 10 |
+| `axi_awready`, `axi_wready`                   | +250.8, +326.2 ps        | +180.9, +162.6 ps |
+| SRAM read data into the master lane           | +206.8 ps, 13            | +197.9 ps, 12 |
+| SRAM read data into the delay line            | +783.7 ps                | +566.3 ps |
+| Delay line into any register or port          | +186.2 ps, 13            | +162.8 ps, 14 |
+| Registers into the store buffers              | +124.4 ps, 35            | +124.4 ps, 35 |
+| Registers into the fill buffers               | +161.1 ps, 22            | +161.1 ps, 22 |
+| Any path                                      | +122.8 ps, 26            | +85.2 ps, 13 |
+
+Equivalence: the equivalence checker proves the grade's routed netlist equal to the patched RTL in full, with
+free registers from reset (`make grade-equiv-final`), and equal to the grade's own synthesis with every register
+paired by name (`make grade-equiv-grade-paired`). Its planted fault lies in ECO 2's patched cone: the gate that
+joins the write and window flags of one input queue entry of the master lane reads the window flag inverted, and
+the paired proof ends NOT-EQUIVALENT (`make grade-equiv-grade-fault`); the tied `fcu_err[0]` is a second fault
+(`make grade-equiv-final-fault`). Neither lies in the logic that release 1.7 adds (review row W6). The sign-off
+command's rtl check passes, and says that 78 of 44,165 compare points (`u_checker.u_engine.write_check_row`) rest
+on 20,000 random cycles. Since the grade is synthesized from the patched RTL, its `files.synth` is the netlist that
+its layout comes from.
+
+Every own step of release 1.7 runs on the grade with its planted fault (`make grade-NAME`; `GRADE_SIGNOFF_STEPS`
+in `mk/grade_checks.mk`). On run 22: floorplan and spare rules 62 of 64 with the utilization and the chain balance
+pending, scan shift through all 16 chains at 10 ns with every bit right (balance pending, 11.2% of the shortest
+chain), four-state reset on the patched RTL and the netlist, release 1.7's ten directed runs, SLVT 7.3%, clock zones
+with 14,389 sinks, 1,633 hold buffers (over the plan's 1,400), the comparator's 532 cells with every stuck-at fault
+detected and no wrong cycle of the pair rule, the power report (workload 66.26 mW, virus 68.68 mW at TT) and the drop maps
+(`doc/937/ir_map_vdd.png`, `doc/937/ir_map_vss.png`). The power runs take the grade's period from its constraints,
+and each data SRAM is charged 0.87 mW beside its view's energy at 937.5 MHz. CI takes the grade through global
+placement with its own constraints and runs its early sign-off (`grade-ci-flow`, `grade-ci-early`).
+
+Closed: the sign-off command's checks (SIGNOFF PASS, 29 passed) and every target of the grade except the starting
+utilization, the chain balance and the hold-buffer count (below). The ready input `axi_arready`, which review row X1
+expected to miss the margin, meets it with SLVT in its cone (+91.1 ps at sign-off, the grade's worst path).
+
+Weak and open:
+
+- The grade is not signed off: its starting utilization (54.6% against 53 +- 1) and its chain balance (10.1%
+  against 10%, 11.2% by the scan trace) miss, for release 1.7's reasons (section 2), and stand in
+  `signoff/pending` under `laiwu_l1d_937`.
+- The grade has 1,633 hold buffers against the plan's 1,400 (run 19 had 1,262 with release 1.4's function): 418 on
+  output ports, 266 on scan inputs and 216 on the comparator's inputs, of which 1,541 are RVT, 82 LVT and 10 SLVT.
+  The tree cost the grade more than release 1.7 before its repair, and hold is repaired on faster LVT logic, but
+  the cause was not traced further and no pass was made to reduce the count.
+- The grade's worst path is the ready input into the store buffer's fill waits, at +38.1 ps over the margin. More
+  time there needs an RTL change, the AR load taken from a register with a skid entry on AR.
+- The sign-off's rtl check rests 78 compare points on random cycles; the equivalence checker's full proof covers
+  the routed netlist.
+- The ready cones grow as repairs buffer them; each is swapped to SLVT again after every setup repair, so a later
+  repair stage must keep that step. Slew repairs after hold repair may resize hold cells to LVT, and the cone swap
+  takes hold cells that stand in a ready cone to SLVT, against the plan's RVT rule for hold cells.
+- The reset4 and comparator fault benches run at the 800 MHz grade's bench period; they are zero-delay runs, so
+  their verdicts do not depend on it.
+- Release 1.7's weak items stand for the grade too: SRAM views are typical only, DRC is sampled on the windows that
+  the sign-off command picks, and the mismatch latency is exactly 7 cycles, the limit.
+
+### 3.2 Release 1.7: forward progress
 
 In release 1.7 no request of a lane waits behind newer requests without bound (specification, sections 3.1, 3.2, 4,
 6.1, 6.3 and 7; interface, sections 3.3 and 8). A miss with every fill buffer busy takes a freed buffer before any
@@ -229,265 +510,19 @@ runs alone.
 `signoff run signoff/laiwu_l1d.toml --release` on run 21 ended with SIGNOFF PASS, 30 passed, the record at 32 of 32
 items, in 30 minutes. A clean clone of commit fd41730 rebuilt run 21's final DEF byte for byte (`make gds`), and
 `make ci` in a fresh clone of 1329ae2, whose code is this release's, with an empty `HOME`, passed 27 of 27 steps in
-11.5 minutes. A clean-clone `make signoff` of all three configurations was not run.
+11.5 minutes.
 
-Releases 1.3 to 1.6 keep the three faults. The grade and the derivative are built by `make` from ECO 2's sources
-and keep their layouts, sign-off and figures; releases 1.3 and 1.4 are built from tag `v1.6`. ECO 2's layout
-steps, which a layout from synthesis no longer needs, are kept in `eco/eco2.mk` with their scripts in `flow/` and
-`tools/`; they run at that tag.
+Releases 1.3 to 1.6 keep the three faults and are built from tag `v1.6`. ECO 2's layout steps, which a layout from
+synthesis no longer needs, are kept in `eco/eco2.mk` with their scripts in `flow/` and `tools/`; they run at that
+tag.
 
-### 3.2 Release 1.6: the compact derivative
+### 3.3 Releases 1.5 and 1.6
 
-Release 1.6 is a derivative of the block for a second SoC that gives the safety cluster less room (specification,
-section 19). It has release 1.4's function at 800 MHz, the RTL with `eco/rtl.patch` tested with the patched bench,
-and is laid out again from synthesis in an L whose bounding box is 177.12 um instead of 194.4 um, sized for 65%
-starting utilization: 31,372 um2 of die, 17% less than release 1.3's 37,791 um2. Clock, uncertainty, corners, OCV,
-both modes, port budgets, the threshold rule, pin sides and order, signal and supply layers, the 50 um bump pitch
-of each rail and the drop limit are release 1.3's; its constraints are the locked `constraints/func.sdc` and
-`constraints/shift.sdc`. Its sign-off configuration is `signoff/laiwu_l1d_compact.toml` (`laiwu_l1d_compact`),
-its layout file `flow/layout_compact.cfg` (outline, zones, macro places, pin spans, bump lattice and spare boxes),
-its settings `flow/compact.tcl`, its views `views/compact/` with an abstract of its own, and its pictures
-`doc/compact/`. Every target of the Makefile runs on it as `make compact-NAME`, in `build/compact`. At tag `v1.6`,
-without a layout file the flow built release 1.3's, ECO 2's and the grade's layouts as before, and their final DEFs
-equaled release 1.5's byte for byte. The review rows are Z1 to Z5 and T1's closure in `doc/design_review.rst`, section 9.
-
-The floorplan keeps release 1.3's arrangement in the smaller box: lane fences grown toward the inner corner by a
-second box each and sized to 60% from their cells, 35.9 um apart; data macro pairs back to back with 6 um pin
-channels, the least that a pair's 278 pins need on M3 and M5; the two check macros side by side low in the south
-leg, so that no macro stands within 7.65 um west and 7.02 um east of the line x = W/2 and 45.5 um of rows under the
-notch pins are free of macros; pins on the same sides, in the same order and on the same layers as release 1.1's
-abstract, at spans scaled by W / 194.4; 10 bump pads per rail, the rails alternating along each row and from row
-to row, with the M9 straps shifted a quarter pitch so that every pad covers three straps of its own rail; and 54
-spare islands, eight of them in the data pin channels, so that every logic cell stands within 15 um of an island
-of its own region (finding T1 closed). The check macros have a macro grid of their own with M7 straps of both
-rails.
-
-<img src="doc/compact/layout.png" alt="Layout of the compact derivative: lane regions, SRAM macros, spare-cell islands, notch and bump pads" width="400">
-
-The derivative is compared below with release 1.3, figure by figure. Release 1.3 is run 17; the derivative is run
-20, the layout of commit 1f15c0d, whose figures `signoff run --record` wrote into `runs/signoff.csv`. Its record is
-`runs/runs.rst`, section 2.23. Sign-off figures are the sign-off command's; the own checks' are named.
-
-| Figure                                        | Release 1.3, run 17          | Release 1.6, run 20           | Target of the derivative |
-|-----------------------------------------------|------------------------------|-------------------------------|--------------------------|
-| Bounding box, die area (sign-off)             | 194.4 um, 37,791.4 um2       | 177.12 um, 31,371.5 um2       | at most 31,400 um2 |
-| Area of the L                                 | 28,343 um2                   | 23,529 um2                    | reported |
-| Utilization of the L core, own cells / with spares (floorplan check) | 53.9% / 54.2% | 64.8% / 65.3%             | about 65% |
-| Fence density, master / checker, floorplan and routed | 57.2 / 53.2%, 61.0 / 55.9% | 60.0 / 60.0%, 64.6 / 63.6% | about 60% on the floorplan |
-| Separation of the lane regions                | 50.6 um                      | 35.9 um                       | at least 30 um, planned 35 um |
-| Corner cut at x = W/2, first global route, share of the free M2, M4 and M6 tracks (`make groute`) | 25.1% (M4 33.6%, M6 39.8%) | 39.2% (M4 50.9%, M6 44.5%) | no overflow, recorded |
-| Cut across the check macros' column           | 83.5% (M4 80.0%, M6 76.6%)   | 50.4% (M4 60.8%, M6 50.9%)    | recorded |
-| Wire length, sign-off                         | 674,996 um                   | 591,774 um                    | reported |
-| Setup, func SS, sign-off                      | +96.7 ps                     | +120.9 ps                     | at least +62.5 ps |
-| Hold, least over modes and corners (FF)       | +11.8 ps                     | +11.3 ps                      | at least +10 ps |
-| Setup, shift SS (scan_en timed)               | +7,672 ps                    | +7,201 ps                     | met |
-| Port register skew, SS / TT / FF              | 11.6 / 10.2 / 10.4 ps        | 7.5 / 8.0 / 9.0 ps            | at most 62.5 ps |
-| Clock slew                                    | 40.7 ps                      | 40.5 ps                       | at most 60 ps |
-| SLVT share of cells (`check-vt-final`)        | 0.9%                         | 0.9%                          | at most 35% |
-| Cells synthesized / routed                    | 43,885 / 50,321              | 43,944 / 51,317               | about 48,000, at most 96,000 |
-| Cell area, routed                             | 9,162.2 um2                  | 9,221.5 um2                   | reported |
-| Hold buffers (`hold-buffers`)                 | 1,352                        | 1,211                         | at most 1,400 |
-| Power of the virus run at TT, sign-off        | 57.95 mW                     | 57.19 mW                      | reported |
-| Power of the sustained workload at TT (`power-report`) | 56.0 mW             | 55.46 mW                      | reported |
-| Leakage at TT (`power-report`)                | 1.82 mW                      | 1.83 mW                       | reported apart |
-| Static drop at the virus power, VDD / VSS     | 1.571 / 1.606%               | 1.599 / 1.569%                | at most 2.16% each |
-| Pads per rail, same-rail pitch                | 12, 50 um                    | 10, 50 um                     | 10, at least 50 um, three own straps under each |
-| Spare reach, master / checker / strip / corner (`check-floorplan-final`) | 12.7 / 13.4 / 7.5 / 13.0 um, channels 69.0 um unserved | 12.67 / 13.33 / 8.25 / 13.29 um, channels within 10.7 um | at most 15 um, channels included |
-| Bench runs, hit latency, 1,000 hits, mismatch | 11, 4, 1,000, 7 cycles       | 11, 4, 1,000, 7 cycles        | 11 pass, 4, 1,000, 7 |
-| Store wait behind a window store              | 4 cycles (release 1.3's rule) | 0 cycles                     | 0 |
-
-The worst setup path of each group on the final layout at SS (`make groups-final` and `make compact-groups-final`,
-the flow's own extraction, whose worst path reads 13 ps below the sign-off's for both) is listed below.
-
-| Group                                         | Release 1.3, slack and cells | Release 1.6, slack and cells |
-|-----------------------------------------------|------------------------------|------------------------------|
-| Master queue into the comparator's master stage | +172.2 ps, 24              | +208.0 ps, 22 |
-| Checker queue into the comparator leaves      | +83.8 ps, 23                 | +201.1 ps, 23 |
-| Checker lane into the comparator              | +83.8 ps, 23                 | +201.1 ps, 23 |
-| `axi_arready` into the store buffer's fill waits | +135.4 ps, 13             | +136.6 ps, 16 |
-| `axi_awready`, `axi_wready`                   | +332.7, +328.9 ps            | +256.7, +251.3 ps |
-| SRAM read data into the master lane           | +158.8 ps, 13                | +243.5 ps, 12 |
-| SRAM read data into the delay line            | +726.4 ps                    | +855.8 ps |
-| Delay line into the checker lane              | +130.4 ps, 16                | +226.6 ps, 13 |
-| Registers into the store buffers              | +124.3 ps, 34                | +110.8 ps, 33 |
-| Registers into the fill buffers               | +176.6 ps, 20                | +173.4 ps, 19 |
-
-The trial took the derivative to placement and a global route before each full pass and read it there (`runs/runs.rst`,
-section 2.23): every group above +62.5 ps at placement (+106.9 ps worst, `axi_arready`), no overflow, the line x =
-W/2 at 39.2% of its free horizontal tracks and the data rows' east face at 67.2% of M6, the busiest face; the
-congestion map of that route is `doc/compact/congestion_global_route.png`. Four full passes ran: the first placed
-one north pin past x = W/2, the second left one pad 1.07 um of its third strap, and the third failed sign-off on
-4.18% of VDD drop at `u_check_b0`, which stood under no VDD strap of M7. Each cause was fixed in the flow (a
-backward pin pass, the strap offset, the check macros' own M7 straps), and the fourth, run 20, was signed off. The
-last violations needed no repair of their own: the scripted ECO stage on the routed database found no hold miss
-and padded three narrow endpoints.
-
-Equivalence: the equivalence checker proves the derivative's routed netlist equal to the patched RTL in full, with
-free registers from reset (`make compact-equiv-final`), and equal to the derivative's own synthesis with every
-register paired by name (`make compact-equiv-grade-paired`). Its planted fault lies in the patched cone, the
-grade's inverted window flag, and the paired proof ends NOT-EQUIVALENT (`make compact-equiv-grade-fault`); the tied
-`fcu_err[0]` is a second fault (`make compact-equiv-final-fault`). The sign-off command's rtl check passes and says
-that 63 of 43,506 compare points (`u_checker.u_engine.write_check_row`) rest on 20,000 random cycles.
-
-Every own step of release 1.3 runs on the derivative with its planted fault (`make compact-NAME`;
-`COMPACT_SIGNOFF_STEPS` in `mk/compact_checks.mk`). The floorplan check judges the derivative's zones from its
-layout file: outline and utilization, pins against its abstract by side, order and layer, pin channels from the
-pairs' M3 and M5 need, the band along x = W/2, free rows under the notch pins, fences 35 um apart and 55 to 65%
-full on the floorplan, pads per rail, same-rail pitch, three own straps under each pad, and spare reach in every
-region with the channels in the corner's reach (72 of 72 items on run 20). Its planted fault moves a checker fence box
-to 33 um from the master fence, removes a VDD pad and moves a check macro into the band and under the notch pins,
-and each of those items must fail; the spare fault `channel` takes a data channel's islands out, and the reach of
-the corner must fail. CI takes the derivative through global placement with its early sign-off run, its floorplan check and
-fault and its bump feed points (`compact-ci-flow`, `compact-ci-early`, `compact-check-floorplan`,
-`compact-check-floorplan-fault`, `compact-check-power-sources`).
-
-Closed: every target of the derivative, with nothing pending, and finding T1 of release 1.3 (macro-channel cells
-far from any island).
-
-Weak and open:
-
-- The lane fences have two boxes each, and global placement takes a fence of several boxes as its bounding box, so
-  spare reach read up to 21.7 um at global placement; detailed placement puts the cells inside the boxes, and the
-  routed layout keeps every logic cell within 13.33 um of an island of its region.
-- The floorplan check allows the derivative 12 to 16 islands a lane and a spare share of up to 0.45 points of
-  utilization, against release 1.3's rules, since its fences are smaller and fuller.
-- The north pins crowd toward x = W/2: the last AXI input stands 0.13 um west of the line.
-- The worst hold path is a scan shift path at FF, +11.3 ps against the 10 ps margin.
-- The sign-off's rtl check rests 63 compare points on random cycles; the equivalence checker's full proof covers
-  the routed netlist. DRC runs on 65 of the derivative's 324 windows, as the sign-off command samples them.
-- Release 1.3's M9 straps stand half a strap (0.89 um) west of its pad columns. Each of its pads still covers three
-  straps of its own rail, and release 1.3 is left as released (review, section 9).
-- Release 1.3's weak items stand for the derivative too: SRAM views are typical only, so power, drop and macro
-  timing are estimates, and the mismatch latency is exactly 7 cycles, the limit.
-
-Release 1.6 is the commit tagged `v1.6`. Its code, constraints and configurations are those of b283b78; the later
-commits change documents alone. b283b78 was cloned into an empty folder beside the locked files, with an empty
-build, and run with `make signoff SIGNOFF_FLAGS=--release`, so that each of the four sign-offs is a release run:
-release 1.3's and ECO 2's 34 steps, the grade's 32 and the derivative's 35 ran in three sequences side by side,
-and all 101 passed in 164 minutes (the sequences waited for sign-off slots). The final DEFs of release 1.3, ECO 2 and the grade equal release
-1.5's byte for byte (a clean build of tag `v1.5`), and the derivative's equals run 20's; the GDS files differ from
-those builds only in the dates of their library and structure records. The views, pictures and drop maps that the
-run built equal the committed files. The four release runs ended SIGNOFF PASS with nothing pending:
-`laiwu_l1d` and `laiwu_l1d_937` 30 passed, `laiwu_l1d_eco2` 31 passed with the frozen check at 15 of 15 items, and `laiwu_l1d_compact` 30 passed, each
-with its record and the lock. Two earlier tries of that run failed for the run's own reasons and were fixed: two
-sequences stamping the patched sources at once, and three sign-off runs at once, which ran the machine out of
-memory; stamps now write through a file of their own process, and full sign-off runs take one of two slots.
-`make ci` in a fresh clone of 45b9998, whose CI steps are the tag's, with an empty `HOME` and only `PATH` in the
-environment, passed 25 of 25 steps in 11.9 minutes, the three sequences side by side. The runs are recorded in
-`runs/runs.rst`, section 2.23.
-
-### 3.3 Release 1.5: the 937.5 MHz grade
-
-Release 1.5 is a grade of the block at 937.5 MHz (1.066 ns), the command clock of LPDDR5X-7500 (specification,
-section 18). It has release 1.4's function, the RTL with `eco/rtl.patch` tested with the patched bench, and is laid
-out again from synthesis in release 1.3's outline with its pins, abstract, lane fences, macro places, grid, bumps
-and spare islands. Its sign-off configuration is `signoff/laiwu_l1d_937.toml` (`laiwu_l1d_937`), its constraints
-`constraints/937/`, its views `views/937/` and its pictures `doc/937/`. Every target of the Makefile runs on the
-grade as `make grade-NAME`, in `build/937`, with the grade's constraints, patched sources and settings
-(`flow/grade_937.tcl`, `tools/synth_vt_937.tcl`); release 1.3's build reads none of these, and its final DEF is
-byte-equal to release 1.4.1's. The review rows are X1 to X8 in `doc/design_review.rst`, section 8.
-
-The threshold plan gives the time: synthesis maps combinational logic to LVT and keeps flops, clock gates and tie
-cells RVT, RVT logic is barred in the layout, hold is repaired with RVT cells alone, the cones of the three AXI
-ready inputs take SLVT, and setup is repaired to a margin (+70 ps at placement, +60 ps after the tree and on routed
-wires) so that the worst paths take SLVT where they stand. The trial reached +74.7 ps at placement on every group
-before the full pass started (`runs/runs.rst`, section 2.22).
-
-<img src="doc/937/layout.png" alt="Layout of the 937.5 MHz grade: lane regions, SRAM macros, spare-cell islands, notch and bump pads" width="400">
-
-The two grades are compared below, figure by figure. Release 1.3 is run 17 at 800 MHz; the grade is run 19 at
-937.5 MHz, built at commit 9dfded2, whose figures `signoff run --record` wrote into `runs/signoff.csv` (c39c7b6);
-its record is `runs/runs.rst`, section 2.22. Sign-off figures are the sign-off command's; the own checks' are named.
-
-| Figure                                        | 800 MHz (release 1.3, run 17) | 937.5 MHz (release 1.5, run 19) | Target of the grade |
-|-----------------------------------------------|-------------------------------|---------------------------------|---------------------|
-| Period, func                                  | 1.25 ns                       | 1.066 ns                        | 1.066 ns |
-| Setup, func SS, sign-off                      | +96.7 ps                      | +70.7 ps                        | at least +53 ps |
-| Hold, least over modes and corners (FF)       | +11.8 ps                      | +11.7 ps                        | at least +10 ps |
-| Setup, shift SS (scan_en timed)               | +7,672 ps                     | +7,719 ps                       | met |
-| Port register skew, SS / TT / FF              | 11.6 / 10.2 / 10.4 ps         | 23.7 / 17.8 / 14.3 ps           | at most 53 ps |
-| Clock slew                                    | 40.7 ps                       | 39.4 ps                         | at most 60 ps |
-| SLVT / LVT / RVT share of cells               | 0.9 / 3.1 / 96.0%             | 6.8 / 60.3 / 33.0%              | SLVT at most 35%, planned under 10% |
-| Cells synthesized / routed                    | 43,885 / 50,321               | 44,113 / 50,768                 | about 48,000, at most 96,000 |
-| Cell area, routed                             | 9,162.2 um2                   | 9,184.3 um2                     | reported |
-| Utilization of the L core, own cells / with spares | 53.9% / 54.2%            | 54.0% / 54.3%                   | reported |
-| Power of the virus run at TT, sign-off        | 57.95 mW                      | 68.29 mW                        | reported |
-| Power of the sustained workload at TT (`power-report`) | 56.0 mW              | 65.75 mW                        | reported |
-| Leakage at TT, sign-off                       | 1.82 mW                       | 1.88 mW                         | reported |
-| Static drop at the virus power, VDD / VSS     | 1.571 / 1.606%                | 1.834 / 1.871%                  | at most 2.16% each |
-| Hold buffers (`hold-buffers`)                 | 1,352                         | 1,262                           | at most 1,400 |
-| Outline, LEF                                  | 37,791 um2                    | 37,791 um2, equal to `views/laiwu_l1d.lef` | equal |
-| Bench runs, hit latency, 1,000 hits, mismatch | 11, 4, 1,000, 7 cycles        | 11, 4, 1,000, 7 cycles          | 11 pass, 4, 1,000, 7 |
-| Store wait behind a window store              | 4 cycles (release 1.3's rule) | 0 cycles                        | 0 |
-
-The worst setup path of each group on the final layout at SS (`make groups-final` and `make grade-groups-final`,
-the flow's own extraction, whose worst path reads 6 ps below the sign-off's for the grade and 13 ps below for
-release 1.3) is listed below.
-
-| Group                                         | 800 MHz, slack and cells | 937.5 MHz, slack and cells |
-|-----------------------------------------------|--------------------------|----------------------------|
-| Master queue into the comparator's master stage | +172.2 ps, 24          | +192.5 ps, 21 |
-| Checker queue into the comparator leaves      | +83.8 ps, 23             | +220.1 ps, 20 |
-| Checker lane into the comparator              | +83.8 ps, 23             | +172.9 ps, 21 |
-| `axi_arready` into the store buffer's fill waits | +135.4 ps, 13         | +65.0 ps, 10 |
-| `axi_awready`, `axi_wready`                   | +332.7, +328.9 ps        | +135.5, +151.3 ps |
-| SRAM read data into the master lane           | +158.8 ps, 13            | +190.7 ps, 11 |
-| SRAM read data into the delay line            | +726.4 ps                | +462.0 ps |
-| Delay line into the checker lane              | +130.4 ps, 16            | +171.2 ps, 17 |
-| Registers into the store buffers              | +124.3 ps, 34            | +114.2 ps, 33 |
-| Registers into the fill buffers               | +176.6 ps, 20            | +170.4 ps, 22 |
-
-Equivalence: the equivalence checker proves the grade's routed netlist equal to the patched RTL in full, with free
-registers from reset (`make grade-equiv-final`), and equal to the grade's own synthesis with every register paired
-by name (`make grade-equiv-grade-paired`). Its planted fault lies in the patched cone: the gate that joins the write
-and window flags of one input queue entry of the master lane reads the window flag inverted, found by register
-names, and the paired proof ends NOT-EQUIVALENT at the store buffer's issue pointer (`make grade-equiv-grade-fault`).
-The tied `fcu_err[0]` of release 1.3 is a second fault (`make grade-equiv-final-fault`). The sign-off command's rtl
-check passes, and says that 86 of 43,493 compare points (`u_checker.u_engine.write_check_row`) rest on 20,000
-random cycles. Since the grade is synthesized from the patched RTL, its `files.synth` is the netlist that its
-layout comes from, and the sign-off's equiv check proves route against that synthesis (review row W2).
-
-Every own step of release 1.3 runs on the grade with its planted fault (`make grade-NAME`; `GRADE_SIGNOFF_STEPS` in
-`mk/grade_checks.mk`). On run 19: floorplan and spare rules 61 of 61, scan shift through all 16 chains at 10 ns,
-four-state reset on the patched RTL and the netlist, release 1.4's four directed runs (`write_then_error` 48 of 48,
-`error_then_write` 24 of 24), SLVT 6.8%, clock zones with 14,165 sinks, 1,262 hold buffers, 532 comparator cells
-with 5,484 of 5,484 stuck-at faults detected and no wrong cycle of the pair rule, the power report (workload
-65.75 mW, virus 68.28 mW at TT, 1.038, with 1.88 mW of leakage) and the drop maps (`doc/937/ir_map_vdd.png`, `doc/937/ir_map_vss.png`: 2.29% and 2.34%
-worst at 1.25 times the virus power). The power runs take the grade's period from its constraints, and each data
-SRAM is charged 0.87 mW beside its view's energy at 937.5 MHz. CI takes the grade through global placement with
-its own constraints and runs its early sign-off (`grade-ci-flow`, `grade-ci-early`).
-
-Closed: every target of the grade, with nothing pending. The ready input `axi_arready`, which review row X1 expected
-to miss the margin, meets it with SLVT in its cone (+70.7 ps at sign-off, the grade's worst path).
-
-Weak and open:
-
-- The grade's worst path is the ready input into the store buffer's fill waits, at +17.7 ps over the margin. More
-  time there needs an RTL change, the AR load taken from a register with a skid entry on AR, which is left for a
-  later release.
-- The sign-off's rtl check rests 86 compare points on random cycles (67 for release 1.4); the equivalence
-  checker's full proof covers the routed netlist.
-- The ready cones grow from 127 cells at global placement to 189 on routed wires as repairs buffer them; each is
-  swapped to SLVT again after every setup repair, so a later repair stage must keep that step.
-- Of the grade's 1,262 hold cells, 1,211 are RVT as planned, 43 were resized to LVT by the slew repairs that
-  follow hold repair, and 8 stand in the ready cones and were swapped to SLVT with them. Hold is met at +11.7 ps,
-  but those 51 cells do not keep the plan's rule; leaving hold cells out of the swap and the resizing is the fix.
-- The reset4 and comparator fault benches run at the 800 MHz grade's bench period; they are zero-delay runs, so
-  their verdicts do not depend on it.
-- Release 1.3's weak items stand for the grade too: SRAM views are typical only, DRC is sampled on 80 of 400
-  windows, and the mismatch latency is exactly 7 cycles, the limit.
-
-Release 1.5 is the commit tagged `v1.5`. Its code, constraints and configurations are those of c39c7b6; the later
-commits change documents alone, the specification among them, whose design check passes on all three
-configurations at the tag. c39c7b6 was cloned into an empty folder beside the locked files, with an empty build, and run with `make signoff SIGNOFF_FLAGS=--release`, so that
-each of the three sign-offs is a release run. The grade's 32 steps ran beside the 34 of release 1.3 and ECO 2, and
-all 66 passed in 93 minutes. Release 1.3's and ECO 2's final DEFs equal release 1.4.1's byte for byte, and the
-grade's equals run 19's; the views, pictures and drop maps that the run built equal the committed files. The three
-release runs ended SIGNOFF PASS with nothing pending: `laiwu_l1d` 30 passed, `laiwu_l1d_eco2` 31 passed with the
-frozen check at 15 of 15 items, and `laiwu_l1d_937` 30 passed, each with its record (31, 32 and 32 items) and the
-lock (3, 2 and 3 items). `make ci` in a fresh clone of 4aa7c0d, whose code is the tag's (the later commits change
-documents alone), with an empty `HOME` and only `PATH` in the environment, passed 20 of 20 steps in 9.2 minutes.
-The runs are recorded in `runs/runs.rst`, section 2.22.
+Release 1.5 was the 937.5 MHz grade and release 1.6 the compact derivative, each with release 1.4's function and
+laid out from synthesis in the outline that release 1.8 keeps (runs 19 and 20, `runs/runs.rst`, sections 2.22 and
+2.23). Both were signed off with SIGNOFF PASS and nothing pending, and both keep
+the three forward-progress faults of section 3.2. They are built from tag `v1.6` (commit 5fa6155) with `make
+grade-NAME` and `make compact-NAME`, and the README, specification and integration notes at that tag describe them.
 
 ### 3.4 Releases 1.4 and 1.4.1: metal-only ECO 2
 
@@ -758,12 +793,12 @@ machine and calls it. `make signoff` rebuilds every result from a clean checkout
 grade and the compact derivative, and runs the sign-off command on all three (with `SIGNOFF_FLAGS=--release` as
 release runs), the equivalence checks of the routed netlists, the own checks on the routed designs with their
 planted faults, the directed runs, the hand-off views, the IR maps, the layout pictures, the power reports and the
-hold buffer counts. On release 1.7 the own checks print the three pending items of section 2. `make views` writes the
+hold buffer counts. On release 1.7 and the grade the own checks print the pending items of section 2. `make views` writes the
 hand-off views into `build/views/`. `make model` runs the protocol models; it needs the `rumur` package, which CI
 does not install. Every target runs on the 937.5 MHz grade as `make grade-NAME`, in `build/937/`, and on the
 compact derivative as `make compact-NAME`, in `build/compact/`. Full sign-off runs take one of two slots at a time
 (`SIGNOFF_SLOTS`), since three side by side need more memory than the machine's 47 GB. `make
-compact-congestion-picture` writes the congestion map of the derivative's trial global route with ImageMagick's
+compact-congestion-picture` writes the congestion map of the derivative's first global route with ImageMagick's
 `convert`; it is not part of `make signoff` or `make ci`.
 
 ## 5. Documents
